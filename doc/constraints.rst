@@ -1,0 +1,281 @@
+===========
+Constraints
+===========
+
+Each level has one SDC file for each mode, in ``constraints/``. The files are in
+ps and fF, and each is laid out by clock and then by interface. The same file
+serves the flow and sign-off, before and after the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - File
+     - Mode
+     - Used by
+   * - ``iocu_slice_func.sdc``
+     - func
+     - Slice flow, sign-off of ``iocu_slice``, slice views
+   * - ``iocu_slice_shift.sdc``
+     - shift
+     - Sign-off of ``iocu_slice``
+   * - ``iocu_top_func.sdc``
+     - func
+     - Top flow, sign-off of ``iocu_top``
+   * - ``iocu_top_shift.sdc``
+     - shift
+     - Sign-off of ``iocu_top``
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - func
+     - shift
+     - Registers
+   * - ``clk_core``
+     - 1,000 ps
+     - 10,000 ps
+     - Slices, behind their clock gates, and every top unit except the ring node
+   * - ``clk_ring``
+     - 5,000 ps
+     - 10,000 ps
+     - Ring node and its side of the crossings (top only)
+
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both modes.
+Every input, the clock ports included, is driven by ``BUFx4_ASAP7_75t_R``, and
+every output drives 10 fF. Cells and nets are derated by 5% early and late. The
+three SRAMs have a typical view only, so their lib cells are derated by 10%
+each way in the slice files. At the top the slices are timed through their own
+slow and fast views, which already hold that derate, so the top files name no
+SRAM.
+
+In func mode ``scan_en`` and ``scan_mode`` are held at 0 by case analysis, and in
+shift mode both are held at 1, which opens every clock gate through its test
+enable. Each mode therefore times what the other can't. OpenSTA passes no edge through a clock gate whose test
+enable is held at 1, so in a shift session of our own the gated registers show as
+unclocked. Sign-off times them.
+
+Port budgets
+============
+
+A port delay is the part of the period used outside the block, counted from
+the mean clock arrival at the block's own registers. Each file gets that
+reference from ``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``: before the
+tree it is the ideal clock edge, and after the tree it is the register whose
+latency is nearest the mean. Minimum delays are 0.
+
+The slice's budgets and their reasons are in the design plan, section Port
+budgets. In func mode the slice's scan ports are given 500 ps. In shift mode
+every port of either level has 4,000 ps of the 10,000 ps period.
+
+The top's budgets are the specification's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 14 30
+
+   * - Ports
+     - Clock
+     - func
+     - Note
+   * - ``ig_*``
+     - ``clk_core``
+     - 400 ps
+     -
+   * - ``axi_*``
+     - ``clk_core``
+     - 500 ps
+     -
+   * - ``cpu_*``
+     - ``clk_core``
+     - 550 ps
+     -
+   * - ``ring_*``
+     - ``clk_ring``
+     - 2,500 ps
+     -
+   * - ``scan_en``, ``scan_mode``, ``scan_in[38:0]``, ``scan_out[38:0]``
+     - ``clk_core``
+     - 400 ps
+     - Slice chains and the top's core chains
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - ``clk_ring``
+     - 400 ps
+     - The ring node's chain
+   * - ``rst_core_n``, ``rst_ring_n``
+     - none
+     - 1,000 ps bound
+     - Asynchronous, see below
+
+In shift mode the ring ports and chain 39 stay on ``clk_ring`` and all others on
+``clk_core``. Note that a port on one clock that is launched or captured on the
+other would fall under the crossing bound and lose its hold check, which is why
+chain 39 has its own lines.
+
+Exceptions
+==========
+
+Only the top has path exceptions. Each stands in both top files with its reason
+above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay 1000 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_core_n`` and ``rst_ring_n``
+     - Each reset pin is asynchronous and feeds only the first stage of its own
+       ``iocu_sync``. The bound keeps the pin's path within one core period in
+       place of a port budget. Hold has no meaning for an asynchronous input.
+       The pins have no input delay, so no clocked port loses its hold check.
+   * - ``set_max_delay 1000 -ignore_clock_latency`` and
+       ``set_false_path -hold`` between ``clk_core`` and ``clk_ring``, each way
+     - The clocks are asynchronous. Every path between them ends at an
+       ``iocu_sync`` first stage (the request and acknowledge toggles of the
+       CONFIG and error-event handshakes, and the sweep status), or at a
+       register that takes a handshake's held word only when the synchronized
+       request differs from its acknowledge. The word is held from one toggle
+       to the next, so one core period of delay is enough and hold is not
+       checked.
+   * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
+     - Selects the mode, as above.
+
+There is no multicycle path and no false path inside one clock.
+
+Flow settings
+=============
+
+The files read three Tcl variables, all optional:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Variable
+     - Effect when set to 1
+   * - ``clock_tree_built``
+     - Clocks are propagated and port delays take a reference pin. The flow
+       sources the file again after clock tree synthesis, before timing repair.
+   * - ``iocu_scan_free``
+     - The func file leaves ``scan_en`` and ``scan_mode`` free, so that repair
+       also sees the shift paths. Sign-off never sets it.
+   * - ``iocu_writing_views``
+     - The slice files leave out the driver of the ``clk_core`` port, because
+       ``write_timing_model`` would add its delay to every arc of the slice's
+       views. Only the view step sets it.
+
+Floorplan and scan check
+========================
+
+``scripts/check_floorplan.tcl`` holds a placed database and the block's flow
+settings to the floorplan and scan targets. It runs in OpenROAD:
+
+.. code-block:: sh
+
+   BLOCK=iocu_slice openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+``DATABASE`` and ``SETTINGS`` name other inputs (the defaults are
+``build/BLOCK/3_place.odb`` and ``flow/BLOCK/setup.tcl``). A missing input
+fails. A failing item that ``signoff/pending`` lists as ``floorplan/BLOCK/ITEM``
+is shown as open, and a listed item that passes fails until its row is removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Target
+   * - ``settings/*``
+     - ``core_utilization`` 0.54 and ``min_row_beside_macro`` at least 14 um
+       (slice), the planned chain count, ``scan_chain_limit`` at most 1,000,
+       ``channel_max`` at most 10 um (top)
+   * - ``layers/signal``
+     - The database's routing layers (``set_routing_layers``) or the setting
+       ``signal_layers`` end at M5 (slice) or M7 (top)
+   * - ``layers/supply``, ``layers/supply_pins``
+     - The grid tops out at M5 with supply pins on M5 alone (slice), or uses M8
+       and M9 with supply pins on those alone (top)
+   * - ``utilization``
+     - Slice cells, taps and macros over the core, from 50% to 62%, so that
+       placement has grown the 54% start by no more than the margin left for
+       the tree and hold buffers
+   * - ``macros/keepout``
+     - The east and west sides of every macro are flush with the core edge or
+       another macro (halos aside), or have at least 14 um of rows beside them,
+       since shorter rows get no taps
+   * - ``macros/orientation``
+     - Slice: post RAMs with their pins to the spine (east), filter columns
+       with their pins facing each other. Top: slice s in row s/2, even slices
+       west in R0, odd slices east in MY
+   * - ``macros/channels``
+     - Top: at most 10 um between the slice rows of one column
+   * - ``pins/edge``, ``pins/layers``
+     - Every slice signal pin on the east edge. Top ``axi_*`` and ``cpu_*`` pins
+       on the north edge and all others on the south edge. None above the top
+       signal layer
+   * - ``pins/order``
+     - Slice ``ig_*`` pins in the south half, ``ob_*`` in the north half, and
+       ``clk_core`` within 2% of the height from the middle
+   * - ``scan/chains``, ``scan/length``, ``scan/domains``
+     - Each chain runs from its ``scan_in`` through buffers to each flop's
+       ``SI`` and on to its ``scan_out``. Every scan flop is on a chain and no
+       plain flop is left. A chain holds at most 1,050 flops (about 1,000) and
+       its flops share one clock port, ``clk_ring`` for chain 39 and
+       ``clk_core`` for the rest
+   * - ``scan/slices``
+     - Top: ``scan_in[4s+j]`` reaches pin ``scan_in[j]`` of ``u_slice<s>``, and
+       its ``scan_out[j]`` reaches ``scan_out[4s+j]``
+
+Two bad inputs in ``tests/cases`` show the check failing. With ``EXPECT_FAIL``
+set, only the items named are judged, and the run passes if each of them fails.
+
+.. code-block:: sh
+
+   BLOCK=iocu_slice DATABASE=tests/cases/floorplan_pin_west.def \
+       EXPECT_FAIL="pins/edge pins/order" \
+       openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+   BLOCK=iocu_slice SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+       EXPECT_FAIL="settings/utilization settings/macro_rows settings/chain_limit settings/chains layers/signal" \
+       openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+``floorplan_pin_west.def`` puts ``clk_core`` on the west edge and ``ig_valid`` in
+the north half. ``floorplan_bad_settings.tcl`` misses every settings target and
+names M6 as the top signal layer. The second case needs the placed slice.
+
+What was run
+============
+
+The early sign-off run (constraints and taps) was made with each level's
+configuration on its placed database and on the top's synthesized netlist. Both
+levels passed lock, sdc, constrained, exceptions and, on the placed databases,
+the tap rule. The top's run had no Liberty view of the slice, so paths into the
+slices were left out. A second top run, with views written from a placement of
+the slice in a scratch build, judged those paths too and passed. The crossings
+check on the placed top, with those views, found the seven synchronizer and 27
+qualified crossings under their entries and none unlisted. Slack and every check
+after routing have not been run.
+
+The floorplan check on the placed slice and top gave these open items, which
+``signoff/pending`` lists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Result
+   * - ``scan/length``
+     - Slice chains of 1,255 flops, because synthesis gives 5,020 flops against
+       the 3,800 planned, in four chains
+   * - ``layers/signal``
+     - Neither the databases nor the settings give the routing layers yet
+   * - ``layers/supply_pins``
+     - The M1 and M2 rails reach the die edge and become supply pins at both
+       levels, beside the M5 (slice) and M8 and M9 (top) pins

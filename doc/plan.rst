@@ -1,0 +1,1029 @@
+===========
+Design plan
+===========
+
+Euphonia-IOCU is the I/O coherency port of the PCIe host bridge in an
+eight-core SoC. It takes posted writes from the root complex one 64-byte line
+at a time, checks each line against a snoop filter, invalidates the cores that
+may hold it, and writes it to memory over an AXI4 write master in PCIe order.
+It is built in ASAP7 for a 1.0 GHz core clock as eight identical hardened
+slices (``iocu_slice``) on both sides of a north-south spine. The spine, a
+south band and a north band hold the top-level logic (``iocu_top``).
+
+What the block does at its ports, including every outcome that verification
+checks, is specified in the interface document, and this plan covers how it is
+built. Figures marked as planned come from arithmetic on this plan and the
+kit's views. No flow has been run on this design yet, so nothing here is
+measured.
+
+Units
+=====
+
+A line travels from the south band up the spine to its slice, waits there
+until its filter work is done and its turn has come, and then travels up the
+spine again to the AXI port in the north band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Unit
+     - Place
+     - Function
+   * - Ingress port
+     - South band
+     - Two-entry skid buffer so that ``ig_ready`` comes from a register.
+       Port register that drives the ingress bus to every slice. Slice decode,
+       and a counter of free post slots for each slice.
+   * - Merge unit
+     - Mid-spine
+     - Order queue of slice numbers, send scheduler, line credits for the AXI
+       port
+   * - AXI port
+     - North band
+     - OR-merge of the eight output buses, W FIFO, AW FIFO, output registers,
+       tracking of write responses by slice
+   * - Core port
+     - North band
+     - A notice register for each core with routing to the slices, an
+       invalidate arbiter for each core, acknowledgment routing FIFOs
+   * - Ring node
+     - South band
+     - Register ring node on ``clk_ring``, configuration and error registers,
+       crossings to ``clk_core``
+   * - Clock and reset
+     - Spine
+     - A clock gate for each slice beside its clock pin, reset synchronizers,
+       reset stations, the port-open flag
+   * - Slice
+     - Partition
+     - Ingress register, post buffer, filter pipeline, address-match table
+       (AMT), notice table, invalidate and acknowledgment tracking, output
+       register
+
+SRAMs sit behind the wrappers ``iocu_sram_filter`` (fakeram7_256x34),
+``iocu_sram_post`` (fakeram7_64x256) and ``iocu_sram_meta``
+(fakeregfile_64x64). Clock gates sit behind ``iocu_clock_gate``
+(ICGx1_ASAP7_75t_R) and synchronizers behind ``iocu_sync``, whose first flop
+has a fixed name so that the flow can find it. The kit ships a stub for
+fakeram7_64x256 and a model of fakeregfile_64x64 whose ports differ from its
+LEF, so we keep our own simulation models of both.
+
+Flops that need a reset use a synchronous one, because ASAP7 scan flops have
+no asynchronous reset.
+
+Addresses and the filter entry
+==============================
+
+A 40-bit address names a 34-bit line address. Bits [8:6] choose the slice, so
+consecutive lines go to different slices. Inside a slice a line is named by the
+31 bits [39:9] (``addr``), which is the width of every address-match compare.
+The set is ``addr[7:0]`` (address bits [16:9]) and the tag is ``addr[30:8]``
+(bits [39:17]).
+
+.. list-table:: Filter entry, 34 bits
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [22:0]
+     - Tag
+   * - [30:23]
+     - Presence, bit c for core c. An entry with no presence bit set is free.
+   * - [32:31]
+     - LRU rank, 0 for the most recently filled way and 3 for the least
+   * - [33]
+     - Even parity, so the XOR of all 34 bits is 0
+
+Eight slices of four ways and 256 sets track 8,192 lines, twice the 4,096 lines
+of eight 32 KB data caches.
+
+The ranks of the good ways of a set are always distinct. The reset sweep writes
+way w with rank w, presence 0, tag 0 and the matching parity, so a set starts
+as a permutation. An entry is freed by clearing its presence bits only, and it
+keeps its rank. A lookup matches only a good way whose tag is equal and whose
+presence is not 0. When a fill installs a line or sets a bit in an existing entry,
+the touched way gets rank 0 and every good way whose rank was lower than the
+touched way's old rank is incremented. A fill that finds no entry for its line
+takes the free good way with the highest rank, and if there is none, the good
+way with the highest rank becomes the victim. Note that an all-zero sweep would
+leave four ways at rank 0, after which this update never separates them and
+every fill to the set would pick way 0.
+
+Slice operation
+===============
+
+Post buffer
+-----------
+
+A slice holds 32 lines in post slots, used as a circular buffer in arrival
+order. Slot s uses addresses 2s (beat 0) and 2s+1 (beat 1) of the post data RAM
+(fakeram7_64x256, single port) and of the post metadata RAM
+(fakeregfile_64x64, one read and one write port). Data and metadata of a beat
+are written together and read together.
+
+.. list-table:: Metadata word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Beat
+     - Contents
+   * - 0
+     - ``{strb[31:0], 1'b0, addr[30:0]}``
+   * - 1
+     - ``{strb[31:0], 25'b0, attr[6:0]}``, where attr is
+       ``{prot[2:0], cache[3:0]}``
+
+Reads for sends have priority on the post data RAM. A beat in the ingress
+register is written at the next edge if no send reads there and no older beat
+waits. Otherwise it joins a beat queue of four beats, and the head of the queue
+is written at the first edge without a read. This lets sends run every two
+cycles in any slice order. With a fixed hold of the sends instead, a line that
+arrives for the slice being sent costs two cycles one time in eight in random
+slice order, and the output falls to about 2.25 cycles per line.
+
+``rdy_head`` is registered at edge k for a send at edge k+1, and it is 1 only
+when all of these hold for the slice's oldest unsent line:
+
+* Its filter work is complete, so its AMT entry has no pending core.
+* Both of its beats are in the RAM by edge k, because a line whose beat 1 comes
+  late must not be read before it is written.
+* The beat queue cannot overflow.
+
+We derive the last condition from the worst case, in which a beat for this
+slice arrives at every edge. A ``rdy_head`` of 1 at edge k allows a send at
+k+1, which reads at k+2 and k+3, and a send at k-1 may be reading at k and
+k+1, so no beat can be written at edges k to k+3. The beat in the ingress
+register in cycle k-1 and three more can join the queue in that time. The
+condition is therefore that the queue and the ingress register together hold at
+most one beat in the cycle in which ``rdy_head`` is computed. An RTL assertion
+checks that the queue never overflows.
+
+A slot is freed, and ``pc_credit`` pulses, when its beat 1 is read.
+
+Lines that wait for their lookup are taken in order. The newest line's address
+comes from the ingress register. A line that has already left the ingress
+register is looked up from its beat 0 metadata word, which is read into the
+candidate register at an edge without a send read.
+
+Filter pipeline
+---------------
+
+The filter starts one operation every two cycles. In cycle A it chooses a
+candidate, compares it with every AMT entry and every parked notice, and
+presents the set to all four ways. The ways are read at edge A+1. In cycle A+1
+the tags are compared, parity is checked, the hit or victim is chosen and the
+LRU ranks are updated. At edge A+2 the ways that changed are written back and
+any AMT entry is allocated, and A+2 is also the next operation's cycle A. No
+bypass is needed, because the next read comes after the write.
+
+There are two candidates: the oldest line not yet looked up, and one notice
+chosen round robin among the cores whose notices wait and are not parked.
+When both are eligible they take turns.
+
+.. list-table:: Filter operations on line X in set S
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Operation
+     - Effect
+   * - Inbound write
+     - Needs a free AMT entry, and does not start, nor does anything younger,
+       while X matches a victim entry or a parked notice. An entry for X with
+       presence P is freed and cores P are invalidated (cause 0). If any way of
+       S fails parity or ``cfg_broadcast`` is set, all eight cores are
+       invalidated (cause 2) and a good entry for X is freed. Otherwise the
+       lookup misses. The write takes an AMT entry with its pending mask set
+       to the cores invalidated.
+   * - Fill notice, core c
+     - Needs a free AMT entry. An entry for X gets bit c. Otherwise X is
+       installed with bit c, in a free good way or in the victim's way. The
+       victim becomes an AMT entry and its cores are invalidated (cause 1).
+       In a set whose four ways have all failed parity the notice is dropped.
+   * - Evict notice, core c
+     - Clears bit c of the entry for X. A notice that finds no entry or no bit
+       is dropped.
+
+``ntd_valid`` pulses at edge A+3 for a notice applied at A+2, dropped or not.
+
+Address-match table and parking
+-------------------------------
+
+The AMT has AMT_DEPTH entries (16 planned), each holding a valid bit, a kind
+(write or victim), the 31-bit ``addr`` and an 8-bit pending mask. A write's
+entry is allocated at its lookup and freed at its ``bd_valid``. Write entries
+therefore free in order, because ``bd_valid`` is always for the slice's oldest
+posted line. A victim's entry is freed when its pending mask reaches 0. The
+compare of a candidate with every entry is one cycle and stalls the filter
+pipeline, which is why it is done in the cycle before the read.
+
+The notice table has one entry for each core, since each core has one notice
+outstanding, so ``nt_`` needs no back-pressure. A notice whose line matches an
+AMT entry at its first compare is parked and records the matching entries as
+its wait mask. If the write candidate that takes that slot is for the same
+line, the write's new entry joins the wait mask too. Without that, the write
+can miss in the filter, the notice can be released by an older write's
+response while AXI still holds the new write, and the core can then read data
+that the new write is about to overwrite. A parked notice is passed over by
+the round robin until its wait mask is empty, and then proceeds without a
+second compare. Writes to its line that have not been looked up wait behind it,
+so a line that the device rewrites faster than the AXI write latency cannot
+starve the notice.
+
+Victims
+-------
+
+A victim's AMT entry keeps its line tracked until its cores have answered. An
+inbound write to that line waits before its own lookup, in the same way as
+behind a parked notice, and a notice for that line parks on the victim entry.
+
+Invalidates and acknowledgments
+-------------------------------
+
+Entries with cores to invalidate are queued by AMT index in creation order. The
+head is loaded into ``ir_mask``, ``ir_addr`` and ``ir_kind``, and at that
+point the AMT index is pushed into the acknowledgment FIFO of every target
+core. Each core's arbiter in the core port accepts its part of the request on
+its own and returns ``irt_accept[c]``, which clears bit c of ``ir_mask`` at the
+next edge. The next request is loaded only when ``ir_mask`` is 0. The slice
+never needs all eight arbiters to agree in one cycle, so two slices that ask
+the same pair of cores cannot deadlock each other.
+
+``ack_valid[c]`` pops core c's FIFO and clears bit c of that entry's pending
+mask. A slice can have at most one invalidate outstanding to a core for each
+AMT entry, and the core port allows 16 for each core, so each FIFO has
+min(AMT_DEPTH, 16) entries.
+
+Parity
+------
+
+A way that fails parity on a read is poisoned. It is never written again, so
+it fails at every later read until the reset sweep, and no state is kept for
+it. Every inbound write to its set counts it as present in all eight cores,
+while notices and victim choice pass over it. Keeping the way as it is matters,
+because the failed word can no longer say which line it tracks. Treating it as
+a miss would let a write reach memory past a core that holds the line, and
+freeing it would let the LRU choose a corrupt address as a victim.
+
+``err_parity`` pulses for every read that finds a poisoned way, with the set
+and the lowest failing way.
+
+Busy and the clock gate
+-----------------------
+
+Each slice's clock is gated in the spine by its own ``iocu_clock_gate``
+(``u_gate0`` to ``u_gate7``) beside the slice's clock pin. The enable for slice
+s is the OR of register outputs only:
+
+``!rst_station_n | busy[s] | ig_valid[s] | snd_valid[s] | nt_valid[s] | |ack_valid[s] | bd_valid[s] | |irt_accept[s]``
+
+Every slice input that carries an event comes straight from a register in the
+top, so the register that drives the input in cycle k also opens the gate for
+edge k+1, at which the slice takes the input. The reset term keeps the clock
+running through the reset, which the synchronous reset needs. ``scan_mode``
+drives the gate's test enable and forces it open.
+
+``busy`` is a register in the slice that resets to 1 and stays 1 through the
+sweep. After the sweep it is 1 while a notice is in the table, a line waits for
+its lookup or for its beats to be written, the pipeline holds an operation,
+``ir_mask`` is not 0, a send's second read is due, or any output pulse register
+(``pc_credit``, ``ntd_valid``, ``err_parity``, ``ob_valid``) is not 0. The last
+term clears every pulse before the clock stops, because a pulse left high would
+be seen again. The ``ir_mask`` term keeps the slice awake for ``irt_accept``.
+A slice that waits only for ``snd_valid``, ``ack_valid`` or ``bd_valid`` can
+sleep, because those inputs wake it themselves.
+
+Reset sweep
+-----------
+
+When its reset ends, a slice writes the initial entry to all four ways of each
+of the 256 sets, one set a cycle, and then sets ``sweep_done``. All queues and
+tables are empty. The top opens its ports at the edge after all eight slices
+report ``sweep_done``.
+
+Top units
+=========
+
+The ingress port decodes ``ig_hdr[8:6]`` of beat 0 and keeps a counter of free
+post slots for each slice, 32 after the sweep. A line takes a slot when its
+beat 0 enters the port register and gives it back at the slice's
+``pc_credit``. A line whose slice has no free slot waits in the skid buffer.
+The port register holds a one-hot slice valid, the last flag, data, enables,
+``addr`` and ``attr``, and sends the slice number to the merge unit at edge 1.
+The ingress port also checks the header fields.
+
+The merge unit writes each slice number into its order queue at edge 2. The
+queue is 256 deep, eight times 32 slots, so it never fills. It sends to the
+slice at the head of the queue when that slice shows ``rdy_head``, a line
+credit is free and no send was made in the previous cycle. ``snd_valid`` is a
+one-hot register.
+
+The AXI port ORs the eight output buses, which are 0 when idle, and registers
+the result. Beats go into the W FIFO, whose last stage drives ``axi_w*``. The
+AW entry is pushed when beat 1 arrives, with the address from beat 0's
+``ob_info`` and ``ob_slice`` and the attributes from beat 1, and the AW FIFO
+drives ``axi_aw*``. A FIFO of slice numbers is pushed at each AW transfer and
+popped at each response, which sends ``bd_valid`` to that slice and logs a
+nonzero ``bresp``. A line credit goes back to the merge unit once a line's AW
+and last W beat have both been accepted.
+
+The core port captures each core's notice in a register at its first valid
+cycle and routes it to slice ``addr[8:6]``, one notice for each slice in a
+cycle, round robin among the cores. On ``ntd_valid`` it pulses that core's
+``cpu_nt_ready``. Each core has an arbiter that chooses round robin among the
+slices whose ``ir_mask`` has its bit, and only while that core's
+acknowledgment routing FIFO (16 deep) has room. Its output register drives
+``cpu_inv_*``. On the transfer it pulses ``irt_accept[c]`` to the slice and
+pushes the slice number into the FIFO, and each ``cpu_ack`` pops the FIFO and
+pulses ``ack_valid[c]`` to that slice.
+
+An invalidate that comes from a lookup after a fill notice must reach the
+core after that notice has completed, or the core would answer it as if it had
+no fill in flight. As planned, a notice applied at edge A+2 completes at A+5.
+The next operation writes back at A+4, loads ``ir_mask`` at A+5, and the core
+port registers the request at A+6 before its arbiter, so the earliest
+invalidate is transferred at A+8. A station added to the notice-done path must
+keep the completion before that edge.
+
+Ring node and crossings
+-----------------------
+
+The ring node runs on ``clk_ring`` in the south band. It forwards every word
+with one register, tracks whether the next word is a header or data, and holds
+CONFIG, ERROR and ERROR_INFO. Three things cross between the domains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Crossing
+     - Method
+   * - CONFIG to ``clk_core``
+     - Toggle handshake with bundled data that runs all the time. The ring
+       side sends its current CONFIG again each time the previous transfer is
+       acknowledged, so after a reset of either side the core copy soon
+       equals CONFIG.
+   * - Error events to ``clk_ring``
+     - A core-side register collects events. A second running toggle
+       handshake takes a snapshot, with the first parity error's slice, set
+       and way, and the register then keeps only the events of that cycle.
+       The ring side ORs the snapshot into ERROR.
+   * - SWEEP_DONE to ``clk_ring``
+     - Two-flop synchronizer
+
+Each receiver captures whenever its synchronized request differs from its own
+acknowledge and then sets the acknowledge equal to it. This rule recovers from a
+reset of either side alone. The bundled data paths have a 1.0 ns maximum delay,
+which is well inside the two receiver cycles between a request and its capture.
+One round of the handshake takes about 30 ns: 5 ns for the ring-side request
+register, up to 3 ns through the core synchronizer, 1 ns to capture, up to 15
+ns back through the ring synchronizer and 5 ns to launch the next round. The
+100 ns and 200 ns bounds of the interface document cover two rounds with a wide
+margin.
+
+Miss path
+=========
+
+Cycle 0 is the cycle in which beat 0 of a line is accepted, and edge n ends
+cycle n-1. The line below misses and meets no other traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Unit
+     - Step
+   * - 1
+     - Ingress port
+     - Port register drives the ingress bus, and the slice number goes to the
+       merge unit
+   * - 2
+     - Slice
+     - Ingress register takes beat 0, and the merge unit writes its order queue
+   * - 3
+     - Slice
+     - Filter read, beat 0 written to the post RAMs, beat 1 in the ingress
+       register
+   * - 4
+     - Slice
+     - Filter write-back and decision, AMT entry, beat 1 written,
+       ``rdy_head`` registered
+   * - 5
+     - Merge unit
+     - Send register
+   * - 6
+     - Slice
+     - Post RAM read of beat 0
+   * - 7
+     - Slice
+     - Output register drives beat 0 onto the output bus
+   * - 8
+     - AXI port
+     - W output register, ``axi_wvalid`` high in cycle 8
+
+The first W beat is offered in cycle 8, two cycles inside the specification's
+limit of 10. Those two cycles are kept for stations on the send path or the
+output bus if placed timing needs them. A station on the send or ``rdy_head``
+path also delays the slice's next valid ``rdy_head`` after a send, so the merge
+unit must then wait one cycle longer before it sends to the same slice again.
+AW follows one cycle after W beat 0, because its entry is complete only when
+beat 1 brings the attributes.
+
+The ingress bus has no station. A station at mid-spine would send the beats for
+the two southern rows north and then back south, which doubles the bus in the
+southern spine. The port register drives the whole spine in one cycle instead,
+about 420 um to the northern row. On M5 with repeaters every 100 um that is
+about 150 ps of wire, from the kit's 19 ohm/um and 0.17 fF/um, plus the branch
+to each row, well inside the 600 ps input budget of the slice.
+
+Slice ports
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - Gated clock from the slice's clock gate in the spine
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Synchronous reset from the top's station
+   * - ``slice_id``
+     - in
+     - 3
+     - Tied at the top, since every slice is the same hardened block
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - Scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - The slice's four chains. ``scan_out`` is tied to 0 in RTL.
+   * - ``busy``
+     - out
+     - 1
+     - Keeps the slice clock running
+   * - ``sweep_done``
+     - out
+     - 1
+     - 1 once the reset sweep has finished
+   * - ``ig_valid``
+     - in
+     - 1
+     - Beat for this slice
+   * - ``ig_last``
+     - in
+     - 1
+     - 1 on beat 1
+   * - ``ig_data``
+     - in
+     - 256
+     - Beat data
+   * - ``ig_strb``
+     - in
+     - 32
+     - Byte enables
+   * - ``ig_addr``
+     - in
+     - 31
+     - Address bits [39:9], on both beats
+   * - ``ig_attr``
+     - in
+     - 7
+     - ``{prot[2:0], cache[3:0]}``, on both beats
+   * - ``pc_credit``
+     - out
+     - 1
+     - Pulse, one post slot freed
+   * - ``snd_valid``
+     - in
+     - 1
+     - Send command, read the head line now
+   * - ``rdy_head``
+     - out
+     - 1
+     - The oldest unsent line can be sent at the next edge
+   * - ``ob_valid``
+     - out
+     - 1
+     - Output beat valid. Every ``ob_`` output is 0 when not valid.
+   * - ``ob_last``
+     - out
+     - 1
+     - 1 on beat 1
+   * - ``ob_data``
+     - out
+     - 256
+     - Beat data
+   * - ``ob_strb``
+     - out
+     - 32
+     - Byte enables
+   * - ``ob_info``
+     - out
+     - 31
+     - Beat 0: address bits [39:9]. Beat 1: ``{24'b0, attr[6:0]}``.
+   * - ``ob_slice``
+     - out
+     - 3
+     - ``slice_id`` when valid
+   * - ``nt_valid``
+     - in
+     - 1
+     - Notice for this slice
+   * - ``nt_core``
+     - in
+     - 3
+     - Core of the notice
+   * - ``nt_evict``
+     - in
+     - 1
+     - 1 for an evict notice
+   * - ``nt_addr``
+     - in
+     - 31
+     - Address bits [39:9]
+   * - ``ntd_valid``
+     - out
+     - 1
+     - Pulse, the notice of core ``ntd_core`` has been applied
+   * - ``ntd_core``
+     - out
+     - 3
+     - Core of the applied notice
+   * - ``ir_mask``
+     - out
+     - 8
+     - Cores that have not yet accepted the current invalidate. Not 0 means a
+       request.
+   * - ``ir_addr``
+     - out
+     - 31
+     - Address bits [39:9] of the invalidate
+   * - ``ir_kind``
+     - out
+     - 2
+     - Cause, as in ``cpu_inv_data[35:34]``
+   * - ``irt_accept``
+     - in
+     - 8
+     - Pulse for each core, its arbiter has passed the request on
+   * - ``ack_valid``
+     - in
+     - 8
+     - Pulse for each core, acknowledgment of this slice's oldest
+       invalidate to that core
+   * - ``bd_valid``
+     - in
+     - 1
+     - Pulse, write response for this slice's oldest posted line
+   * - ``cfg_broadcast``
+     - in
+     - 1
+     - Core-domain copy of CONFIG.BROADCAST
+   * - ``err_parity``
+     - out
+     - 1
+     - Pulse, a way failed parity on a read
+   * - ``err_set``
+     - out
+     - 8
+     - Its set
+   * - ``err_way``
+     - out
+     - 2
+     - Its way
+
+Every slice input except ``cfg_broadcast``, ``slice_id`` and the scan inputs
+comes straight from a register in the top, and every slice output straight
+from a register in the slice.
+
+The boundary timing follows the miss path. The top's port register drives
+``ig_`` at edge 1 and the slice captures it at edge 2. For ``snd_valid``
+registered at edge n, the slice reads the post RAMs at n+1 and n+2, drives
+``ob_`` with beat 0 in cycle n+2 and beat 1 in cycle n+3, and the AXI port
+registers them at n+3 and n+4. ``rdy_head`` registered at edge k is for a send
+at k+1, and after a send in cycle n the ``rdy_head`` of edge n+1 already
+describes the next line. An ``irt_accept[c]`` pulse in cycle k clears
+``ir_mask[c]`` at edge k+1, so the core port must not grant the same request
+in cycle k. ``ack_valid`` and ``bd_valid`` are pulses of one cycle.
+
+Port budgets
+------------
+
+The slice constraints give each port the part of the 1,000 ps cycle that is
+used outside the slice, counted from the slice's mean clock arrival. Minimum
+delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 44
+
+   * - Ports
+     - Input
+     - Output
+     - Reason
+   * - ``ig_*``
+     - 600
+     -
+     - Port register in the south band drives up to 420 um of spine
+   * - ``snd_valid``
+     - 450
+     -
+     - Send register at mid-spine. The slice needs 550 ps to the post RAM
+       enables and address.
+   * - ``nt_*``, ``irt_accept``, ``ack_valid``, ``bd_valid``,
+       ``cfg_broadcast``, ``rst_core_n``, ``slice_id``
+     - 500
+     -
+     - Registers in the north band or the spine, repeated in the channels
+   * - ``ob_*``
+     -
+     - 550
+     - OR-merge of eight slices and up to 420 um of spine to the AXI port
+       register
+   * - ``ir_*``
+     -
+     - 550
+     - Core links over the slice columns to the north band, then the
+       arbiters
+   * - ``rdy_head``, ``pc_credit``, ``ntd_*``, ``sweep_done``, ``err_*``
+     -
+     - 500
+     - Merge unit at mid-spine, ingress port, core port and error collector
+   * - ``busy``
+     -
+     - 600
+     - Clock gate enable beside the clock pin, ORed with the wake terms
+
+In shift mode every port has 4,000 ps of a 10,000 ps period, and in functional
+mode ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
+
+The ``busy`` budget is set by the gate. The enable must be stable before the
+gate's next clock edge, which reaches the gate earlier than the slice's
+registers by the slice's insertion delay, about 150 ps. From the 600 ps outside
+the slice we take those 150 ps, about 50 ps of gate setup and about 100 ps for
+the OR and the short wire, which leaves about 300 ps of margin.
+
+Timing budgets
+==============
+
+Filter read-modify-write
+------------------------
+
+The path from the way outputs through the tag compare, parity check, hit and
+victim choice and LRU update to the way inputs has one cycle. The kit's views of
+fakeram7_256x34 give 218 ps from clock to output and 50 ps of setup, and both
+carry the 10% derate of a typical-only view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - Period
+     - 1,000
+   * - Clock to output, 218 ps with 10% derate
+     - -240
+   * - Setup at the way inputs, 50 ps with 10% derate
+     - -55
+   * - Setup uncertainty
+     - -30
+   * - Left for logic and wire
+     - 675
+   * - After 5% OCV on that logic
+     - about 640
+
+The two columns of ways face each other across the filter logic, so the wires
+of this path stay inside a strip about 18 um wide. The same RAMs need 55 ps of
+hold with the derate, so the flops that drive them directly get hold buffers.
+
+Credit loops
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Loop
+     - Size
+     - Derivation
+   * - Post slots
+     - 32 a slice
+     - Set by the 64 beats of the post data RAM. A miss holds its slot for
+       about 8 cycles, while a slice receives a line every 16 cycles of an even
+       stream, so the slots serve to hide acknowledgment latency. At full rate
+       32 slots hide about 16 x 32 = 512 cycles of a hit's wait, less the lines
+       already waiting.
+   * - Line credits
+     - 4
+     - A send at edge n takes a credit. Its AW and last W beat are accepted at
+       n+5 with the slave ready, the return is registered at n+5 and counted at
+       n+6, so a send at n+7 can reuse it. With a station on the return path
+       the loop is 8 cycles. Sends every two cycles need loop/2 = 4 credits.
+       A ninth cycle in the loop would need a fifth credit, a 10-beat W FIFO
+       and a 5-line AW FIFO.
+   * - W FIFO
+     - 8 beats
+     - Two beats for each credit, counting the output register, so it never
+       overflows when ``axi_wready`` is low
+   * - AW FIFO
+     - 4 lines
+     - One for each credit
+   * - Response tracking
+     - 8 x AMT_DEPTH
+     - Every line between its AW transfer and its response holds an AMT entry
+       in its slice, so the FIFO cannot overflow. 128 entries of 3 bits as
+       planned.
+   * - Acknowledgment routing
+     - 16 a core
+     - The arbiter grants only while the FIFO has room. At full rate in
+       BROADCAST mode a core gets an invalidate every two cycles, so 16 covers
+       answers within 32 cycles, and lines wait for eight answers anyway.
+   * - Beat queue
+     - 4 beats
+     - Derived under Post buffer
+
+The AMT depth also sets how much write-response latency the block hides. A
+slice of an even stream gets a line every 16 cycles and holds each entry from
+the lookup to the response, so 16 entries cover about 16 x 16 - 12 = 244
+cycles of response latency, and 8 entries about 116.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - func period
+     - shift period
+     - Use
+   * - ``clk_core``
+     - 1.0 ns
+     - 10 ns
+     - LPDDR5X-8000 CK, every slice and the top datapath
+   * - ``clk_ring``
+     - 5.0 ns
+     - 10 ns
+     - Ring node, asynchronous to ``clk_core``
+
+In ``func`` the two clocks are asynchronous, and every crossing has a 1.0 ns
+maximum delay with ``-ignore_clock_latency`` and no hold check. In ``shift``
+``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns, and every clock
+gate is open. Uncertainty is 30 ps for setup and 8 ps for hold in both modes.
+Setup is timed at SS, 0.63 V and 100 C with OCV, and hold at SS and FF.
+
+Each reset is asynchronous at its pin and passes a two-flop ``iocu_sync`` in
+its own domain. The core reset then passes a station at mid-spine and a station
+beside each slice and top unit, so every unit leaves reset at the same edge.
+The slice registers its reset once more at its pin, so it needs two gated edges
+inside the reset, and the gate enable's reset term provides them. The
+port-open flag falls at the edge after the synchronizer output falls, before
+any unit is reset, and rises at the edge after all eight slices report
+``sweep_done``. The minimum reset lengths, and their derivation, are in the
+interface document, section Resets.
+
+Scan
+====
+
+Scan is full scan with four chains in each slice and eight in the top, 40 in
+all, each with its own ``scan_in`` and ``scan_out`` pin. Chains stay within one
+clock domain and one level, so no lockup latch is needed. The top's seven
+``clk_core`` chains are ``scan_in[38:32]`` and its ``clk_ring`` chain is
+``scan_in[39]``.
+
+.. list-table:: Planned flop counts
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Flops
+     - Chains
+   * - Slice
+     - about 3,800
+     - 4 of about 960. The beat queue (1,310), AMT (656), acknowledgment FIFOs
+       (512) and notice table (400) are the largest parts.
+   * - Top, ``clk_core``
+     - about 6,500
+     - 7 of about 930. The W FIFO (2,312), order queue (768) and skid buffer
+       (706) are the largest parts.
+   * - Top, ``clk_ring``
+     - about 200
+     - 1
+
+The counts are for AMT_DEPTH 16 and are redone at the first synthesis. At depth
+24 the slice grows to about 4,250 flops, and its chains to about 1,060.
+
+Floorplan
+=========
+
+Data flows from the south edge up the spine to the slices and on to the north
+edge. The ingress, ring and scan pins are on the south edge, and the AXI master
+and the core channels on the north edge, facing the core cluster. Slice s
+stands in row s/2, with row 0 southmost. Even slices stand west of the spine in
+R0 with their pins on the east edge, and odd slices east of it in MY, so one
+pin order serves both.
+
+Slice outline
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area, um2
+   * - Standard cells, 22,000 cells (the specification's estimate)
+     - about 3,000
+   * - Four fakeram7_256x34 of 8.93 x 42.0 um
+     - 1,500
+   * - One fakeram7_64x256 of 33.25 x 46.8 um
+     - 1,556
+   * - One fakeregfile_64x64 of 8.36 x 28.0 um
+     - 234
+   * - Total
+     - 6,290
+   * - Outline at 54% utilization
+     - 11,650
+
+We plan an outline of 110.592 um by 105.3 um (390 rows of 0.27 um), which is
+11,645 um2. The width is a multiple of 0.432 um, which suits both the 0.054 um
+site and the 0.048 um M5 pitch. The outline is set again at RTL freeze from the
+synthesized cell area.
+
+Every SRAM has its signal pins on one edge. Rows shorter than 14 um beside a
+macro get no taps, so every macro is either flush with an edge or has at least
+14 um of rows beside it, which with the 2 um row halo means a gap of 18 um
+between two macros. Across a west slice, from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Item
+     - Width, um
+     - Placement
+   * - Outer filter column, ways 0 and 1
+     - 8.93
+     - Flush with the west edge, MY so that the pins face east
+   * - Filter logic
+     - 18.5
+     - Tag compare, parity, LRU and write data
+   * - Inner filter column, ways 2 and 3
+     - 8.93
+     - R0, pins facing west across the filter logic
+   * - AMT, notice table, invalidate tracking
+     - 18.5
+     -
+   * - Post data RAM above post metadata RAM
+     - 33.25
+     - MY, pins facing the spine, east faces aligned
+   * - Ingress register, beat queue, output register
+     - 22.48
+     - Between the post RAMs and the slice pins
+
+The two ways of a column abut vertically, 84 um in all, and are centred in the
+height of the slice, so no row is cut between them. The post data RAM is
+centred on the middle of the east edge, from y = 29.25 um to 76.05 um, and the
+metadata RAM sits directly below it. Its pins then cover both the ingress half
+and the output half of the edge.
+
+Slice pins
+----------
+
+All slice pins are on the east edge, on M4 at a pitch of 0.096 um (every second
+track). MY mirrors only x, so the order from south to north is the same for
+both mirror images.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - From the south end
+     - Pins
+     - Contents
+   * - Static and test
+     - about 30
+     - ``scan_*``, ``rst_core_n``, ``slice_id``, ``cfg_broadcast``,
+       ``sweep_done``, ``err_*``
+   * - Ingress
+     - 328
+     - ``ig_valid``, ``ig_last``, ``ig_addr``, ``ig_attr``, then data and
+       enables byte by byte
+   * - Middle
+     - 5
+     - ``pc_credit``, ``clk_core``, ``busy``, ``snd_valid``, ``rdy_head``, next
+       to the clock gate and facing the merge unit
+   * - Output
+     - 324
+     - Data and enables byte by byte, then ``ob_info``, ``ob_last``,
+       ``ob_valid``, ``ob_slice``
+   * - Core links
+     - about 100
+     - ``nt_*``, ``ntd_*``, ``ir_*``, ``irt_accept``, ``ack_valid``,
+       ``bd_valid``
+
+About 790 pins take about 76 um of the 105.3 um edge. The ingress group fits in
+the southern half and the output and core-link groups in the northern half,
+with the clock pin at the middle.
+
+Die
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Size, um
+     - Derivation
+   * - Spine
+     - 40.176
+     - About 800 wires at the busiest point (ingress bus 335, output bus 324,
+       sends, head-ready, credits, scan and status) against 837 M5 and 627 M7
+       tracks, about 55% used
+   * - South and north bands
+     - 35.04 each
+     - The AXI and core ports at about 50% density, and a multiple of the
+       0.048 um M4 pitch so that the slice pins sit on the top's tracks
+   * - Channels between rows
+     - 9.9
+     - At most 10 um. They carry the core-link repeaters.
+   * - Row pitch
+     - 115.2
+     - Slice height and channel, twelve times the M8 pitch over the slices
+   * - Die
+     - 261.36 x 520.98
+     - Two slices and the spine across, four rows and two bands up
+
+Slice row r starts at y = 35.04 + 115.2 r, the west slice at x = 0 and the east
+slice at x = 150.768.
+
+Routing layers
+--------------
+
+Slices route signals on M1 to M5. The top routes on M1 to M7 and uses only M6
+and M7 over the slices. The ingress and output buses run up the spine on M5 and
+M7 with repeaters in the spine. The core links, about 100 wires for each slice,
+run from the north band over the slice columns on M7, with repeaters in the
+channels, and turn into the spine on M6 at their pins, so they stay out of the
+spine. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+The slice grid has M1 and M2 rails along the rows and VDD and VSS straps on
+M5, which also cross the SRAMs' M4 supply pins. The M5 straps are the slice's
+supply pins. The top grid is a mesh of M8 (horizontal) and M9 (vertical) with
+stacked vias down to the slices' M5 straps and to the top's own M5 straps,
+which feed its rails in the spine and the bands. Over the slices the M8 pitch is
+9.6 um, so the row pitch of 115.2 um puts the top's vias at the same place in
+every slice. Power enters at bumps on a 50 um grid over the die, VDD and VSS
+alternating, each bump one source point on the M9 stripe of its net.
+
+The specification allows 2.5% static drop on each rail, which is 17.5 mV of the
+0.7 V supply. We give 2.0% (14.0 mV) to the top, from the bumps to the vias on
+the slices' straps, and 0.5% (3.5 mV) to each slice, from those vias to its
+cells and macro pins. The two parts add up only if the slice is fed where the
+top feeds it, so the slice's IR run takes its sources at the top's via
+positions and not along the whole length of its M5 pins. The drop along a strap
+between two vias grows with the square of their spacing. Over the metadata RAM
+at 2.5 mW the design review estimated 3.5 mV with vias every 13 um, the whole slice
+share, so at 9.6 um it is about 3.5 x (9.6 / 13)^2 = 1.9 mV, which leaves about
+1.6 mV for the rails and vias. If the slice run shows more, the M5 straps over
+the SRAMs are widened. The IR runs take each fakeram7_256x34 at 1.5 mW and each
+other SRAM at 2.5 mW, 11 mW for each slice.
+
+AMT depth
+=========
+
+The AMT depth moves the slice size more than any other parameter. It is 16 as
+planned, and the specification accepts 8 to 24. We set it after the first
+synthesis: with N cells counted at depth 16 and c cells for each AMT entry
+(entry, compare and wait-mask logic, taken from the synthesis report), the depth
+is the one in 8 to 24 nearest to 16 + (22,000 - N) / c, which brings the slice
+nearest the estimate of 22,000 cells. Each entry costs about 130 cells, so the
+range covers about 1,000 cells either way. The one-cycle compare against every
+entry is the path to watch as the depth grows.
+
+Estimates
+=========
+
+Every SRAM view in the kit is typical-only (0.7 V, 25 C). Timing through the
+SRAMs therefore carries the 10% derate on top of OCV, and every timing, power
+and IR figure that rests on them, at either level, is an estimate. This holds
+for the slice's own Liberty as well, since its arcs into and out of the SRAMs
+come from those views.

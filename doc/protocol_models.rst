@@ -1,0 +1,413 @@
+===============
+Protocol models
+===============
+
+We check the snoop filter protocol with two small Murphi models in ``model/``,
+at the smallest sizes at which requests collide. ``protocol.m`` follows the
+messages between the cores, one slice and memory, and takes each message as
+one atomic step. ``pipeline.m`` follows the same slice one clock edge at a
+time, with the tables and timing of the design plan (section Slice operation),
+and lets the cores, the core port and AXI act at any time between edges. Both
+models run under Rumur, which explores every reachable state, and both use the
+same core behaviour, the core rules of the interface document (section
+Obligations of the cores and peers).
+
+Running them
+============
+
+``model/run_models.sh [build_dir] [model.CONSTANT=value ...]`` builds and
+checks both models, and ``make model`` runs it. The build folder defaults to
+``build/model``. For each model the script has ``rumur`` (Debian package
+``rumur``) write a C verifier, compiles it with ``cc -O2 -mcx16 -lpthread``
+and runs it with four threads and a limit of 300 s. It prints one line for
+each model and exits non-zero on a property violation, a deadlock, a cover
+that was not reached, a verifier error, a missing tool or the time limit. A
+model that needs more than 300 s must be cut down, not given more time.
+
+Each model keeps its sizes and a known-bug switch ``BUG`` as constants at its
+top. Arguments change them in a copy in the build folder, and only the models
+named are then checked. For example, this repeats the first pipeline
+counterexample below:
+
+.. code-block:: sh
+
+   model/run_models.sh build/model pipeline.BUG=1
+
+The message model
+=================
+
+Every step of ``protocol.m`` is one message or one local action.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - What is modelled
+   * - Ingress
+     - Writes arrive one at a time to any line, in order, each with a sequence
+       number.
+   * - Filter
+     - One set of the slice, with a tag and presence bits in each way. A free
+       way has no presence bit. One way may fail parity at any time, after
+       which it holds nothing and is never written.
+   * - Filter operations
+     - A write lookup on the oldest line not yet looked up, and the
+       application of one core's notice, each as one step with the effects in
+       the design plan (section Filter pipeline). A notice that matches an AMT
+       entry parks first, as a step of its own.
+   * - AMT
+     - Write and victim entries with their pending masks. A write entry is
+       freed by its write response, a victim entry when its last
+       acknowledgment arrives. Every free clears that entry from the parked
+       notices' wait masks.
+   * - Invalidates
+     - The queue of AMT indices, the request register with its core mask,
+       acceptance by each core on its own, and each core's acknowledgment FIFO
+       in the slice.
+   * - Cores
+     - Each line of each core is invalid, waiting for its fill notice, ready
+       to read (notice complete, read not yet sent), waiting for fill data,
+       clean, dirty, or being written back for an eviction or for an
+       invalidate. A core answers invalidates in arrival order under rule 3,
+       including the fill window of review cases R2-3 and R2-4.
+   * - AXI and memory
+     - A line is sent when it is the oldest unsent line and its pending mask
+       is empty. Memory takes lines in sending order, and responses return in
+       that order.
+
+The notice handshake completes in the step that applies the notice, since
+ready means done, and the slice applies an acknowledgment in the step that
+sends it. The pipeline model below checks that the real latencies keep these
+orders.
+
+Data is tracked without version numbers. Each fill in flight, copy and
+write-back carries a flag that is set when an inbound write to its line
+reaches memory. The flag is the same as "older than memory", because memory's
+version changes only when an inbound write reaches it. Core write-backs update
+memory but do not mark other cores' copies, since coherence among the cores
+is the cluster's own job.
+
+The pipeline model
+==================
+
+``pipeline.m`` holds the slice's registers and tables and changes them only at
+a clock edge. Every decision at an edge is computed from the registers of the
+cycle before it, and the new values are written together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Table or register
+     - Contents in the model
+   * - Filter set
+     - As in the message model
+   * - AMT
+     - Kind, line and pending mask of each entry
+   * - Notice table
+     - One entry for each core, with kind, line, parked flag and wait mask
+   * - Line order
+     - Unsent lines in arrival order, each with its lookup flag and AMT index
+   * - B order
+     - AMT indices of sent lines in sending order, popped by ``bd_valid``
+   * - Invalidate queue, request
+     - AMT indices in creation order, ``ir_mask`` and ``ir_index``
+   * - Acknowledgment FIFOs
+     - One for each core, pushed when a request is loaded
+   * - Operation register
+     - The operation between its compare and its write-back, with its
+       reserved AMT index
+   * - Notice done
+     - The core applied at A+2, ``ntd_valid`` at A+3
+
+The timing follows the design plan. In cycle A the write candidate and one
+notice candidate are compared with the AMT and the parked notices, and the
+operation and any parking are registered at edge A+1. The read and the
+decision are done together at edge A+2, with the write-back and the AMT
+allocation, because nothing can change the set between A+1 and A+2. The next
+compare is in cycle A+2 and sees that write-back. ``ntd_valid`` is registered
+at A+3, and the core sees its notice complete at A+4, one register later in
+the core port. ``ack_valid``, ``irt_accept`` and ``bd_valid`` are registered
+pulses that act at the next edge, so a free can meet a compare in the same
+cycle. A new request is loaded into ``ir_mask`` at the edge after it reads 0,
+with no bypass from the queue.
+
+Which notice is the candidate, and whether the write or the notice takes the
+slot when both may go, is left free at every edge. That covers round robin and
+alternation in any phase. A notice candidate is compared in every cycle in
+which it is the candidate, and parks on a match whether the slot then goes to
+the write or stays empty. The victim is any good way of a full set, which
+covers every state of the LRU ranks. An edge that would change nothing is
+left out, as the slice clock gate would stop it, so that a slice that is
+stuck shows up as a deadlock.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Model
+     - Cores
+     - Lines
+     - Ways
+     - AMT entries
+     - Writes
+     - Notices
+   * - ``protocol.m``
+     - 2
+     - 3
+     - 2
+     - 2
+     - 3
+     - 3
+   * - ``pipeline.m``
+     - 2
+     - 2
+     - 1
+     - 3
+     - 3
+     - 3
+
+All lines are in one set of one slice. Writes and notices are totals for a
+run, so every run ends. At most one way fails parity. Cores, lines, ways and
+AMT indices are symmetric (Murphi scalarsets), and every field of a free entry
+or an empty slot is undefined, which keeps the state count down.
+
+Properties
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - How it is checked
+   * - Ownership
+     - Invariant in every state: a core with a fill in flight, a copy or a
+       write-back in flight has its presence bit in a good way, or the set has
+       a failed way, or an AMT entry for the line still waits for that core's
+       acknowledgment.
+   * - Data
+     - Invariant: no clean or dirty copy is older than memory. A fill that
+       returns older than memory is an error, because the core uses it once.
+       A core write-back that reaches memory after a newer inbound write is an
+       error.
+   * - Order
+     - Memory receives lines in ingress order. Each acknowledgment must match
+       the line and AMT entry of the oldest unanswered invalidate of its core.
+       A write response must free the oldest sent line's entry, which must be
+       a write with nothing pending.
+   * - Deadlock
+     - Every run ends because writes and notices are counted. A final state
+       in which any line, notice, invalidate or write-back is still open is
+       reported as a deadlock.
+   * - Unexpected messages
+     - An acknowledgment with no invalidate outstanding, an acknowledgment for
+       an entry that does not wait for it, a response with no line
+       outstanding, a notice done with no notice outstanding and an invalidate
+       accepted twice are errors.
+   * - Overflow
+     - Pushing a full invalidate queue, acknowledgment FIFO, B order or core
+       inbox, and allocating an AMT entry that is not free, are errors.
+   * - Collisions reached
+     - Cover properties name the collisions that each run must reach, such as
+       a write hitting a held line, a victim held by a core, a notice parked
+       behind a write and behind a victim, a write stalled behind a parked
+       notice, and an invalidate waiting for a fill or a write-back. A cover
+       that is never reached fails the run.
+
+Results
+=======
+
+These runs used Rumur 2025.02.02 and GCC 12.4 with four threads, and every
+cover was reached in each passing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 10 10
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``protocol.m`` as committed
+     - 5,052,862
+     - 29,012,866
+     - 76 s
+     - pass
+   * - ``pipeline.m`` as committed
+     - 4,640,027
+     - 37,745,606
+     - 102 s
+     - pass
+   * - ``protocol.CORES=3 protocol.WRITES=2``
+     - 3,261,803
+     - 19,735,327
+     - 65 s
+     - pass
+   * - ``pipeline.CORES=3 pipeline.AMT_DEPTH=2 pipeline.WRITES=2``
+     - 3,785,221
+     - 32,076,018
+     - 88 s
+     - pass
+
+Each known bug below was switched on once and failed as expected. With four
+threads the number of states explored before the first error varies a little
+from run to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Switch
+     - Bug
+     - First failure
+   * - ``protocol.BUG=1``
+     - A core answers an invalidate while its fill is in flight (review
+       cases DR-2 and R2-4)
+     - ownership invariant, after 2,074 states
+   * - ``protocol.BUG=2``
+     - A core sends its evict notice before its write-back has its response
+       (DR-2)
+     - ownership invariant, after 6,382 states
+   * - ``protocol.BUG=3``
+     - A core holds its answer while its own fill notice for the line waits
+       to complete
+     - deadlock, after 1,118 states
+   * - ``pipeline.BUG=1``
+     - The parking rule without the R2-1 fix
+     - stale fill used, after 428,261 states
+   * - ``pipeline.BUG=2``
+     - A wait mask written at parking keeps an entry freed at that edge
+     - deadlock, after 549,868 states
+   * - ``pipeline.BUG=3``
+     - The core port may complete a notice after an invalidate from a later
+       lookup
+     - ownership invariant, after 5,589 states
+
+Findings and decisions
+======================
+
+With the rules of the design plan and the interface document, and the
+decisions below, neither model found a violation at the sizes above. The
+known-bug runs show which rules carry the weight. These are the points where
+the models needed a decision, and each must be stated in the specification.
+
+1. A wait mask written when a notice parks leaves out every AMT entry freed at
+   that same edge, by a write response or by the last acknowledgment of a
+   victim. The compare in cycle A still sees the entry, and if its bit entered
+   the wait mask nothing would ever clear it. The notice would wait for ever,
+   and so would every younger write to its line (``pipeline.BUG=2``).
+2. The R2-1 fix is needed even when the older write's response arrives in the
+   very cycle of the compare. In the counterexample the notice parks on W1
+   while W1 is being freed, W2 takes the slot, and without the fix the notice
+   goes ahead two operations later with nothing to wait for
+   (``pipeline.BUG=1``). With the fix the notice waits for W2.
+3. A notice candidate is compared, and parked on a match, in every cycle in
+   which it is the candidate, whether the slot goes to the write or to no one.
+   The R2-1 rule then applies to the write that takes that slot.
+4. A core answers at once an invalidate for a line whose fill notice has not
+   yet completed, because that fill is not in flight. If it held the answer
+   until the fill, the notice would stay parked behind the write that sent the
+   invalidate, and that write waits for the answer (``protocol.BUG=3``). The
+   counterexample uses a way that failed parity, and BROADCAST gives the same
+   case. Rule 3 implies this, and it should be said outright.
+5. The notice handshake must reach the core before any invalidate that a later
+   lookup raises for that core (``pipeline.BUG=3``). The design plan keeps
+   this with two edges to spare (section Top units), and the model keeps it
+   with one, since it lets the core take an invalidate in the cycle after
+   ``ir_mask`` is loaded.
+6. A core stops using a clean line before it sends the evict notice for it,
+   as it does for a dirty line once its write-back has its response. A copy
+   kept after the notice is applied has no presence bit.
+
+The models choose the victim freely among the good ways and do not check the
+LRU ranks. The design plan keeps the ranks a permutation (section Addresses
+and the filter entry), which is a matter of hit rate, not of correctness.
+
+Directed tests for the testbench
+================================
+
+Each counterexample gives one directed test. X is address ``0x00_0002_0000``
+(slice 0, set 0, tag 1). D0 is memory's data for X at the start, and D1 and D2
+are the data of inbound writes. The bench core models obey the core rules, so
+each test checks that the IOCU leaves them nothing to get wrong. Every test
+also runs the scoreboard's data and order checks, and a test that does not
+finish within its bound fails.
+
+``test=late_read`` (``protocol.BUG=1``, R2-4)
+   Core 0 sends a fill notice for X and ``cpu_nt_ready[0]`` completes it.
+   Core 0 holds its memory read for 40 cycles. An inbound write of D1 to X is
+   accepted at ``ig_``. Expect ``cpu_inv_valid[0]`` for X with cause 0. Core 0
+   answers only after its fill returns D0 and it has used it once. Check that
+   the AW and first W beat for X come after that ``cpu_ack_valid[0]``, and
+   that core 0's next fill of X reads D1.
+
+``test=late_evict`` (``protocol.BUG=2``, DR-2)
+   Core 0 fills X, stores to it and starts its write-back, whose response the
+   bench memory holds for 30 cycles. An inbound write of D1 to X is then
+   accepted. Expect ``cpu_inv_valid[0]`` for X with cause 0, since core 0 is
+   still present. Core 0 answers after the write-back's response and sends no
+   evict notice for X, or sends one that completes only after the write's
+   response. Check that the AW for X comes after ``cpu_ack_valid[0]`` and that
+   memory ends with D1.
+
+``test=park_broadcast`` (``protocol.BUG=3``)
+   Set CONFIG.BROADCAST through the ring, or poison a way of set 0 through the
+   RAM model. Accept an inbound write of D1 to X, and in the next cycles let
+   cores 0 and 1 send fill notices for X. Expect an invalidate of X with
+   cause 2 to all eight cores, which answer at once. Check that the write goes
+   out, that ``cpu_nt_ready[0]`` and ``cpu_nt_ready[1]`` come only after its
+   response, and that both cores then read D1.
+
+``test=park_race`` (``pipeline.BUG=1``, R2-1)
+   Accept an inbound write W1 of D1 to X and let its AW and W go out. Accept a
+   second write W2 of D2 to X, and let core 0 send a fill notice for X so that
+   the notice and W2 are candidates in the same cycle. Return W1's response in
+   that same cycle or earlier, and then hold ``axi_awready`` low for 50
+   cycles. Expect either ``cpu_nt_ready[0]`` only after W2's response, or an
+   invalidate of X to core 0 before W2's AW. Core 0's read after its notice
+   completes must return D2 unless it was invalidated. Sweep the offset of the
+   notice against W2's beat 0 and against W1's response over six cycles each
+   way, because the collision is exact to the cycle.
+
+``test=park_release_edge`` (``pipeline.BUG=2``)
+   Accept an inbound write W1 to X and let it go out, holding its response.
+   Let core 0 send a fill notice for X, and return W1's response at each
+   offset from three cycles before to three cycles after the notice reaches
+   the slice. Accept a third write W3 to X after the notice. Expect
+   ``cpu_nt_ready[0]`` within 20 cycles of W1's response at every offset, and
+   W3's AW after it.
+
+``test=fill_then_hit`` (``pipeline.BUG=3``)
+   Let core 0 send a fill notice for X, and two cycles later accept an inbound
+   write to X, so that its lookup is the next filter operation after the
+   notice. Check that ``cpu_nt_ready[0]`` comes at an earlier edge than the
+   transfer on ``cpu_inv_valid[0]`` for X, and that the write goes out only
+   after core 0's fill has returned and it has answered.
+
+What the models leave out
+=========================
+
+* Only one slice, so crossed grants between slices (DR-4), the merge unit,
+  the AXI port's FIFOs and credits and the top's acknowledgment routing FIFOs
+  are not modelled. The core port is a fixed register for notice completion
+  and a free delay for invalidates.
+* The post buffer, the beat queue and ``rdy_head`` (R2-2 and R2-5), ``busy``
+  and the slice clock gate (R2-6), resets and the sweep (rule 9), the ring,
+  CONFIG.BROADCAST, byte enables and the ``ig_`` beats. A line is sent once
+  its pending mask is empty.
+* The LRU ranks, as said above, and the parity bit itself. A parity failure
+  is a way that holds nothing from then on.
+* Coherence among the cores, and ordering of a core's own reads and writes
+  other than its fills and write-backs.
+* Runs longer than the write and notice totals. The R2-3 livelock needs many
+  rounds of fills and has no bad state to find, so it is excluded by the core
+  rule rather than checked.
+* Sizes above those in the tables. Two cores, one or two ways and three
+  writes are enough for every collision named under Properties, and the
+  three-core runs add a victim held by two cores while a third fills.

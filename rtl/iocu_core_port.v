@@ -1,0 +1,289 @@
+// Core port: notice routing, invalidate arbiters and acknowledgment routing
+//
+// Each core's notice is captured at its first valid cycle and sent to the slice
+// that owns its line, one notice per slice per cycle, with the cores taken in
+// round robin. cpu_nt_ready pulses when that slice reports the notice applied.
+// Invalidate requests are registered in the north band, and each core's arbiter
+// picks among the slices that request it. A queue of slice numbers for each core
+// routes the acknowledgments back in issue order.
+module iocu_core_port (
+  input              clk,
+  input              rst_n,
+  input              ports_open,
+
+  input      [7:0]   cpu_nt_valid,
+  output reg [7:0]   cpu_nt_ready,
+  input      [319:0] cpu_nt_data,
+  output reg [7:0]   cpu_inv_valid,
+  input      [7:0]   cpu_inv_ready,
+  output     [287:0] cpu_inv_data,
+  input      [7:0]   cpu_ack_valid,
+  output     [7:0]   cpu_ack_ready,
+
+  output reg [7:0]   nt_valid,
+  output reg [23:0]  nt_core,
+  output reg [7:0]   nt_evict,
+  output reg [247:0] nt_addr,
+  input      [7:0]   ntd_valid,
+  input      [23:0]  ntd_core,
+
+  input      [63:0]  ir_mask,
+  input      [247:0] ir_addr,
+  input      [15:0]  ir_kind,
+  output reg [63:0]  irt_accept,
+  output reg [63:0]  ack_valid,
+
+  output reg         err_notice
+);
+
+  genvar c;
+  genvar s;
+
+  // notice capture, one register per core
+  reg  [7:0]  notice_held;
+  reg  [7:0]  notice_routed;
+  reg  [33:0] notice_line [0:7];
+  reg  [7:0]  notice_evict;
+  wire [7:0]  notice_capture;
+  wire [7:0]  notice_reserved;
+  wire [7:0]  notice_granted;
+  wire [7:0]  notice_done;
+  wire [63:0] route_request;
+  wire [63:0] route_grant;
+
+  generate
+    for (c = 0; c < 8; c = c + 1) begin : gen_notice
+      wire [39:0] data;
+      wire [7:0]  granted_by_slice;
+      wire [7:0]  done_by_slice;
+
+      assign data = cpu_nt_data[40*c +: 40];
+      assign notice_capture[c] = ports_open & cpu_nt_valid[c] & ~notice_held[c] & ~notice_routed[c] & ~cpu_nt_ready[c];
+      assign notice_reserved[c] = (data[5:1] != 5'd0);
+
+      always @(posedge clk) begin
+        if (notice_capture[c]) begin
+          notice_line[c] <= data[39:6];
+          notice_evict[c] <= data[0];
+        end
+      end
+
+      for (s = 0; s < 8; s = s + 1) begin : gen_slice
+        assign route_request[8*s + c] = notice_held[c] & (notice_line[c][2:0] == s);
+        assign granted_by_slice[s] = route_grant[8*s + c];
+        assign done_by_slice[s] = ntd_valid[s] & (ntd_core[3*s +: 3] == c);
+      end
+
+      assign notice_granted[c] = (granted_by_slice != 8'd0);
+      assign notice_done[c] = (done_by_slice != 8'd0);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          notice_held[c] <= 1'b0;
+          notice_routed[c] <= 1'b0;
+          cpu_nt_ready[c] <= 1'b0;
+        end else begin
+          notice_held[c] <= notice_capture[c] | (notice_held[c] & ~notice_granted[c]);
+          notice_routed[c] <= (notice_held[c] & notice_granted[c]) | (notice_routed[c] & ~notice_done[c]);
+          cpu_nt_ready[c] <= ports_open & notice_done[c];
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      err_notice <= 1'b0;
+    else
+      err_notice <= ((notice_capture & notice_reserved) != 8'd0);
+  end
+
+  // notice routing, one arbiter per slice
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : gen_route
+      wire [7:0]  request;
+      wire [7:0]  grant;
+      wire [2:0]  grant_index;
+      reg  [30:0] chosen_addr;
+      reg         chosen_evict;
+      integer     k;
+
+      assign request = route_request[8*s +: 8];
+      assign route_grant[8*s +: 8] = grant;
+
+      iocu_arbiter u_arbiter (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .request     (request),
+        .advance     (request != 8'd0),
+        .grant       (grant),
+        .grant_index (grant_index)
+      );
+
+      always @(*) begin
+        chosen_addr = 31'd0;
+        chosen_evict = 1'b0;
+        for (k = 0; k < 8; k = k + 1) begin
+          chosen_addr = chosen_addr | ({31{grant[k]}} & notice_line[k][33:3]);
+          chosen_evict = chosen_evict | (grant[k] & notice_evict[k]);
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          nt_valid[s] <= 1'b0;
+        else
+          nt_valid[s] <= (request != 8'd0);
+      end
+
+      always @(posedge clk) begin
+        if (request != 8'd0) begin
+          nt_core[3*s +: 3] <= grant_index;
+          nt_evict[s] <= chosen_evict;
+          nt_addr[31*s +: 31] <= chosen_addr;
+        end
+      end
+    end
+  endgenerate
+
+  // invalidate requests registered from the slices
+  reg [63:0]  stage_mask;
+  reg [247:0] stage_addr;
+  reg [15:0]  stage_kind;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      stage_mask <= 64'd0;
+    else
+      stage_mask <= ir_mask;
+  end
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : gen_stage
+      always @(posedge clk) begin
+        if (ir_mask[8*s +: 8] != 8'd0) begin
+          stage_addr[31*s +: 31] <= ir_addr[31*s +: 31];
+          stage_kind[2*s +: 2] <= ir_kind[2*s +: 2];
+        end
+      end
+    end
+  endgenerate
+
+  // invalidate arbiters and acknowledgment routing, one set per core
+  reg  [35:0] inv_data [0:7];
+  reg  [63:0] accept_recent;
+  reg         ack_ready;
+
+  // A staged request bit stays set for two cycles after its acceptance pulse. The
+  // slice just accepted is passed over in those cycles and while it sits in the
+  // output register.
+  generate
+    for (c = 0; c < 8; c = c + 1) begin : gen_invalidate
+      wire [7:0]  candidate;
+      wire [7:0]  grant;
+      wire [2:0]  grant_index;
+      wire        room;
+      wire        load;
+      wire        transfer;
+      wire [2:0]  held_slice;
+      wire [2:0]  ack_slice;
+      wire [4:0]  ack_count;
+      wire        ack_accept;
+      reg  [30:0] chosen_addr;
+      reg  [1:0]  chosen_kind;
+      integer     k;
+
+      assign held_slice = inv_data[c][2:0];
+
+      for (s = 0; s < 8; s = s + 1) begin : gen_candidate
+        assign candidate[s] = stage_mask[8*s + c] & ~(cpu_inv_valid[c] & (held_slice == s)) & ~irt_accept[8*s + c] & ~accept_recent[8*s + c];
+      end
+
+      iocu_arbiter u_arbiter (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .request     (candidate),
+        .advance     (load),
+        .grant       (grant),
+        .grant_index (grant_index)
+      );
+
+      always @(*) begin
+        chosen_addr = 31'd0;
+        chosen_kind = 2'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+          chosen_addr = chosen_addr | ({31{grant[k]}} & stage_addr[31*k +: 31]);
+          chosen_kind = chosen_kind | ({2{grant[k]}} & stage_kind[2*k +: 2]);
+        end
+      end
+
+      // Room counts the output register. A request is offered only if its
+      // acknowledgment can still be queued when it is accepted.
+      assign room = ({1'b0, ack_count} + {5'd0, cpu_inv_valid[c]}) < 6'd16;
+      assign load = ports_open & room & (~cpu_inv_valid[c] | cpu_inv_ready[c]) & (candidate != 8'd0);
+      assign transfer = cpu_inv_valid[c] & cpu_inv_ready[c];
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          cpu_inv_valid[c] <= 1'b0;
+        else
+          cpu_inv_valid[c] <= ports_open & (load | (cpu_inv_valid[c] & ~cpu_inv_ready[c]));
+      end
+
+      always @(posedge clk) begin
+        if (load)
+          inv_data[c] <= {chosen_kind, chosen_addr, grant_index};
+      end
+
+      assign cpu_inv_data[36*c +: 36] = inv_data[c];
+
+      for (s = 0; s < 8; s = s + 1) begin : gen_accept
+        always @(posedge clk) begin
+          if (!rst_n) begin
+            irt_accept[8*s + c] <= 1'b0;
+            accept_recent[8*s + c] <= 1'b0;
+          end else begin
+            irt_accept[8*s + c] <= transfer & (held_slice == s);
+            accept_recent[8*s + c] <= irt_accept[8*s + c];
+          end
+        end
+      end
+
+      // acknowledgment routing
+      assign ack_accept = cpu_ack_valid[c] & ack_ready;
+
+      iocu_fifo #(
+        .WIDTH (3),
+        .DEPTH (16)
+      ) u_ack_order (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (transfer),
+        .push_data (held_slice),
+        .pop       (ack_accept),
+        .head      (ack_slice),
+        .empty     (),
+        .count     (ack_count)
+      );
+
+      for (s = 0; s < 8; s = s + 1) begin : gen_ack
+        always @(posedge clk) begin
+          if (!rst_n)
+            ack_valid[8*s + c] <= 1'b0;
+          else
+            ack_valid[8*s + c] <= ack_accept & (ack_slice == s);
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      ack_ready <= 1'b0;
+    else
+      ack_ready <= ports_open;
+  end
+
+  assign cpu_ack_ready = {8{ack_ready}};
+
+endmodule

@@ -1,0 +1,69 @@
+// Flop FIFO with its head read through a mux from the read pointer
+module iocu_fifo #(
+  parameter WIDTH = 8,
+  parameter DEPTH = 4,
+  parameter COUNT_WIDTH = $clog2(DEPTH + 1)
+) (
+  input                    clk,
+  input                    rst_n,
+  input                    push,
+  input  [WIDTH-1:0]       push_data,
+  input                    pop,
+  output [WIDTH-1:0]       head,
+  output                   empty,
+  output [COUNT_WIDTH-1:0] count
+);
+
+  localparam POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam [POINTER_WIDTH-1:0] LAST = DEPTH[POINTER_WIDTH-1:0] - 1'b1;
+  localparam [COUNT_WIDTH-1:0] CAPACITY = DEPTH[COUNT_WIDTH-1:0];
+
+  reg [WIDTH-1:0] store [0:DEPTH-1];
+  reg [POINTER_WIDTH-1:0] write_pointer;
+  reg [POINTER_WIDTH-1:0] read_pointer;
+  reg [COUNT_WIDTH-1:0] fill;
+
+  // storage
+  always @(posedge clk) begin
+    if (push)
+      store[write_pointer] <= push_data;
+  end
+
+  // pointers
+  always @(posedge clk) begin
+    if (!rst_n)
+      write_pointer <= {POINTER_WIDTH{1'b0}};
+    else if (push)
+      write_pointer <= (write_pointer == LAST) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      read_pointer <= {POINTER_WIDTH{1'b0}};
+    else if (pop)
+      read_pointer <= (read_pointer == LAST) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
+  end
+
+  // fill level
+  always @(posedge clk) begin
+    if (!rst_n)
+      fill <= {COUNT_WIDTH{1'b0}};
+    else if (push && !pop)
+      fill <= fill + 1'b1;
+    else if (pop && !push)
+      fill <= fill - 1'b1;
+  end
+
+  assign head = store[read_pointer];
+  assign empty = (fill == {COUNT_WIDTH{1'b0}});
+  assign count = fill;
+
+  // overflow and underflow
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && fill == CAPACITY));
+      assert (!(pop && empty));
+    end
+  end
+
+endmodule

@@ -1,0 +1,167 @@
+// Invalidate requests and acknowledgment tracking
+//
+// Requests wait in creation order as AMT indices. The head is loaded into ir_mask with the
+// entry's pending cores, and each core takes its part on its own (irt_accept). One edge
+// after the load we push the index into the acknowledgment FIFO of every core in the mask,
+// so each acknowledgment clears its core's bit in the oldest entry that core still owes.
+// No core can accept before that edge, so the mask is still whole when it is pushed.
+module iocu_slice_inval #(
+  parameter AMT_DEPTH   = 16,
+  parameter INDEX_WIDTH = 4,
+  parameter COUNT_WIDTH = 5
+) (
+  input  wire                    clk_core,
+  input  wire                    rst_core_n,
+
+  input  wire                    request_valid,
+  input  wire [1:0]              request_kind,
+  input  wire [INDEX_WIDTH-1:0]  request_index,
+  input  wire [AMT_DEPTH*8-1:0]  amt_pending_flat,
+  input  wire [AMT_DEPTH*31-1:0] amt_addr_flat,
+
+  input  wire [7:0]              irt_accept,
+  input  wire [7:0]              ack_valid,
+  output reg  [7:0]              ir_mask,
+  output reg  [30:0]             ir_addr,
+  output reg  [1:0]              ir_kind,
+  output wire [AMT_DEPTH*8-1:0]  ack_clear,
+  output wire                    work
+);
+
+  localparam integer LAST = AMT_DEPTH - 1;
+  localparam [INDEX_WIDTH-1:0] LAST_INDEX = LAST[INDEX_WIDTH-1:0];
+
+  function automatic [INDEX_WIDTH-1:0] next_index;
+    input [INDEX_WIDTH-1:0] index;
+    begin
+      if (index == LAST_INDEX)
+        next_index = {INDEX_WIDTH{1'b0}};
+      else
+        next_index = index + 1'b1;
+    end
+  endfunction
+
+  // Request queue
+  reg [INDEX_WIDTH+1:0] request_slot [0:AMT_DEPTH-1];
+  reg [INDEX_WIDTH-1:0] request_head;
+  reg [INDEX_WIDTH-1:0] request_tail;
+  reg [COUNT_WIDTH-1:0] request_count;
+
+  // The next request is loaded one edge after the mask empties, which keeps irt_accept
+  // out of the load path.
+  wire [7:0]             mask_left = ir_mask & ~irt_accept;
+  wire                   load = (ir_mask == 8'd0) & (request_count != 0);
+  wire [INDEX_WIDTH+1:0] head_entry = request_slot[request_head];
+  wire [INDEX_WIDTH-1:0] load_index = head_entry[INDEX_WIDTH-1:0];
+  wire [7:0]             load_mask = amt_pending_flat[8*load_index +: 8];
+
+  always @(posedge clk_core) begin
+    if (request_valid)
+      request_slot[request_tail] <= {request_kind, request_index};
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      request_head <= {INDEX_WIDTH{1'b0}};
+      request_tail <= {INDEX_WIDTH{1'b0}};
+      request_count <= {COUNT_WIDTH{1'b0}};
+    end else begin
+      if (request_valid)
+        request_tail <= next_index(request_tail);
+      if (load)
+        request_head <= next_index(request_head);
+      if (request_valid & ~load)
+        request_count <= request_count + 1'b1;
+      else if (~request_valid & load)
+        request_count <= request_count - 1'b1;
+    end
+  end
+
+  // Request to the core port
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      ir_mask <= 8'd0;
+    else if (load)
+      ir_mask <= load_mask;
+    else if (|(ir_mask & irt_accept))
+      ir_mask <= mask_left;
+  end
+
+  // Acknowledgment FIFO push, one edge after the load
+  reg                   push_due;
+  reg [INDEX_WIDTH-1:0] push_index;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      push_due <= 1'b0;
+    else
+      push_due <= load;
+  end
+
+  always @(posedge clk_core) begin
+    if (load)
+      push_index <= load_index;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      ir_addr <= 31'd0;
+      ir_kind <= 2'd0;
+    end else if (load) begin
+      ir_addr <= amt_addr_flat[31*load_index +: 31];
+      ir_kind <= head_entry[INDEX_WIDTH+1:INDEX_WIDTH];
+    end
+  end
+
+  // Acknowledgment FIFO of each core
+  genvar c;
+  genvar i;
+  generate
+    for (c = 0; c < 8; c = c + 1) begin : core
+      reg [INDEX_WIDTH-1:0] slot [0:AMT_DEPTH-1];
+      reg [INDEX_WIDTH-1:0] head;
+      reg [INDEX_WIDTH-1:0] tail;
+      reg [COUNT_WIDTH-1:0] count;
+
+      wire                   push = push_due & ir_mask[c];
+      wire                   pop = ack_valid[c];
+      wire [INDEX_WIDTH-1:0] owed = slot[head];
+
+      always @(posedge clk_core) begin
+        if (push)
+          slot[tail] <= push_index;
+      end
+
+      always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+          head <= {INDEX_WIDTH{1'b0}};
+          tail <= {INDEX_WIDTH{1'b0}};
+          count <= {COUNT_WIDTH{1'b0}};
+        end else begin
+          if (push)
+            tail <= next_index(tail);
+          if (pop)
+            head <= next_index(head);
+          if (push & ~pop)
+            count <= count + 1'b1;
+          else if (~push & pop)
+            count <= count - 1'b1;
+        end
+      end
+
+      for (i = 0; i < AMT_DEPTH; i = i + 1) begin : entry
+        assign ack_clear[8*i+c] = pop & (owed == i);
+      end
+
+      always @(posedge clk_core) begin
+        if (rst_core_n && pop)
+          assert (count != 0);
+        if (rst_core_n && irt_accept[c])
+          assert (ir_mask[c]);
+      end
+    end
+  endgenerate
+
+  assign work = (ir_mask != 8'd0) | (request_count != 0);
+
+endmodule
