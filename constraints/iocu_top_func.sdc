@@ -79,10 +79,10 @@ set_input_delay {*}$core -max 400 $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
 set_output_delay {*}$core -max 400 $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
-set_input_delay {*}$ring -max 400 [get_ports {scan_in[39]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$ring -max 400 [get_ports {scan_out[39]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$ring -max 400 [get_ports {scan_in[47]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$ring -max 400 [get_ports {scan_out[47]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[47]}]
 
 # Asynchronous resets
 # Each reset pin is sampled only by the first stage of its own iocu_sync, so it is bounded to one core period in place of a port budget, and has no hold check.

@@ -35,8 +35,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[39]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[39]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[47]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[47]}]
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ni {rst_core_n rst_ring_n} && $port ni $ring_inputs} {

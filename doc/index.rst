@@ -3,8 +3,18 @@ Euphonia-IOCU
 =============
 
 Euphonia-IOCU is the directory-filtered I/O coherency port of the PCIe host
-bridge in an eight-core SoC, in ASAP7 at 1.0 GHz. Its documents are:
+bridge in an eight-core SoC, in ASAP7 at 1.0 GHz. The interface document
+specifies what is seen at the ports and registers, and the design plan how the
+block is built, with its floorplan and clocking. The protocol models document
+describes the Murphi models of the snoop filter protocol, the constraints
+document explains the SDC files of both levels, and the design review keeps
+the findings against the plan and what covers them.
 
-* Interface (``interface.rst``), what is seen at the ports and registers
-* Design plan (``plan.rst``), the implementation, floorplan and clocking
-* Design review (``design_review.rst``), the findings and what covers them
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   plan
+   protocol_models
+   constraints
+   design_review

@@ -281,12 +281,12 @@ Scan ports
      - Test mode, forces every clock gate open
    * - ``scan_in``
      - in
-     - 40
-     - Chain inputs. Slice s chain j is bit 4s+j, bits [38:32] are the top's
-       ``clk_core`` chains and bit 39 is its ``clk_ring`` chain.
+     - 48
+     - Chain inputs. Slice s chain j is bit 5s+j, bits [46:40] are the top's
+       ``clk_core`` chains and bit 47 is its ``clk_ring`` chain.
    * - ``scan_out``
      - out
-     - 40
+     - 48
      - Chain outputs, in the same order
 
 In functional simulation ``scan_en`` and ``scan_mode`` are held at 0. The
@@ -413,16 +413,15 @@ that holds ``axi_wready`` low until it has the address works as well.
 ``axi_bready`` is high whenever the ports are open. Each response belongs to the
 oldest line whose AW has been accepted and that has no response yet. A slave
 must send it only after both the AW and the last W beat of that line, as AXI4
-requires. At most 8 x AMT_DEPTH lines (128 with the planned depth of 16, 64 to
-192 over the accepted range) wait for a response at once. A nonzero
-``axi_bresp`` sets ERROR.BRESP. The line is not sent again.
+requires. At most 144 lines wait for a response at once, 18 for each slice. A
+nonzero ``axi_bresp`` sets ERROR.BRESP. The line is not sent again.
 
 Core channels
 =============
 
 A fill notice marks the core present for the line, and an evict notice clears
 that mark. A notice that finds nothing to clear is dropped and still completes.
-In a set whose four ways have all failed parity a fill notice is dropped too,
+A notice to a set with a poisoned way completes without changing the filter,
 because every inbound write to such a set invalidates all cores anyway.
 
 The IOCU sends an invalidate when an inbound write finds the line held, when a
@@ -560,19 +559,20 @@ Registers
      - ERROR_INFO
      - RO
      - The first parity error logged while ERROR[7:0] was 0: [31] valid,
-       [12:11] way, [10:3] set, [2:0] slice. Other bits read as 0. Cleared
-       when ERROR[7:0] becomes 0.
+       [12:11] way, [10:3] set, [2:0] slice. Other bits read as 0, and the
+       whole register reads 0 while [31] is 0. Cleared when ERROR[7:0]
+       becomes 0.
    * - 4
      - STATUS
      - RO
-     - [0] SWEEP_DONE: the core domain has finished its reset sweep and its
-       ports are open. Bits [31:1] read as 0.
+     - [0] SWEEP_DONE: the core-side ports are open, seen through a two-flop
+       synchronizer on ``clk_ring``. Bits [31:1] read as 0.
 
 Writing 1 to an ERROR bit clears it. An event that arrives in the same cycle as
 the clearing write sets the bit again, so no event is lost to a clear. Events
-of one kind are not counted, and ERROR_INFO keeps only the first. When several
-parity errors are first logged together, ERROR_INFO takes the lowest slice and
-then the lowest way.
+of one kind are not counted, and ERROR_INFO keeps only the first. A lookup that
+finds several poisoned ways reports the lowest of them, and when several slices
+report in the same cycle, ERROR_INFO takes the lowest slice.
 
 Error events are raised in the core domain and cross to the ring domain. An
 event is visible in ERROR to every read whose data word passes the node more
@@ -619,12 +619,14 @@ either order.
      - The notice completes only after all the victim's acknowledgments have
        come back, or after the write's response. Inbound writes to that line
        that are not yet looked up wait until the notice has been applied, and
-       a fill is then seen by them.
+       a fill is then seen by them. The exception is a write looked up in the
+       same cycle in which the notice starts to wait, and the notice then
+       also waits for that write's response.
    * - Fills to a full set
-     - The victim is the line of the set that was filled least recently. A
-       fill notice that finds its line already tracked counts as a fill of it.
-       Two fills in a row never pick the same way unless only one way of the
-       set is good.
+     - The victim is the tracked line of the set whose last fill is the
+       oldest. A fill notice that finds its line already tracked counts as a
+       fill of it. Evict notices and inbound writes leave the order of the
+       other lines as it was.
    * - Notices of two cores on one line
      - The order is free. Each notice acts on its own core's mark, and both
        complete. Two fills of a line not yet tracked install it once.
@@ -639,10 +641,10 @@ either order.
        accepted at ``ig_``.
    * - Any request to a set with a poisoned way
      - Every inbound write to the set invalidates all eight cores with cause 2
-       and waits for all eight answers. Notices and victim choice pass over the
-       poisoned way, and a fill to a set whose four ways are all poisoned is
-       dropped. Every lookup of the set logs the parity error again. The way
-       stays poisoned until the next core reset.
+       and waits for all eight answers. Every notice to the set completes
+       without changing the filter, so no fill there takes a victim. Every
+       lookup of the set, by a write or a notice, logs the parity error again.
+       The way stays poisoned until the next core reset.
    * - BROADCAST set
      - Every inbound write invalidates all eight cores with cause 2 and waits
        for all eight answers. Notices are applied as usual.
@@ -685,12 +687,12 @@ With both resets together the block starts as at power-up, from any state.
 
 The minimum lengths are derived from what each reset must pass through. The
 core reset needs up to 3 edges in its synchronizer and 2 in the reset
-stations, and the slices then need two edges of their gated clocks, which the
-reset itself opens. That is 7 cycles, in which every port closes and every
-register of the domain is reset. We double it and round up to 16, so that one
-more station can be added without changing this document. The ring reset needs
-up to 3 edges in its synchronizer and one for the node's registers, 4 cycles,
-doubled to 8.
+stations, and then one edge at which every unit and slice takes its reset
+value. The reset itself keeps the slice clocks running for that edge. That is
+6 cycles, in which every port closes and every register of the domain is
+reset. We double it and round up to 16, so that more stations can be added
+without changing this document. The ring reset needs up to 3 edges in its
+synchronizer and one for the node's registers, 4 cycles, doubled to 8.
 
 Closed ports
 ------------
@@ -708,24 +710,29 @@ Closed ports
    * - ``ring_out_valid``
      - 0 while the ring domain is in reset, and ``ring_in`` is ignored
 
-The core-side ports close by the sixth rising edge of ``clk_core`` after
-``rst_core_n`` falls, and stay closed through the reset and the sweep. They
-open at a single edge, at which ``ig_ready``, ``cpu_ack_ready`` and
-``axi_bready`` rise together. That edge comes about 265 cycles after
-``rst_core_n`` rises (planned) and never later than 300 cycles after it. A
-beat or a notice can be transferred in the first cycle after the ports open. A
-notice presented while they are closed waits and is taken once they open.
+Edges of ``clk_core`` are counted from the first rising edge that samples
+``rst_core_n`` low, which is edge 1. The core-side ports take their closed
+values at edge 4 and keep them through the reset and the sweep, so the last
+transfer before the reset can take place at edge 4. After the reset, edges are
+counted again from the first edge that samples ``rst_core_n`` high. The ports
+open at edge 263, at which ``ig_ready``, ``cpu_ack_ready`` and ``axi_bready``
+rise together. A beat or a notice can be transferred in the first cycle after
+the ports open. A notice presented while they are closed waits and is taken
+once they open.
 
-The ring node ignores words sampled at the first two rising edges of
-``clk_ring`` after ``rst_ring_n`` rises, may take a word at the third, and
-takes every word from the fourth on.
+The ring node counts edges of ``clk_ring`` in the same way. ``ring_out_valid``
+is 0 from edge 3 of the ring reset. After the ring reset the node ignores the
+words sampled at edges 1 and 2 and takes every word from edge 3 on. An edge
+close to a change of a reset pin may sample it either way, so the testbench
+should move the pin away from the clock edges.
 
 Timing
 ======
 
 Cycle 0 is the cycle in which beat 0 of a line is accepted, so the transfer
 takes place at the edge that ends cycle 0. The figures below are what a
-testbench can rely on. Planned figures are marked as such and are not checked.
+testbench can rely on. Where the RTL does better than a limit, its figure is
+given beside the limit, and the testbench checks the limit.
 
 .. list-table::
    :header-rows: 1
@@ -735,10 +742,11 @@ testbench can rely on. Planned figures are marked as such and are not checked.
      - Value and conditions
    * - Miss latency
      - ``axi_wvalid`` is high for the line's first beat in cycle 10 at the
-       latest, and in cycle 8 as planned. This holds for a line that no core
-       holds, with both beats back to back, with no other line, notice,
-       invalidate or response in progress, and with ``axi_wready`` high. It
-       holds also when the slice was idle with its clock stopped.
+       latest. The RTL gives cycle 8, with ``axi_awvalid`` in cycle 9. This
+       holds for a line that no core holds, with both beats back to back,
+       with no other line, notice, invalidate or response in progress, and
+       with ``axi_wready`` high. It holds also when the slice was idle with
+       its clock stopped.
    * - Sustained throughput
      - One line every two cycles, measured as the cycles from the first W
        transfer to the last, divided by the number of lines, over at least
@@ -761,7 +769,7 @@ testbench can rely on. Planned figures are marked as such and are not checked.
        arriving line finds a free post slot in its slice. The AXI output does
        not make up the lost time, because its rate equals the ingress rate.
    * - Outstanding writes
-     - At most 8 x AMT_DEPTH lines wait for a response, as stated above.
+     - At most 144 lines wait for a response, as stated above.
    * - Ring latency
      - Exactly one ``clk_ring`` cycle for every word.
 

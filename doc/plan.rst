@@ -12,9 +12,10 @@ south band and a north band hold the top-level logic (``iocu_top``).
 
 What the block does at its ports, including every outcome that verification
 checks, is specified in the interface document, and this plan covers how it is
-built. Figures marked as planned come from arithmetic on this plan and the
-kit's views. No flow has been run on this design yet, so nothing here is
-measured.
+built. The RTL was written from an earlier version of this plan, and the plan
+now describes the RTL as built. Figures marked as planned or derived come from
+arithmetic on this plan and the kit's views. A measured figure names the run
+that made it.
 
 Units
 =====
@@ -32,17 +33,17 @@ spine again to the AXI port in the north band.
      - Function
    * - Ingress port
      - South band
-     - Two-entry skid buffer so that ``ig_ready`` comes from a register.
-       Port register that drives the ingress bus to every slice. Slice decode,
-       and a counter of free post slots for each slice.
+     - Port register that drives the ingress bus to every slice, two-entry
+       skid buffer so that ``ig_ready`` comes from a register, slice decode,
+       and a counter of free post slots for each slice
    * - Merge unit
      - Mid-spine
      - Order queue of slice numbers, send scheduler, line credits for the AXI
        port
    * - AXI port
      - North band
-     - OR-merge of the eight output buses, W FIFO, AW FIFO, output registers,
-       tracking of write responses by slice
+     - OR-merge of the eight output buses, W and AW FIFOs ending in the output
+       registers, tracking of write responses by slice
    * - Core port
      - North band
      - A notice register for each core with routing to the slices, an
@@ -70,7 +71,8 @@ fakeram7_64x256 and a model of fakeregfile_64x64 whose ports differ from its
 LEF, so we keep our own simulation models of both.
 
 Flops that need a reset use a synchronous one, because ASAP7 scan flops have
-no asynchronous reset.
+no asynchronous reset. Wide data registers that are qualified by a valid bit
+take no reset.
 
 Addresses and the filter entry
 ==============================
@@ -99,17 +101,25 @@ The set is ``addr[7:0]`` (address bits [16:9]) and the tag is ``addr[30:8]``
 Eight slices of four ways and 256 sets track 8,192 lines, twice the 4,096 lines
 of eight 32 KB data caches.
 
-The ranks of the good ways of a set are always distinct. The reset sweep writes
-way w with rank w, presence 0, tag 0 and the matching parity, so a set starts
-as a permutation. An entry is freed by clearing its presence bits only, and it
-keeps its rank. A lookup matches only a good way whose tag is equal and whose
-presence is not 0. When a fill installs a line or sets a bit in an existing entry,
-the touched way gets rank 0 and every good way whose rank was lower than the
-touched way's old rank is incremented. A fill that finds no entry for its line
-takes the free good way with the highest rank, and if there is none, the good
-way with the highest rank becomes the victim. Note that an all-zero sweep would
-leave four ways at rank 0, after which this update never separates them and
-every fill to the set would pick way 0.
+The ranks of the valid ways of a set, those with a presence bit set, are
+always distinct, and only they take part in the LRU order. The reset sweep
+writes all-zero words, so every way starts free. A free way counts as holding
+the lowest rank that no valid way holds, whatever its stored rank. When a fill
+installs a line or sets a bit in an existing entry, the touched way gets rank
+0, and every valid way whose rank is lower than the touched way's rank (the
+counted rank, for a free way) moves one rank older. A fill that finds no entry
+for its line takes the lowest-numbered free way, and if there is none, the way
+with rank 3 becomes the victim. A write hit clears the way to an all-zero word.
+An evict clears only its own core's bit and keeps the rank, and a way whose
+last bit it clears is free.
+
+For example, take a set whose valid ways hold A (rank 0), B (1) and D (3),
+because C was cleared by a write. The free way counts as rank 2. A fill of E
+installs E there with rank 0, and A and B age to 1 and 2, while D keeps 3. The
+ranks are 0 to 3 again, and D, the line filled least recently, is the next
+victim. Counting the free way as rank 0 instead would leave two ways at rank 0
+after every install into a set that is not full, and the victim choice would
+then depend on way numbers.
 
 Slice operation
 ===============
@@ -143,44 +153,65 @@ cycles in any slice order. With a fixed hold of the sends instead, a line that
 arrives for the slice being sent costs two cycles one time in eight in random
 slice order, and the output falls to about 2.25 cycles per line.
 
-``rdy_head`` is registered at edge k for a send at edge k+1, and it is 1 only
-when all of these hold for the slice's oldest unsent line:
+A send registered at edge n reads the RAMs at n+1 (beat 0) and n+2 (beat 1).
+``rdy_head`` is registered at edge k for a send registered at k+1, and it is 1
+only when all of these hold for the slice's oldest unsent line:
 
-* Its filter work is complete, so its AMT entry has no pending core.
-* Both of its beats are in the RAM by edge k, because a line whose beat 1 comes
+* Its lookup is done and its AMT entry has no pending core. Acknowledgments
+  applied at edge k already count, and so does a clean miss whose lookup
+  writes back at edge k.
+* Both of its beats are written by edge k, because a line whose beat 1 comes
   late must not be read before it is written.
-* The beat queue cannot overflow.
+* The beat queue has room, as derived below.
 
-We derive the last condition from the worst case, in which a beat for this
-slice arrives at every edge. A ``rdy_head`` of 1 at edge k allows a send at
-k+1, which reads at k+2 and k+3, and a send at k-1 may be reading at k and
-k+1, so no beat can be written at edges k to k+3. The beat in the ingress
-register in cycle k-1 and three more can join the queue in that time. The
-condition is therefore that the queue and the ingress register together hold at
-most one beat in the cycle in which ``rdy_head`` is computed. An RTL assertion
-checks that the queue never overflows.
+We derive the room from the worst case, in which a beat for this slice reaches
+the ingress register in every cycle. If a send is in the slice in the cycle
+before edge k, it reads at edges k and k+1, and a send that this ``rdy_head``
+allows reads at k+2 and k+3. No beat is written at those four edges while
+three more beats join the queue, so the queue after edge k may hold one beat.
+Without such a send, edge k+1 is free for a write and the queue may hold two.
+The RTL applies both cases as one rule: the queue after edge k, plus one if a
+send is in the slice, holds at most two beats. The queue then never holds more
+than four, and an RTL assertion checks it in simulation.
 
-A slot is freed, and ``pc_credit`` pulses, when its beat 1 is read.
+Each line takes the single port at four edges, two writes and two reads, so a
+stream of lines to one slice alone runs at one line every four cycles at best.
 
-Lines that wait for their lookup are taken in order. The newest line's address
-comes from the ingress register. A line that has already left the ingress
-register is looked up from its beat 0 metadata word, which is read into the
-candidate register at an edge without a send read.
+A slot is freed, and ``pc_credit`` pulses, when its beat 1 is read. The output
+register drives every ``ob_`` output to 0 when it holds no beat. Its data bits
+(``ob_data``, ``ob_strb`` and ``ob_info``) take no reset. A one-bit flop that
+is set in reset clears them at every edge of the reset and at the first edge
+after it, which keeps the reset tree off 319 flops.
+
+Lines are looked up in arrival order. The slice keeps the line address of each
+post slot in a line address file of 32 flop words, written when beat 0
+arrives. A line that finds no older line waiting for its lookup is loaded into
+the write candidate register straight from ``ig_addr``, at the edge at which
+its beat 0 enters the ingress register, so its lookup can start in the next
+cycle. A line that arrives behind a backlog is loaded from the line address
+file when the lookup ahead of it starts.
 
 Filter pipeline
 ---------------
 
-The filter starts one operation every two cycles. In cycle A it chooses a
-candidate, compares it with every AMT entry and every parked notice, and
-presents the set to all four ways. The ways are read at edge A+1. In cycle A+1
-the tags are compared, parity is checked, the hit or victim is chosen and the
-LRU ranks are updated. At edge A+2 the ways that changed are written back and
-any AMT entry is allocated, and A+2 is also the next operation's cycle A. No
-bypass is needed, because the next read comes after the write.
+The filter starts one operation every two cycles. An operation can start in
+any cycle in which the filter is idle and has a candidate, which we call cycle
+A. In cycle A the candidates are compared with every AMT entry and every
+parked notice, one of them is chosen, and its set is presented to all four
+ways. The ways are read at edge A+1. We read them in every idle cycle that has
+a candidate, so only the RAM address waits for the choice. In cycle A+1 the
+tags are compared, parity is checked, the hit, free way or victim is chosen
+and the new words and ranks are formed. At edge A+2 the ways that changed are
+written back and the AMT entry is allocated, and A+2 is the next cycle in
+which an operation can start. No bypass is needed, because the next read comes
+after the write.
 
-There are two candidates: the oldest line not yet looked up, and one notice
-chosen round robin among the cores whose notices wait and are not parked.
-When both are eligible they take turns.
+There are two candidate registers. The write candidate holds the oldest line
+not yet looked up. The notice candidate is loaded from the notice table by a
+round robin over the cores whose notices wait and are not parked, and the
+pointer moves past the core just chosen. When both candidates may start they
+take turns, so after a write the notice goes next, and after a notice the
+write.
 
 .. list-table:: Filter operations on line X in set S
    :header-rows: 1
@@ -190,46 +221,52 @@ When both are eligible they take turns.
      - Effect
    * - Inbound write
      - Needs a free AMT entry, and does not start, nor does anything younger,
-       while X matches a victim entry or a parked notice. An entry for X with
-       presence P is freed and cores P are invalidated (cause 0). If any way of
-       S fails parity or ``cfg_broadcast`` is set, all eight cores are
-       invalidated (cause 2) and a good entry for X is freed. Otherwise the
-       lookup misses. The write takes an AMT entry with its pending mask set
-       to the cores invalidated.
+       while X matches a victim entry or a parked notice. Every good way that
+       tracks X is cleared to an all-zero word. If any way of S fails parity
+       or ``cfg_broadcast`` is set, all eight cores are invalidated (cause 2).
+       Otherwise the cores present in the entry for X are invalidated (cause
+       0), and a line with no entry misses. The write takes an AMT entry whose
+       pending mask holds the cores invalidated.
    * - Fill notice, core c
-     - Needs a free AMT entry. An entry for X gets bit c. Otherwise X is
-       installed with bit c, in a free good way or in the victim's way. The
-       victim becomes an AMT entry and its cores are invalidated (cause 1).
-       In a set whose four ways have all failed parity the notice is dropped.
+     - Needs a free AMT entry, which is reserved at the start. If any way of
+       S fails parity, nothing is written. Otherwise the entry for X gets bit
+       c, or X is installed with bit c in the lowest-numbered free way, or in
+       the victim's way when the set is full. The victim then takes the
+       reserved AMT entry and its cores are invalidated (cause 1).
    * - Evict notice, core c
-     - Clears bit c of the entry for X. A notice that finds no entry or no bit
-       is dropped.
+     - Needs no AMT entry. If any way of S fails parity, nothing is written.
+       Otherwise bit c of the entry for X is cleared. A notice that finds no
+       entry or no bit is dropped.
 
-``ntd_valid`` pulses at edge A+3 for a notice applied at A+2, dropped or not.
+``ntd_valid`` pulses at edge A+3 for a notice applied at A+2, whether it
+changed the filter or not.
 
 Address-match table and parking
 -------------------------------
 
-The AMT has AMT_DEPTH entries (16 planned), each holding a valid bit, a kind
-(write or victim), the 31-bit ``addr`` and an 8-bit pending mask. A write's
-entry is allocated at its lookup and freed at its ``bd_valid``. Write entries
-therefore free in order, because ``bd_valid`` is always for the slice's oldest
-posted line. A victim's entry is freed when its pending mask reaches 0. The
-compare of a candidate with every entry is one cycle and stalls the filter
-pipeline, which is why it is done in the cycle before the read.
+The AMT has AMT_DEPTH entries, 18 since the first synthesis (section Size),
+each holding a valid bit, a kind (write or victim), the 31-bit ``addr`` and an
+8-bit pending mask. A write's entry is allocated at its lookup and freed at its
+write response. Write entries therefore free in order, because ``bd_valid`` is
+always for the slice's oldest posted line. A victim's entry is freed when its
+pending mask reaches 0. The compare of a candidate with every entry is one
+cycle and stalls the filter pipeline, which is why it is done in the cycle
+before the read.
 
 The notice table has one entry for each core, since each core has one notice
-outstanding, so ``nt_`` needs no back-pressure. A notice whose line matches an
-AMT entry at its first compare is parked and records the matching entries as
-its wait mask. If the write candidate that takes that slot is for the same
-line, the write's new entry joins the wait mask too. Without that, the write
-can miss in the filter, the notice can be released by an older write's
-response while AXI still holds the new write, and the core can then read data
-that the new write is about to overwrite. A parked notice is passed over by
-the round robin until its wait mask is empty, and then proceeds without a
-second compare. Writes to its line that have not been looked up wait behind it,
-so a line that the device rewrites faster than the AXI write latency cannot
-starve the notice.
+outstanding, so ``nt_`` needs no back-pressure. The notice candidate is
+compared with the AMT in every cycle, but it parks only in a cycle in which an
+operation could start. If its line then matches an AMT entry, the notice goes
+back to the table as parked, with the matching entries as its wait mask, and
+the slot goes to the write candidate if that may start. If the write that
+takes the slot is for the same line, the write's new entry joins the wait mask
+too. Without that, the write can miss in the filter, the notice can be
+released by an older write's response while AXI still holds the new write, and
+the core can then read data that the new write is about to overwrite. A parked
+notice is passed over by the round robin until its wait mask is empty, and
+then proceeds without a second compare. Writes to its line that have not been
+looked up wait until it is applied, so a line that the device rewrites faster
+than the AXI write latency cannot starve the notice.
 
 Victims
 -------
@@ -241,33 +278,48 @@ behind a parked notice, and a notice for that line parks on the victim entry.
 Invalidates and acknowledgments
 -------------------------------
 
-Entries with cores to invalidate are queued by AMT index in creation order. The
-head is loaded into ``ir_mask``, ``ir_addr`` and ``ir_kind``, and at that
-point the AMT index is pushed into the acknowledgment FIFO of every target
-core. Each core's arbiter in the core port accepts its part of the request on
-its own and returns ``irt_accept[c]``, which clears bit c of ``ir_mask`` at the
-next edge. The next request is loaded only when ``ir_mask`` is 0. The slice
-never needs all eight arbiters to agree in one cycle, so two slices that ask
-the same pair of cores cannot deadlock each other.
+An operation that invalidates registers its request at its write-back edge
+A+2, and the request joins a queue of AMT indices in creation order at A+3.
+The head of the queue is loaded into ``ir_mask``, ``ir_addr`` and ``ir_kind``
+one edge after ``ir_mask`` reads 0, so at A+4 at the earliest. The request
+register keeps the lookup out of the queue pointers and costs a hit one cycle.
+Loading only from an empty ``ir_mask`` keeps ``irt_accept`` out of the load
+path. One edge after the load, the AMT index is pushed into the
+acknowledgment FIFO of every core in the mask. No core can accept the request
+before that edge, because the core port registers it first, so the mask is
+still whole when it is pushed.
 
-``ack_valid[c]`` pops core c's FIFO and clears bit c of that entry's pending
-mask. A slice can have at most one invalidate outstanding to a core for each
-AMT entry, and the core port allows 16 for each core, so each FIFO has
-min(AMT_DEPTH, 16) entries.
+Each core's arbiter in the core port accepts its part of the request on its
+own and returns ``irt_accept[c]``, which clears bit c of ``ir_mask`` at the
+next edge. The slice never needs all eight arbiters to agree in one cycle, so
+two slices that ask the same pair of cores cannot deadlock each other.
+
+``ack_valid`` and ``bd_valid`` are registered in the slice and act one edge
+after they arrive, so that each reaches the AMT and the wait masks from a
+register. ``ack_valid[c]`` pops core c's FIFO and clears bit c of that entry's
+pending mask. A slice has at most one invalidate outstanding to a core for each
+AMT entry, so each FIFO has AMT_DEPTH entries.
 
 Parity
 ------
 
 A way that fails parity on a read is poisoned. It is never written again, so
 it fails at every later read until the reset sweep, and no state is kept for
-it. Every inbound write to its set counts it as present in all eight cores,
-while notices and victim choice pass over it. Keeping the way as it is matters,
-because the failed word can no longer say which line it tracks. Treating it as
-a miss would let a write reach memory past a core that holds the line, and
-freeing it would let the LRU choose a corrupt address as a victim.
+it. Keeping the word as it is matters, because it can no longer say which line
+it tracks. Treating it as a miss would let a write reach memory past a core
+that holds the line, and freeing it would let the LRU choose a corrupt address
+as a victim.
 
-``err_parity`` pulses for every read that finds a poisoned way, with the set
-and the lowest failing way.
+While a set has a poisoned way, every inbound write to it invalidates all
+eight cores with cause 2 and still clears any good way that tracks its line. A
+notice to the set completes without writing any way and takes no victim. This
+is safe, because the set invalidates every core on every write until the
+sweep, so a presence bit that the notice would have set or cleared changes
+nothing. The parity check therefore gates only the writes, and the parity
+trees run beside the hit and victim choice rather than ahead of it.
+
+``err_parity`` pulses for every lookup that finds a poisoned way, by a write or
+a notice, with the set and the lowest failing way.
 
 Busy and the clock gate
 -----------------------
@@ -285,66 +337,102 @@ running through the reset, which the synchronous reset needs. ``scan_mode``
 drives the gate's test enable and forces it open.
 
 ``busy`` is a register in the slice that resets to 1 and stays 1 through the
-sweep. After the sweep it is 1 while a notice is in the table, a line waits for
-its lookup or for its beats to be written, the pipeline holds an operation,
-``ir_mask`` is not 0, a send's second read is due, or any output pulse register
-(``pc_credit``, ``ntd_valid``, ``err_parity``, ``ob_valid``) is not 0. The last
-term clears every pulse before the clock stops, because a pulse left high would
-be seen again. The ``ir_mask`` term keeps the slice awake for ``irt_accept``.
-A slice that waits only for ``snd_valid``, ``ack_valid`` or ``bd_valid`` can
-sleep, because those inputs wake it themselves.
+sweep. After the sweep it is registered from the next state of every unit, and
+it is 1 while any of these holds:
+
+* A beat arrives on ``ig_``, or a line waits for its lookup.
+* A notice arrives or waits, an operation is in the pipeline, or its notice
+  done or invalidate request is on its way out.
+* A beat waits to be written, the post RAMs are read, or the output register
+  is loaded.
+* ``ir_mask`` is not 0, or a request is queued.
+* ``ack_valid`` or ``bd_valid`` is high.
+
+Because it comes from the next state, ``busy`` is still 1 in the cycle in
+which an output pulse register (``pc_credit``, ``ntd_valid``, ``err_parity``,
+``ob_valid``) is 1, so the pulse is cleared before the clock stops. A pulse
+left high would be seen again. The ``ir_mask`` term keeps the slice awake for
+``irt_accept``. An acknowledgment or a write response wakes the slice for the
+edge that registers it, and its own ``busy`` term keeps the clock running for
+the next edge, at which it acts. A slice that waits only for ``snd_valid``,
+``ack_valid`` or ``bd_valid`` can sleep, because those inputs wake it
+themselves.
 
 Reset sweep
 -----------
 
-When its reset ends, a slice writes the initial entry to all four ways of each
-of the 256 sets, one set a cycle, and then sets ``sweep_done``. All queues and
-tables are empty. The top opens its ports at the edge after all eight slices
-report ``sweep_done``.
+When its reset ends, a slice writes an all-zero word to all four ways of each
+of the 256 sets, one set an edge, and then sets ``sweep_done``. All queues and
+tables are empty. Counting as edge 1 the first edge that samples
+``rst_core_n`` high at the pin, the slice takes its first edge out of reset at
+edge 5, writes sets 0 to 255 at edges 6 to 261, and sets ``sweep_done`` at
+edge 261. The top's port-open flag rises at the next edge, and the ports open
+one edge later, as the interface document gives in section Resets.
 
 Top units
 =========
 
 The ingress port decodes ``ig_hdr[8:6]`` of beat 0 and keeps a counter of free
-post slots for each slice, 32 after the sweep. A line takes a slot when its
-beat 0 enters the port register and gives it back at the slice's
-``pc_credit``. A line whose slice has no free slot waits in the skid buffer.
-The port register holds a one-hot slice valid, the last flag, data, enables,
-``addr`` and ``attr``, and sends the slice number to the merge unit at edge 1.
-The ingress port also checks the header fields.
+post slots for each slice, 32 after the reset. While the skid buffer is empty
+and every slice has a free slot, an accepted beat enters the port register at
+the edge that accepts it. Otherwise it passes through the skid buffer, which
+costs one cycle, and a beat 0 leaves the buffer only when its own slice has a
+slot. Beat 1 always follows its beat 0. The choice rests on a registered flag,
+so ``ig_valid`` meets a single gate before the port register enables. A slot
+is taken from the counter one edge after beat 0 enters the port register and
+is given back at the slice's ``pc_credit``. The port register holds a one-hot
+slice valid, the last flag, data, enables, ``addr`` and ``attr``. The ingress
+port also checks the header fields.
 
-The merge unit writes each slice number into its order queue at edge 2. The
-queue is 256 deep, eight times 32 slots, so it never fills. It sends to the
-slice at the head of the queue when that slice shows ``rdy_head``, a line
-credit is free and no send was made in the previous cycle. ``snd_valid`` is a
-one-hot register.
+The merge unit pushes each slice number into its order queue at edge 2, while
+beat 0 is on the ingress bus. The queue is 256 deep, eight times 32 slots, so
+it never fills, and its head is kept decoded in a register. The unit sends to
+the head's slice when that slice shows ``rdy_head`` and a line credit is free.
+The head register is empty in the cycle after a send, so sends are at least
+two cycles apart. ``snd_valid`` is a one-hot register.
 
-The AXI port ORs the eight output buses, which are 0 when idle, and registers
-the result. Beats go into the W FIFO, whose last stage drives ``axi_w*``. The
-AW entry is pushed when beat 1 arrives, with the address from beat 0's
-``ob_info`` and ``ob_slice`` and the attributes from beat 1, and the AW FIFO
-drives ``axi_aw*``. A FIFO of slice numbers is pushed at each AW transfer and
-popped at each response, which sends ``bd_valid`` to that slice and logs a
-nonzero ``bresp``. A line credit goes back to the merge unit once a line's AW
-and last W beat have both been accepted.
+The AXI port ORs the eight output buses, which are 0 when idle. It takes the
+timing of beat 0 and beat 1 from the merge unit's send, delayed to match the
+slice, so the late ``ob_`` wires feed only data registers. The W FIFO is the
+output register that drives ``axi_w*`` and seven entries behind it, eight
+beats in all, and a beat that finds the FIFO empty goes straight to the output
+register. The AW entry is completed by beat 1, with the address from beat 0's
+``ob_info`` and ``ob_slice`` and the attributes from beat 1. The AW FIFO is its
+output register and three entries, four lines in all. A FIFO of 144 slice
+numbers (8 x AMT_DEPTH) is pushed at each AW transfer and popped at each
+response, which sends ``bd_valid`` to that slice and logs a nonzero ``bresp``.
+A line credit goes back to the merge unit once a line's AW and last W beat
+have both been accepted.
 
-The core port captures each core's notice in a register at its first valid
-cycle and routes it to slice ``addr[8:6]``, one notice for each slice in a
-cycle, round robin among the cores. On ``ntd_valid`` it pulses that core's
-``cpu_nt_ready``. Each core has an arbiter that chooses round robin among the
-slices whose ``ir_mask`` has its bit, and only while that core's
-acknowledgment routing FIFO (16 deep) has room. Its output register drives
-``cpu_inv_*``. On the transfer it pulses ``irt_accept[c]`` to the slice and
-pushes the slice number into the FIFO, and each ``cpu_ack`` pops the FIFO and
-pulses ``ack_valid[c]`` to that slice.
+The core port captures each core's notice in a register in the first cycle of
+``cpu_nt_valid`` while the ports are open, and routes it to slice
+``addr[8:6]``. Each slice takes one notice a cycle, chosen round robin among
+the cores, so ``nt_valid`` is registered at the edge after the capture at the
+earliest. ``cpu_nt_ready[c]`` is registered one edge after the slice's
+``ntd_valid`` for core c.
+
+Invalidate requests from the slices first pass a register in the north band.
+Each core has an arbiter that chooses round robin among the slices whose
+registered ``ir_mask`` has its bit and loads the output register that drives
+``cpu_inv_*``, so ``cpu_inv_valid`` comes two edges after the slice's request
+at the earliest. The arbiter loads only while the core's acknowledgment routing
+FIFO of 16 slice numbers has room, counting the invalidate in the output
+register. A transfer pulses ``irt_accept[c]`` to the slice in the next cycle
+and pushes the slice number into the FIFO. The registered mask still shows the
+accepted bit for two cycles, so the arbiter passes over that slice while its
+request is in the output register and in the two cycles after the acceptance.
+Each ``cpu_ack`` transfer pops the FIFO and pulses ``ack_valid[c]`` to that
+slice in the next cycle.
 
 An invalidate that comes from a lookup after a fill notice must reach the
 core after that notice has completed, or the core would answer it as if it had
-no fill in flight. As planned, a notice applied at edge A+2 completes at A+5.
-The next operation writes back at A+4, loads ``ir_mask`` at A+5, and the core
-port registers the request at A+6 before its arbiter, so the earliest
-invalidate is transferred at A+8. A station added to the notice-done path must
-keep the completion before that edge.
+no fill in flight. A notice applied at edge A+2 has ``ntd_valid`` at A+3 and
+``cpu_nt_ready`` at A+4, so it completes at A+5. The next operation writes
+back at A+4 at the earliest and loads ``ir_mask`` at A+6. The core port
+registers the request at A+7 and raises ``cpu_inv_valid`` at A+8, so the
+earliest invalidate is transferred at A+9, with three edges to spare. A
+station added to the notice-done path must keep the completion before that
+edge.
 
 Ring node and crossings
 -----------------------
@@ -365,12 +453,14 @@ CONFIG, ERROR and ERROR_INFO. Three things cross between the domains:
        acknowledged, so after a reset of either side the core copy soon
        equals CONFIG.
    * - Error events to ``clk_ring``
-     - A core-side register collects events. A second running toggle
-       handshake takes a snapshot, with the first parity error's slice, set
-       and way, and the register then keeps only the events of that cycle.
-       The ring side ORs the snapshot into ERROR.
-   * - SWEEP_DONE to ``clk_ring``
-     - Two-flop synchronizer
+     - The slices' parity reports first pass a register beside the node. A
+       core-side register collects events. A second running toggle handshake
+       takes a snapshot, with the first parity error's slice, set and way,
+       and the register then keeps only the events of that cycle. When
+       several slices report in one cycle, the lowest slice is kept. The ring
+       side ORs the snapshot into ERROR.
+   * - Port-open flag to ``clk_ring``
+     - Two-flop synchronizer, read as STATUS.SWEEP_DONE
 
 Each receiver captures whenever its synchronized request differs from its own
 acknowledge and then sets the acknowledge equal to it. This rule recovers from a
@@ -381,6 +471,10 @@ register, up to 3 ns through the core synchronizer, 1 ns to capture, up to 15
 ns back through the ring synchronizer and 5 ns to launch the next round. The
 100 ns and 200 ns bounds of the interface document cover two rounds with a wide
 margin.
+
+The ring reset passes its own two-flop synchronizer, so the node takes words
+from the third ``clk_ring`` edge that samples ``rst_ring_n`` high. ERROR_INFO
+reads 0 while its valid bit is 0.
 
 Miss path
 =========
@@ -422,6 +516,9 @@ cycle n-1. The line below misses and meets no other traffic.
    * - 8
      - AXI port
      - W output register, ``axi_wvalid`` high in cycle 8
+   * - 9
+     - AXI port
+     - AW output register, ``axi_awvalid`` high in cycle 9
 
 The first W beat is offered in cycle 8, two cycles inside the specification's
 limit of 10. Those two cycles are kept for stations on the send path or the
@@ -429,7 +526,52 @@ output bus if placed timing needs them. A station on the send or ``rdy_head``
 path also delays the slice's next valid ``rdy_head`` after a send, so the merge
 unit must then wait one cycle longer before it sends to the same slice again.
 AW follows one cycle after W beat 0, because its entry is complete only when
-beat 1 brings the attributes.
+beat 1 brings the attributes. AXI4 allows W before AW.
+
+A line that hits one core follows the same steps up to its write-back at edge
+4, and then waits for the core. The table counts the last acknowledgment's
+transfer as edge t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Unit
+     - Step
+   * - 4
+     - Slice
+     - Write-back, invalidate request registered
+   * - 5
+     - Slice
+     - Request queued
+   * - 6
+     - Slice
+     - ``ir_mask`` loaded
+   * - 7
+     - Core port
+     - Request registered in the north band
+   * - 8
+     - Core port
+     - Output register, ``cpu_inv_valid`` high in cycle 8 at the earliest
+   * - t
+     - Core port
+     - ``ack_valid`` registered
+   * - t+1
+     - Slice
+     - Acknowledgment registered
+   * - t+2
+     - Slice
+     - Pending bit cleared, ``rdy_head`` registered
+   * - t+3
+     - Merge unit
+     - Send register
+   * - t+6
+     - AXI port
+     - W output register, ``axi_wvalid`` high in cycle t+6
+
+With the invalidate transferred at edge 9 and answered at the next edge, t is
+10 and the first W beat is offered in cycle 16.
 
 The ingress bus has no station. A station at mid-spine would send the beats for
 the two southern rows north and then back south, which doubles the bus in the
@@ -467,8 +609,8 @@ Slice ports
      - Scan shift enable and test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
-     - The slice's four chains. ``scan_out`` is tied to 0 in RTL.
+     - 5
+     - The slice's five chains. ``scan_out`` is tied to 0 in RTL.
    * - ``busy``
      - out
      - 1
@@ -730,35 +872,36 @@ Credit loops
      - 4
      - A send at edge n takes a credit. Its AW and last W beat are accepted at
        n+5 with the slave ready, the return is registered at n+5 and counted at
-       n+6, so a send at n+7 can reuse it. With a station on the return path
-       the loop is 8 cycles. Sends every two cycles need loop/2 = 4 credits.
-       A ninth cycle in the loop would need a fifth credit, a 10-beat W FIFO
-       and a 5-line AW FIFO.
+       n+6, so a send at n+7 can reuse it. Sends every two cycles need
+       4 credits for this loop of 7 cycles, and also for 8 cycles if a station
+       is added on the return path. A ninth cycle would need a fifth credit, a
+       10-beat W FIFO and a 5-line AW FIFO.
    * - W FIFO
      - 8 beats
-     - Two beats for each credit, counting the output register, so it never
-       overflows when ``axi_wready`` is low
+     - Two beats for each credit, so it never overflows when ``axi_wready``
+       is low. The output register and 7 entries.
    * - AW FIFO
      - 4 lines
-     - One for each credit
+     - One for each credit. The output register and 3 entries.
    * - Response tracking
-     - 8 x AMT_DEPTH
-     - Every line between its AW transfer and its response holds an AMT entry
-       in its slice, so the FIFO cannot overflow. 128 entries of 3 bits as
-       planned.
+     - 144
+     - 8 x AMT_DEPTH entries of 3 bits. Every line between its AW transfer and
+       its response holds an AMT entry in its slice, so the FIFO cannot
+       overflow.
    * - Acknowledgment routing
      - 16 a core
-     - The arbiter grants only while the FIFO has room. At full rate in
-       BROADCAST mode a core gets an invalidate every two cycles, so 16 covers
-       answers within 32 cycles, and lines wait for eight answers anyway.
+     - The arbiter grants only while the FIFO and the output register together
+       hold fewer than 16. At full rate in BROADCAST mode a core gets an
+       invalidate every two cycles, so 16 covers answers within 32 cycles, and
+       lines wait for eight answers anyway.
    * - Beat queue
      - 4 beats
      - Derived under Post buffer
 
 The AMT depth also sets how much write-response latency the block hides. A
 slice of an even stream gets a line every 16 cycles and holds each entry from
-the lookup to the response, so 16 entries cover about 16 x 16 - 12 = 244
-cycles of response latency, and 8 entries about 116.
+the lookup to the response, so 18 entries cover about 18 x 16 - 12 = 276
+cycles of response latency.
 
 Clocks, modes and resets
 ========================
@@ -789,43 +932,51 @@ Setup is timed at SS, 0.63 V and 100 C with OCV, and hold at SS and FF.
 Each reset is asynchronous at its pin and passes a two-flop ``iocu_sync`` in
 its own domain. The core reset then passes a station at mid-spine and a station
 beside each slice and top unit, so every unit leaves reset at the same edge.
-The slice registers its reset once more at its pin, so it needs two gated edges
-inside the reset, and the gate enable's reset term provides them. The
-port-open flag falls at the edge after the synchronizer output falls, before
-any unit is reset, and rises at the edge after all eight slices report
-``sweep_done``. The minimum reset lengths, and their derivation, are in the
-interface document, section Resets.
+Counting as edge 1 the first edge that samples ``rst_core_n`` low, the
+synchronizer output falls at edge 2 and the port-open flag at edge 3. Every
+port register closes on the flag at the next edge, while the stations fall.
+The units and slices take their reset values at edge 5, and the gate enable's
+reset term opens the slice clocks for it. The flag rises at the edge after all
+eight slices report ``sweep_done``, and the port registers open one edge
+later. The ring reset passes only its synchronizer. The minimum reset lengths,
+and their derivation, are in the interface document, section Resets.
 
 Scan
 ====
 
-Scan is full scan with four chains in each slice and eight in the top, 40 in
-all, each with its own ``scan_in`` and ``scan_out`` pin. Chains stay within one
-clock domain and one level, so no lockup latch is needed. The top's seven
-``clk_core`` chains are ``scan_in[38:32]`` and its ``clk_ring`` chain is
-``scan_in[39]``.
+Scan is full scan with five chains in each slice and eight in the top, 48 in
+all, each with its own ``scan_in`` and ``scan_out`` pin. Slice s chain j is
+bit 5s+j. The top's seven ``clk_core`` chains are bits [46:40] and its
+``clk_ring`` chain is bit 47. Chains stay within one clock domain and one
+level, so no lockup latch is needed.
 
-.. list-table:: Planned flop counts
+.. list-table:: Flop counts
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 30 48
 
    * - Level
      - Flops
      - Chains
    * - Slice
-     - about 3,800
-     - 4 of about 960. The beat queue (1,310), AMT (656), acknowledgment FIFOs
-       (512) and notice table (400) are the largest parts.
+     - 5,020 at AMT_DEPTH 16 (first synthesis of the slice), about 5,400 at
+       18 (derived)
+     - 5 of about 1,080. The beat queue (1,276), line address file (992),
+       acknowledgment FIFOs (840), AMT (738) and notice table (424) are the
+       largest parts at depth 18.
    * - Top, ``clk_core``
-     - about 6,500
-     - 7 of about 930. The W FIFO (2,312), order queue (768) and skid buffer
-       (706) are the largest parts.
+     - about 7,040
+     - 7 of about 1,000. The W FIFO (2,312), order queue (768) and skid
+       buffer (660) are the largest parts.
    * - Top, ``clk_ring``
-     - about 200
+     - about 80, counted in the RTL
      - 1
 
-The counts are for AMT_DEPTH 16 and are redone at the first synthesis. At depth
-24 the slice grows to about 4,250 flops, and its chains to about 1,060.
+The first synthesis of the top counted 7,120 flops in all. The slice's four
+planned chains would have held about 1,260 flops each at the first synthesis,
+against the aim of about 1,000, so the slice has five. Each AMT entry adds
+about 100 flops, and depths above 16 need one more index bit in every FIFO of
+AMT indices, so at depth 18 the five chains hold about 1,080 each, still above
+the aim. The scan check of the placed slice reports the lengths.
 
 Floorplan
 =========
@@ -846,7 +997,7 @@ Slice outline
 
    * - Item
      - Area, um2
-   * - Standard cells, 22,000 cells (the specification's estimate)
+   * - Standard cells, about 22,200 at AMT_DEPTH 18 (section Size)
      - about 3,000
    * - Four fakeram7_256x34 of 8.93 x 42.0 um
      - 1,500
@@ -1007,17 +1158,56 @@ share, so at 9.6 um it is about 3.5 x (9.6 / 13)^2 = 1.9 mV, which leaves about
 the SRAMs are widened. The IR runs take each fakeram7_256x34 at 1.5 mW and each
 other SRAM at 2.5 mW, 11 mW for each slice.
 
-AMT depth
-=========
+Size
+====
 
-The AMT depth moves the slice size more than any other parameter. It is 16 as
-planned, and the specification accepts 8 to 24. We set it after the first
-synthesis: with N cells counted at depth 16 and c cells for each AMT entry
-(entry, compare and wait-mask logic, taken from the synthesis report), the depth
-is the one in 8 to 24 nearest to 16 + (22,000 - N) / c, which brings the slice
-nearest the estimate of 22,000 cells. Each entry costs about 130 cells, so the
-range covers about 1,000 cells either way. The one-cycle compare against every
-entry is the path to watch as the depth grows.
+Slice
+-----
+
+The AMT depth moves the slice size more than any other parameter. The
+specification plans 16 entries and accepts 8 to 24, and we set the depth from
+the first synthesis so that the slice comes nearest the specification's
+estimate of 22,000 cells. The first synthesis of the slice counted 20,900
+cells and 5,020 flops at depth 16. A Yosys and ABC synthesis of the slice RTL
+at depths 8, 16 and 24 gives 14,130, 18,519 and 24,469 cells, about 650 cells
+for each entry with its compare, wait-mask bits and FIFO slots. The depth is
+therefore 16 + (22,000 - 20,900) / 650 = 17.7, rounded to 18, for about 22,200
+cells (derived). The one-cycle compare against every entry is the path to
+watch as the depth grows.
+
+Top
+---
+
+The first synthesis of the top counted about 25,600 cells with clock gating
+and 33,400 without, and 7,120 flops. The specification's estimate was 16,000
+cells, and the design review raised it to about 19,000 (DR-12).
+
+.. list-table:: Top cells, first synthesis of the top
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Unit
+     - Cells
+   * - AXI port
+     - 9,200
+   * - Core port
+     - 8,900
+   * - Merge unit
+     - 4,000
+   * - Ingress port
+     - 2,800
+   * - Ring node
+     - 560
+   * - Top, with resets and clock gates
+     - about 25,600
+
+Most of the difference is storage and its read multiplexers, which the first
+estimate left out. The AXI port holds a W FIFO of eight 289-bit beats and the
+144-entry response FIFO, and the merge unit the 256-entry order queue. The
+core port registers the invalidate requests of eight slices, and each of its
+eight arbiters selects a 31-bit address among them. At the slice's planned
+0.14 um2 a cell the top needs about 3,600 um2, about a tenth of the area of the
+bands and the spine, so the floorplan keeps its sizes.
 
 Estimates
 =========

@@ -13,8 +13,8 @@ module iocu_slice (
 
   input  wire         scan_en,
   input  wire         scan_mode,
-  input  wire [3:0]   scan_in,
-  output wire [3:0]   scan_out,
+  input  wire [4:0]   scan_in,
+  output wire [4:0]   scan_out,
 
   output reg          busy,
   output wire         sweep_done,
@@ -63,7 +63,7 @@ module iocu_slice (
   localparam AMT_COUNT_WIDTH = (AMT_DEPTH > 15) ? 5 : 4;
 
   // Chains are stitched by the flow
-  assign scan_out = 4'd0;
+  assign scan_out = 5'd0;
 
   wire         beat_valid;
   wire [255:0] beat_data;

@@ -44,8 +44,8 @@ module iocu_top (
 
   input          scan_en,
   input          scan_mode,
-  input  [39:0]  scan_in,
-  output [39:0]  scan_out
+  input  [47:0]  scan_in,
+  output [47:0]  scan_out
 );
 
   // Must equal the address-match table depth of the slice.
@@ -246,7 +246,7 @@ module iocu_top (
   endgenerate
 
   // The top's own chains are stitched by the flow.
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[47:40] = 8'd0;
 
   // slice clock gates
 
@@ -314,8 +314,8 @@ module iocu_top (
     .slice_id      (3'd0),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[0+:4]),
-    .scan_out      (scan_out[0+:4]),
+    .scan_in       (scan_in[0+:5]),
+    .scan_out      (scan_out[0+:5]),
     .busy          (busy[0]),
     .sweep_done    (sweep_done[0]),
     .ig_valid      (bus_valid[0]),
@@ -357,8 +357,8 @@ module iocu_top (
     .slice_id      (3'd1),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[4+:4]),
-    .scan_out      (scan_out[4+:4]),
+    .scan_in       (scan_in[5+:5]),
+    .scan_out      (scan_out[5+:5]),
     .busy          (busy[1]),
     .sweep_done    (sweep_done[1]),
     .ig_valid      (bus_valid[1]),
@@ -400,8 +400,8 @@ module iocu_top (
     .slice_id      (3'd2),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[8+:4]),
-    .scan_out      (scan_out[8+:4]),
+    .scan_in       (scan_in[10+:5]),
+    .scan_out      (scan_out[10+:5]),
     .busy          (busy[2]),
     .sweep_done    (sweep_done[2]),
     .ig_valid      (bus_valid[2]),
@@ -443,8 +443,8 @@ module iocu_top (
     .slice_id      (3'd3),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[12+:4]),
-    .scan_out      (scan_out[12+:4]),
+    .scan_in       (scan_in[15+:5]),
+    .scan_out      (scan_out[15+:5]),
     .busy          (busy[3]),
     .sweep_done    (sweep_done[3]),
     .ig_valid      (bus_valid[3]),
@@ -486,8 +486,8 @@ module iocu_top (
     .slice_id      (3'd4),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[16+:4]),
-    .scan_out      (scan_out[16+:4]),
+    .scan_in       (scan_in[20+:5]),
+    .scan_out      (scan_out[20+:5]),
     .busy          (busy[4]),
     .sweep_done    (sweep_done[4]),
     .ig_valid      (bus_valid[4]),
@@ -529,8 +529,8 @@ module iocu_top (
     .slice_id      (3'd5),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[20+:4]),
-    .scan_out      (scan_out[20+:4]),
+    .scan_in       (scan_in[25+:5]),
+    .scan_out      (scan_out[25+:5]),
     .busy          (busy[5]),
     .sweep_done    (sweep_done[5]),
     .ig_valid      (bus_valid[5]),
@@ -572,8 +572,8 @@ module iocu_top (
     .slice_id      (3'd6),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[24+:4]),
-    .scan_out      (scan_out[24+:4]),
+    .scan_in       (scan_in[30+:5]),
+    .scan_out      (scan_out[30+:5]),
     .busy          (busy[6]),
     .sweep_done    (sweep_done[6]),
     .ig_valid      (bus_valid[6]),
@@ -615,8 +615,8 @@ module iocu_top (
     .slice_id      (3'd7),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[28+:4]),
-    .scan_out      (scan_out[28+:4]),
+    .scan_in       (scan_in[35+:5]),
+    .scan_out      (scan_out[35+:5]),
     .busy          (busy[7]),
     .sweep_done    (sweep_done[7]),
     .ig_valid      (bus_valid[7]),

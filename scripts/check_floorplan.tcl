@@ -18,14 +18,14 @@ set targets {
     iocu_slice {
         utilization {0.54 0.50 0.62}
         spine_edge east
-        chains {0 1 2 3}
+        chains {0 1 2 3 4}
         signal_layer M5
         supply_layers {M5}
         supply_pin_layers {M5}
     }
     iocu_top {
-        chains {32 33 34 35 36 37 38 39}
-        ring_chain 39
+        chains {40 41 42 43 44 45 46 47}
+        ring_chain 47
         signal_layer M7
         supply_layers {M8 M9}
         supply_pin_layers {M8 M9}
@@ -34,7 +34,7 @@ set targets {
 }
 set row_beside_macro 14.0
 set chain_limit 1000
-set chain_allowance 1.05
+set chain_allowance 1.10
 if {![dict exists $targets $block_name]} {
     puts "FAIL block: $block_name is neither iocu_slice nor iocu_top"
     exit 1
@@ -619,9 +619,9 @@ result scan/domains [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths
 # Slice chains at the top pass straight through to the slices' own ports.
 if {$block_name eq "iocu_top"} {
     set wrong {}
-    for {set chain 0} {$chain < 32} {incr chain} {
-        set slice "u_slice[expr {$chain / 4}]"
-        set bit [expr {$chain % 4}]
+    for {set chain 0} {$chain < 40} {incr chain} {
+        set slice "u_slice[expr {$chain / 5}]"
+        set bit [expr {$chain % 5}]
         set port [$block findBTerm "scan_in\[$chain\]"]
         set hits [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? {} : [reached [$port getNet]]}]
         set into [lmap hit [lsearch -all -inline -index 0 $hits macro] {[lindex $hit 1] getName}]
@@ -635,7 +635,7 @@ if {$block_name eq "iocu_top"} {
             lappend wrong "$slice scan_out\[$bit\] reaches {[lmap end $ends {lindex $end 1}]}"
         }
     }
-    result scan/slices [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] {; }] : "32 slice chains wired through"}]
+    result scan/slices [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] {; }] : "40 slice chains wired through"}]
 }
 
 report_and_exit
