@@ -19,8 +19,8 @@ Running them
 checks both models, and ``make model`` runs it. The build folder defaults to
 ``build/model``. For each model the script has ``rumur`` (Debian package
 ``rumur``) write a C verifier, compiles it with ``cc -O2 -mcx16 -lpthread``
-and runs it with four threads and a limit of 300 s. It prints one line for
-each model and exits non-zero on a property violation, a deadlock, a cover
+and runs it with four threads and a limit of 300 s. It prints the constants
+and the result of each model, with the trace of any failure, and exits non-zero on a property violation, a deadlock, a cover
 that was not reached, a verifier error, a missing tool or the time limit. A
 model that needs more than 300 s must be cut down, not given more time.
 
@@ -125,10 +125,12 @@ The timing follows the design plan. In cycle A the write candidate and one
 notice candidate are compared with the AMT and the parked notices, and the
 operation and any parking are registered at edge A+1. The read and the
 decision are done together at edge A+2, with the write-back and the AMT
-allocation, because nothing can change the set between A+1 and A+2. The next
-compare is in cycle A+2 and sees that write-back. ``ntd_valid`` is registered
-at A+3, and the core sees its notice complete at A+4, one register later in
-the core port. ``ack_valid``, ``irt_accept`` and ``bd_valid`` are registered
+allocation, because nothing else writes the set between A+1 and A+2. A parity
+failure in cycle A+1 is then seen by the operation itself, which is the same
+as a failure just before the read. The next compare is in cycle A+2 and sees
+the write-back. ``ntd_valid`` is registered at A+3, and the core sees
+``cpu_nt_ready`` in cycle A+4, one register later in the core port.
+``ack_valid``, ``irt_accept`` and ``bd_valid`` are registered
 pulses that act at the next edge, so a free can meet a compare in the same
 cycle. A new request is loaded into ``ir_mask`` at the edge after it reads 0,
 with no bypass from the queue.
@@ -186,15 +188,15 @@ Properties
    * - Property
      - How it is checked
    * - Ownership
-     - Invariant in every state: a core with a fill in flight, a copy or a
-       write-back in flight has its presence bit in a good way, or the set has
-       a failed way, or an AMT entry for the line still waits for that core's
-       acknowledgment.
+     - An invariant, checked in every state. A core with a fill in flight, a
+       copy or a write-back in flight has its presence bit in a good way, or
+       the set has a failed way, or an AMT entry for the line still waits for
+       that core's acknowledgment.
    * - Data
-     - Invariant: no clean or dirty copy is older than memory. A fill that
-       returns older than memory is an error, because the core uses it once.
-       A core write-back that reaches memory after a newer inbound write is an
-       error.
+     - An invariant holds that no clean or dirty copy is older than memory.
+       A fill that returns older than memory is an error, because the core
+       uses it once. A core write-back that reaches memory after a newer
+       inbound write is an error.
    * - Order
      - Memory receives lines in ingress order. Each acknowledgment must match
        the line and AMT entry of the oldest unanswered invalidate of its core.
@@ -214,7 +216,7 @@ Properties
        inbox, and allocating an AMT entry that is not free, are errors.
    * - Collisions reached
      - Cover properties name the collisions that each run must reach, such as
-       a write hitting a held line, a victim held by a core, a notice parked
+       a write hitting a held line, a victim held by two cores, a notice parked
        behind a write and behind a victim, a write stalled behind a parked
        notice, and an invalidate waiting for a fill or a write-back. A cover
        that is never reached fails the run.
@@ -237,57 +239,65 @@ cover was reached in each passing run.
    * - ``protocol.m`` as committed
      - 5,052,862
      - 29,012,866
-     - 76 s
+     - 70 s
      - pass
    * - ``pipeline.m`` as committed
      - 4,640,027
      - 37,745,606
-     - 102 s
+     - 97 s
      - pass
    * - ``protocol.CORES=3 protocol.WRITES=2``
      - 3,261,803
      - 19,735,327
-     - 65 s
+     - 60 s
      - pass
    * - ``pipeline.CORES=3 pipeline.AMT_DEPTH=2 pipeline.WRITES=2``
      - 3,785,221
      - 32,076,018
-     - 88 s
+     - 93 s
      - pass
 
-Each known bug below was switched on once and failed as expected. With four
-threads the number of states explored before the first error varies a little
-from run to run.
+Each known bug below was switched on and failed as expected, in each of two
+runs. With four threads the number of states explored before the first error
+changes from run to run, so both counts are given. Every failure came within
+10 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 30
+   :widths: 22 44 18 16
 
    * - Switch
      - Bug
      - First failure
+     - States before it
    * - ``protocol.BUG=1``
      - A core answers an invalidate while its fill is in flight (review
        cases DR-2 and R2-4)
-     - ownership invariant, after 2,074 states
+     - ownership invariant
+     - 1,934 and 5,585
    * - ``protocol.BUG=2``
      - A core sends its evict notice before its write-back has its response
        (DR-2)
-     - ownership invariant, after 6,382 states
+     - ownership invariant
+     - 2,803 and 2,240
    * - ``protocol.BUG=3``
      - A core holds its answer while its own fill notice for the line waits
        to complete
-     - deadlock, after 1,118 states
+     - deadlock
+     - 65,297 and 388,983
    * - ``pipeline.BUG=1``
      - The parking rule without the R2-1 fix
-     - stale fill used, after 428,261 states
+     - stale fill used
+     - 636,911 and 468,727
    * - ``pipeline.BUG=2``
      - A wait mask written at parking keeps an entry freed at that edge
-     - deadlock, after 549,868 states
+     - deadlock
+     - 389,404 and 382,300
    * - ``pipeline.BUG=3``
      - The core port may complete a notice after an invalidate from a later
        lookup
-     - ownership invariant, after 5,589 states
+     - ownership invariant
+     - 17,109 and 6,304
 
 Findings and decisions
 ======================
@@ -302,11 +312,12 @@ the models needed a decision, and each must be stated in the specification.
    victim. The compare in cycle A still sees the entry, and if its bit entered
    the wait mask nothing would ever clear it. The notice would wait for ever,
    and so would every younger write to its line (``pipeline.BUG=2``).
-2. The R2-1 fix is needed even when the older write's response arrives in the
-   very cycle of the compare. In the counterexample the notice parks on W1
-   while W1 is being freed, W2 takes the slot, and without the fix the notice
-   goes ahead two operations later with nothing to wait for
-   (``pipeline.BUG=1``). With the fix the notice waits for W2.
+2. Without the R2-1 fix the model reaches the case as the review describes
+   it, and also a variant in which W1's response arrives in the very cycle of
+   the compare. There the notice parks on W1 while W1 is being freed, W2 takes
+   the slot, and the notice goes ahead at the next operation with nothing to
+   wait for (``pipeline.BUG=1``). With the fix the notice waits for W2 in
+   both.
 3. A notice candidate is compared, and parked on a match, in every cycle in
    which it is the candidate, whether the slot goes to the write or to no one.
    The R2-1 rule then applies to the write that takes that slot.
@@ -317,10 +328,11 @@ the models needed a decision, and each must be stated in the specification.
    counterexample uses a way that failed parity, and BROADCAST gives the same
    case. Rule 3 implies this, and it should be said outright.
 5. The notice handshake must reach the core before any invalidate that a later
-   lookup raises for that core (``pipeline.BUG=3``). The design plan keeps
-   this with two edges to spare (section Top units), and the model keeps it
-   with one, since it lets the core take an invalidate in the cycle after
-   ``ir_mask`` is loaded.
+   lookup raises for that core (``pipeline.BUG=3``). In the design plan
+   (section Top units) the notice completes at A+5 and the earliest such
+   invalidate is transferred at A+8. The model is tighter, with
+   ``cpu_nt_ready`` in cycle A+4 and the invalidate taken as early as cycle
+   A+5, and still finds no violation.
 6. A core stops using a clean line before it sends the evict notice for it,
    as it does for a dirty line once its write-back has its response. A copy
    kept after the notice is applied has no presence bit.
@@ -351,10 +363,10 @@ finish within its bound fails.
    Core 0 fills X, stores to it and starts its write-back, whose response the
    bench memory holds for 30 cycles. An inbound write of D1 to X is then
    accepted. Expect ``cpu_inv_valid[0]`` for X with cause 0, since core 0 is
-   still present. Core 0 answers after the write-back's response and sends no
-   evict notice for X, or sends one that completes only after the write's
-   response. Check that the AW for X comes after ``cpu_ack_valid[0]`` and that
-   memory ends with D1.
+   still present. Core 0 answers after the write-back's response and then
+   sends its evict notice for X, which parks and completes only after the
+   write's response. Check that the AW for X comes after ``cpu_ack_valid[0]``
+   and that memory ends with D1.
 
 ``test=park_broadcast`` (``protocol.BUG=3``)
    Set CONFIG.BROADCAST through the ring, or poison a way of set 0 through the
@@ -388,7 +400,11 @@ finish within its bound fails.
    write to X, so that its lookup is the next filter operation after the
    notice. Check that ``cpu_nt_ready[0]`` comes at an earlier edge than the
    transfer on ``cpu_inv_valid[0]`` for X, and that the write goes out only
-   after core 0's fill has returned and it has answered.
+   after core 0's fill has returned and it has answered. The model also
+   reaches this case through a victim, when the next fill to the set takes
+   the line just filled. With the LRU ranks that happens only in a set with
+   one good way, so a second run poisons three ways of set 0 and lets a fill
+   of another line of set 0 follow the notice.
 
 What the models leave out
 =========================
@@ -410,4 +426,4 @@ What the models leave out
   rule rather than checked.
 * Sizes above those in the tables. Two cores, one or two ways and three
   writes are enough for every collision named under Properties, and the
-  three-core runs add a victim held by two cores while a third fills.
+  three-core runs repeat the checks with a third core.
