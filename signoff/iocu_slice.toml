@@ -80,10 +80,10 @@ load_ff = 10
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0, "ICGx1_ASAP7_75t_R/SE" = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops, ties every clock gate's test enable and stitches five chains after synthesis"
+reason = "the flow swaps in scan flops, ties every clock gate's test enable to scan_mode and stitches five chains after synthesis"
 
 # Power on the sustained workload, from its first to its last W beat
 [power]

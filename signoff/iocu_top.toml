@@ -41,7 +41,7 @@ sdc = ["constraints/iocu_top_shift.sdc"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0, "ICGx1_ASAP7_75t_R/SE" = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops, ties every clock gate's test enable and stitches the top's eight chains after synthesis"

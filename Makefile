@@ -1,0 +1,101 @@
+# Euphonia-IOCU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export THREADS FLOW_HOME
+export TMPDIR := /tmp
+export TERM := $(if $(filter-out dumb,$(TERM)),$(TERM),xterm)
+
+BUILD := build
+RTL := $(wildcard rtl/*.v)
+LIBRARY := flow/lib/kit.tcl flow/lib/openroad.tcl flow/lib/scan.tcl
+PLATFORM := $(BUILD)/platform/.prepared
+
+# Run one stage with its log; on failure, show the end of the log.
+define stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "== $(1) $(2)"
+	@start=$$SECONDS; \
+	if BLOCK=$(1) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+		echo "   done in $$((SECONDS - start)) s, log $(BUILD)/$(1)/logs/$(2).log"; \
+	else \
+		tail -n 40 $(BUILD)/$(1)/logs/$(2).log; \
+		echo "   FAILED after $$((SECONDS - start)) s, log $(BUILD)/$(1)/logs/$(2).log"; \
+		exit 1; \
+	fi
+endef
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: all platform synth-slice floorplan-slice place-slice views-slice check-test-slice image-slice check-floorplan model ci clean-slice
+
+all: place-slice
+
+platform: $(PLATFORM)
+
+$(PLATFORM): flow/lib/kit.tcl
+	@mkdir -p $(BUILD)/platform
+	tclsh flow/lib/kit.tcl
+	@touch $@
+
+# Stages of one block
+$(BUILD)/%/1_synth.v: $(PLATFORM) $(RTL) designs/%.json flow/%/setup.tcl flow/yosys/synth.tcl flow/yosys/reset_enable_map.v
+	$(call stage,$*,1_synth,yosys -c flow/yosys/synth.tcl)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(LIBRARY) flow/lib/floorplan.tcl flow/%/floorplan.tcl constraints/%_func.sdc
+	$(call stage,$*,2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(LIBRARY) flow/lib/place.tcl constraints/%_func.sdc
+	$(call stage,$*,3_place,$(OPENROAD) flow/lib/place.tcl)
+
+$(BUILD)/%/views/.written: $(BUILD)/%/3_place.odb $(LIBRARY) flow/lib/views.tcl constraints/%_func.sdc
+	$(call stage,$*,views_lef,VIEW=lef $(OPENROAD) flow/lib/views.tcl)
+	$(call stage,$*,views_slow,VIEW=slow $(OPENROAD) flow/lib/views.tcl)
+	$(call stage,$*,views_typical,VIEW=typical $(OPENROAD) flow/lib/views.tcl)
+	$(call stage,$*,views_fast,VIEW=fast $(OPENROAD) flow/lib/views.tcl)
+	@touch $@
+
+synth-slice: $(BUILD)/iocu_slice/1_synth.v
+floorplan-slice: $(BUILD)/iocu_slice/2_floorplan.odb
+place-slice: $(BUILD)/iocu_slice/3_place.odb
+views-slice: $(BUILD)/iocu_slice/views/.written
+
+# Every placement check must catch a fault put in on purpose.
+check-test-slice: $(BUILD)/iocu_slice/3_place.odb
+	$(call stage,iocu_slice,check_test,$(OPENROAD) flow/lib/check_test.tcl)
+	@grep -E "^check test|passed, .* failed" $(BUILD)/iocu_slice/logs/check_test.log
+
+# Picture of the placed slice
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/lib/picture.tcl flow/lib/image.py
+	$(call stage,$*,picture,STAGE=3_place $(OPENROAD) flow/lib/picture.tcl)
+	$(call stage,$*,image,klayout -zz -r flow/lib/image.py -rd boxes=$(BUILD)/$*/3_place_boxes.txt -rd out=$@ -rd size=1000)
+
+image-slice: $(BUILD)/iocu_slice/3_place.png
+
+# Floorplan and scan targets of the placed slice, then two cases that must fail
+check-floorplan: $(BUILD)/iocu_slice/3_place.odb
+	BLOCK=iocu_slice $(OPENROAD) scripts/check_floorplan.tcl
+	BLOCK=iocu_slice SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+		EXPECT_FAIL="settings/utilization settings/macro_rows settings/chains settings/chain_limit layers/signal" \
+		$(OPENROAD) scripts/check_floorplan.tcl
+	BLOCK=iocu_slice DATABASE=tests/cases/floorplan_pin_west.def EXPECT_FAIL="pins/edge pins/order" \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+
+# Protocol models, outside CI
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	model/run_models.sh
+
+# Landing checks
+ci:
+	scripts/ci.sh
+
+clean-slice:
+	rm -rf $(BUILD)/iocu_slice
+
+-include flow/iocu_top/top.mk
