@@ -1,0 +1,39 @@
+====
+Runs
+====
+
+One row for each run of a level that reached a stage. Slack is at the slow corner
+(setup) with the SRAM derate, 5% OCV and 30 ps of uncertainty; hold is at the fast
+corner. Figures before the clock tree use ideal clocks. Every SRAM view is
+typical-only, so every timing figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`slice-place-1`
+     - iocu_slice
+     - global placement, AMT 16, four chains
+     - -254.8
+     - -140,249
+     - not run
+     - not run
+     - not run
+     - 6,830 (cells and macros)
+   * - :doc:`slice-place-2`
+     - iocu_slice
+     - placement with repair, AMT 18, five chains
+     - +28.4
+     - 0
+     - not run
+     - none at a trial global route
+     - not run
+     - 7,032 (3,742 cells, 3,290 macros)
