@@ -68,10 +68,10 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -max 2500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# Scan, chain 39 on clk_ring and the others on clk_core
+# Scan, chain 47 on clk_ring and the others on clk_core
 set scan_core_inputs [get_ports {scan_en scan_mode}]
 set scan_core_outputs {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 47} {incr chain} {
     lappend scan_core_inputs [get_ports "scan_in\[$chain\]"]
     lappend scan_core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -86,6 +86,11 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[47]}]
 
 # Asynchronous resets
 # Each reset pin is sampled only by the first stage of its own iocu_sync, so it is bounded to one core period in place of a port budget, and has no hold check.
+# The input delays only give the flow's check a launching clock; the bound below replaces their setup check.
+set_input_delay {*}$core -max 400 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$ring -max 400 [get_ports rst_ring_n]
+set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -30,7 +30,7 @@ set_timing_derate -late -net_delay 1.05
 
 # Port budgets
 # The tester's side of every port takes 4,000 ps of the shift period. The ring
-# ports and the ring chain (bit 39) are timed on clk_ring, the rest on clk_core.
+# ports and the ring chain (bit 47) are timed on clk_ring, the rest on clk_core.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
@@ -61,6 +61,11 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Asynchronous resets
 # Each reset pin is sampled only by the first stage of its own iocu_sync, so it is bounded to one core period in place of a port budget, and has no hold check.
+# The input delays only give the flow's check a launching clock; the bound below replaces their setup check.
+set_input_delay {*}$core -max 400 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$ring -max 400 [get_ports rst_ring_n]
+set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -99,11 +99,11 @@ The top's budgets are the specification's.
      - ``clk_ring``
      - 2,500 ps
      -
-   * - ``scan_en``, ``scan_mode``, ``scan_in[38:0]``, ``scan_out[38:0]``
+   * - ``scan_en``, ``scan_mode``, ``scan_in[46:0]``, ``scan_out[46:0]``
      - ``clk_core``
      - 400 ps
      - Slice chains and the top's core chains
-   * - ``scan_in[39]``, ``scan_out[39]``
+   * - ``scan_in[47]``, ``scan_out[47]``
      - ``clk_ring``
      - 400 ps
      - The ring node's chain
@@ -112,10 +112,10 @@ The top's budgets are the specification's.
      - 1,000 ps bound
      - Asynchronous, see below
 
-In shift mode the ring ports and chain 39 stay on ``clk_ring`` and all others on
+In shift mode the ring ports and chain 47 stay on ``clk_ring`` and all others on
 ``clk_core``. Note that a port on one clock that is launched or captured on the
 other would fall under the crossing bound and lose its hold check, which is why
-chain 39 has its own lines.
+chain 47 has its own lines.
 
 Exceptions
 ==========
@@ -227,11 +227,11 @@ is shown as open, and a listed item that passes fails until its row is removed.
      - Each chain runs from its ``scan_in`` through buffers to each flop's
        ``SI`` and on to its ``scan_out``. Every scan flop is on a chain and no
        plain flop is left. A chain holds at most 1,050 flops (about 1,000) and
-       its flops share one clock port, ``clk_ring`` for chain 39 and
+       its flops share one clock port, ``clk_ring`` for chain 47 and
        ``clk_core`` for the rest
    * - ``scan/slices``
-     - Top: ``scan_in[4s+j]`` reaches pin ``scan_in[j]`` of ``u_slice<s>``, and
-       its ``scan_out[j]`` reaches ``scan_out[4s+j]``
+     - Top: ``scan_in[5s+j]`` reaches pin ``scan_in[j]`` of ``u_slice<s>``, and
+       its ``scan_out[j]`` reaches ``scan_out[5s+j]``
 
 Two bad inputs in ``tests/cases`` show the check failing. With ``EXPECT_FAIL``
 set, only the items named are judged, and the run passes if each of them fails.
@@ -262,20 +262,5 @@ check on the placed top, with those views, found the seven synchronizer and 27
 qualified crossings under their entries and none unlisted. Slack and every check
 after routing have not been run.
 
-The floorplan check on the placed slice and top gave these open items, which
-``signoff/pending`` lists:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Item
-     - Result
-   * - ``scan/length``
-     - Slice chains of 1,255 flops, because synthesis gives 5,020 flops against
-       the 3,800 planned, in four chains
-   * - ``layers/signal``
-     - Neither the databases nor the settings give the routing layers yet
-   * - ``layers/supply_pins``
-     - The M1 and M2 rails reach the die edge and become supply pins at both
-       levels, beside the M5 (slice) and M8 and M9 (top) pins
+The floorplan check on the placed slice passes all 16 items (run slice-place-2 in
+the run records). Its open items on the top stand in ``signoff/pending``.

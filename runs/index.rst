@@ -37,3 +37,12 @@ typical-only, so every timing figure here is an estimate.
      - none at a trial global route
      - not run
      - 7,032 (3,742 cells, 3,290 macros)
+   * - :doc:`top-place-1`
+     - iocu_top
+     - placement with repair, slice views of the placed slice
+     - -3.4
+     - -36.0
+     - +8.4 (slow corner, ideal clocks)
+     - not run
+     - not run
+     - 5,405 of cells in a die of 270.4 x 546.5

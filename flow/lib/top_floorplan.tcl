@@ -37,8 +37,8 @@ proc top::row_and_mesh_pitch {slice_height step channel_min channel_max track me
     return $best
 }
 
-# Orientation of the standard-cell row that holds a point, or "" off the rows
-proc top::row_orient_at {x y} {
+# Orientation and lower edge of the standard-cell row that holds a point, or "" off the rows
+proc top::row_at {x y} {
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
@@ -74,7 +74,7 @@ proc top::place_beside {inst x y direction} {
     set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    set row [row_orient_at $x $y]
+    set row [row_at $x $y]
     if {$row eq ""} {
         error "no row at ([flow::microns $x], [flow::microns $y]) for [$inst getName]"
     }
@@ -187,4 +187,15 @@ proc top::slice_output_cone {slices pattern} {
         }
     }
     return [dict keys $cone]
+}
+
+# The clock gate cell of a slice, inside its u_gateN wrapper
+proc top::slice_gate {slice} {
+    set prefix [string map {u_slice u_gate} $slice]/
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $prefix* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    error "no clock gate under $prefix for $slice"
 }

@@ -1,0 +1,76 @@
+# iocu_top block settings
+
+set design iocu_top
+set slice_design iocu_slice
+set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
+
+# The slice is a hardened block, so synthesis sees only its ports. The port list is
+# written from the slice RTL into build/iocu_top, and the slice's own file is left out.
+set slice_blackbox [file join $kit::root build iocu_top iocu_slice_blackbox.v]
+set rtl_files {}
+foreach file [lsort [glob -directory [file join $kit::root rtl] *.v]] {
+    if {[file tail $file] ne "$slice_design.v"} {
+        lappend rtl_files $file
+    }
+}
+
+set sdc_func [file join $kit::root constraints iocu_top_func.sdc]
+set sdc_shift [file join $kit::root constraints iocu_top_shift.sdc]
+set clock_port clk_core
+set clock_period_ps 1000
+
+# Slice views
+set slice_views [file join $kit::root build iocu_slice views]
+set slice_lef [file join $slice_views iocu_slice.lef]
+set slice_liberty {slow iocu_slice_slow.lib fast iocu_slice_fast.lib typical iocu_slice_typical.lib}
+
+# Synthesis
+set vt_list {LVT RVT SLVT}
+set slvt_limit 0.28
+# The units stay whole so that the floorplan finds their cells by name. The clock gates
+# keep their instance names and each synchronizer keeps its first stage's name.
+set keep_modules {iocu_ingress* iocu_merge* iocu_axi_port* iocu_core_port* iocu_ring_node* iocu_reset* iocu_clock_gate* iocu_sync*}
+set keep_min_cost 1000
+set clock_gate_cell ICGx1
+set clock_gate_min_bits 8
+
+# Floorplan
+set spine_width 40.0
+set band_height 35.0
+set channel_max 10.0
+set mesh_pitch_max 10.0
+set merge_fill 0.5
+set core_margin 1.08
+set slice_halo 1.0
+set gate_offset 1.0
+set signal_layers {M2 M7}
+set top_pin_layers {M5 M7}
+set top_pin_pitch_tracks 2
+set pin_bus_half_width 45.0
+set pin_edge_gap 5.0
+
+# Unit regions, each with the instance prefixes of the units that it holds
+set unit_regions {
+    south_band   {u_ingress u_ring}
+    spine_middle {u_merge}
+    north_band   {u_axi u_core}
+}
+set free_cone_pins ob_*
+
+# Power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set mesh_width 1.6
+set stack_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+
+# Scan
+set scan_enable scan_en
+set scan_test_mode scan_mode
+set scan_core_chains {40 41 42 43 44 45 46}
+set scan_ring_chain 47
+set scan_chain_limit 1000
+
+# Placement
+set place_density 0.60
+set legalize_reach 60

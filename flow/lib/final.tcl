@@ -1,0 +1,58 @@
+# Final stage: fill, the final database and DEF, extraction and timing at each corner
+
+source [file join [file dirname [info script]] openroad.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+flow::load 5_route {slow fast typical}
+set ::iocu_scan_free 1
+set ::clock_tree_built 1
+flow::read_constraints $sdc_func
+
+# Fill
+# Plain fillers only. The decap cells carry M1 shapes of their own, which can break
+# spacing to wires that are already routed.
+set fill_vt [lindex $vt_list 0]
+filler_placement [list [kit::cell FILLER $fill_vt] [kit::cell FILLERxp5 $fill_vt]]
+global_connect
+if {[catch {check_placement -verbose} message]} {
+    flow::fail "check_placement: $message"
+}
+flow::check_supplies
+
+# Final database and DEF
+# Both are written ahead of extraction, which drops the router's patches.
+flow::save 6_final
+write_def [file join $flow::out 6_final.def]
+write_verilog -remove_cells [list [kit::cell FILLER $fill_vt] [kit::cell FILLERxp5 $fill_vt]] \
+    [file join $flow::out 6_final.v]
+
+# Extraction
+# The kit has one set of extraction rules. The SPEF is read for each corner, since
+# one read serves the first corner alone.
+set spef [file join $flow::out 6_final.spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
+write_spef $spef
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+}
+
+# Reports
+set slack_lines [flow::corner_slack "final"]
+set handle [open [file join $flow::reports 6_final_slack.txt] w]
+puts $handle [join $slack_lines \n]
+close $handle
+flow::clock_report 6_final clk_core 60
+flow::report 6_final_timing.txt {
+    foreach corner {slow fast} {
+        report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1
+        report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+flow::report 6_final_area.txt {
+    report_design_area
+    report_cell_usage
+}
+flow::summary 6_final
+flow::finish

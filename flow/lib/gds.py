@@ -1,0 +1,48 @@
+# GDS of a routed block: the DEF read with the kit's layer map, with the cells' own
+# layouts merged in as instances
+
+import re
+import sys
+
+import pya
+
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files.split()
+
+layout = pya.Layout()
+layout.read(in_def, options)
+top = layout.cell(design_name)
+
+# The LEF views of the cells are emptied, so that the kit's GDS fills them in. The
+# vias that the DEF reader builds stay.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for stream in gds_files.split():
+    layout.read(stream)
+
+# Only the design's own tree is written.
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(design_name).copy_tree(top)
+
+# The kit has no layout for its SRAM models, so those cells stay empty and are allowed
+# to. Any other empty cell is an error.
+allowed = re.compile(allow_empty)
+errors = 0
+for cell in merged.each_cell():
+    if cell.is_empty():
+        if allowed.match(cell.name):
+            print(f"gds: {cell.name} has no layout and stays empty")
+        else:
+            print(f"gds: ERROR {cell.name} has no layout")
+            errors += 1
+    elif cell.name != design_name and cell.parent_cells() == 0:
+        print(f"gds: ERROR {cell.name} is not placed in {design_name}")
+        errors += 1
+
+merged.write(out_file)
+print(f"gds: wrote {out_file} with {merged.cells()} cells")
+sys.exit(1 if errors else 0)
