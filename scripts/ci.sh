@@ -38,7 +38,7 @@ verdict() {
 
 # Function: lock, design and bench at both levels, mutants once the bench passes
 step top_function verdict "$out/top_function.txt" \
-    signoff run signoff/iocu_top.toml --only lock,design,bench,mutants --out "$out/signoff_top"
+    signoff run signoff/iocu_top.toml -j 8 --only lock,design,bench,mutants --out "$out/signoff_top"
 step slice_function verdict "$out/slice_function.txt" \
     signoff run signoff/iocu_slice.toml --only lock,design,bench --out "$out/signoff_slice"
 
