@@ -99,3 +99,4 @@ clean-slice:
 	rm -rf $(BUILD)/iocu_slice
 
 -include flow/iocu_top/top.mk
+-include scripts/flat_timing.mk

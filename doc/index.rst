@@ -17,4 +17,5 @@ the findings against the plan and what covers them.
    plan
    protocol_models
    constraints
+   flat_timing
    design_review

@@ -46,3 +46,12 @@ typical-only, so every timing figure here is an estimate.
      - not run
      - not run
      - 5,405 of cells in a die of 270.4 x 546.5
+   * - :doc:`flat-place-1`
+     - both, flat
+     - placed levels, estimated parasitics, ideal clocks
+     - -182.9
+     - -1,260.8
+     - -4.7 (fast corner, inside the slices)
+     - not run
+     - not run
+     - as slice-place-2 and top-place-1

@@ -1,0 +1,50 @@
+# Flat timing across the top and the eight slice copies, included by the Makefile
+
+FLAT := $(BUILD)/flat
+FLAT_STAGE ?= 3_place
+FLAT_CORNER ?= slow
+FLAT_ALLOWANCE ?= 0
+FLAT_THREADS := 4
+FLAT_SCRIPT := scripts/flat_timing.tcl
+FLAT_OPENROAD := THREADS=$(FLAT_THREADS) openroad -no_init -no_splash -exit -threads $(FLAT_THREADS)
+FLAT_STA := sta -no_init -no_splash -exit -threads $(FLAT_THREADS)
+FLAT_RUN := FLAT_STAGE=$(FLAT_STAGE) FLAT_CORNER=$(FLAT_CORNER)
+FLAT_LEVELS := $(FLAT)/iocu_slice_$(FLAT_STAGE).v $(FLAT)/iocu_top_$(FLAT_STAGE).v
+
+.PHONY: flat-timing flat-timing-views flat-timing-test
+
+# Netlist of each level, and before routing its estimated parasitics
+$(FLAT)/iocu_slice_$(FLAT_STAGE).v: $(BUILD)/iocu_slice/$(FLAT_STAGE).odb $(LIBRARY) $(FLAT_SCRIPT) constraints/iocu_slice_func.sdc
+	$(call stage,iocu_slice,flat_$(FLAT_STAGE),FLAT_STEP=write $(FLAT_RUN) $(FLAT_OPENROAD) $(FLAT_SCRIPT))
+
+$(FLAT)/iocu_top_$(FLAT_STAGE).v: $(BUILD)/iocu_top/$(FLAT_STAGE).odb $(SLICE_VIEWS) $(TOP_LIBRARY) $(FLAT_SCRIPT) constraints/iocu_top_func.sdc
+	$(call stage,iocu_top,flat_$(FLAT_STAGE),FLAT_STEP=write $(FLAT_RUN) $(FLAT_OPENROAD) $(FLAT_SCRIPT))
+
+flat-timing: $(FLAT_LEVELS)
+	$(call stage,iocu_top,flat_timing_$(FLAT_STAGE)_$(FLAT_CORNER),$(FLAT_RUN) FLAT_ALLOWANCE=$(FLAT_ALLOWANCE) $(FLAT_STA) $(FLAT_SCRIPT))
+	@cat $(FLAT)/$(FLAT_STAGE)_$(FLAT_CORNER)/summary.txt
+
+# The same top timed through the slice's timing view, for comparison
+flat-timing-views: $(FLAT_LEVELS)
+	$(call stage,iocu_top,flat_timing_$(FLAT_STAGE)_$(FLAT_CORNER)_views,FLAT_SLICE=liberty $(FLAT_RUN) FLAT_ALLOWANCE=$(FLAT_ALLOWANCE) $(FLAT_STA) $(FLAT_SCRIPT))
+	@cat $(FLAT)/$(FLAT_STAGE)_$(FLAT_CORNER)_views/summary.txt
+
+# Each bad input must fail with its own message.
+flat-timing-test: $(FLAT_LEVELS)
+	@mkdir -p $(FLAT)/test
+	@awk '/^\*D_NET/ && ++nets > 1 {exit} {print}' $(FLAT)/iocu_slice_$(FLAT_STAGE).spef > $(FLAT)/test/one_net.spef
+	@check() { \
+		name=$$1; expected=$$2; shift 2; \
+		if env $(FLAT_RUN) FLAT_REPORTS=$(FLAT)/test/$$name "$$@" $(FLAT_STA) $(FLAT_SCRIPT) > $(FLAT)/test/$$name.log 2>&1; then \
+			echo "check test $$name: passed a bad input"; return 1; \
+		fi; \
+		if ! grep -q "^FLAT-FAIL $$expected" $(FLAT)/test/$$name.log; then \
+			echo "check test $$name: failed, but not with '$$expected'"; return 1; \
+		fi; \
+		echo "check test $$name: $$(grep -m1 "^FLAT-FAIL $$expected" $(FLAT)/test/$$name.log)"; \
+	}; \
+	check missing_spef "missing input" FLAT_SLICE_SPEF=$(FLAT)/test/absent.spef && \
+	check unlinked "link of iocu_top failed" FLAT_SLICE_NETLIST=$(FLAT)/iocu_top_$(FLAT_STAGE).v && \
+	check wrong_spef "read_spef" FLAT_SLICE_SPEF=$(FLAT)/iocu_top_$(FLAT_STAGE).spef && \
+	check one_net "u_slice0 has" FLAT_SLICE_SPEF=$(FLAT)/test/one_net.spef && \
+	check slack "setup WNS" FLAT_ALLOWANCE=-1000
