@@ -50,10 +50,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 4,
+    "seconds": 10,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload_random",
+      "+test=latency",
+      "+test=filter",
+      "+test=stall_aw",
+      "+test=stall_w",
+      "+test=stall_b",
+      "+test=races",
+      "+test=sets",
+      "+test=ring",
+      "+test=reset",
+      "+test=reset_crossings"
     ]
   },
   "spec": "doc/interface.rst",

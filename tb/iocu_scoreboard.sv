@@ -1,4 +1,4 @@
-// Port monitor: handshake rules, closed ports, and every transfer against the golden model
+// Port monitor: handshake rules, closed ports, and every transfer against the reference model
 
 module iocu_scoreboard
   import iocu_tb_pkg::*;
