@@ -61,7 +61,7 @@ this repository. The protocol models need the Debian package `rumur`, which
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command): lock, design, bench and mutants of the top, design and bench of the slice, the slice flow through placement, the early sign-off run of both levels, and the floorplan and scan check |
+| `make ci` | the landing checks (the test command): lock, design, bench and mutants of both levels, the slice flow through placement, the early sign-off run of both levels, and the floorplan and scan check |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of a level into `build/` |
 | `make check-floorplan` | floorplan and scan targets on the placed slice, and two bad cases that must fail |
 | `make model` | the two Murphi models, outside CI |
