@@ -8,8 +8,8 @@ reading and arithmetic, and no flow was run for it. SP-1 was found while the
 specification was written, and FS-1 is a change after the first synthesis.
 Every fix below is part of the design plan and the interface document. The
 last column names what covers each finding: a bench run by its test name (the
-testbench's ``+test=`` value), a protocol model or a flow run. Where none
-exists yet, it says so.
+testbench's ``+test=`` value), a protocol model, or a flow run by the name
+of its record. Where none exists yet, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ exists yet, it says so.
      - A way that fails parity is logged and never written again. Every write
        to its set invalidates all cores, and a notice to the set completes
        without changing it, so no fill there takes a victim.
-     - No bench run yet. It needs a filter word corrupted through the RAM
+     - No run yet. A bench run needs a filter word corrupted through the RAM
        model, with ERROR, ERROR_INFO and the invalidates checked.
    * - DR-8
      - The core domain is reset alone after a line's AW and first W beat. The
@@ -107,26 +107,31 @@ exists yet, it says so.
      - serious
      - No station. The port register drives the whole spine, the core links
        run over the slice columns, and the spine is 40 um wide.
-     - Bus plan track count at each row, global-route congestion of the top,
-       flat worst slack of each bus. None has run yet.
+     - Run top-place-1 counted about 1,360 and 1,960 nets crossing between
+       rows 1 and 2 and between rows 2 and 3, above the about 1,460 tracks,
+       so the track count is not yet met. An OR stage for each row is open.
+       Run flat-place-1 gives each bus's flat slack after placement, the
+       worst +69.1 ps into slice 6. No global route of the top has run yet.
    * - DR-11
      - The drop along a slice's M5 strap between two of the top's vias is
        counted by neither level's IR run, about 3.5 mV over the metadata RAM.
      - serious
      - The slice's IR run takes its sources at the top's via positions, and
-       the M8 pitch over the slices is 9.6 um.
-     - Slice sign-off IR with those sources, and the top's own IR run. Neither
-       has run yet.
+       the M8 and M9 mesh pitch is 8.64 um.
+     - Slice sign-off IR with those sources, and the top's own IR run. No IR
+       run yet at either level. Run top-place-1 writes the 546 via positions
+       of each slice for that run.
    * - DR-12
      - The top's estimate of 16,000 cells leaves out its own storage, about
        5,400 flops, so 18,000 to 20,000 cells are likely.
      - minor
-     - Recount the top at its first synthesis. It counted about 25,600 cells
-       with clock gating (33,400 without) and 7,120 flops, above both the
-       16,000 planned and the 19,000 found here. The AXI port (9,200) and
-       core port (8,900) take most of it. The bands and the spine still have
-       room for it (design plan, section Size).
-     - First synthesis of the top
+     - Recount the top at its first synthesis. It counted 30,232 cells and
+       7,172 flops, above both the 16,000 planned and the 19,000 found here.
+       The core port (10,800) and the AXI port (10,500) take most of it. The
+       bands and the spine still have room for it (design plan, section
+       Size).
+     - Run top-place-1, whose synthesis gives the count and whose placement
+       fits it in the bands and the spine
    * - R2-1
      - A fill notice for X parks on write W1 while write W2 to X takes the
        slot and misses. W1's response frees the notice while AXI still holds
@@ -134,8 +139,10 @@ exists yet, it says so.
      - serious
      - When a notice parks and the write taking the slot is for the same line,
        the write's new AMT entry joins the notice's wait mask.
-     - Bench run ``races``, that sequence at twelve offsets of the notice
-       against W2. Pipeline model (``pipeline.BUG=1``).
+     - Bench run ``races``, that sequence with the notice at 13 offsets
+       against W2 and W1's response at 13 offsets against the notice. Bench
+       run ``sets``, a notice parked on every core and slice with a younger
+       write behind it. Pipeline model (``pipeline.BUG=1``).
    * - R2-2
      - On an idle block beat 1 arrives four cycles after beat 0, and the send
        reads the slot before beat 1 is written, so stale data goes to memory.
@@ -196,7 +203,8 @@ exists yet, it says so.
      - Five chains in each slice. ``scan_in`` and ``scan_out`` grow to 48
        bits, with slice s chain j at bit 5s+j, the top's ``clk_core`` chains
        at [46:40] and its ``clk_ring`` chain at bit 47. At AMT_DEPTH 18 the
-       chains hold about 1,080 flops each (derived), still above the aim.
-     - The CI check of the placed slice, which counts the chains and their
-       lengths. The scan shift simulation through every chain has no run
-       yet.
+       chains hold 1,089, 1,089, 1,089, 1,089 and 1,086 flops, still above
+       the aim.
+     - Run slice-place-2, whose floorplan and scan check counts the chains
+       and their lengths. The scan shift simulation through every chain has
+       no run yet.

@@ -10,12 +10,11 @@ describes the Murphi models of the snoop filter protocol, the constraints
 document explains the SDC files of both levels, and the design review keeps
 the findings against the plan and what covers them.
 
-.. toctree::
-   :maxdepth: 1
+Pages:
 
-   interface
-   plan
-   protocol_models
-   constraints
-   flat_timing
-   design_review
+- `Interface <interface.rst>`_
+- `Design plan <plan.rst>`_
+- `Protocol models <protocol_models.rst>`_
+- `Constraints <constraints.rst>`_
+- `Flat timing <flat_timing.rst>`_
+- `Design review <design_review.rst>`_

@@ -442,7 +442,9 @@ a model is useful.
    the read only after the notice has completed.
 2. A core sends an evict notice when it drops a line other than in answer to
    an invalidate, and for a dirty line only after the write-back has had its
-   write response. A missing evict notice is not an error, but the stale mark
+   write response. It stops using the line, clean or dirty, before it sends
+   the notice, because a copy kept after the notice is applied has no
+   presence mark. A missing evict notice is not an error, but the stale mark
    costs needless invalidates and victims.
 3. A core answers every invalidate, whether it holds the line or not, and
    never waits on its own notice channel to accept or answer one. It answers
@@ -452,7 +454,11 @@ a model is useful.
    completion of its notice until its data returns, even while the read has
    not yet been issued. For a line with a fill in flight the core waits for
    the data, completes the load or store that caused the fill using that data
-   once, writes back any store, drops the line and only then answers.
+   once, writes back any store, drops the line and only then answers. A line
+   whose fill notice has not yet completed has no fill in flight, and an
+   invalidate for it is answered at once. Holding that answer until the fill
+   deadlocks, because the notice can be waiting for the very write that sent
+   the invalidate.
 4. ``rst_core_n`` is also the reset of the AXI interconnect, the core cluster
    and the PCIe bridge, in the way that one ARESETn resets both AXI master
    and slave. A core reset therefore never leaves a peer in mid-transfer. The

@@ -255,14 +255,25 @@ before the read.
 
 The notice table has one entry for each core, since each core has one notice
 outstanding, so ``nt_`` needs no back-pressure. The notice candidate is
-compared with the AMT in every cycle, but it parks only in a cycle in which an
-operation could start. If its line then matches an AMT entry, the notice goes
-back to the table as parked, with the matching entries as its wait mask, and
-the slot goes to the write candidate if that may start. If the write that
-takes the slot is for the same line, the write's new entry joins the wait mask
-too. Without that, the write can miss in the filter, the notice can be
-released by an older write's response while AXI still holds the new write, and
-the core can then read data that the new write is about to overwrite. A parked
+compared with the AMT in every cycle, but it parks only in a cycle in which the
+filter is idle and an operation could start (``can_start``). If its line then
+matches an AMT entry, the notice goes back to the table as parked, with the
+matching entries as its wait mask, and the slot goes to the write candidate if
+that may start. Whether the write starts or the slot stays empty, the notice
+parks all the same.
+
+If the write that takes the slot is for the same line, the write's new entry
+joins the wait mask too. Without that, the write can miss in the filter, the
+notice can be released by an older write's response while AXI still holds the
+new write, and the core can then read data that the new write is about to
+overwrite. The rule also covers an older write whose response arrives in the
+cycle of the compare. The notice then parks on an entry that is being freed,
+and the new write's entry is what keeps it waiting.
+
+The wait mask written at parking leaves out every entry freed at that same
+edge, by a write response or by a victim's last acknowledgment. The compare
+still sees such an entry, but no later free would clear its bit, and the
+notice and every younger write to its line would wait for ever. A parked
 notice is passed over by the round robin until its wait mask is empty, and
 then proceeds without a second compare. Writes to its line that have not been
 looked up wait until it is applied, so a line that the device rewrites faster
@@ -578,7 +589,10 @@ the two southern rows north and then back south, which doubles the bus in the
 southern spine. The port register drives the whole spine in one cycle instead,
 about 420 um to the northern row. On M5 with repeaters every 100 um that is
 about 150 ps of wire, from the kit's 19 ohm/um and 0.17 fF/um, plus the branch
-to each row, well inside the 600 ps input budget of the slice.
+to each row, well inside the 600 ps input budget of the slice. After placement
+the bus reached the far row with +124 ps of slack in top-place-1, and its worst
+flat slack was +69.1 ps into slice 6 in flat-place-1, both with estimated
+parasitics and ideal clocks.
 
 Slice ports
 ===========
@@ -813,9 +827,10 @@ mode ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
 
 The ``busy`` budget is set by the gate. The enable must be stable before the
 gate's next clock edge, which reaches the gate earlier than the slice's
-registers by the slice's insertion delay, about 150 ps. From the 600 ps outside
-the slice we take those 150 ps, about 50 ps of gate setup and about 100 ps for
-the OR and the short wire, which leaves about 300 ps of margin.
+registers by the slice's insertion delay, about 150 ps (planned). From the
+600 ps outside the slice we take those 150 ps, about 50 ps of gate setup and
+about 100 ps for the OR and the short wire, which leaves about 300 ps of
+margin.
 
 Timing budgets
 ==============
@@ -848,8 +863,9 @@ carry the 10% derate of a typical-only view:
      - about 640
 
 The two columns of ways face each other across the filter logic, so the wires
-of this path stay inside a strip about 18 um wide. The same RAMs need 55 ps of
+of this path stay inside a strip about 17 um wide. The same RAMs need 55 ps of
 hold with the derate, so the flops that drive them directly get hold buffers.
+After placement in slice-place-2 this is the slice's worst path, with +28.4 ps.
 
 Credit loops
 ------------
@@ -958,24 +974,25 @@ level, so no lockup latch is needed.
      - Flops
      - Chains
    * - Slice
-     - 5,020 at AMT_DEPTH 16 (first synthesis of the slice), about 5,400 at
-       18 (derived)
-     - 5 of about 1,080. The beat queue (1,276), line address file (992),
-       acknowledgment FIFOs (840), AMT (738) and notice table (424) are the
-       largest parts at depth 18.
+     - 5,020 at AMT_DEPTH 16 (slice-place-1), 5,442 at 18 (slice-place-2)
+     - 5, of 1,089, 1,089, 1,089, 1,089 and 1,086 flops (slice-place-2). The
+       beat queue (1,276), line address file (992), acknowledgment FIFOs
+       (840), AMT (738) and notice table (424) are the largest parts at depth
+       18, counted in the RTL.
    * - Top, ``clk_core``
-     - about 7,040
-     - 7 of about 1,000. The W FIFO (2,312), order queue (768) and skid
-       buffer (660) are the largest parts.
+     - about 7,090
+     - 7. The W FIFO (2,312), order queue (768) and skid buffer (660) are the
+       largest parts, counted in the RTL.
    * - Top, ``clk_ring``
      - about 80, counted in the RTL
      - 1
 
-The first synthesis of the top counted 7,120 flops in all. The slice's four
-planned chains would have held about 1,260 flops each at the first synthesis,
+The top's synthesis in top-place-1 counted 7,172 flops over both clocks, and
+its eight chains hold at most 1,014 flops each. The slice's four planned
+chains would have held about 1,255 flops each at depth 16 (slice-place-1),
 against the aim of about 1,000, so the slice has five. Each AMT entry adds
 about 100 flops, and depths above 16 need one more index bit in every FIFO of
-AMT indices, so at depth 18 the five chains hold about 1,080 each, still above
+AMT indices, so at depth 18 the five chains hold about 1,089 each, still above
 the aim. The scan check of the placed slice reports the lengths.
 
 Floorplan
@@ -997,8 +1014,8 @@ Slice outline
 
    * - Item
      - Area, um2
-   * - Standard cells, about 22,200 at AMT_DEPTH 18 (section Size)
-     - about 3,000
+   * - Standard cells, 22,702 at AMT_DEPTH 18 (slice-place-2)
+     - 3,742
    * - Four fakeram7_256x34 of 8.93 x 42.0 um
      - 1,500
    * - One fakeram7_64x256 of 33.25 x 46.8 um
@@ -1006,19 +1023,19 @@ Slice outline
    * - One fakeregfile_64x64 of 8.36 x 28.0 um
      - 234
    * - Total
-     - 6,290
+     - 7,032
    * - Outline at 54% utilization
-     - 11,650
+     - about 13,020
 
-We plan an outline of 110.592 um by 105.3 um (390 rows of 0.27 um), which is
-11,645 um2. The width is a multiple of 0.432 um, which suits both the 0.054 um
-site and the 0.048 um M5 pitch. The outline is set again at RTL freeze from the
-synthesized cell area.
+The flow sets a square core from the synthesized area at 54% utilization. In
+slice-place-2 this gave an outline of 114.102 um by 113.940 um, with a core of
+113.562 um by 113.400 um (420 rows of 0.27 um) and 54.6% utilization. The
+outline is set again at RTL freeze.
 
 Every SRAM has its signal pins on one edge. Rows shorter than 14 um beside a
 macro get no taps, so every macro is either flush with an edge or has at least
-14 um of rows beside it, which with the 2 um row halo means a gap of 18 um
-between two macros. Across a west slice, from west to east:
+14 um of rows beside it, plus its 1 um halo. Across a west slice, from west to
+east:
 
 .. list-table::
    :header-rows: 1
@@ -1029,35 +1046,37 @@ between two macros. Across a west slice, from west to east:
      - Placement
    * - Outer filter column, ways 0 and 1
      - 8.93
-     - Flush with the west edge, MY so that the pins face east
+     - Flush with the west edge, MY (south) and R180 (north), pins facing east
    * - Filter logic
-     - 18.5
+     - 17.0
      - Tag compare, parity, LRU and write data
    * - Inner filter column, ways 2 and 3
      - 8.93
-     - R0, pins facing west across the filter logic
+     - R0 (south) and MX (north), pins facing west across the filter logic
    * - AMT, notice table, invalidate tracking
-     - 18.5
-     -
-   * - Post data RAM above post metadata RAM
+     - about 28.4
+     - What is left between the inner ways and the post RAMs
+   * - Post data RAM, metadata RAM
      - 33.25
-     - MY, pins facing the spine, east faces aligned
+     - R180, pins facing the spine, east faces aligned
    * - Ingress register, beat queue, output register
-     - 22.48
+     - 17.0
      - Between the post RAMs and the slice pins
 
-The two ways of a column abut vertically, 84 um in all, and are centred in the
-height of the slice, so no row is cut between them. The post data RAM is
-centred on the middle of the east edge, from y = 29.25 um to 76.05 um, and the
-metadata RAM sits directly below it. Its pins then cover both the ingress half
-and the output half of the edge.
+The ways of each column stand flush with the south and north edges, and the
+northern ones are flipped, so that all four take their set address near the
+middle of the slice. The post data RAM is placed so that the gap between its
+read data and write data pins is level with the clock pin, with the ingress
+pins to the south and the output pins to the north. The metadata RAM stands
+flush with the north edge above it.
 
 Slice pins
 ----------
 
-All slice pins are on the east edge, on M4 at a pitch of 0.096 um (every second
-track). MY mirrors only x, so the order from south to north is the same for
-both mirror images.
+All slice pins are on the east edge, on M4 tracks at least two tracks apart
+and spread evenly over each half. Bus bits run from the highest index in the
+south, as the turned post data RAM's pins do. MY mirrors only x, so the order
+from south to north is the same for both mirror images.
 
 .. list-table::
    :header-rows: 1
@@ -1067,29 +1086,28 @@ both mirror images.
      - Pins
      - Contents
    * - Static and test
-     - about 30
-     - ``scan_*``, ``rst_core_n``, ``slice_id``, ``cfg_broadcast``,
-       ``sweep_done``, ``err_*``
+     - 30
+     - ``scan_*``, ``slice_id``, ``rst_core_n``, ``cfg_broadcast``, ``err_*``,
+       ``sweep_done``, ``pc_credit``
    * - Ingress
      - 328
-     - ``ig_valid``, ``ig_last``, ``ig_addr``, ``ig_attr``, then data and
-       enables byte by byte
+     - ``ig_valid``, ``ig_last``, ``ig_attr``, ``ig_addr``, ``ig_strb``,
+       ``ig_data``
    * - Middle
-     - 5
-     - ``pc_credit``, ``clk_core``, ``busy``, ``snd_valid``, ``rdy_head``, next
-       to the clock gate and facing the merge unit
+     - 2
+     - ``busy`` and ``clk_core``, next to the clock gate
    * - Output
-     - 324
-     - Data and enables byte by byte, then ``ob_info``, ``ob_last``,
-       ``ob_valid``, ``ob_slice``
+     - 326
+     - ``ob_data``, ``ob_strb``, ``ob_info``, ``ob_slice``, ``ob_valid``,
+       ``ob_last``, then ``snd_valid`` and ``rdy_head``
    * - Core links
-     - about 100
-     - ``nt_*``, ``ntd_*``, ``ir_*``, ``irt_accept``, ``ack_valid``,
-       ``bd_valid``
+     - 98
+     - ``bd_valid``, ``ack_valid``, ``irt_accept``, ``ir_*``, ``ntd_*``,
+       ``nt_*``
 
-About 790 pins take about 76 um of the 105.3 um edge. The ingress group fits in
-the southern half and the output and core-link groups in the northern half,
-with the clock pin at the middle.
+The 784 pins need about 75 um of the 113.9 um edge at two tracks each. The
+static and ingress groups fill the southern half and the output and core-link
+groups the northern half, with the clock pin at the middle.
 
 Die
 ---
@@ -1102,26 +1120,38 @@ Die
      - Size, um
      - Derivation
    * - Spine
-     - 40.176
-     - About 800 wires at the busiest point (ingress bus 335, output bus 324,
-       sends, head-ready, credits, scan and status) against 837 M5 and 627 M7
-       tracks, about 55% used
-   * - South and north bands
-     - 35.04 each
-     - The AXI and core ports at about 50% density, and a multiple of the
-       0.048 um M4 pitch so that the slice pins sit on the top's tracks
+     - 40.0
+     - About 800 wires at the busiest point once the output buses are merged
+       (ingress bus 335, output bus 324, sends, head-ready, credits, scan and
+       status) against about 1,460 M5 and M7 tracks
+   * - South band
+     - 34.6
+     - The ingress port and the ring node
+   * - North band
+     - 35.1
+     - The AXI and core ports
    * - Channels between rows
-     - 9.9
+     - 7.0
      - At most 10 um. They carry the core-link repeaters.
    * - Row pitch
-     - 115.2
-     - Slice height and channel, twelve times the M8 pitch over the slices
+     - 120.96
+     - Slice height and channel, 14 times the 8.64 um pitch of the M8 and M9
+       mesh
    * - Die
-     - 261.36 x 520.98
+     - 270.378 x 546.480
      - Two slices and the spine across, four rows and two bands up
 
-Slice row r starts at y = 35.04 + 115.2 r, the west slice at x = 0 and the east
-slice at x = 150.768.
+These are the figures of top-place-1, where the floorplan derives them from
+the slice outline of slice-place-2. It chooses the mesh pitch and the row pitch
+together, so that the channel stays at most 10 um and every slice sees the
+same via pattern. Slice row r starts 120.96 r um above row 0.
+
+The spine's wire count holds only if the eight output buses are merged as they
+enter the spine. In top-place-1 the nets crossing between rows 1 and 2 and
+between rows 2 and 3 came to about 1,360 and 1,960, above the about 1,460
+tracks, because each slice's output bus still runs up the spine on its own to
+OR gates placed near the slices. An OR stage for each row in the RTL is the
+fix, and it is open.
 
 Routing layers
 --------------
@@ -1140,9 +1170,10 @@ The slice grid has M1 and M2 rails along the rows and VDD and VSS straps on
 M5, which also cross the SRAMs' M4 supply pins. The M5 straps are the slice's
 supply pins. The top grid is a mesh of M8 (horizontal) and M9 (vertical) with
 stacked vias down to the slices' M5 straps and to the top's own M5 straps,
-which feed its rails in the spine and the bands. Over the slices the M8 pitch is
-9.6 um, so the row pitch of 115.2 um puts the top's vias at the same place in
-every slice. Power enters at bumps on a 50 um grid over the die, VDD and VSS
+which feed its rails in the spine and the bands. The M8 and M9 mesh has a
+pitch of 8.64 um, which divides the row pitch of 120.96 um, so the top's vias
+land at the same place in every slice (546 stacked-via points a slice in
+top-place-1). Power enters at bumps on a 50 um grid over the die, VDD and VSS
 alternating, each bump one source point on the M9 stripe of its net.
 
 The specification allows 2.5% static drop on each rail, which is 17.5 mV of the
@@ -1152,11 +1183,12 @@ cells and macro pins. The two parts add up only if the slice is fed where the
 top feeds it, so the slice's IR run takes its sources at the top's via
 positions and not along the whole length of its M5 pins. The drop along a strap
 between two vias grows with the square of their spacing. Over the metadata RAM
-at 2.5 mW the design review estimated 3.5 mV with vias every 13 um, the whole slice
-share, so at 9.6 um it is about 3.5 x (9.6 / 13)^2 = 1.9 mV, which leaves about
-1.6 mV for the rails and vias. If the slice run shows more, the M5 straps over
-the SRAMs are widened. The IR runs take each fakeram7_256x34 at 1.5 mW and each
-other SRAM at 2.5 mW, 11 mW for each slice.
+at 2.5 mW the design review estimated 3.5 mV with vias every 13 um, the whole
+slice share, so at 8.64 um it is about 3.5 x (8.64 / 13)^2 = 1.5 mV (derived),
+which leaves about 2.0 mV for the rails and vias. If the slice run shows more,
+the M5 straps over the SRAMs are widened. The IR runs take each
+fakeram7_256x34 at 1.5 mW and each other SRAM at 2.5 mW, 11 mW for each slice.
+No IR run has been made at either level yet.
 
 Size
 ====
@@ -1168,46 +1200,47 @@ The AMT depth moves the slice size more than any other parameter. The
 specification plans 16 entries and accepts 8 to 24, and we set the depth from
 the first synthesis so that the slice comes nearest the specification's
 estimate of 22,000 cells. The first synthesis of the slice counted 20,900
-cells and 5,020 flops at depth 16. A Yosys and ABC synthesis of the slice RTL
-at depths 8, 16 and 24 gives 14,130, 18,519 and 24,469 cells, about 650 cells
-for each entry with its compare, wait-mask bits and FIFO slots. The depth is
-therefore 16 + (22,000 - 20,900) / 650 = 17.7, rounded to 18, for about 22,200
-cells (derived). The one-cycle compare against every entry is the path to
-watch as the depth grows.
+cells and 5,020 flops at depth 16 (slice-place-1). At about 650 cells for each
+entry with its compare, wait-mask bits and FIFO slots, the depth is
+16 + (22,000 - 20,900) / 650 = 17.7, rounded to 18. At depth 18 the slice
+counted 22,702 cells and 5,442 flops (slice-place-2). The one-cycle compare
+against every entry is the path to watch as the depth grows.
 
 Top
 ---
 
-The first synthesis of the top counted about 25,600 cells with clock gating
-and 33,400 without, and 7,120 flops. The specification's estimate was 16,000
-cells, and the design review raised it to about 19,000 (DR-12).
+The top's synthesis in top-place-1, with the slices as black boxes, counted
+30,232 cells (27,927 without buffers and ties) and 7,172 flops. An earlier
+synthesis of the top RTL alone, noted in slice-place-1, gave about 25,600. The
+specification's estimate was 16,000 cells, and the design review raised it to
+about 19,000 (DR-12).
 
-.. list-table:: Top cells, first synthesis of the top
+.. list-table:: Top cells, top-place-1
    :header-rows: 1
    :widths: 50 50
 
    * - Unit
      - Cells
-   * - AXI port
-     - 9,200
    * - Core port
-     - 8,900
+     - 10,800
+   * - AXI port
+     - 10,500
    * - Merge unit
-     - 4,000
+     - 4,500
    * - Ingress port
      - 2,800
-   * - Ring node
-     - 560
-   * - Top, with resets and clock gates
-     - about 25,600
+   * - Ring node, resets, clock gates and the rest
+     - about 1,600, by difference
+   * - Top
+     - 30,232
 
 Most of the difference is storage and its read multiplexers, which the first
 estimate left out. The AXI port holds a W FIFO of eight 289-bit beats and the
 144-entry response FIFO, and the merge unit the 256-entry order queue. The
 core port registers the invalidate requests of eight slices, and each of its
-eight arbiters selects a 31-bit address among them. At the slice's planned
-0.14 um2 a cell the top needs about 3,600 um2, about a tenth of the area of the
-bands and the spine, so the floorplan keeps its sizes.
+eight arbiters selects a 31-bit address among them. The placed top has
+5,405 um2 of cells (top-place-1), about an eighth of the die outside the
+slices, so the floorplan keeps its sizes.
 
 Estimates
 =========
@@ -1217,3 +1250,47 @@ SRAMs therefore carries the 10% derate on top of OCV, and every timing, power
 and IR figure that rests on them, at either level, is an estimate. This holds
 for the slice's own Liberty as well, since its arcs into and out of the SRAMs
 come from those views.
+
+Placed levels
+-------------
+
+Each level has been placed once with its current floorplan, with estimated
+parasitics and ideal clocks. No level has had a clock tree, routing,
+extraction or an IR run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Slice (slice-place-2)
+     - Top (top-place-1)
+     - Flat (flat-place-1)
+   * - Setup WNS, slow corner
+     - +28.4 ps
+     - -3.4 ps
+     - -182.9 ps
+   * - Setup TNS, slow corner
+     - 0
+     - -36.0 ps
+     - -1,260.8 ps
+   * - Hold WNS
+     - not run
+     - +8.4 ps at the slow corner
+     - -4.7 ps at the fast corner
+   * - Cells after placement
+     - 22,702
+     - 35,785
+     - as the two levels
+   * - SLVT share
+     - 3.1%
+     - 5.7%
+     -
+
+The flat misses are the ``scan_out`` ends of the chains in slices 4 to 7,
+timed in functional mode against their port budget, and the top's own paths.
+Every functional bus across the slice boundary meets flat at the slow corner.
+The top was placed with slice views written before the slice's clock tree,
+which make slice outputs look 725 to 760 ps better than they are flat. The top
+must be placed again with views from the slice's clock tree, and the scan ends
+need repeaters or a register at the south edge. Both are open.

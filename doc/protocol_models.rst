@@ -137,10 +137,17 @@ with no bypass from the queue.
 
 Which notice is the candidate, and whether the write or the notice takes the
 slot when both may go, is left free at every edge. That covers round robin and
-alternation in any phase. A notice candidate is compared in every cycle in
-which it is the candidate, and parks on a match whether the slot then goes to
-the write or stays empty. The victim is any good way of a full set, which
-covers every state of the LRU ranks. An edge that would change nothing is
+alternation in any phase. At every edge at which the filter is idle, a waiting
+notice is the candidate, is compared, and parks on a match whether the slot
+then goes to the write or stays empty. The RTL compares only the notice in its
+candidate register, and parks it only in a cycle in which the filter could
+start an operation (design plan, section Address-match table and parking).
+The model therefore checks the stricter rule, since every edge at which the
+RTL can park a notice is one at which the model can, with any waiting notice
+in that place. A notice that the RTL compares a cycle later, while its
+candidate register loads, sees every entry allocated meanwhile and waits for
+at least as much. The victim is any good way of a full set, which covers every
+state of the LRU ranks. An edge that would change nothing is
 left out, as the slice clock gate would stop it, so that a slice that is
 stuck shows up as a deadlock.
 
@@ -305,41 +312,49 @@ Findings and decisions
 With the rules of the design plan and the interface document, and the
 decisions below, neither model found a violation at the sizes above. The
 known-bug runs show which rules carry the weight. These are the points where
-the models needed a decision, and each must be stated in the specification.
+the models needed a decision. Points 1 to 3 and 5 are slice behaviour, stated
+in the design plan (sections Address-match table and parking, and Top units).
+Points 4 and 6 are core rules 2 and 3 of the interface document (section
+Obligations of the cores and peers).
 
 1. A wait mask written when a notice parks leaves out every AMT entry freed at
    that same edge, by a write response or by the last acknowledgment of a
    victim. The compare in cycle A still sees the entry, and if its bit entered
    the wait mask nothing would ever clear it. The notice would wait for ever,
-   and so would every younger write to its line (``pipeline.BUG=2``).
+   and so would every younger write to its line (``pipeline.BUG=2``). The RTL
+   masks the new wait mask with the entries freed at that edge
+   (``wait_next`` in ``iocu_slice_filter``).
 2. Without the R2-1 fix the model reaches the case as the review describes
    it, and also a variant in which W1's response arrives in the very cycle of
    the compare. There the notice parks on W1 while W1 is being freed, W2 takes
    the slot, and the notice goes ahead at the next operation with nothing to
    wait for (``pipeline.BUG=1``). With the fix the notice waits for W2 in
    both.
-3. A notice candidate is compared, and parked on a match, in every cycle in
-   which it is the candidate, whether the slot goes to the write or to no one.
-   The R2-1 rule then applies to the write that takes that slot.
+3. A notice is parked on a match whether the slot goes to the write or to no
+   one, and the R2-1 rule applies to the write that takes that slot. The RTL
+   parks only in a cycle in which the filter could start, and the model at
+   every idle edge with any waiting notice, which is the stricter rule.
 4. A core answers at once an invalidate for a line whose fill notice has not
    yet completed, because that fill is not in flight. If it held the answer
    until the fill, the notice would stay parked behind the write that sent the
    invalidate, and that write waits for the answer (``protocol.BUG=3``). The
    counterexample uses a way that failed parity, and BROADCAST gives the same
-   case. Rule 3 implies this, and it should be said outright.
+   case. Rule 3 implies this, and the interface document states it
+   outright.
 5. The notice handshake must reach the core before any invalidate that a later
    lookup raises for that core (``pipeline.BUG=3``). In the design plan
    (section Top units) the notice completes at A+5 and the earliest such
-   invalidate is transferred at A+8. The model is tighter, with
-   ``cpu_nt_ready`` in cycle A+4 and the invalidate taken as early as cycle
-   A+5, and still finds no violation.
+   invalidate is transferred at A+9, three edges later. The model is tighter,
+   with ``cpu_nt_ready`` in cycle A+4 and the invalidate taken as early as
+   cycle A+5, and still finds no violation.
 6. A core stops using a clean line before it sends the evict notice for it,
    as it does for a dirty line once its write-back has its response. A copy
    kept after the notice is applied has no presence bit.
 
 The models choose the victim freely among the good ways and do not check the
-LRU ranks. The design plan keeps the ranks a permutation (section Addresses
-and the filter entry), which is a matter of hit rate, not of correctness.
+LRU ranks. The design plan keeps the ranks of the valid ways distinct
+(section Addresses and the filter entry), which is a matter of hit rate, not
+of correctness.
 
 Directed tests for the testbench
 ================================
@@ -350,6 +365,52 @@ are the data of inbound writes. The bench core models obey the core rules, so
 each test checks that the IOCU leaves them nothing to get wrong. Every test
 also runs the scoreboard's data and order checks, and a test that does not
 finish within its bound fails.
+
+The bench runs these sequences on lines of its own, with the slice, set, tag
+and core varied from round to round rather than fixed at X and core 0. Its
+reference model checks the ordering points below as presence. A first W beat
+while a core is still present, a fill notice completed while a line to its
+address waits for its response, and an invalidate of cause 0 or 1 to a core
+that is not present each fail the run. The table gives the run and the
+sequence in the testbench that contain each test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Test
+     - Bench run
+     - Sequence and differences
+   * - ``late_read``
+     - ``races``
+     - ``race_late_read``, 16 rounds. The read follows the notice's completion
+       by up to 40 cycles at random, not exactly 40, and the write arrives 0
+       to 4 cycles after the completion.
+   * - ``late_evict``
+     - ``races``
+     - ``race_late_evict``, eight rounds with a write-back response of 30
+       cycles and the inbound write 2 to 9 cycles after the evict starts.
+       Memory's final data is checked directly.
+   * - ``park_broadcast``
+     - ``ring``
+     - The BROADCAST part of ``test_ring``, eight rounds. Only BROADCAST is
+       used, because no run corrupts a filter word yet.
+   * - ``park_race``
+     - ``races``
+     - ``race_park``. The notice is swept over -6 to +6 cycles against W2 and
+       W1's response over -6 to +6 cycles against the notice, and then AW and
+       W are both held for 50 cycles. ``park_everywhere`` in the run ``sets``
+       repeats a simpler form on every core and slice.
+   * - ``park_release_edge``
+     - ``races``
+     - ``race_park_release_edge``. W1's response is released 0 to 11 cycles
+       after the core model is told to send the notice, which spans the edge
+       at which it parks, and the notice must complete within 20 cycles of
+       that response.
+   * - ``fill_then_hit``
+     - ``races``
+     - ``race_notice_then_hit``, with the write 0 to 15 cycles after the
+       notice. The victim form below has no run, for the reason given there.
 
 ``test=late_read`` (``protocol.BUG=1``, R2-4)
    Core 0 sends a fill notice for X and ``cpu_nt_ready[0]`` completes it.
@@ -369,12 +430,13 @@ finish within its bound fails.
    and that memory ends with D1.
 
 ``test=park_broadcast`` (``protocol.BUG=3``)
-   Set CONFIG.BROADCAST through the ring, or poison a way of set 0 through the
-   RAM model. Accept an inbound write of D1 to X, and in the next cycles let
-   cores 0 and 1 send fill notices for X. Expect an invalidate of X with
-   cause 2 to all eight cores, which answer at once. Check that the write goes
-   out, that ``cpu_nt_ready[0]`` and ``cpu_nt_ready[1]`` come only after its
-   response, and that both cores then read D1.
+   Set CONFIG.BROADCAST through the ring. Accept an inbound write of D1 to X,
+   and in the next cycles let cores 0 and 1 send fill notices for X. Expect an
+   invalidate of X with cause 2 to all eight cores, which answer at once.
+   Check that the write goes out, that ``cpu_nt_ready[0]`` and
+   ``cpu_nt_ready[1]`` come only after its response, and that both cores then
+   read D1. A poisoned way of set 0 gives the same case once a run can corrupt
+   a filter word through the RAM model.
 
 ``test=park_race`` (``pipeline.BUG=1``, R2-1)
    Accept an inbound write W1 of D1 to X and let its AW and W go out. Accept a
@@ -391,20 +453,21 @@ finish within its bound fails.
    Accept an inbound write W1 to X and let it go out, holding its response.
    Let core 0 send a fill notice for X, and return W1's response at each
    offset from three cycles before to three cycles after the notice reaches
-   the slice. Accept a third write W3 to X after the notice. Expect
+   the slice. Accept a second write to X after the notice. Expect
    ``cpu_nt_ready[0]`` within 20 cycles of W1's response at every offset, and
-   W3's AW after it.
+   the second write's AW after it.
 
 ``test=fill_then_hit`` (``pipeline.BUG=3``)
    Let core 0 send a fill notice for X, and two cycles later accept an inbound
    write to X, so that its lookup is the next filter operation after the
    notice. Check that ``cpu_nt_ready[0]`` comes at an earlier edge than the
    transfer on ``cpu_inv_valid[0]`` for X, and that the write goes out only
-   after core 0's fill has returned and it has answered. The model also
-   reaches this case through a victim, when the next fill to the set takes
-   the line just filled. With the LRU ranks that happens only in a set with
-   one good way, so a second run poisons three ways of set 0 and lets a fill
-   of another line of set 0 follow the notice.
+   after core 0's fill has returned and it has answered.
+
+   The model also reaches this case through a victim, when the next fill to
+   the set takes the line just filled. The RTL cannot, because the line just
+   filled has rank 0 while the victim has rank 3, and a set with a poisoned
+   way takes no victim at all. This form therefore has no bench test.
 
 What the models leave out
 =========================
@@ -414,7 +477,7 @@ What the models leave out
   are not modelled. The core port is a fixed register for notice completion
   and a free delay for invalidates.
 * The post buffer, the beat queue and ``rdy_head`` (R2-2 and R2-5), ``busy``
-  and the slice clock gate (R2-6), resets and the sweep (rule 9), the ring,
+  and the slice clock gate (R2-6), resets and the sweep, the ring,
   CONFIG.BROADCAST, byte enables and the ``ig_`` beats. A line is sent once
   its pending mask is empty.
 * The LRU ranks, as said above, and the parity bit itself. A parity failure

@@ -19,7 +19,7 @@ typical-only, so every timing figure here is an estimate.
      - Overflow
      - DRC
      - Area (um2)
-   * - :doc:`slice-place-1`
+   * - `slice-place-1 <slice-place-1.rst>`_
      - iocu_slice
      - global placement, AMT 16, four chains
      - -254.8
@@ -28,7 +28,7 @@ typical-only, so every timing figure here is an estimate.
      - not run
      - not run
      - 6,830 (cells and macros)
-   * - :doc:`slice-place-2`
+   * - `slice-place-2 <slice-place-2.rst>`_
      - iocu_slice
      - placement with repair, AMT 18, five chains
      - +28.4
@@ -37,7 +37,7 @@ typical-only, so every timing figure here is an estimate.
      - none at a trial global route
      - not run
      - 7,032 (3,742 cells, 3,290 macros)
-   * - :doc:`top-place-1`
+   * - `top-place-1 <top-place-1.rst>`_
      - iocu_top
      - placement with repair, slice views of the placed slice
      - -3.4
@@ -46,7 +46,7 @@ typical-only, so every timing figure here is an estimate.
      - not run
      - not run
      - 5,405 of cells in a die of 270.4 x 546.5
-   * - :doc:`flat-place-1`
+   * - `flat-place-1 <flat-place-1.rst>`_
      - both, flat
      - placed levels, estimated parasitics, ideal clocks
      - -182.9

@@ -46,7 +46,7 @@ The floorplan and scan check passes on the placed top: 8 macros in four mirrored
 rows, channels of at most 10 um, 1,535 pins on their edges, 8 top chains with at
 most 1,014 flops and the 40 slice chains wired straight through.
 
-Not yet run: global routing of the top, clock tree, flat timing.
+Not yet run: global routing of the top and its clock tree. Flat timing of the placed levels is in flat-place-1.
 
 .. image:: iocu_top_place.png
    :width: 300
