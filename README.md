@@ -28,6 +28,7 @@ Every SRAM view is typical-only, so every timing and power figure is an estimate
 | top cells | 16,000 planned (limit file 32,000) | 30,232 synthesized | top-place-1 |
 | setup, slice, placed, slow corner | no negative slack | +28.4 ps | slice-place-2 |
 | setup, top, placed, slow corner | no negative slack | -3.4 ps (slice views before the clock tree) | top-place-1 |
+| setup and hold, flat across both levels | no negative slack | placed, estimated parasitics: -182.9 ps setup (scan chain ends in functional mode; every functional bus meets, worst +69.1 ps), -4.7 ps hold at the fast corner inside the slices before their clock tree | flat-place-1 |
 | setup and hold, flat, extracted | no negative slack | not run | |
 | SLVT share | at most 28% of cells | 3.1% slice, 5.7% top (placed) | slice-place-2, top-place-1 |
 | idle standard-cell power | at most 15% of workload power | not run | |
@@ -47,9 +48,22 @@ modes ([doc/constraints.rst](doc/constraints.rst)), and placement of both levels
 
 Open: the clock trees, routing, GDS and every sign-off check after placement; flat
 timing with extracted parasitics; idle power, IR drop and the miss path on the final
-netlist; the hand-off views; the bus plan. The top is well over its planned cell count
-(its FIFOs and queues, see top-place-1), and the output bus still crosses more spine
-tracks than the plan gives between the middle rows.
+netlist; the hand-off views; the bus plan. These weaknesses are known:
+
+- The flat run misses by 182.9 ps on the `scan_out` ends of the northern slices in
+  functional mode. The top was placed with slice views written before the slice's
+  clock tree, which made slice outputs look 725 to 760 ps early, so its repair never
+  buffered those spine wires (flat-place-1).
+- The top is 30,232 cells against 16,000 planned (top-place-1), and the output bus
+  still crosses more spine tracks than the plan gives between the middle rows.
+- A notice parked behind a write to the same line delays the next write's lookup.
+  The sustained workload keeps cores from filling lines with writes in flight; with
+  such notices mixed in, some seeds measured up to 2.04 cycles a line.
+- The RTL's immediate assertions are live from the first edge of a gate-level run
+  from a random start, before the reset stations act, so gate simulation from random
+  starts fails on them. Gate simulation has not been run as a whole.
+- No bench run reaches a parity error (DR-7), and five mutants of the top survive
+  because they change only what no port shows (`signoff/pending`).
 
 ## Building
 
