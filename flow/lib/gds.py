@@ -45,4 +45,17 @@ for cell in merged.each_cell():
 
 merged.write(out_file)
 print(f"gds: wrote {out_file} with {merged.cells()} cells")
+
+# Picture of the routed block, with the kit's layer colours
+if globals().get("image"):
+    view = pya.LayoutView()
+    view.load_layout(out_file, False)
+    view.load_layer_props(layer_properties)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(image, 1200, 1200)
+    print(f"gds: wrote {image}")
+
 sys.exit(1 if errors else 0)

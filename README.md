@@ -63,7 +63,8 @@ netlist; the hand-off views; the bus plan. These weaknesses are known:
   from a random start, before the reset stations act, so gate simulation from random
   starts fails on them. Gate simulation has not been run as a whole.
 - No bench run reaches a parity error (DR-7), and five mutants of the top survive
-  because they change only what no port shows (`signoff/pending`).
+  because they change only what no port shows, within the bars. The parity case
+  stands in `signoff/pending`.
 
 ## Building
 
