@@ -9,10 +9,14 @@ set ::clock_tree_built 1
 flow::read_constraints $sdc_func
 
 # Fill
-# Plain fillers only. The decap cells carry M1 shapes of their own, which can break
-# spacing to wires that are already routed.
-set fill_vt [lindex $vt_list 0]
-filler_placement [list [kit::cell FILLER $fill_vt] [kit::cell FILLERxp5 $fill_vt]]
+# Plain fillers only, in every Vt, since a gap takes the implant of its neighbours.
+# The decap cells carry M1 shapes of their own, which can break spacing to wires that
+# are already routed.
+set fillers {}
+foreach vt $vt_list {
+    lappend fillers [kit::cell FILLER $vt] [kit::cell FILLERxp5 $vt]
+}
+filler_placement $fillers
 global_connect
 if {[catch {check_placement -verbose} message]} {
     flow::fail "check_placement: $message"
@@ -23,8 +27,7 @@ flow::check_supplies
 # Both are written ahead of extraction, which drops the router's patches.
 flow::save 6_final
 write_def [file join $flow::out 6_final.def]
-write_verilog -remove_cells [list [kit::cell FILLER $fill_vt] [kit::cell FILLERxp5 $fill_vt]] \
-    [file join $flow::out 6_final.v]
+write_verilog -remove_cells $fillers [file join $flow::out 6_final.v]
 
 # Extraction
 # The kit has one set of extraction rules. The SPEF is read for each corner, since

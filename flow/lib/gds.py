@@ -51,7 +51,16 @@ if globals().get("image"):
     view = pya.LayoutView()
     view.load_layout(out_file, False)
     view.load_layer_props(layer_properties)
-    view.set_config("background-color", "#ffffff")
+    # Routing metal M1 to M5 and its vias only; the outline layers would cover the rest.
+    shown = {19, 20, 30, 40, 50, 21, 25, 35, 45}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        node = layer.current()
+        node.visible = node.source_layer in shown and node.source_datatype == 0
+        layer.next()
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.max_hier()
     view.zoom_fit()

@@ -34,10 +34,11 @@ repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells */HB*]
+lappend slack_lines {*}[flow::corner_slack "hold repair"]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
-lappend slack_lines {*}[flow::corner_slack "repaired"]
+lappend slack_lines {*}[flow::corner_slack "rerouted"]
 global_connect
 flow::save 5_global_route
 

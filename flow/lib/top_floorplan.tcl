@@ -1,4 +1,4 @@
-# Floorplan helpers of the top level
+# Floorplan procedures of the top level
 
 namespace eval top {}
 
