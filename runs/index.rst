@@ -57,10 +57,10 @@ typical-only, so every timing figure here is an estimate.
      - as slice-place-2 and top-place-1
    * - `slice-route-1 <slice-route-1.rst>`_
      - iocu_slice
-     - clock tree, global route; detailed route not finished
+     - clock tree, detailed route stopped at 4 violations (scratch floorplan with SRAM pins on track)
      - +26.5 after the tree, -139.3 at global route
      - 0 after the tree, -11,333 at global route
      - -4.7 fast after the tree, -40.4 at global route
      - none
-     - 6 router violations when recorded
+     - 4 router violations, stopped
      - 7,671 (4,381 cells, 3,290 macros)
