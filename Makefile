@@ -31,7 +31,7 @@ endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all platform synth-slice floorplan-slice place-slice views-slice check-test-slice image-slice check-floorplan model ci clean-slice
+.PHONY: all platform synth-slice floorplan-slice place-slice views-placed-slice check-test-slice image-slice check-floorplan model ci clean-slice
 
 all: place-slice
 
@@ -52,17 +52,18 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(LIBRARY) flow/lib/floorplan.t
 $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(LIBRARY) flow/lib/place.tcl constraints/%_func.sdc
 	$(call stage,$*,3_place,$(OPENROAD) flow/lib/place.tcl)
 
-$(BUILD)/%/views/.written: $(BUILD)/%/3_place.odb $(LIBRARY) flow/lib/views.tcl constraints/%_func.sdc
-	$(call stage,$*,views_lef,VIEW=lef $(OPENROAD) flow/lib/views.tcl)
-	$(call stage,$*,views_slow,VIEW=slow $(OPENROAD) flow/lib/views.tcl)
-	$(call stage,$*,views_typical,VIEW=typical $(OPENROAD) flow/lib/views.tcl)
-	$(call stage,$*,views_fast,VIEW=fast $(OPENROAD) flow/lib/views.tcl)
+# Views of a placed block, for early work on the level above
+$(BUILD)/%/views_placed/.written: $(BUILD)/%/3_place.odb $(LIBRARY) flow/lib/views.tcl constraints/%_func.sdc
+	$(call stage,$*,views_placed_lef,VIEW=lef VIEW_DIR=views_placed $(OPENROAD) flow/lib/views.tcl)
+	$(call stage,$*,views_placed_slow,VIEW=slow VIEW_DIR=views_placed $(OPENROAD) flow/lib/views.tcl)
+	$(call stage,$*,views_placed_typical,VIEW=typical VIEW_DIR=views_placed $(OPENROAD) flow/lib/views.tcl)
+	$(call stage,$*,views_placed_fast,VIEW=fast VIEW_DIR=views_placed $(OPENROAD) flow/lib/views.tcl)
 	@touch $@
 
 synth-slice: $(BUILD)/iocu_slice/1_synth.v
 floorplan-slice: $(BUILD)/iocu_slice/2_floorplan.odb
 place-slice: $(BUILD)/iocu_slice/3_place.odb
-views-slice: $(BUILD)/iocu_slice/views/.written
+views-placed-slice: $(BUILD)/iocu_slice/views_placed/.written
 
 # Every placement check must catch a fault put in on purpose.
 check-test-slice: $(BUILD)/iocu_slice/3_place.odb
@@ -98,5 +99,6 @@ ci:
 clean-slice:
 	rm -rf $(BUILD)/iocu_slice
 
+-include flow/slice_backend.mk
 -include flow/iocu_top/top.mk
 -include scripts/flat_timing.mk

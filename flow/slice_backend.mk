@@ -16,7 +16,7 @@ SLICE_LEFS := $(addprefix $(BUILD)/platform/lef/,asap7_tech_1x_201209.lef \
 SLICE_CELL_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
 	asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-.PHONY: cts-slice route-slice final-slice routed-views-slice
+.PHONY: cts-slice route-slice final-slice views-cts-slice views-slice
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(BACKEND) flow/lib/cts.tcl flow/iocu_slice/clock.tcl
 	$(call stage,iocu_slice,4_cts,HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/cts.tcl)
@@ -34,15 +34,21 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/lib/gds.py
 		-rd allow_empty="fake.*" -rd in_def=$(SLICE)/6_final.def -rd out_file=$@ \
 		-rd image=$(SLICE)/6_final.png -rd layer_properties=$(KLAYOUT_COLOURS))
 
-# Views of the routed slice, one corner a session
-$(SLICE)/views_routed/.written: $(SLICE)/6_final.odb $(LIBRARY) flow/lib/views.tcl
-	$(call stage,iocu_slice,views_routed_lef,VIEW=lef VIEW_SOURCE=6_final VIEW_DIR=views_routed $(OPENROAD) flow/lib/views.tcl)
-	$(call stage,iocu_slice,views_routed_slow,VIEW=slow VIEW_SOURCE=6_final VIEW_DIR=views_routed $(OPENROAD) flow/lib/views.tcl)
-	$(call stage,iocu_slice,views_routed_typical,VIEW=typical VIEW_SOURCE=6_final VIEW_DIR=views_routed $(OPENROAD) flow/lib/views.tcl)
-	$(call stage,iocu_slice,views_routed_fast,VIEW=fast VIEW_SOURCE=6_final VIEW_DIR=views_routed $(OPENROAD) flow/lib/views.tcl)
-	@touch $@
+# Views of the slice, one corner a session. Those of the clock tree stage let the top
+# start before the slice is routed, and those of the final layout are the hand-off.
+define slice_views
+$(SLICE)/$(1)/.written: $(SLICE)/$(2).odb $(LIBRARY) flow/lib/views.tcl constraints/iocu_slice_func.sdc
+	$$(call stage,iocu_slice,$(1)_lef,VIEW=lef VIEW_SOURCE=$(2) VIEW_DIR=$(1) $$(OPENROAD) flow/lib/views.tcl)
+	$$(call stage,iocu_slice,$(1)_slow,VIEW=slow VIEW_SOURCE=$(2) VIEW_DIR=$(1) $$(OPENROAD) flow/lib/views.tcl)
+	$$(call stage,iocu_slice,$(1)_typical,VIEW=typical VIEW_SOURCE=$(2) VIEW_DIR=$(1) $$(OPENROAD) flow/lib/views.tcl)
+	$$(call stage,iocu_slice,$(1)_fast,VIEW=fast VIEW_SOURCE=$(2) VIEW_DIR=$(1) $$(OPENROAD) flow/lib/views.tcl)
+	@touch $$@
+endef
+$(eval $(call slice_views,views_cts,4_cts))
+$(eval $(call slice_views,views,6_final))
 
 cts-slice: $(SLICE)/4_cts.odb
 route-slice: $(SLICE)/5_route.odb
 final-slice: $(SLICE)/6_final.gds
-routed-views-slice: $(SLICE)/views_routed/.written
+views-cts-slice: $(SLICE)/views_cts/.written
+views-slice: $(SLICE)/views/.written

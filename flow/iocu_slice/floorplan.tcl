@@ -50,6 +50,34 @@ proc pin_span {inst pattern} {
     }
     return [list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
 }
+# Macro rows on M4 tracks
+# The SRAMs' signal pins are on M4, and a macro placed on a row boundary leaves every
+# one of them between two tracks, where the detailed router finds no access (DRT-0255).
+# Each macro is moved by less than one M4 pitch, towards the inside of the slice, so
+# that the centre of its first signal pin is on a track. The other pins share its pitch.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [flow::microns [lindex [$m4_grid getGridPatternY 0] 0]]
+set m4_pitch [flow::microns [lindex [$m4_grid getGridPatternY 0] 2]]
+proc on_track {inst y orientation direction} {
+    global m4_origin m4_pitch
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} break
+    }
+    set box [$mterm getBBox]
+    set offset [expr {([flow::microns [$box yMin]] + [flow::microns [$box yMax]]) / 2}]
+    if {$orientation in {R180 MX}} {
+        set offset [expr {[flow::microns [$master getHeight]] - $offset}]
+    }
+    set rest [expr {fmod($y + $offset - $m4_origin + 1000 * $m4_pitch, $m4_pitch)}]
+    if {$direction eq "up"} {
+        set y [expr {$y + fmod($m4_pitch - $rest, $m4_pitch)}]
+    } else {
+        set y [expr {$y - $rest}]
+    }
+    return [expr {round($y * 1000) / 1000.0}]
+}
+
 lassign [size_of [lindex $ways 0]] way_width way_height
 lassign [size_of $post] post_width post_height
 lassign [size_of $meta] meta_width meta_height
@@ -75,10 +103,10 @@ if {$middle_channel < $min_row_beside_macro + 2 * $macro_halo} {
 # pins to the middle instead was 10 ps worse at global placement.
 set south_y $core_y
 set north_y [snap [expr {$core_y + $height - $way_height}] 0.001]
-place_macro -macro_name [[lindex $ways 0] getName] -location [list $outer_x $south_y] -orientation MY -exact
-place_macro -macro_name [[lindex $ways 1] getName] -location [list $outer_x $north_y] -orientation R180 -exact
-place_macro -macro_name [[lindex $ways 2] getName] -location [list $inner_x $south_y] -orientation R0 -exact
-place_macro -macro_name [[lindex $ways 3] getName] -location [list $inner_x $north_y] -orientation MX -exact
+place_macro -macro_name [[lindex $ways 0] getName] -location [list $outer_x [on_track [lindex $ways 0] $south_y MY up]] -orientation MY -exact
+place_macro -macro_name [[lindex $ways 1] getName] -location [list $outer_x [on_track [lindex $ways 1] $north_y R180 down]] -orientation R180 -exact
+place_macro -macro_name [[lindex $ways 2] getName] -location [list $inner_x [on_track [lindex $ways 2] $south_y R0 up]] -orientation R0 -exact
+place_macro -macro_name [[lindex $ways 3] getName] -location [list $inner_x [on_track [lindex $ways 3] $north_y MX down]] -orientation MX -exact
 
 # Post RAMs
 # Both face the spine. Turned by 180 degrees, the read data pins are at the top and the
@@ -90,8 +118,8 @@ set meta_y [snap [expr {$core_y + $height - $meta_height}] 0.001]
 if {$meta_y - ($post_y + $post_height) < 2 * $macro_halo} {
     error "the metadata RAM does not fit above the post data RAM"
 }
-place_macro -macro_name [$post getName] -location [list $post_x $post_y] -orientation R180 -exact
-place_macro -macro_name [$meta getName] -location [list $meta_x $meta_y] -orientation R180 -exact
+place_macro -macro_name [$post getName] -location [list $post_x [on_track $post $post_y R180 down]] -orientation R180 -exact
+place_macro -macro_name [$meta getName] -location [list $meta_x [on_track $meta $meta_y R180 down]] -orientation R180 -exact
 puts [format "columns: filter %.2f, middle %.2f, spine %.2f um" $filter_channel $middle_channel [expr {$core_x + $width - $post_x - $post_width}]]
 
 # Pins

@@ -20,7 +20,10 @@ set clock_port clk_core
 set clock_period_ps 1000
 
 # Slice views
-set slice_views [file join $kit::root build iocu_slice views]
+# The hand-off views come from the routed slice. SLICE_VIEW_DIR names earlier ones
+# (views_placed, views_cts) for work on the top before the slice is routed.
+set slice_views [file join $kit::root build iocu_slice \
+    [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "views"}]]
 set slice_lef [file join $slice_views iocu_slice.lef]
 set slice_liberty {slow iocu_slice_slow.lib fast iocu_slice_fast.lib typical iocu_slice_typical.lib}
 

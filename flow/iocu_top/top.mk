@@ -6,7 +6,9 @@
 TOP := $(BUILD)/iocu_top
 TOP_THREADS := 4
 TOP_OPENROAD := THREADS=$(TOP_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
-SLICE_VIEWS := $(BUILD)/iocu_slice/views/.written
+SLICE_VIEW_DIR ?= views
+export SLICE_VIEW_DIR
+SLICE_VIEWS := $(BUILD)/iocu_slice/$(SLICE_VIEW_DIR)/.written
 TOP_LIBRARY := $(LIBRARY) flow/lib/top_floorplan.tcl flow/lib/top_scan.tcl flow/iocu_top/setup.tcl
 
 .PHONY: synth-top floorplan-top place-top image-top check-test-top clean-top

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] openroad.tcl]
 
 set view $::env(VIEW)
 set source_stage [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place"}]
-set views [file join $flow::out views]
+set views [file join $flow::out [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "views"}]]
 file mkdir $views
 
 if {$view eq "lef"} {
