@@ -102,3 +102,4 @@ clean-slice:
 -include flow/slice_backend.mk
 -include flow/iocu_top/top.mk
 -include scripts/flat_timing.mk
+-include scripts/sims.mk
