@@ -93,8 +93,20 @@ module iocu_axi_port #(
     end
   end
 
+  // Assertions start after four edges of reset. From a random start the reset
+  // stations hold random values for the first four edges, so rst_n can read
+  // high over random state, or fall briefly while other units still run on it.
+  // Once four edges have read low, no random high can follow.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_live)
       assert (merged_valid == (beat0_due | beat1_due) && merged_last == beat1_due);
   end
 

@@ -58,9 +58,21 @@ module iocu_fifo #(
   assign empty = (fill == {COUNT_WIDTH{1'b0}});
   assign count = fill;
 
+  // Assertions start after four edges of reset. From a random start the reset
+  // stations hold random values for the first four edges, so rst_n can read
+  // high over random state, or fall briefly while other units still run on it.
+  // Once four edges have read low, no random high can follow.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
+  always @(posedge clk) begin
+    if (!rst_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
   // overflow and underflow
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_live) begin
       assert (!(push && !pop && fill == CAPACITY));
       assert (!(pop && empty));
     end

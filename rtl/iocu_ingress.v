@@ -122,6 +122,18 @@ module iocu_ingress (
       err_header <= accept & ~second_beat & header_bad;
   end
 
+  // Assertions start after four edges of reset. From a random start the reset
+  // stations hold random values for the first four edges, so rst_n can read
+  // high over random state, or fall briefly while other units still run on it.
+  // Once four edges have read low, no random high can follow.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
+  always @(posedge clk) begin
+    if (!rst_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
   // slice credits
   // A credit is taken from the port register one edge after the move. The next
   // beat 0 moves two edges later at the earliest and sees the new count.
@@ -148,7 +160,7 @@ module iocu_ingress (
       end
 
       always @(posedge clk) begin
-        if (rst_n)
+        if (rst_n && checks_live)
           assert (!(pc_credit[s] && credit[s] == 6'd32));
       end
     end

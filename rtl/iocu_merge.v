@@ -95,8 +95,20 @@ module iocu_merge (
       credit <= send ? credit_spent : credit_kept;
   end
 
+  // Assertions start after four edges of reset. From a random start the reset
+  // stations hold random values for the first four edges, so rst_n can read
+  // high over random state, or fall briefly while other units still run on it.
+  // Once four edges have read low, no random high can follow.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_live)
       assert (!(line_done && !send && credit == 3'd4));
   end
 

@@ -346,6 +346,18 @@ module iocu_slice_filter #(
   assign done_first = (unsent_looked != 0) ? pending_clear_done[head_first] : write_clean;
   assign done_second = (unsent_looked > 1) ? pending_clear_done[head_second] : ((unsent_looked == 1) & write_clean);
 
+  // Assertions start after four edges of reset. From a random start the reset
+  // stations hold random values for the first four edges, so rst_core_n can read
+  // high over random state, or fall briefly while other units still run on it.
+  // Once four edges have read low, no random high can follow.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
   // AMT entries
   genvar i;
   generate
@@ -395,7 +407,7 @@ module iocu_slice_filter #(
       end
 
       always @(posedge clk_core) begin
-        if (rst_core_n && alloc_here)
+        if (rst_core_n && checks_live && alloc_here)
           assert (!valid);
       end
     end
@@ -472,7 +484,7 @@ module iocu_slice_filter #(
       end
 
       always @(posedge clk_core) begin
-        if (rst_core_n && capture)
+        if (rst_core_n && checks_live && capture)
           assert (!valid);
       end
     end
@@ -515,9 +527,9 @@ module iocu_slice_filter #(
 
   // Checks
   always @(posedge clk_core) begin
-    if (rst_core_n && start)
+    if (rst_core_n && checks_live && start)
       assert (free_any | (start_notice & ncand_evict));
-    if (rst_core_n && snd_valid)
+    if (rst_core_n && checks_live && snd_valid)
       assert (unsent_looked != 0);
   end
 

@@ -88,9 +88,21 @@ module iocu_slice_ingress (
 
   assign work = ig_valid | line_valid;
 
+  // Assertions start after four edges of reset. From a random start the reset
+  // stations hold random values for the first four edges, so rst_core_n can read
+  // high over random state, or fall briefly while other units still run on it.
+  // Once four edges have read low, no random high can follow.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
   // Checks
   always @(posedge clk_core) begin
-    if (rst_core_n && arrival)
+    if (rst_core_n && checks_live && arrival)
       assert (!(line_valid && arrive_slot == lookup_slot));
   end
 

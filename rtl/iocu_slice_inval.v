@@ -113,6 +113,18 @@ module iocu_slice_inval #(
     end
   end
 
+  // Assertions start after four edges of reset. From a random start the reset
+  // stations hold random values for the first four edges, so rst_core_n can read
+  // high over random state, or fall briefly while other units still run on it.
+  // Once four edges have read low, no random high can follow.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
   // Acknowledgment FIFO of each core
   genvar c;
   genvar i;
@@ -154,9 +166,9 @@ module iocu_slice_inval #(
       end
 
       always @(posedge clk_core) begin
-        if (rst_core_n && pop)
+        if (rst_core_n && checks_live && pop)
           assert (count != 0);
-        if (rst_core_n && irt_accept[c])
+        if (rst_core_n && checks_live && irt_accept[c])
           assert (ir_mask[c]);
       end
     end

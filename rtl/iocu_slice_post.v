@@ -180,13 +180,25 @@ module iocu_slice_post (
 
   assign work = queued | beat_valid | read_now | read_done;
 
+  // Assertions start after four edges of reset. From a random start the reset
+  // stations hold random values for the first four edges, so rst_core_n can read
+  // high over random state, or fall briefly while other units still run on it.
+  // Once four edges have read low, no random high can follow.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
   // Checks
   always @(posedge clk_core) begin
-    if (rst_core_n)
+    if (rst_core_n && checks_live)
       assert (queue_next <= 3'd4);
-    if (rst_core_n)
+    if (rst_core_n && checks_live)
       assert (!(read_now && write_now));
-    if (rst_core_n && snd_valid)
+    if (rst_core_n && checks_live && snd_valid)
       assert (!second_due);
   end
 
