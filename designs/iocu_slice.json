@@ -41,6 +41,7 @@
       "rtl/iocu_top.v",
       "model/iocu_ref.sv",
       "tb/iocu_tb_pkg.sv",
+      "tb/fakeram7_256x34.sv",
       "tb/iocu_ingress_source.sv",
       "tb/iocu_axi_slave.sv",
       "tb/iocu_core_model.sv",

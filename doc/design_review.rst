@@ -83,8 +83,11 @@ of its record. Where none exists yet, it says so.
      - A way that fails parity is logged and never written again. Every write
        to its set invalidates all cores, and a notice to the set completes
        without changing it, so no fill there takes a victim.
-     - No run yet. A bench run needs a filter word corrupted through the RAM
-       model, with ERROR, ERROR_INFO and the invalidates checked.
+     - Bench run ``sets``, whose parity phase flips bits of filter words in
+       the bench's model of the way RAM, in ways 0 to 2 of two slices. It
+       checks ERROR, ERROR_INFO, cause 2 to all eight cores at every write to
+       the set, notices that change nothing and take no victim, and a clean
+       set after the reset sweep.
    * - DR-8
      - The core domain is reset alone after a line's AW and first W beat. The
        slave takes the next beat as that line's last, and the cores keep lines

@@ -995,6 +995,163 @@ about 100 flops, and depths above 16 need one more index bit in every FIFO of
 AMT indices, so at depth 18 the five chains hold about 1,089 each, still above
 the aim. The scan check of the placed slice reports the lengths.
 
+Verification
+============
+
+The testbench drives ``iocu_top`` at its ports only. Models of the ingress
+source, the AXI slave with its memory, the eight cores and the register ring
+stand around it, and each is reset with its own domain, as the interface
+document asks of the peers. A scoreboard checks every transfer against a
+transaction-level reference model (``model/iocu_ref.sv``). It checks the
+handshake rules and the closed ports, the order, address and data of every
+line on AXI, that each invalidate of cause 0 or 1 goes to a present core and
+that no core is present at a line's first W beat, the limit of 16 unanswered
+invalidates, and the values that a ring read of ERROR or ERROR_INFO may return
+given the crossing delays. The core models obey the core rules, and a line
+that reaches memory while a core still holds it is an error.
+
+The slice has no bench of its own. Its configuration runs the same bench with
+every copy of the slice as the design under test, so a slice netlist is
+judged in its place in the top.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - 1,064 lines over all slices with about 140 hits after a backlog, at
+       most 2.0 cycles a line, then an idle window for the power figure
+   * - ``workload_random``
+     - The same in random slice order (R2-5)
+   * - ``latency``
+     - The uncontended miss of every slice, at most 10 cycles. Beat 1 late by
+       1 to 12 cycles on an idle block (R2-2), and single notices with idle
+       gaps (DR-9).
+   * - ``filter``
+     - One slice kept busy by notices of all cores and by writes that hit, at
+       most 2.0 cycles a filter operation
+   * - ``stall_aw``, ``stall_w``, ``stall_b``
+     - Random and long stalls on each AXI channel, slaves that order AW and W,
+       and every AMT full of writes awaiting their responses (DR-3)
+   * - ``races``
+     - DR-1, DR-2, DR-4, DR-5, R2-1, R2-3, R2-4 and R2-6, and the
+       counterexamples of the protocol models
+   * - ``sets``
+     - Every AMT entry of one slice as a write, as a victim and as the only
+       free entry. The victim order on one set of every slice against a model
+       of the set (SP-1). The lowest and highest line addresses, a parked
+       notice on every core and slice, and the parity phase (DR-7).
+   * - ``ring``
+     - Every register, frames for other nodes, BROADCAST, each error bit set
+       and cleared, and a core that leaves 16 invalidates unanswered
+   * - ``reset``
+     - Each reset alone in mid-traffic and both together at the minimum
+       lengths, with an access in the first cycle after the ports open (DR-6,
+       DR-8)
+   * - ``reset_crossings``
+     - A reset of each domain at every cycle of the two crossing handshakes
+
+Every run starts with both resets at their minimum lengths, and the twelve
+runs take about 2.3 s of processor time on the RTL.
+
+Parity errors
+-------------
+
+No sequence at the ports makes a way fail parity, because the reset sweep
+clears every word. The bench therefore brings its own model of
+fakeram7_256x34 (``tb/fakeram7_256x34.sv``), which the simulation takes in
+place of the kit's. It behaves as the macro, and on an event from the bench it
+flips chosen bits of the word that holds a given set and tag. The word is
+found by what it holds and not by its instance name, so the same phase runs on
+the RTL and on a netlist. The bench picks a set and tag that only one slice
+tracks, and the run fails at once if the model takes no fault, as it does when
+the kit's model is compiled instead.
+
+The phase ends the ``sets`` run. It flips a tag bit, a presence bit, a rank
+bit and a parity bit, in ways 0, 1 and 2 of two slices, and checks these
+outcomes:
+
+* Every write to a poisoned set sends cause 2 to all eight cores and nothing
+  else, and its line leaves only after all eight answers. This holds also for
+  a line in a good way of the set.
+* Six fills to the set complete and take no victim, and an evict completes.
+* ERROR shows the slice, and ERROR_INFO the first error with the lowest
+  failing way. ERROR_INFO is kept while ERROR[7:0] is not 0 and is cleared with
+  it, and after a clear the next lookup, here by a notice, logs the error again.
+* After a core reset both sets are clean. Writes to held lines send one
+  invalidate of cause 0 each, and the fifth fill to the set takes a victim,
+  until a new error in way 0 poisons it again.
+
+The phase was seen to fail with the kit's model compiled in, and with each of
+three faults planted in a copy of the RTL: writes that ignore a poisoned way,
+notices that write it, and the highest failing way reported instead of the
+lowest.
+
+Gate-level runs
+---------------
+
+Sign-off repeats every run on the synthesized netlist from three random starts
+and from all ones. The other level stays RTL, so the slice RTL runs inside the
+top netlist and the top RTL around the slice netlist. The RTL's immediate
+assertions start only after four edges of reset. From a random start the
+reset stations hold random values for the first four edges, so a unit can see
+its reset high over random state, or low for one edge while the units around
+it still run on random state. Four low edges mean that the pin reset has
+arrived or is next. The counter that arms them has an initial value and is read
+only by assertions, so synthesis removes it.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - Top
+     - Slice
+   * - Line coverage
+     - 100%, 747 of 747
+     - 100%, 377 of 377
+   * - Branch coverage
+     - 100%, 431 of 431
+     - 100%, 250 of 250
+   * - Mutants over all modules
+     - 27 of 30 caught, 1 more proved equivalent and 1 set aside
+     - 30 of 30 caught
+   * - Mutants in control logic
+     - 19 of 20 caught
+     - 19 of 20 caught
+   * - Synthesized netlist
+     - every run passes from all four starts
+     - every run passes from all four starts
+   * - Final netlist
+     - not run, no routed database yet
+     - not run, no routed database yet
+
+Four of the top's mutants survive, and no port can show any of them:
+
+* The ``irt_accept`` term of a slice's gate enable. An acceptance for core c
+  comes only while the slice's ``ir_mask[c]`` is set, and ``busy`` is 1 in
+  every such cycle, so the slice clock runs already.
+* ``ob_valid`` stuck at 1, alone or in the enable of the output data register.
+  The top reads ``ob_valid`` only in an assertion, because the AXI port takes
+  the beat timing from the merge unit's send, and the data register holds 0
+  whenever it is not loaded.
+* The metadata RAM's write clock inverted. The write then comes half a cycle
+  early with the same registered address and data. A post RAM read never
+  shares an edge with a write, and the gated clock always ran at the edge
+  before a write, because ``busy`` covers a beat in the ingress register or
+  the queue. Timing, not simulation, would see this fault.
+
+The slice's survivor drops ``ig_valid`` from the ingress unit's work term.
+``busy`` then falls in the cycle after beat 0 arrives, and the lookup of a
+line whose beat 1 comes late waits for beat 1. A miss cannot leave before
+beat 1 anyway, so only the invalidates of a hit come later, which no limit of
+the interface document bounds.
+
 Floorplan
 =========
 

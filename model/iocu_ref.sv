@@ -12,6 +12,8 @@ package iocu_ref_pkg;
     logic [31:0]  strb1;
     logic         broadcast_definite;
     logic         broadcast_possible;
+    logic         poisoned;
+    logic [12:0]  parity_location;
   } axi_line_t;
 
   typedef struct packed {
@@ -53,6 +55,9 @@ package iocu_ref_pkg;
     int broadcast_in_flight [logic [33:0]];
     int awaiting_response [logic [33:0]];
 
+    // Poisoned ways by {set, slice}, one bit for each way, until the next core reset
+    logic [3:0] poisoned [logic [10:0]];
+
     // CONFIG as the core domain may see it
     logic config_now;
     logic config_before;
@@ -61,6 +66,10 @@ package iocu_ref_pkg;
     // ERROR bookkeeping
     real event_ns [11][$];
     real clear_ns [11];
+    real parity_ns[$];
+    logic [12:0] parity_where[$];
+    real parity_clear_ns[$];
+    logic [7:0] parity_clear_mask[$];
     real ring_reset_start_ns;
     real ring_reset_end_ns;
     real core_reset_start_ns;
@@ -86,6 +95,10 @@ package iocu_ref_pkg;
         event_ns[bit_index].delete();
         clear_ns[bit_index] = -1.0e9;
       end
+      parity_ns.delete();
+      parity_where.delete();
+      parity_clear_ns.delete();
+      parity_clear_mask.delete();
       lines_in = 0;
       lines_out = 0;
       invalidates = 0;
@@ -107,6 +120,7 @@ package iocu_ref_pkg;
       broadcast_answers.delete();
       broadcast_in_flight.delete();
       awaiting_response.delete();
+      poisoned.delete();
     endfunction
 
     // Resets
@@ -139,7 +153,7 @@ package iocu_ref_pkg;
     function void config_changed();
       for (int index = released; index < lines.size(); index++) begin
         lines[index].broadcast_definite = 1'b0;
-        if (!lines[index].broadcast_possible && (config_now || config_before)) begin
+        if (!lines[index].broadcast_possible && !lines[index].poisoned && (config_now || config_before)) begin
           lines[index].broadcast_possible = 1'b1;
           if (broadcast_in_flight.exists(lines[index].line))
             broadcast_in_flight[lines[index].line]++;
@@ -180,7 +194,9 @@ package iocu_ref_pkg;
       entry.strb1 = strb1;
       entry.broadcast_definite = broadcast_definite(accept_ns);
       entry.broadcast_possible = broadcast_possible(accept_ns);
-      if (entry.broadcast_possible) begin
+      entry.poisoned = poisoned.exists(entry.line[10:0]);
+      entry.parity_location = parity_location(entry.line);
+      if (entry.broadcast_possible || entry.poisoned) begin
         if (broadcast_in_flight.exists(entry.line))
           broadcast_in_flight[entry.line]++;
         else
@@ -231,8 +247,8 @@ package iocu_ref_pkg;
     endfunction
 
     // A W beat. Returns the line of the beat in line_out for the caller's bookkeeping.
-    function string w(logic [255:0] data, logic [31:0] strb, logic last, output logic [33:0] line_out,
-                      output logic first_beat);
+    function string w(logic [255:0] data, logic [31:0] strb, logic last, real now_ns,
+                      output logic [33:0] line_out, output logic first_beat);
       axi_line_t entry;
       string problem;
       line_out = 34'd0;
@@ -245,6 +261,8 @@ package iocu_ref_pkg;
       if (w_beat == 0) begin
         problem = release_check(entry);
         released++;
+        if (entry.poisoned)
+          parity_event(entry.parity_location, now_ns);
         if (w_done + 1 - aw_done > MAX_W_AHEAD)
           problem = {problem, $sformatf(" W runs %0d lines ahead of AW", w_done + 1 - aw_done)};
         if (data != entry.data0 || strb != entry.strb0)
@@ -268,15 +286,16 @@ package iocu_ref_pkg;
       problem = "";
       if (presence.exists(entry.line) && presence[entry.line] != 8'd0)
         problem = $sformatf("first W beat of line %h while cores %b are still present", {entry.line, 6'd0}, presence[entry.line]);
-      if (entry.broadcast_definite) begin
+      if (entry.broadcast_definite || entry.poisoned) begin
         if (!broadcast_answers.exists(entry.line) || broadcast_answers[entry.line] < 8)
-          problem = {problem, $sformatf(" line %h was sent in broadcast mode before eight cause-2 answers", {entry.line, 6'd0})};
+          problem = {problem, $sformatf(" line %h was sent %s before eight cause-2 answers", {entry.line, 6'd0},
+                                        entry.poisoned ? "to a poisoned set" : "in broadcast mode")};
         else
           broadcast_answers[entry.line] -= 8;
       end else if (entry.broadcast_possible && broadcast_answers.exists(entry.line)) begin
         broadcast_answers[entry.line] -= (broadcast_answers[entry.line] >= 8) ? 8 : broadcast_answers[entry.line];
       end
-      if (entry.broadcast_possible)
+      if (entry.broadcast_possible || entry.poisoned)
         broadcast_in_flight[entry.line]--;
       if (awaiting_response.exists(entry.line))
         awaiting_response[entry.line]++;
@@ -309,6 +328,8 @@ package iocu_ref_pkg;
       line = notice[39:6];
       if (notice[5:1] != 5'd0)
         error_event(ERROR_NOTICE, now_ns);
+      if (poisoned.exists(line[10:0]))
+        parity_event(parity_location(line), now_ns);
       if (!presence.exists(line))
         presence[line] = 8'd0;
       for (int other = 0; other < 8; other++)
@@ -343,7 +364,8 @@ package iocu_ref_pkg;
         end
         2'd2: begin
           if (!broadcast_in_flight.exists(entry.line) || broadcast_in_flight[entry.line] <= 0)
-            return $sformatf("invalidate cause 2 of %h to core %0d with no broadcast write in flight", {entry.line, 6'd0}, core);
+            return $sformatf("invalidate cause 2 of %h to core %0d with no broadcast write or poisoned set in flight",
+                             {entry.line, 6'd0}, core);
         end
         default:
           return $sformatf("invalidate cause 3 of %h to core %0d", {entry.line, 6'd0}, core);
@@ -384,6 +406,95 @@ package iocu_ref_pkg;
       for (int bit_index = 0; bit_index < 11; bit_index++)
         if (mask[bit_index])
           clear_ns[bit_index] = now_ns;
+      if (mask[7:0] != 8'd0) begin
+        parity_clear_ns.push_back(now_ns);
+        parity_clear_mask.push_back(mask[7:0]);
+      end
+    endfunction
+
+    // Parity
+
+    // A soft error in a filter way, as the bench planted it
+    function void poison(logic [33:0] line, int way);
+      if (!poisoned.exists(line[10:0]))
+        poisoned[line[10:0]] = 4'd0;
+      poisoned[line[10:0]][way] = 1'b1;
+    endfunction
+
+    // ERROR_INFO's location for a lookup of the line's set: lowest poisoned way
+    function logic [12:0] parity_location(logic [33:0] line);
+      logic [1:0] way;
+      if (!poisoned.exists(line[10:0]))
+        return 13'd0;
+      way = 2'd3;
+      for (int index = 3; index >= 0; index--)
+        if (poisoned[line[10:0]][index])
+          way = 2'(index);
+      return {way, line[10:3], line[2:0]};
+    endfunction
+
+    function void parity_event(logic [12:0] location, real now_ns);
+      error_event(int'(location[2:0]), now_ns);
+      parity_ns.push_back(now_ns);
+      parity_where.push_back(location);
+    endfunction
+
+    // ERROR_INFO keeps the first parity error seen while ERROR[7:0] was 0. We
+    // replay the events and clears in time order. The value is exact only when
+    // every event is clear of the crossing delay around the read, each clear
+    // and each reset; otherwise any logged location, or 0, is accepted.
+    function string info_check(logic [31:0] value, real now_ns);
+      logic settled;
+      logic [7:0] bits;
+      logic [31:0] expected;
+      int next_clear;
+      settled = 1'b1;
+      foreach (parity_ns[index]) begin
+        real at;
+        at = parity_ns[index];
+        if (at + error_delay_ns >= now_ns)
+          settled = 1'b0;
+        if (at > core_reset_start_ns - error_delay_ns && at <= core_reset_start_ns)
+          settled = 1'b0;
+        if (at > ring_reset_start_ns - error_delay_ns && at <= ring_reset_end_ns + error_delay_ns)
+          settled = 1'b0;
+        foreach (parity_clear_ns[position])
+          if (at > parity_clear_ns[position] - error_delay_ns && at < parity_clear_ns[position] + error_delay_ns)
+            settled = 1'b0;
+      end
+      bits = 8'd0;
+      expected = 32'd0;
+      next_clear = 0;
+      foreach (parity_ns[index]) begin
+        while (next_clear < parity_clear_ns.size() && parity_clear_ns[next_clear] < parity_ns[index]) begin
+          bits &= ~parity_clear_mask[next_clear];
+          if (bits == 8'd0)
+            expected = 32'd0;
+          next_clear++;
+        end
+        if (parity_ns[index] > ring_reset_start_ns) begin
+          if (bits == 8'd0)
+            expected = {1'b1, 18'd0, parity_where[index]};
+          bits[parity_where[index][2:0]] = 1'b1;
+        end
+      end
+      while (next_clear < parity_clear_ns.size()) begin
+        bits &= ~parity_clear_mask[next_clear];
+        if (bits == 8'd0)
+          expected = 32'd0;
+        next_clear++;
+      end
+      if (settled) begin
+        if (value != expected)
+          return $sformatf("ERROR_INFO reads %h, expected %h", value, expected);
+        return "";
+      end
+      if (value == 32'd0 || value == expected)
+        return "";
+      foreach (parity_where[index])
+        if (value == {1'b1, 18'd0, parity_where[index]})
+          return "";
+      return $sformatf("ERROR_INFO reads %h, which is no logged parity error", value);
     endfunction
 
     // Bits that a read at now_ns must and may see
@@ -391,7 +502,7 @@ package iocu_ref_pkg;
       real start_ns;
       must = 32'd0;
       may = 32'd0;
-      for (int bit_index = 8; bit_index < 11; bit_index++) begin
+      for (int bit_index = 0; bit_index < 11; bit_index++) begin
         foreach (event_ns[bit_index][position]) begin
           real at;
           logic lost;
@@ -419,7 +530,7 @@ package iocu_ref_pkg;
           if ((value & ~may) != 32'd0 || (must & ~value) != 32'd0)
             return $sformatf("ERROR reads %h, must have %h and may have %h", value, must, may);
         end
-        8'd3: if (value != 32'd0) return $sformatf("ERROR_INFO reads %h with no parity error", value);
+        8'd3: return info_check(value, now_ns);
         8'd4: begin
           if (value[31:1] != 31'd0)
             return $sformatf("STATUS reads %h", value);

@@ -133,8 +133,10 @@ module iocu_axi_slave
         commit_line(line, line_data.data, line_data.strobes);
       end
       if (!axi_bvalid || axi_bready) begin
-        if (due.size() > 0 && due[0] <= cycle && next_ready(b_stall, b_hold, b_window, b_open)) begin
+        if (due.size() > 0 && due[0] <= cycle && next_ready(b_stall, b_hold && b_pass == 0, b_window, b_open)) begin
           axi_bvalid <= 1'b1;
+          if (b_hold)
+            b_pass--;
           if (bresp_errors_pending > 0) begin
             axi_bresp <= 2'd2;
             bresp_errors_pending--;

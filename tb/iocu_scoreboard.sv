@@ -223,7 +223,7 @@ module iocu_scoreboard
       if (axi_wvalid && axi_wready) begin
         logic [33:0] line;
         logic first_beat;
-        check(golden.w(axi_wdata, axi_wstrb, axi_wlast, line, first_beat));
+        check(golden.w(axi_wdata, axi_wstrb, axi_wlast, now_ns(), line, first_beat));
         w_beats++;
         if (w_beat_first < 0) begin
           w_beat_first = cycle;

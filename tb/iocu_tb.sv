@@ -62,8 +62,8 @@ module iocu_tb;
   logic [31:0] ring_out_data;
   logic scan_en;
   logic scan_mode;
-  logic [39:0] scan_in;
-  logic [39:0] scan_out;
+  logic [47:0] scan_in;
+  logic [47:0] scan_out;
 
   iocu_top dut (
     .clk_core       (clk_core),
@@ -1317,6 +1317,8 @@ module iocu_tb;
   endtask
 
   task automatic test_sets();
+    amt_entries();
+
     // victim order on one set of every slice
     read_latency_min = 2;
     read_latency_max = 6;
@@ -1386,6 +1388,264 @@ module iocu_tb;
         if (invalidates_seen[core] != seen[core] + 1)
           fail($sformatf("core %0d got %0d invalidates for its fill to slice %0d", core, invalidates_seen[core] - seen[core], slice));
     end
+
+    test_parity();
+  endtask
+
+  // Every accepted line must reach AXI within the limit, with responses held
+  task automatic expect_sent(int limit, string what);
+    int waited;
+    waited = 0;
+    wait_cycles(3);
+    while (ingress_queue.size() > 0 || ingress_active || (golden.pending_lines() > 0 && !golden.all_sent())) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not sent within %0d cycles: %s", limit, what));
+        return;
+      end
+    end
+  endtask
+
+  // Each AMT entry of one slice in each of its roles. The table has 18
+  // entries, and the lowest free one is taken, so writes held for their
+  // responses place the entry under test.
+  task automatic amt_entries();
+    localparam int SLICE = 4;
+    localparam int DEPTH = 18;
+
+    // a second write to a line does not wait for the first's response
+    for (int held = 0; held < DEPTH; held++) begin
+      logic [33:0] line;
+      line = line_at(SLICE, 150 + held, 23'(noise.next()) | 23'h40_0000);
+      b_hold = 1'b1;
+      for (int index = 0; index < held; index++)
+        send(line_at(SLICE, 20 + index, 23'h6A_0000 + held));
+      send(line);
+      expect_sent(3000, "writes behind held responses");
+      // with the table full, the oldest response frees an entry for the second write
+      if (held == DEPTH - 1)
+        b_pass = 1;
+      send(line);
+      expect_sent(300, $sformatf("a second write to %h, its first in AMT entry %0d", {line, 6'd0}, held));
+      b_hold = 1'b0;
+      b_pass = 0;
+      drain(5000);
+    end
+
+    // a victim in each entry holds a write to its line and parks a fill of it
+    for (int held = 0; held < DEPTH; held++) begin
+      logic [33:0] lines[$];
+      longint victims;
+      for (int way = 0; way < 5; way++)
+        lines.push_back(line_at(SLICE, 170 + held, 23'(noise.next()) ^ 23'(way << 20)));
+      for (int way = 0; way < 4; way++)
+        fill_and_wait(0, lines[way], 1'b0);
+      b_hold = 1'b1;
+      for (int index = 0; index < held; index++)
+        send(line_at(SLICE, 40 + index, 23'h6B_0000 + held));
+      expect_sent(3000, "writes behind held responses");
+      victims = causes_seen[1];
+      answer_hold[0] = 1'b1;
+      command(1, lines[4], 1'b0, 1'b0);
+      wait_cycles(60);
+      if (causes_seen[1] - victims != 1 || last_invalidate[0] != {2'd1, lines[0]})
+        fail($sformatf("a fill with AMT entry %0d next sent %0d victims, the last %h", held, causes_seen[1] - victims, last_invalidate[0]));
+      send(lines[0]);
+      command(2, lines[0], 1'b0, 1'b0);
+      wait_cycles(100);
+      if (state_of(2, lines[0]) != LINE_NOTICE)
+        fail($sformatf("a fill of a victim line in AMT entry %0d completed before the victim's answer", held));
+      answer_hold[0] = 1'b0;
+      wait_cycles(100);
+      if (state_of(2, lines[0]) == LINE_NOTICE)
+        fail($sformatf("a fill parked on a victim in AMT entry %0d was not applied after the answer", held));
+      b_hold = 1'b0;
+      drain(5000);
+      for (int way = 1; way < 5; way++)
+        send(lines[way]);
+      drain(5000);
+    end
+
+    // The table fills with writes, and a write that waits for an entry takes
+    // each one in turn as the only free one. The slice must stay awake for the
+    // waiting write, which nothing else wakes after the response.
+    b_hold = 1'b1;
+    for (int index = 0; index < DEPTH; index++)
+      send(line_at(SLICE, 60 + index, 23'h6C_0000));
+    expect_sent(3000, "a full table of writes");
+    for (int index = 0; index < DEPTH; index++) begin
+      send(line_at(SLICE, 80 + index, 23'h6D_0000));
+      wait_cycles(40);
+      b_pass = 1;
+      expect_sent(300, $sformatf("a write waiting for AMT entry %0d, the only one freed", index));
+    end
+    b_hold = 1'b0;
+    b_pass = 0;
+    drain(5000);
+  endtask
+
+  // Flip bits of the filter word that tracks a line, in whichever way holds it
+  task automatic corrupt_filter_word(logic [33:0] line, int way, logic [33:0] flip);
+    int taken;
+    drain(3000);
+    wait_cycles(10);
+    #(0.25);
+    taken = ram_faults_taken;
+    ram_fault_set = line[10:3];
+    ram_fault_tag = line[33:11];
+    ram_fault_flip = flip;
+    -> ram_fault;
+    #(0.1);
+    if (ram_faults_taken != taken + 1) begin
+      fail($sformatf("the filter way model took %0d faults for the word of %h, not one: the parity phase needs the bench's own fakeram7_256x34",
+                     ram_faults_taken - taken, {line, 6'd0}));
+      finish_run();
+    end
+    golden.poison(line, way);
+    trace($sformatf("filter word of %h in way %0d flipped by %h", {line, 6'd0}, way, flip));
+  endtask
+
+  function automatic logic [31:0] parity_info(int slice, int set, int way);
+    return {1'b1, 18'd0, 2'(way), 8'(set), 3'(slice)};
+  endfunction
+
+  task automatic expect_register(logic [7:0] index, logic [31:0] mask, logic [31:0] expected, string when);
+    logic [31:0] value;
+    ring_read(index, value);
+    if ((value & mask) != expected)
+      fail($sformatf("register %0d reads %h %s, expected %h under mask %h", index, value, when, expected, mask));
+  endtask
+
+  // A write to a poisoned set goes to every core with cause 2, and nothing else
+  task automatic write_to_poisoned(logic [33:0] line);
+    longint earlier [4];
+    for (int cause = 0; cause < 4; cause++)
+      earlier[cause] = causes_seen[cause];
+    send(line);
+    drain(3000);
+    if (causes_seen[2] - earlier[2] != 8)
+      fail($sformatf("a write to %h in a poisoned set sent %0d invalidates of cause 2, expected 8",
+                     {line, 6'd0}, causes_seen[2] - earlier[2]));
+    if (causes_seen[0] != earlier[0] || causes_seen[1] != earlier[1])
+      fail($sformatf("a write to %h in a poisoned set sent invalidates of cause 0 or 1", {line, 6'd0}));
+    for (int core = 0; core < 8; core++)
+      if (last_invalidate[core] != {2'd2, line})
+        fail($sformatf("core %0d last got %h after a write to %h in a poisoned set", core, last_invalidate[core], {line, 6'd0}));
+  endtask
+
+  // DR-7: soft errors in filter words, planted in the way model. A way that
+  // fails parity is logged at every lookup of its set and never written again.
+  // Every write to the set invalidates all eight cores, notices to it change
+  // nothing and take no victim, and only the reset sweep clears it.
+  task automatic test_parity();
+    localparam int SLICE_A = 3;
+    localparam int SET_A = 77;
+    localparam int SLICE_B = 6;
+    localparam int SET_B = 141;
+    logic [33:0] lines_a[$];
+    logic [33:0] lines_b[$];
+    longint victims;
+    for (int index = 0; index < 9; index++) begin
+      lines_a.push_back(line_at(SLICE_A, SET_A, 23'h2A000 + index));
+      lines_b.push_back(line_at(SLICE_B, SET_B, 23'h2B000 + index));
+    end
+    read_latency_min = 2;
+    read_latency_max = 6;
+    ring_write(8'd2, 32'hFFFF_FFFF);
+    expect_register(8'd3, 32'hFFFF_FFFF, 32'd0, "before any parity error");
+
+    // ways 0 to 2 tracked, then a tag bit of way 2 flipped
+    fill_and_wait(1, lines_a[0], 1'b0);
+    fill_and_wait(2, lines_a[1], 1'b1);
+    fill_and_wait(3, lines_a[2], 1'b0);
+    corrupt_filter_word(lines_a[2], 2, 34'h10);
+
+    // the first lookup finds it, and even the holder of a good way gets cause 2
+    write_to_poisoned(lines_a[2]);
+    if (state_of(3, lines_a[2]) != LINE_INVALID)
+      fail("the core that filled the corrupted line still holds it");
+    wait_ns(250.0);
+    expect_register(8'd2, 32'h0000_00FF, 32'(1 << SLICE_A), "after the first lookup of a poisoned set");
+    expect_register(8'd3, 32'hFFFF_FFFF, parity_info(SLICE_A, SET_A, 2), "after the first lookup of a poisoned set");
+    write_to_poisoned(lines_a[0]);
+
+    // six fills to the set take no victim, and an evict completes
+    victims = causes_seen[1];
+    for (int index = 3; index < 9; index++)
+      fill_and_wait(4, lines_a[index], 1'b0);
+    command(2, lines_a[1], 1'b1, 1'b0);
+    drain(3000);
+    if (causes_seen[1] != victims)
+      fail($sformatf("fills to a poisoned set took %0d victims", causes_seen[1] - victims));
+    write_to_poisoned(lines_a[5]);
+    write_to_poisoned(lines_a[1]);
+
+    // cleared, the error comes back at the next lookup, here by a notice
+    wait_ns(250.0);
+    ring_write(8'd2, 32'h0000_00FF);
+    expect_register(8'd3, 32'hFFFF_FFFF, 32'd0, "once ERROR[7:0] is cleared");
+    command(5, lines_a[1], 1'b0, 1'b0);
+    drain(3000);
+    wait_ns(250.0);
+    expect_register(8'd2, 32'h0000_00FF, 32'(1 << SLICE_A), "after a notice to a poisoned set");
+    expect_register(8'd3, 32'hFFFF_FFFF, parity_info(SLICE_A, SET_A, 2), "after a notice to a poisoned set");
+
+    // Two failing ways in a second slice. ERROR_INFO keeps the first error
+    // until ERROR[7:0] is 0, and then takes the lowest failing way.
+    fill_and_wait(0, lines_b[0], 1'b0);
+    fill_and_wait(6, lines_b[1], 1'b0);
+    fill_and_wait(7, lines_b[2], 1'b1);
+    corrupt_filter_word(lines_b[1], 1, 34'h1 << 25);
+    corrupt_filter_word(lines_b[2], 2, 34'h1 << 31);
+    write_to_poisoned(lines_b[0]);
+    wait_ns(250.0);
+    expect_register(8'd2, 32'h0000_00FF, 32'((1 << SLICE_A) | (1 << SLICE_B)), "with two slices poisoned");
+    expect_register(8'd3, 32'hFFFF_FFFF, parity_info(SLICE_A, SET_A, 2), "with two slices poisoned");
+    ring_write(8'd2, 32'(1 << SLICE_A));
+    expect_register(8'd3, 32'hFFFF_FFFF, parity_info(SLICE_A, SET_A, 2), "while ERROR[7:0] is not 0");
+    ring_write(8'd2, 32'h0000_00FF);
+    expect_register(8'd3, 32'hFFFF_FFFF, 32'd0, "once ERROR[7:0] is cleared");
+    write_to_poisoned(lines_b[2]);
+    wait_ns(250.0);
+    expect_register(8'd2, 32'h0000_00FF, 32'(1 << SLICE_B), "after a lookup of two poisoned ways");
+    expect_register(8'd3, 32'hFFFF_FFFF, parity_info(SLICE_B, SET_B, 1), "after a lookup of two poisoned ways");
+
+    // the reset sweep clears both sets
+    core_reset(CORE_RESET_CYCLES, 0.3);
+    wait_open();
+    ring_write(8'd2, 32'h0000_00FF);
+    fill_and_wait(3, lines_a[2], 1'b0);
+    fill_and_wait(6, lines_b[1], 1'b0);
+    begin
+      longint earlier [4];
+      for (int cause = 0; cause < 4; cause++)
+        earlier[cause] = causes_seen[cause];
+      send(lines_a[2]);
+      send(lines_b[1]);
+      drain(3000);
+      if (causes_seen[0] - earlier[0] != 2 || causes_seen[2] != earlier[2])
+        fail($sformatf("after the sweep two writes to held lines sent %0d invalidates of cause 0 and %0d of cause 2",
+                       causes_seen[0] - earlier[0], causes_seen[2] - earlier[2]));
+    end
+    victims = causes_seen[1];
+    for (int index = 0; index < 5; index++)
+      fill_and_wait(1, lines_a[index], 1'b0);
+    drain(3000);
+    if (causes_seen[1] - victims != 1)
+      fail($sformatf("five fills to a swept set took %0d victims, expected 1", causes_seen[1] - victims));
+    wait_ns(250.0);
+    expect_register(8'd2, 32'h0000_00FF, 32'd0, "after the sweep");
+    expect_register(8'd3, 32'hFFFF_FFFF, 32'd0, "after the sweep");
+
+    // the fifth fill replaced the oldest line in way 0, which now fails
+    corrupt_filter_word(lines_a[4], 0, 34'h1 << 33);
+    write_to_poisoned(lines_a[4]);
+    wait_ns(250.0);
+    expect_register(8'd2, 32'h0000_00FF, 32'(1 << SLICE_A), "after a soft error in way 0");
+    expect_register(8'd3, 32'hFFFF_FFFF, parity_info(SLICE_A, SET_A, 0), "after a soft error in way 0");
+    read_latency_min = 10;
+    read_latency_max = 40;
   endtask
 
   task automatic test_races();
@@ -1700,7 +1960,7 @@ module iocu_tb;
     rst_ring_n = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
-    scan_in = 40'd0;
+    scan_in = 48'd0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 64'd1;
     verbose = $test$plusargs("verbose");

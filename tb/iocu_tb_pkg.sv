@@ -172,6 +172,7 @@ package iocu_tb_pkg;
   logic aw_hold = 1'b0;
   logic w_hold = 1'b0;
   logic b_hold = 1'b0;
+  int b_pass = 0;             // responses let through while b_hold is set
   logic w_waits_for_aw = 1'b0;
   logic aw_waits_for_w = 1'b0;
 
@@ -269,6 +270,13 @@ package iocu_tb_pkg;
       slice_outstanding[core] = 0;
     end
   endfunction
+
+  // Soft errors in the filter way model
+  event ram_fault;
+  logic [7:0] ram_fault_set = 8'd0;
+  logic [22:0] ram_fault_tag = 23'd0;
+  logic [33:0] ram_fault_flip = 34'd0;
+  int ram_faults_taken = 0;
 
   // Ring master
   typedef struct packed {
