@@ -1152,6 +1152,22 @@ line whose beat 1 comes late waits for beat 1. A miss cannot leave before
 beat 1 anyway, so only the invalidates of a hit come later, which no limit of
 the interface document bounds.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit tagged ``rtl-freeze``. From there on, a change
+to ``rtl/`` needs a reason from a report, a review finding or a failing test,
+and is listed below with it. Coverage runs in CI from the freeze on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - (none yet)
+     -
+
 Floorplan
 =========
 
@@ -1185,9 +1201,10 @@ Slice outline
      - about 13,020
 
 The flow sets a square core from the synthesized area at 54% utilization. In
-slice-place-2 this gave an outline of 114.102 um by 113.940 um, with a core of
-113.562 um by 113.400 um (420 rows of 0.27 um) and 54.6% utilization. The
-outline is set again at RTL freeze.
+slice-place-2 this gave an outline of 114.102 um by 113.940 um. At RTL freeze the
+frozen RTL synthesizes to 22,770 cells (3,666 um2 with the 5,442 scan flops), and
+the outline is 114.156 um by 113.940 um (13,007 um2), with a core of 113.616 um
+by 113.400 um (420 rows of 0.27 um). This is the outline reported for the limits.
 
 Every SRAM has its signal pins on one edge. Rows shorter than 14 um beside a
 macro get no taps, so every macro is either flush with an edge or has at least

@@ -36,11 +36,11 @@ verdict() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, mutants and coverage at both levels
 step top_function verdict "$out/top_function.txt" \
-    signoff run signoff/iocu_top.toml -j 8 --only lock,design,bench,mutants --out "$out/signoff_top"
+    signoff run signoff/iocu_top.toml -j 8 --only lock,design,bench,mutants,coverage --out "$out/signoff_top"
 step slice_function verdict "$out/slice_function.txt" \
-    signoff run signoff/iocu_slice.toml -j 8 --only lock,design,bench,mutants --out "$out/signoff_slice"
+    signoff run signoff/iocu_slice.toml -j 8 --only lock,design,bench,mutants,coverage --out "$out/signoff_slice"
 
 # Slice flow through global placement
 step slice_place make place-slice THREADS=8
