@@ -31,7 +31,7 @@ endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all platform synth-slice floorplan-slice place-slice views-placed-slice check-test-slice image-slice check-floorplan model ci clean-slice
+.PHONY: all platform synth-slice floorplan-slice place-slice views-placed-slice check-test-slice image-slice check-floorplan model ci signoff clean-slice
 
 all: place-slice
 
@@ -95,6 +95,11 @@ model:
 # Landing checks
 ci:
 	scripts/ci.sh
+
+# Both levels to GDS, the sign-off command at each level and the project's own checks
+# on the final netlists, outside CI
+signoff:
+	scripts/signoff.sh
 
 clean-slice:
 	rm -rf $(BUILD)/iocu_slice

@@ -4,8 +4,11 @@ SLICE := $(BUILD)/iocu_slice
 BACKEND := $(LIBRARY) flow/lib/backend.tcl constraints/iocu_slice_func.sdc
 
 # Hold inside the top reads 4 to 6 ps worse flat than in the slice alone, so the slice
-# repairs hold to 6 ps at the tree and again at global route.
+# repairs hold to 6 ps at global route. At the tree it repairs to 30 ps, since the
+# clock wires of the global route moved hold by up to 45 ps against the placement
+# estimate, and a hold repair that late costs setup.
 SLICE_HOLD_MARGIN := 6
+SLICE_TREE_HOLD_MARGIN := 30
 
 # Layers of the GDS
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -16,13 +19,16 @@ SLICE_LEFS := $(addprefix $(BUILD)/platform/lef/,asap7_tech_1x_201209.lef \
 SLICE_CELL_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
 	asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-.PHONY: cts-slice route-slice final-slice views-cts-slice views-slice
+.PHONY: cts-slice global-route-slice route-slice final-slice views-cts-slice views-slice
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(BACKEND) flow/lib/cts.tcl flow/iocu_slice/clock.tcl
-	$(call stage,iocu_slice,4_cts,HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/cts.tcl)
+	$(call stage,iocu_slice,4_cts,HOLD_MARGIN=$(SLICE_TREE_HOLD_MARGIN) $(OPENROAD) flow/lib/cts.tcl)
 
-$(SLICE)/5_route.odb: $(SLICE)/4_cts.odb $(BACKEND) flow/lib/route.tcl
-	$(call stage,iocu_slice,5_route,HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/route.tcl)
+$(SLICE)/5_global_route.odb: $(SLICE)/4_cts.odb $(BACKEND) flow/lib/global_route.tcl
+	$(call stage,iocu_slice,5_global_route,HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/global_route.tcl)
+
+$(SLICE)/5_route.odb: $(SLICE)/5_global_route.odb $(BACKEND) flow/lib/route.tcl
+	$(call stage,iocu_slice,5_route,$(OPENROAD) flow/lib/route.tcl)
 
 $(SLICE)/6_final.odb: $(SLICE)/5_route.odb $(BACKEND) flow/lib/final.tcl
 	$(call stage,iocu_slice,6_final,$(OPENROAD) flow/lib/final.tcl)
@@ -48,6 +54,7 @@ $(eval $(call slice_views,views_cts,4_cts))
 $(eval $(call slice_views,views,6_final))
 
 cts-slice: $(SLICE)/4_cts.odb
+global-route-slice: $(SLICE)/5_global_route.odb
 route-slice: $(SLICE)/5_route.odb
 final-slice: $(SLICE)/6_final.gds
 views-cts-slice: $(SLICE)/views_cts/.written

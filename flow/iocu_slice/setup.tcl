@@ -25,6 +25,7 @@ set macro_halo 1.0
 set min_row_beside_macro 14.0
 set signal_layers {M2 M5}
 set clock_layers {M4 M5}
+set layer_adjustments {M2-M5 0.25}
 
 # Scan
 set scan_chains 5

@@ -1,46 +1,30 @@
-# Routing stage: global route, repair on its parasitics, detailed route
+# Detailed route stage
 
 source [file join [file dirname [info script]] openroad.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-flow::load 4_cts {slow fast}
+flow::load 5_global_route {slow fast}
 set ::iocu_scan_free 1
 set ::clock_tree_built 1
 flow::read_constraints $sdc_func
-set hold_margin $::env(HOLD_MARGIN)
 
-# Layers
+# Guides
+# The database keeps no global route, so it is run again with the same settings to
+# give the detailed router its guides.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-
-# Global route
-# Overflow stops the stage here, before detailed routing is started on a congested
-# design.
+if {![info exists layer_adjustments]} {
+    set layer_adjustments [list [join $signal_layers -] 0.25]
+}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
-set congestion [file join $flow::reports 5_congestion.rpt]
-if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+if {[catch {global_route} message]} {
     flow::fail "global route: $message"
-    flow::save 5_global_route
     flow::finish
 }
 estimate_parasitics -global_routing
 set slack_lines [flow::corner_slack "global route"]
-
-# Repair on global-route parasitics
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-# The kit's delay cells serve hold repair here too, as at the clock tree stage.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells */HB*]
-lappend slack_lines {*}[flow::corner_slack "hold repair"]
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-estimate_parasitics -global_routing
-lappend slack_lines {*}[flow::corner_slack "rerouted"]
-global_connect
-flow::save 5_global_route
 
 # Antennas
 # The kit has no antenna rules and no diode cell, so the check is expected to find

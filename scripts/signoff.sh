@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Sign-off of both levels from the committed files, slice first, with a closing count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/signoff_run
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name ($(date -u +%H:%M))"
+    local start=$SECONDS
+    if "$@" >"$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED ($((SECONDS - start)) s)"
+        tail -n 20 "$out/$name.log"
+    fi
+}
+
+# Only SIGNOFF PASS signs a level off. OPEN, with every miss on the pending list,
+# is counted as a failed step here too.
+verdict() {
+    local log=$1
+    shift
+    "$@" >"$log" 2>&1
+    local status=$?
+    tail -n 1 "$log"
+    [ $status -eq 0 ] || return 1
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF PASS'
+}
+
+# Slice to GDS and its views, then its sign-off
+step slice_layout make final-slice views-slice THREADS="$threads"
+step slice_signoff verdict "$out/slice_signoff.txt" \
+    signoff run signoff/iocu_slice.toml -j "$threads"
+
+# Top to GDS on the slice's views, then its sign-off
+step top_layout make final-top THREADS="$threads"
+step top_signoff verdict "$out/top_signoff.txt" \
+    signoff run signoff/iocu_top.toml -j "$threads"
+
+# Own checks on the final netlists
+step scan_shift_slice make scan-shift-slice
+step scan_shift_top make scan-shift-top
+step xcheck_slice make xcheck-slice
+step xcheck_top make xcheck-top
+step figures make signoff-checks THREADS=4
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
