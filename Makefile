@@ -107,4 +107,5 @@ clean-slice:
 -include flow/slice_backend.mk
 -include flow/iocu_top/top.mk
 -include scripts/flat_timing.mk
+-include scripts/signoff_checks.mk
 -include scripts/sims.mk

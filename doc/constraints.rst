@@ -47,6 +47,10 @@ Clocks and modes
      - Ring node and its side of the crossings (top only)
 
 Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both modes.
+Clock paths have a slew limit of 60 ps (``set_max_transition -clock_path``), the
+figure that sign-off allows at clock pins at the typical corner. The trees are
+built to meet it at the slow corner, and ``make signoff`` reads the slew at every
+pin of each tree at every corner and mode against it.
 Every input, the clock ports included, is driven by ``BUFx4_ASAP7_75t_R``, and
 every output drives 10 fF. Cells and nets are derated by 5% early and late. The
 three SRAMs have a typical view only, so their lib cells are derated by 10%

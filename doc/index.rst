@@ -16,5 +16,5 @@ Pages:
 - `Design plan <plan.rst>`_
 - `Protocol models <protocol_models.rst>`_
 - `Constraints <constraints.rst>`_
-- `Flat timing <flat_timing.rst>`_
+- `Flat timing, clocks, power and IR sources <flat_timing.rst>`_
 - `Design review <design_review.rst>`_

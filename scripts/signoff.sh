@@ -53,7 +53,8 @@ step scan_shift_slice make scan-shift-slice
 step scan_shift_top make scan-shift-top
 step xcheck_slice make xcheck-slice
 step xcheck_top make xcheck-top
-step figures make signoff-checks THREADS=4
+step figures make -k signoff-checks CHECK_STAGE=6_final
+step checks_test make -k signoff-checks-test sims-test
 
 echo
 for name in "${failures[@]}"; do

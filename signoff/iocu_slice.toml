@@ -1,4 +1,4 @@
-include = "signoff/iocu_slice.limits.toml"
+include = ["signoff/iocu_slice.limits.toml", "signoff/iocu_slice_ir_sources.toml"]
 design = "designs/iocu_slice.json"
 
 [files]
