@@ -19,7 +19,7 @@ SLICE_LEFS := $(addprefix $(BUILD)/platform/lef/,asap7_tech_1x_201209.lef \
 SLICE_CELL_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
 	asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-.PHONY: cts-slice global-route-slice route-slice final-slice views-cts-slice views-slice
+.PHONY: cts-slice global-route-slice route-slice eco-slice final-slice views-cts-slice views-slice
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(BACKEND) flow/lib/cts.tcl flow/iocu_slice/clock.tcl
 	$(call stage,iocu_slice,4_cts,HOLD_MARGIN=$(SLICE_TREE_HOLD_MARGIN) $(OPENROAD) flow/lib/cts.tcl)
@@ -30,8 +30,12 @@ $(SLICE)/5_global_route.odb: $(SLICE)/4_cts.odb $(BACKEND) flow/lib/global_route
 $(SLICE)/5_route.odb: $(SLICE)/5_global_route.odb $(BACKEND) flow/lib/route.tcl
 	$(call stage,iocu_slice,5_route,$(OPENROAD) flow/lib/route.tcl)
 
-$(SLICE)/6_final.odb: $(SLICE)/5_route.odb $(BACKEND) flow/lib/final.tcl
-	$(call stage,iocu_slice,6_final,$(OPENROAD) flow/lib/final.tcl)
+# Repair on the extracted parasitics of the routed slice, and reroute of what it moved
+$(SLICE)/5_eco.odb: $(SLICE)/5_route.odb $(BACKEND) flow/lib/eco.tcl
+	$(call stage,iocu_slice,5_eco,HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl)
+
+$(SLICE)/6_final.odb: $(SLICE)/5_eco.odb $(BACKEND) flow/lib/final.tcl
+	$(call stage,iocu_slice,6_final,FINAL_SOURCE=5_eco $(OPENROAD) flow/lib/final.tcl)
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/lib/gds.py
 	$(call stage,iocu_slice,6_gds,klayout -zz -r flow/lib/gds.py \
@@ -56,6 +60,20 @@ $(eval $(call slice_views,views,6_final))
 cts-slice: $(SLICE)/4_cts.odb
 global-route-slice: $(SLICE)/5_global_route.odb
 route-slice: $(SLICE)/5_route.odb
+eco-slice: $(SLICE)/5_eco.odb
 final-slice: $(SLICE)/6_final.gds
 views-cts-slice: $(SLICE)/views_cts/.written
 views-slice: $(SLICE)/views/.written
+
+# Hand-off views of the slice: GDS, abstract, timing views, netlist, parasitics and
+# the constraints with the slice's port budgets
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff-slice
+handoff-slice: $(SLICE)/6_final.gds $(SLICE)/views/.written
+	@mkdir -p $(HANDOFF)/iocu_slice
+	cp $(SLICE)/6_final.gds $(HANDOFF)/iocu_slice/iocu_slice.gds
+	cp $(SLICE)/6_final.v $(HANDOFF)/iocu_slice/iocu_slice.v
+	cp $(SLICE)/6_final.spef $(HANDOFF)/iocu_slice/iocu_slice.spef
+	cp $(SLICE)/views/iocu_slice.lef $(SLICE)/views/iocu_slice_*.lib $(HANDOFF)/iocu_slice/
+	cp constraints/iocu_slice_func.sdc constraints/iocu_slice_shift.sdc $(HANDOFF)/iocu_slice/
+	@ls $(HANDOFF)/iocu_slice

@@ -64,3 +64,30 @@ typical-only, so every timing figure here is an estimate.
      - none
      - 4 router violations, stopped
      - 7,671 (4,381 cells, 3,290 macros)
+   * - `top-place-2 <top-place-2.rst>`_
+     - iocu_top
+     - placement with the slice's tree views, scan ends rebuffered
+     - -68.8 flat, -35.0 through the slice view
+     - -260.5 flat
+     - +7.6 flat (slow corner, ideal clocks)
+     - not run
+     - not run
+     - as recorded
+   * - `slice-route-2 <slice-route-2.rst>`_
+     - iocu_slice
+     - global route and repair, stopped at the gate four times
+     - -25.3 to -166.8 after repair at global route
+     - -57 to -325,840
+     - -7.8 to -55.5 (slow), -15.6 to -36.0 (fast)
+     - none, one attempt ended in congestion (GRT-0116)
+     - not run
+     - 
+   * - `slice-route-3 <slice-route-3.rst>`_
+     - iocu_slice
+     - detailed route, final, GDS, views, sign-off (SIGNOFF FAIL)
+     - -581 (sign-off, slow)
+     - -28,620 (sign-off, 613 endpoints)
+     - +0.6 (fast)
+     - none
+     - 0 router markers, 0 DRC
+     - 13,007 die; 4,709 cells, 3,290 macros

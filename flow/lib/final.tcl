@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] openroad.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-flow::load 5_route {slow fast typical}
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_route"}]
+flow::load $source_stage {slow fast typical}
 set ::iocu_scan_free 1
 set ::clock_tree_built 1
 flow::read_constraints $sdc_func

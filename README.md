@@ -9,31 +9,35 @@ hardened slices (`iocu_slice`) on both sides of a north-south spine that holds t
 top-level logic (`iocu_top`). Each slice has a four-way snoop filter of 256 sets, a
 post buffer of 32 lines and an address-match table of 18 entries, in six SRAM macros.
 
-<img src="runs/iocu_top_place.png" width="220" alt="iocu_top after placement: eight slices in four mirrored rows around the spine">
+<img src="runs/iocu_slice_route.png" width="220" alt="iocu_slice after detailed routing: the four filter ways in two columns on the west, the post RAMs at the spine edge on the east">
 
-The design is not signed off. It has been placed at both levels; clock trees, routing,
-GDS and the sign-off runs of the layout are the next work.
+The design is not signed off. The RTL is frozen (tag `rtl-freeze`). The slice has
+been routed to a GDS and run through the sign-off command, which passes 23 of its
+checks and fails on setup, slew, clock slew and IR drop. The top is placed and its
+clock tree and routing are in progress; it has no GDS yet.
 
 ## Targets and results
 
-Figures are from the runs named beside them, on commit of this README's last change.
-Every SRAM view is typical-only, so every timing and power figure is an estimate.
+Figures are from the runs named beside them, on the commit of this README's last
+change. Every SRAM view is typical-only, so every timing and power figure is an
+estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload` in `signoff run --only bench` |
-| miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles (RTL) | bench `test=latency`; not yet on the final netlist |
+| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off run of slice-route-3 |
+| miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL; the bar of 10 holds on the slice's final netlist (gatesim) | bench `test=latency`, slice-route-3 |
 | filter rate, one slice | 1 operation every 2 cycles | 2.0 cycles an operation | bench `test=filter` |
-| slice cells | 22,000 planned (limit file 44,000) | 22,702 synthesized | slice-place-2 |
-| top cells | 16,000 planned (limit file 32,000) | 30,232 synthesized | top-place-1 |
-| setup, slice, placed, slow corner | no negative slack | +28.4 ps | slice-place-2 |
-| setup, top, placed, slow corner | no negative slack | -3.4 ps (slice views before the clock tree) | top-place-1 |
-| setup and hold, flat across both levels | no negative slack | placed, estimated parasitics: -182.9 ps setup (scan chain ends in functional mode; every functional bus meets, worst +69.1 ps), -4.7 ps hold at the fast corner inside the slices before their clock tree | flat-place-1 |
-| setup and hold, flat, extracted | no negative slack | not run | |
-| SLVT share | at most 28% of cells | 3.1% slice, 5.7% top (placed) | slice-place-2, top-place-1 |
-| idle standard-cell power | at most 15% of workload power | not run | |
-| static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | not run | |
-| port delays | ingress 400, AXI 500, core 550 ps, ring 2.5 ns | in the SDC, judged by the early sign-off run | `signoff run --early` |
+| slice cells | 22,000 planned (limit file 44,000) | 22,770 synthesized at AMT depth 18, 31,620 placed after routing | slice-route-3 |
+| top cells | 16,000 planned (limit file 32,000) | 30,146 synthesized | top-place-2 |
+| slice outline at 54% | about twice as tall as wide at the top | slice 114.156 x 113.940 um (13,007 um2) | slice-route-3 |
+| setup, slice, routed, slow corner | no negative slack | -581 ps, 613 of 11,499 endpoints (hold-repair delay cells on long nets) | slice-route-3 |
+| hold, slice, routed | no negative slack | +0.6 ps at the fast corner | slice-route-3 |
+| setup and hold, flat across both levels | no negative slack | placed levels, ideal clocks: -68.8 ps setup on five scan ends, +7.6 ps hold; not yet on routed levels | top-place-2 |
+| DRC and LVS, slice | clean | 0 DRC violations, LVS passes, no router marker | slice-route-3 |
+| SLVT share | at most 28% of cells | 5.7% slice (routed), 9.4% top (placed) | slice-route-3, top-place-2 |
+| idle standard-cell power | at most 15% of workload power | 16.5% on the placed levels | `make power-ratio`, placed levels |
+| static IR drop | 0.5% slice, 2.0% top | slice 1.62% with the top's via positions as sources | slice-route-3 |
+| port delays | ingress 400, AXI 500, core 550 ps, ring 2.5 ns | in the SDC, passed by the sdc check | slice-route-3, `signoff run --early` |
 
 The run records are in [runs/](runs/index.rst). Open items stand in `signoff/pending`.
 
@@ -42,29 +46,35 @@ The run records are in [runs/](runs/index.rst). Open items stand in `signoff/pen
 Closed: the specification ([doc/interface.rst](doc/interface.rst),
 [doc/plan.rst](doc/plan.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the protocol and pipeline models
-([doc/protocol_models.rst](doc/protocol_models.rst)), the RTL of both levels, the
-self-checking testbench with its twelve runs and coverage, the constraints of both
-modes ([doc/constraints.rst](doc/constraints.rst)), and placement of both levels.
+([doc/protocol_models.rst](doc/protocol_models.rst)), the RTL of both levels (frozen),
+the self-checking testbench with its twelve runs (100% line and branch coverage,
+mutants over the bars at both levels), the constraints of both modes
+([doc/constraints.rst](doc/constraints.rst)), the slice to GDS with its views, and
+the project's own sign-off scripts ([doc/flat_timing.rst](doc/flat_timing.rst),
+scan shift and four-state simulations).
 
-Open: the clock trees, routing, GDS and every sign-off check after placement; flat
-timing with extracted parasitics; idle power, IR drop and the miss path on the final
-netlist; the hand-off views; the bus plan. These weaknesses are known:
+Open: the top's clock tree, routing and GDS and its sign-off run; flat timing with
+extracted parasitics; the bus plan's figures from routed levels. These weaknesses
+are known:
 
-- The flat run misses by 182.9 ps on the `scan_out` ends of the northern slices in
-  functional mode. The top was placed with slice views written before the slice's
-  clock tree, which made slice outputs look 725 to 760 ps early, so its repair never
-  buffered those spine wires (flat-place-1).
-- The top is 30,232 cells against 16,000 planned (top-place-1), and the output bus
-  still crosses more spine tracks than the plan gives between the middle rows.
-- A notice parked behind a write to the same line delays the next write's lookup.
-  The sustained workload keeps cores from filling lines with writes in flight; with
-  such notices mixed in, some seeds measured up to 2.04 cycles a line.
-- The RTL's immediate assertions are live from the first edge of a gate-level run
-  from a random start, before the reset stations act, so gate simulation from random
-  starts fails on them. Gate simulation has not been run as a whole.
-- No bench run reaches a parity error (DR-7), and five mutants of the top survive
-  because they change only what no port shows, within the bars. The parity case
-  stands in `signoff/pending`.
+- The slice misses setup by 581 ps at the slow corner, all through delay cells that
+  hold repair put on nets that global routing made long. Global routing reads 400 to
+  600 ps worse than the placement estimate on this floorplan, and we think the
+  SRAM columns, which block M2 to M4, leave too little horizontal passage
+  (slice-route-2).
+- The slice's IR drop is 1.62% against its share of 0.5%, at the metadata RAM
+  between the top's vias (DR-11).
+- Idle standard-cell power is 16.5% of the workload's on the placed levels, most of
+  it in the top's own registers.
+- The four-state run of the top shows `axi_awvalid` and `axi_wvalid` unknown after
+  reset, because synthesis folds the reset of the AXI FIFO fill counters into logic
+  that a four-state simulation cannot resolve.
+- The top is 30,146 cells against 16,000 planned, and the output bus crosses more
+  spine tracks than the plan gives between the middle rows.
+- A notice parked behind a write to the same line delays the next write's lookup;
+  with such notices mixed in, some seeds measured up to 2.04 cycles a line.
+- Four mutants of the top and one of the slice survive, each because no port can
+  show it ([doc/plan.rst](doc/plan.rst), section Verification).
 
 ## Building
 
@@ -76,7 +86,10 @@ this repository. The protocol models need the Debian package `rumur`, which
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command): lock, design, bench and mutants of both levels, the slice flow through placement, the early sign-off run of both levels, and the floorplan and scan check |
+| `make ci` | the landing checks (the test command): lock, design, bench, mutants and coverage of both levels, the slice flow through placement, the early sign-off run of both levels, and the floorplan and scan check |
+| `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own checks on the final netlists (hours, outside CI) |
+| `make final-slice`, `make views-slice`, `make handoff-slice` | the slice's clock tree, routes, ECO, final database and GDS; its LEF and Liberty for each corner; the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC with the budgets) in `build/handoff` |
+| `make scan-shift-slice`, `make xcheck-top`, `make signoff-checks` | the own checks one at a time, with `sims-test` and `signoff-checks-test` for their bad inputs |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of a level into `build/` |
 | `make check-floorplan` | floorplan and scan targets on the placed slice, and two bad cases that must fail |
 | `make model` | the two Murphi models, outside CI |
