@@ -8,7 +8,8 @@ specifies what is seen at the ports and registers, and the design plan how the
 block is built, with its floorplan and clocking. The protocol models document
 describes the Murphi models of the snoop filter protocol, the constraints
 document explains the SDC files of both levels, and the design review keeps
-the findings against the plan and what covers them.
+the findings against the plan and what covers them. The bus plan gives each
+long bus its stations, layers, repeaters and flat slack.
 
 Pages:
 
@@ -17,4 +18,5 @@ Pages:
 - `Protocol models <protocol_models.rst>`_
 - `Constraints <constraints.rst>`_
 - `Flat timing, clocks, power and IR sources <flat_timing.rst>`_
+- `Bus plan <bus_plan.rst>`_
 - `Design review <design_review.rst>`_

@@ -1,0 +1,168 @@
+========
+Bus plan
+========
+
+Five groups of wires cross the spine between the slices and the top's units. Two
+of them are wide: the ingress bus, which the port register in the south band
+drives to all eight slices in one cycle, and the output bus, which each slice
+drives on command and which the AXI port in the north band ORs together. The rest
+are narrow per-slice links to the merge unit at mid-spine, the core port in the
+north band and the ingress port's credit counters in the south band.
+
+This first version gives each bus its stations, layers, repeaters and flat worst
+slack from the placed levels. The figures are from the top placed with the slice's
+clock tree views (top placement of 08:01 on the frozen RTL, the run after
+top-place-2), with ideal clocks and estimated parasitics, and from the flat run of
+``make flat-timing`` on the same placements. No routed figure exists yet for the
+top, so the layers are the plan's and not yet measured.
+
+Stations
+--------
+
+No bus has a station between its launching and its capturing register, as the
+miss path in the plan requires. Every slice pin is driven by or goes straight to
+a register inside the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 28 28 18
+
+   * - Bus
+     - Wires
+     - Launch
+     - Capture
+     - Cycles
+   * - Ingress ``ig_*``
+     - 328, shared
+     - Port register, ``u_ingress``, south band
+     - Ingress register of each slice
+     - 1
+   * - Output ``ob_*``
+     - 324 a slice
+     - Output register of each slice
+     - W and AW stores of ``u_axi``, north band, after an eight-way OR
+     - 1
+   * - Send and head-ready
+     - 2 a slice
+     - ``u_merge`` send register, slice ``rdy_head`` register
+     - Slice post RAM control, ``u_merge`` credit and queue logic
+     - 1
+   * - Core links ``nt_``, ``ntd_``, ``ir_``, ``irt_``, ``ack_``
+     - 97 a slice
+     - Registers of ``u_core`` in the north band, and of the slice
+     - Slice filter and invalidate logic, ``u_core`` routing
+     - 1
+   * - Credits and responses ``pc_credit``, ``bd_valid``
+     - 2 a slice
+     - Slice credit register, ``u_axi`` response register
+     - ``u_ingress`` credit counters, slice post buffer
+     - 1
+
+Layers and feedthroughs
+-----------------------
+
+The slices route on M1 to M5 and the top may use only M6 and M7 over them. The
+ingress and output buses run north and south in the spine on M5 and M7, and the
+core links leave the north band over the slice columns on M7. No slice carries a
+feedthrough: every top wire that crosses a slice does so on M6 or M7 above it.
+
+Repeaters
+---------
+
+The counts below are the buffers and inverters found on the top's nets between
+each bus's slice pins and the first top register or gate (``scripts/bus_figures.tcl``
+with ``BUS_STAGE=3_place``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - Bus
+     - Slice pins
+     - Top nets
+     - Repeaters
+   * - Ingress
+     - 2,624
+     - 2,240
+     - 1,905
+   * - Output
+     - 2,592
+     - 3,703
+     - 1,111
+   * - Send and head-ready
+     - 16
+     - 42
+     - 26
+   * - Core links
+     - 776
+     - 2,266
+     - 1,490
+   * - Credits and responses
+     - 16
+     - 63
+     - 47
+
+Flat worst slack
+----------------
+
+Setup at the slow corner and hold at the slow corner, in ps, from the flat run of
+the placed levels with every slice copy linked to the slice netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Bus
+     - Setup
+     - Hold
+     - Worst setup path
+   * - Ingress ``ig_*``
+     - +92.4
+     - +101.2
+     - ``u_ingress/bus_last_reg`` to slice 7's arrival slot
+   * - Output ``ob_*``
+     - +189.2
+     - +274.5
+     - slice 3's ``ob_data[70]`` to the W store
+   * - Send ``snd_valid``
+     - +196.9
+     - +209.0
+     - ``u_merge/snd_valid[7]`` to slice 7's post write
+   * - Head-ready ``rdy_head``
+     - +310.5
+     - +153.9
+     - slice 7's ``rdy_head`` to the merge unit's credit
+   * - Notices ``nt_*``
+     - +62.1
+     - +210.3
+     - ``u_core/nt_valid[0]`` to slice 0's notice wait mask
+   * - Notice done ``ntd_*``
+     - +127.8
+     - +232.8
+     -
+   * - Invalidates ``ir_*``
+     - +291.0
+     - +143.9
+     -
+   * - Accepts ``irt_accept``
+     - +217.3
+     - +216.1
+     -
+   * - Acknowledgments ``ack_valid``
+     - +93.8
+     - +185.4
+     -
+   * - Post credits ``pc_credit``
+     - +97.9
+     - +230.6
+     -
+   * - Write responses ``bd_valid``
+     - +288.1
+     - +206.6
+     -
+
+Every functional bus meets with ideal clocks. The flat run's only failures are the
+scan chain ends of slice 7 in functional mode (-20.9 ps), which are not a bus of
+this plan. The figures must be taken again on the routed levels with their trees,
+since the top's tree launches the ingress port register well before the slice
+registers that it feeds (a flat run after the top's first tree read -283 ps).
