@@ -91,3 +91,12 @@ typical-only, so every timing figure here is an estimate.
      - none
      - 0 router markers, 0 DRC
      - 13,007 die; 4,709 cells, 3,290 macros
+   * - `slice-route-4 <slice-route-4.rst>`_
+     - iocu_slice
+     - ECO on the routed slice, new route, sign-off (SIGNOFF FAIL, misses in signoff/pending)
+     - -50.3 (sign-off, slow)
+     - -2,092 (sign-off, 163 endpoints)
+     - -19.8 (fast, one endpoint)
+     - none
+     - 0 router markers, 0 DRC
+     - 13,007 die; 62.8% utilization

@@ -13,7 +13,8 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 
 The design is not signed off. The RTL is frozen (tag `rtl-freeze`). The slice has
 been routed to a GDS and run through the sign-off command, which passes 23 of its
-checks and fails on setup, slew, clock slew and IR drop. The top is placed and its
+checks and fails on four, each listed in `signoff/pending`: setup (-50.3 ps),
+hold (-19.8 ps on one endpoint), slew on a few pins, and IR drop. The top is placed and its
 clock tree and routing are in progress; it has no GDS yet.
 
 ## Targets and results
@@ -24,19 +25,19 @@ estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off run of slice-route-3 |
-| miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL; the bar of 10 holds on the slice's final netlist (gatesim) | bench `test=latency`, slice-route-3 |
+| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off run of slice-route-4 |
+| miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL; the bar of 10 holds on the slice's final netlist (gatesim) | bench `test=latency`, slice-route-4 |
 | filter rate, one slice | 1 operation every 2 cycles | 2.0 cycles an operation | bench `test=filter` |
-| slice cells | 22,000 planned (limit file 44,000) | 22,770 synthesized at AMT depth 18, 31,620 placed after routing | slice-route-3 |
+| slice cells | 22,000 planned (limit file 44,000) | 22,770 synthesized at AMT depth 18, 31,680 after routing and ECO | slice-route-4 |
 | top cells | 16,000 planned (limit file 32,000) | 30,146 synthesized | top-place-2 |
-| slice outline at 54% | about twice as tall as wide at the top | slice 114.156 x 113.940 um (13,007 um2) | slice-route-3 |
-| setup, slice, routed, slow corner | no negative slack | -581 ps, 613 of 11,499 endpoints (hold-repair delay cells on long nets) | slice-route-3 |
-| hold, slice, routed | no negative slack | +0.6 ps at the fast corner | slice-route-3 |
+| slice outline at 54% | about twice as tall as wide at the top | slice 114.156 x 113.940 um (13,007 um2); top 286.524 x 546.480 um (156,580 um2) | slice-route-4, top placement on the frozen RTL |
+| setup, slice, routed, slow corner | no negative slack | -50.3 ps, 163 of 11,499 endpoints (-581 ps before the ECO) | slice-route-4 |
+| hold, slice, routed | no negative slack | -19.8 ps at the fast corner, one endpoint | slice-route-4 |
 | setup and hold, flat across both levels | no negative slack | placed levels, ideal clocks: -68.8 ps setup on five scan ends, +7.6 ps hold; not yet on routed levels | top-place-2 |
-| DRC and LVS, slice | clean | 0 DRC violations, LVS passes, no router marker | slice-route-3 |
-| SLVT share | at most 28% of cells | 5.7% slice (routed), 9.4% top (placed) | slice-route-3, top-place-2 |
+| DRC and LVS, slice | clean | 0 DRC violations, LVS passes, no router marker | slice-route-4 |
+| SLVT share | at most 28% of cells | 8.4% slice (routed), 9.4% top (placed) | slice-route-4, top-place-2 |
 | idle standard-cell power | at most 15% of workload power | 16.5% on the placed levels | `make power-ratio`, placed levels |
-| static IR drop | 0.5% slice, 2.0% top | slice 1.62% with the top's via positions as sources | slice-route-3 |
+| static IR drop | 0.5% slice, 2.0% top | slice 1.62% with the top's via positions as sources | slice-route-4 |
 | port delays | ingress 400, AXI 500, core 550 ps, ring 2.5 ns | in the SDC, passed by the sdc check | slice-route-3, `signoff run --early` |
 
 The run records are in [runs/](runs/index.rst). Open items stand in `signoff/pending`.
@@ -57,11 +58,11 @@ Open: the top's clock tree, routing and GDS and its sign-off run; flat timing wi
 extracted parasitics; the bus plan's figures from routed levels. These weaknesses
 are known:
 
-- The slice misses setup by 581 ps at the slow corner, all through delay cells that
-  hold repair put on nets that global routing made long. Global routing reads 400 to
-  600 ps worse than the placement estimate on this floorplan, and we think the
-  SRAM columns, which block M2 to M4, leave too little horizontal passage
-  (slice-route-2).
+- The slice misses setup by 50.3 ps at the slow corner on the ingress data into its
+  beat register, and hold by 19.8 ps on one post RAM input (slice-route-4). Global
+  routing reads 400 to 600 ps worse than the placement estimate on this floorplan,
+  and we think the SRAM columns, which block M2 to M4, leave too little horizontal
+  passage (slice-route-2). The ECO on the routed slice wins most of it back.
 - The slice's IR drop is 1.62% against its share of 0.5%, at the metadata RAM
   between the top's vias (DR-11).
 - Idle standard-cell power is 16.5% of the workload's on the placed levels, most of
