@@ -62,10 +62,11 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # Asynchronous resets
 # Each reset pin is sampled only by the first stage of its own iocu_sync, so it is bounded to one core period in place of a port budget, and has no hold check.
 # The input delays only give the flow's check a launching clock; the bound below replaces their setup check.
-set_input_delay {*}$core -max 400 [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$ring -max 400 [get_ports rst_ring_n]
-set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
+# They count from the clock source rather than from the mean arrival at the registers. A reference pin would add that register's latency, about 650 ps after the tree, to a bound that ignores clock latency.
+set_input_delay -clock clk_core -max 400 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring -max 400 [get_ports rst_ring_n]
+set_input_delay -clock clk_ring -min 0 [get_ports rst_ring_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

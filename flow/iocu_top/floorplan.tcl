@@ -45,7 +45,7 @@ set core_width [expr {ceil((2 * $slice_width + $spine_width) / $site_width) * $s
 set die_width [expr {$core_width + 2 * $core_margin}]
 set south_edge [expr {round($band_height / $grid_step) * $grid_step}]
 set north_edge [expr {$south_edge + 3 * $row_pitch + $slice_height}]
-set die_height [expr {ceil(($north_edge + $band_height) / $grid_step) * $grid_step}]
+set die_height [expr {ceil(($north_edge + $north_band_height) / $grid_step) * $grid_step}]
 set spine [expr {$core_width - 2 * $slice_width}]
 
 initialize_floorplan \

@@ -18,8 +18,10 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # Global placement
-# The unit regions hold the ports in the bands and the merge unit at mid-spine.
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# The unit regions hold the ports in the bands and the merge unit at mid-spine. The
+# placer also spreads cells where routing would crowd, as it did at the head of the
+# spine.
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 flow::save 3_place_global
 
@@ -31,6 +33,59 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
 }
+
+# Slice scan ends
+# Each slice chain runs from its scan_in port to its scan_out port with no top flop
+# between, so the chains of the northern rows end about 450 um from their ports. The
+# timing-driven placer buffers those wires at up to 180 um and leaves the port buffer
+# mid-spine, which repair does not undo, so they missed their port budget. Each wire
+# keeps only its port buffer, moved beside the port, and repair buffers it again from
+# the slice pin.
+proc buffers_to_port {net} {
+    set buffers {}
+    while {[llength [$net getBTerms]] == 0} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set inst [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+        if {$inst eq "" || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        lappend buffers $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $buffers
+}
+
+set removed 0
+foreach slice $slice_instances {
+    foreach iterm [[$block findInst $slice] getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match scan_out* $pin]} continue
+        set slice_net [$iterm getNet]
+        set buffers [buffers_to_port $slice_net]
+        if {![llength $buffers]} {
+            flow::fail "$slice/$pin does not reach its port through buffers alone"
+            continue
+        }
+        set port_buffer [lindex $buffers end]
+        foreach buffer [lrange $buffers 0 end-1] {
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr removed
+        }
+        if {[llength $buffers] > 1} {
+            [$port_buffer findITerm A] connect $slice_net
+        }
+        set port_box [[lindex [[[$port_buffer findITerm Y] getNet] getBTerms] 0] getBBox]
+        $port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMax] + [flow::dbu 2.0]}]
+    }
+}
+puts "scan ends: $removed placement buffers removed from the slice chains"
 
 # Scan chains
 # clk_core flops fill the top's core chains and clk_ring flops its ring chain. The
@@ -50,9 +105,13 @@ close $handle
 
 # Electrical and timing repair
 # Electrical repair sees the scan pins free, so that scan_en and scan_mode get their
-# buffer trees, and timing repair the functional mode again.
+# buffer trees, and timing repair the functional mode again. Without a fanout bound,
+# slew repair strings the buffers of a wide net in series. scan_en, with some 7,200
+# loads, came out about 40 buffers deep and took over 3 ns, so the bound of 24 makes
+# trees of it and of the other wide enables.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_fanout 24 [current_design]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0

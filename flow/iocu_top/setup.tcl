@@ -38,8 +38,16 @@ set clock_gate_cell ICGx1
 set clock_gate_min_bits 8
 
 # Floorplan
-set spine_width 40.0
+# The spine carries about 1,960 nets between the two northern rows, against some 800
+# planned, because the eight output buses merge only near the AXI port. At 40 um the
+# top's global route overflowed by about 29,000 at the head of the spine, so the
+# spine is 56 um until the output bus has an OR stage for each row.
+set spine_width 56.0
 set band_height 35.0
+# The north band holds the AXI and core ports, some 21,000 cells, and takes the
+# output bus and about 950 pins at the head of the spine. At 35 um its global route
+# still overflowed there after 20 rounds, so it is 10 um taller than the south band.
+set north_band_height 45.0
 set channel_max 10.0
 set mesh_pitch_max 10.0
 set merge_fill 0.5
@@ -77,3 +85,9 @@ set scan_chain_limit 1000
 # Placement
 set place_density 0.60
 set legalize_reach 60
+
+# Clock tree and routing
+set clock_layers {M4 M7}
+set clock_wire_layers {M5 M6}
+set clock_slew_limit 60
+set setup_margin 10

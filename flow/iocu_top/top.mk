@@ -11,7 +11,7 @@ export SLICE_VIEW_DIR
 SLICE_VIEWS := $(BUILD)/iocu_slice/$(SLICE_VIEW_DIR)/.written
 TOP_LIBRARY := $(LIBRARY) flow/lib/top_floorplan.tcl flow/lib/top_scan.tcl flow/iocu_top/setup.tcl
 
-.PHONY: synth-top floorplan-top place-top image-top check-test-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top timing-top image-top check-test-top clean-top
 
 $(TOP)/iocu_slice_blackbox.v: $(PLATFORM) $(RTL) flow/iocu_top/setup.tcl flow/iocu_top/slice_blackbox.tcl
 	$(call stage,iocu_top,0_slice_blackbox,yosys -c flow/iocu_top/slice_blackbox.tcl)
@@ -29,9 +29,49 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/lib/picture.tcl flow/lib/image.py
 	$(call stage,iocu_top,picture,STAGE=3_place $(TOP_OPENROAD) flow/lib/picture.tcl)
 	$(call stage,iocu_top,image,klayout -zz -r flow/lib/image.py -rd boxes=$(TOP)/3_place_boxes.txt -rd out=$@ -rd size=1000)
 
+# Hold is repaired to 10 ps at the tree and at global route, for the change from the
+# slice's clock tree views to its routed ones.
+TOP_HOLD_MARGIN := 10
+TOP_BACKEND := $(TOP_LIBRARY) flow/lib/backend.tcl constraints/iocu_top_func.sdc
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_BACKEND) flow/iocu_top/cts.tcl flow/iocu_top/clock.tcl
+	$(call stage,iocu_top,4_cts,HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/cts.tcl)
+
+# Detailed routing starts only from a global route that is near closure, and the
+# global route database is kept for the next attempt when it is not.
+$(TOP)/5_global_route.odb: $(TOP)/4_cts.odb $(TOP_BACKEND) flow/iocu_top/global_route.tcl
+	$(call stage,iocu_top,5_global_route,HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/global_route.tcl)
+
+$(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(TOP_BACKEND) flow/iocu_top/route.tcl
+	$(call stage,iocu_top,5_route,$(TOP_OPENROAD) flow/iocu_top/route.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(TOP_BACKEND) flow/iocu_top/final.tcl
+	$(call stage,iocu_top,6_final,$(TOP_OPENROAD) flow/iocu_top/final.tcl)
+
+# The slice's own GDS is merged in as the layout of its eight instances.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(BUILD)/iocu_slice/6_final.gds flow/lib/gds.py
+	$(call stage,iocu_top,6_gds,klayout -zz -r flow/lib/gds.py \
+		-rd design_name=iocu_top -rd tech_file=$(KLAYOUT_TECH) \
+		-rd lef_files="$(abspath $(SLICE_LEFS) $(BUILD)/iocu_slice/$(SLICE_VIEW_DIR)/iocu_slice.lef)" \
+		-rd gds_files="$(SLICE_CELL_GDS) $(BUILD)/iocu_slice/6_final.gds" \
+		-rd allow_empty="fake.*" -rd in_def=$(TOP)/6_final.def -rd out_file=$@ \
+		-rd image=$(TOP)/6_final.png -rd layer_properties=$(KLAYOUT_COLOURS) \
+		-rd layers="19 20 30 40 50 60 70 21 25 35 45 55 65")
+
+# Timing of a stage in both modes, from its own parasitics
+TOP_STAGE ?= 6_final
+timing-top: $(TOP)/$(TOP_STAGE).odb flow/iocu_top/timing.tcl
+	$(call stage,iocu_top,$(TOP_STAGE)_func_timing,STAGE=$(TOP_STAGE) MODE=func $(TOP_OPENROAD) flow/iocu_top/timing.tcl)
+	$(call stage,iocu_top,$(TOP_STAGE)_shift_timing,STAGE=$(TOP_STAGE) MODE=shift $(TOP_OPENROAD) flow/iocu_top/timing.tcl)
+	@cat $(TOP)/reports/$(TOP_STAGE)_func_slack.txt $(TOP)/reports/$(TOP_STAGE)_shift_slack.txt
+
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+global-route-top: $(TOP)/5_global_route.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.gds
 image-top: $(TOP)/3_place.png
 
 clean-top:

@@ -15,13 +15,20 @@ layout = pya.Layout()
 layout.read(in_def, options)
 top = layout.cell(design_name)
 
-# The LEF views of the cells are emptied, so that the kit's GDS fills them in. The
-# vias that the DEF reader builds stay.
+# The LEF views of the cells are emptied and marked as ghosts, so that the streams
+# fill them in. The vias that the DEF reader builds stay. A cell that is already
+# filled keeps its first layout: a hardened block's GDS carries the kit's cells and
+# its own vias again, and adding them a second time would double every shape.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+stream_options = pya.LoadLayoutOptions()
+stream_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for stream in gds_files.split():
-    layout.read(stream)
+    layout.read(stream, stream_options)
+for cell in layout.each_cell():
+    cell.ghost_cell = False
 
 # Only the design's own tree is written.
 merged = pya.Layout()
@@ -51,8 +58,9 @@ if globals().get("image"):
     view = pya.LayoutView()
     view.load_layout(out_file, False)
     view.load_layer_props(layer_properties)
-    # Routing metal M1 to M5 and its vias only; the outline layers would cover the rest.
-    shown = {19, 20, 30, 40, 50, 21, 25, 35, 45}
+    # Routing metal and its vias only, M1 to M5 unless layers names others; the
+    # outline layers would cover the rest.
+    shown = {int(number) for number in globals().get("layers", "19 20 30 40 50 21 25 35 45").split()}
     layer = view.begin_layers()
     while not layer.at_end():
         node = layer.current()
