@@ -204,6 +204,61 @@ set flops [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {[
 puts "clock: $grouped of $flops flop clock pins in [dict size $groups] groups of clk_core"
 report_latencies "tree built" $groups
 
+# Clock slew
+# Each buffer or clock gate whose loads see more than the limit at the slow corner is
+# sized up one step. A BUFx24 that still drives a leaf far away gets a BUFx12f halfway
+# to it. This comes ahead of the balance, since a repeater moves its branch by a
+# step, and once more after it, by sizing alone, for the delay buffers.
+set next_size {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24
+    ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
+set repeater_cell [kit::cell BUFx12f $clock_vt]
+set padded_count 0
+proc fix_clock_slew {repeat} {
+    global next_size repeater_cell slow_corner clock_slew_limit padded_count
+    for {set round 0} {$round < 5} {incr round} {
+        set drivers {}
+        set far_loads {}
+        foreach port {clk_core clk_ring} {
+            foreach iterm [flow::clock_network $port] {
+                if {[flow::pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner] <= $clock_slew_limit} continue
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set name [[$driver getInst] getName]
+                set master [[[$driver getInst] getMaster] getName]
+                dict set drivers $name $master
+                if {$repeat && [string match BUFx24* $master]} {
+                    lappend far_loads $iterm
+                }
+            }
+        }
+        set repeated 0
+        foreach iterm $far_loads {
+            set driver [[[$iterm getNet] getFirstOutput] getInst]
+            lassign [$driver getLocation] x0 y0
+            lassign [[$iterm getInst] getLocation] x1 y1
+            insert_buffer -buffer_cell $repeater_cell \
+                -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+                -location [list [flow::microns [expr {($x0 + $x1) / 2}]] [flow::microns [expr {($y0 + $y1) / 2}]]] \
+                -buffer_name clkbuf_repeat_$padded_count -net_name clknet_repeat_$padded_count
+            incr padded_count
+            incr repeated
+        }
+        set resized 0
+        dict for {name master} $drivers {
+            if {![regexp {^((?:BUF|ICG)\w+?)(_ASAP7.*)$} $master -> size suffix] || ![dict exists $next_size $size]} continue
+            replace_cell $name [dict get $next_size $size]$suffix
+            incr resized
+        }
+        estimate_parasitics -placement
+        puts "clock: slew round $round, $resized cells sized up, $repeated repeaters"
+        if {!$resized && !$repeated} break
+    }
+}
+
+fix_clock_slew 1
+detailed_placement
+estimate_parasitics -placement
+
 # Balance
 # The builder leaves the top's groups spread over about 190 ps, the merge unit early
 # and the far ends of the bands late, and the slices land wherever their trunk puts
@@ -279,7 +334,6 @@ proc pad_branches {iterms target latencies} {
 set delay_cell [kit::cell BUFx2 $clock_vt]
 set flop_delay_cell [kit::cell BUFx4 $clock_vt]
 set step 20.0
-set padded_count 0
 set root_loads {}
 foreach iterm [$core_root getITerms] {
     if {[$iterm isInputSignal]} {
@@ -297,55 +351,11 @@ for {set round 0} {$round < 3} {incr round} {
     if {$padded_count == $before} break
 }
 
-# Clock slew
 # The delay buffers stand on the cells that they feed until they are legalized, which
-# can pull a chain apart over some microns, so the slew is measured after that. Each
-# buffer or clock gate whose loads see more than the limit at the slow corner is sized
-# up one step. A BUFx24 that still drives a leaf 100 um or more away gets a BUFx12f
-# halfway to that leaf.
+# can pull a chain apart over some microns, so the last sizing comes after that.
 detailed_placement
 estimate_parasitics -placement
-set next_size {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24
-    ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
-set repeater_cell [kit::cell BUFx12f $clock_vt]
-for {set round 0} {$round < 5} {incr round} {
-    set drivers {}
-    set far_loads {}
-    foreach port {clk_core clk_ring} {
-        foreach iterm [flow::clock_network $port] {
-            if {[flow::pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner] <= $clock_slew_limit} continue
-            set driver [[$iterm getNet] getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set name [[$driver getInst] getName]
-            set master [[[$driver getInst] getMaster] getName]
-            dict set drivers $name $master
-            if {[string match BUFx24* $master]} {
-                lappend far_loads $iterm
-            }
-        }
-    }
-    set repeated 0
-    foreach iterm $far_loads {
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        lassign [$driver getLocation] x0 y0
-        lassign [[$iterm getInst] getLocation] x1 y1
-        insert_buffer -buffer_cell $repeater_cell \
-            -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-            -location [list [flow::microns [expr {($x0 + $x1) / 2}]] [flow::microns [expr {($y0 + $y1) / 2}]]] \
-            -buffer_name clkbuf_repeat_$padded_count -net_name clknet_repeat_$padded_count
-        incr padded_count
-        incr repeated
-    }
-    set resized 0
-    dict for {name master} $drivers {
-        if {![regexp {^((?:BUF|ICG)\w+?)(_ASAP7.*)$} $master -> size suffix] || ![dict exists $next_size $size]} continue
-        replace_cell $name [dict get $next_size $size]$suffix
-        incr resized
-    }
-    estimate_parasitics -placement
-    puts "clock: slew round $round, $resized cells sized up, $repeated repeaters"
-    if {!$resized && !$repeated} break
-}
+fix_clock_slew 0
 detailed_placement
 estimate_parasitics -placement
 report_latencies "built" $groups

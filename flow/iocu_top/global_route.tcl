@@ -91,12 +91,13 @@ flow::summary 5_global_route
 flow::save 5_global_route
 
 # Detailed routing of the top takes over an hour, so it starts only with setup within
-# 5% of the period at the slow corner and hold within 20 ps at every corner.
+# 5% of the period at the slow corner and hold within 60 ps at every corner. The ECO
+# stage repairs what is left on the routed parasitics, as in the slice.
 foreach name [sta::scenes] {
     set scene [sta::find_scene $name]
     set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
     set hold_wns [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    if {$setup_wns < -0.05 * $clock_period_ps || $hold_wns < -20.0} {
+    if {$setup_wns < -0.05 * $clock_period_ps || $hold_wns < -60.0} {
         flow::fail [format "global route %s: setup %.1f ps, hold %.1f ps, too far from closure to route" \
             $name $setup_wns $hold_wns]
     }

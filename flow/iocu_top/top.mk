@@ -1,10 +1,9 @@
 # iocu_top stages, included by the Makefile
 #
-# The top runs on 4 threads whatever THREADS says, since it shares the machine with
-# the slice runs.
+# The top runs on 8 threads whatever THREADS says, so that its runs repeat.
 
 TOP := $(BUILD)/iocu_top
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_OPENROAD := THREADS=$(TOP_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 SLICE_VIEW_DIR ?= views
 export SLICE_VIEW_DIR
