@@ -11,6 +11,7 @@ export TMPDIR := /tmp
 export TERM := $(if $(filter-out dumb,$(TERM)),$(TERM),xterm)
 
 BUILD := build
+export BUILD
 RTL := $(wildcard rtl/*.v)
 LIBRARY := flow/lib/kit.tcl flow/lib/openroad.tcl flow/lib/scan.tcl
 PLATFORM := $(BUILD)/platform/.prepared

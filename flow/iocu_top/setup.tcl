@@ -6,7 +6,7 @@ set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_sli
 
 # The slice is a hardened block, so synthesis sees only its ports. The port list is
 # written from the slice RTL into build/iocu_top, and the slice's own file is left out.
-set slice_blackbox [file join $kit::root build iocu_top iocu_slice_blackbox.v]
+set slice_blackbox [file join $kit::build iocu_top iocu_slice_blackbox.v]
 set rtl_files {}
 foreach file [lsort [glob -directory [file join $kit::root rtl] *.v]] {
     if {[file tail $file] ne "$slice_design.v"} {
@@ -22,7 +22,7 @@ set clock_period_ps 1000
 # Slice views
 # The hand-off views come from the routed slice. SLICE_VIEW_DIR names earlier ones
 # (views_placed, views_cts) for work on the top before the slice is routed.
-set slice_views [file join $kit::root build iocu_slice \
+set slice_views [file join $kit::build iocu_slice \
     [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "views"}]]
 set slice_lef [file join $slice_views iocu_slice.lef]
 set slice_liberty {slow iocu_slice_slow.lib fast iocu_slice_fast.lib typical iocu_slice_typical.lib}

@@ -7,7 +7,13 @@ namespace eval kit {
     } else {
         variable platform /opt/orfs/flow/platforms/asap7
     }
-    variable copies [file join $root build platform]
+    # Build folder, relative to the checkout unless make names another
+    if {[info exists ::env(BUILD)]} {
+        variable build [file join $root $::env(BUILD)]
+    } else {
+        variable build [file join $root build]
+    }
+    variable copies [file join $build platform]
     variable site asap7sc7p5t
 
     # Vt flavours by library tag and cell suffix

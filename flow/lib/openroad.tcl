@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] kit.tcl]
 
 namespace eval flow {
     variable block $::env(BLOCK)
-    variable out [file join $kit::root build $block]
+    variable out [file join $kit::build $block]
     variable reports [file join $out reports]
     variable threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
     variable failures {}

@@ -6,7 +6,7 @@ package require json
 source [file join [file dirname [info script]] .. lib kit.tcl]
 set block $::env(BLOCK)
 source [file join $kit::root flow $block setup.tcl]
-set out [file join $kit::root build $block]
+set out [file join $kit::build $block]
 set reports [file join $out reports]
 file mkdir $reports
 
