@@ -100,3 +100,21 @@ typical-only, so every timing figure here is an estimate.
      - none
      - 0 router markers, 0 DRC
      - 13,007 die; 62.8% utilization
+   * - `top-cts-1 <top-cts-1.rst>`_
+     - iocu_top
+     - clock trees and repair
+     - -98.9
+     - -397.9
+     - -45.4 (fast)
+     - not run
+     - not run
+     - 44,666 cells
+   * - `top-cts-2 <top-cts-2.rst>`_
+     - iocu_top
+     - clock trees balanced for the port flops, global route stopped at its gate
+     - -296.3 (-83.1 without the slices' scan inputs)
+     - -6,503.8
+     - -27.0 (fast)
+     - none
+     - not run
+     - as top-cts-1

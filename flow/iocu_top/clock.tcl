@@ -89,8 +89,10 @@ estimate_parasitics -placement
 
 # Latencies
 # A slice's registers are reached a tree path after its pin, as its timing view gives
-# it. The top's registers are counted in groups, by the clock gate above them or for
-# the ungated ones by the leaf buffer that drives them, and each group by its median.
+# it at each corner. The top's registers are counted in groups, by the clock gate above
+# them or for the ungated ones by the leaf buffer that drives them, and each group by
+# its median. A latency is the pair of slow and fast arrivals, each midway between
+# early and late, as the port budgets measure them.
 proc slice_tree_path {file} {
     set handle [open $file]
     set text [read $handle]
@@ -100,15 +102,29 @@ proc slice_tree_path {file} {
     }
     return $value
 }
-set tree_path [slice_tree_path [file join $slice_views [dict get $slice_liberty slow]]]
+set corners {slow fast}
+set tree_path [lmap corner $corners {slice_tree_path [file join $slice_views [dict get $slice_liberty $corner]]}]
 
-proc late_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
+proc latency {pin {clock clk_core} {quiet 0}} {
+    global corners
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $times $clock]} {
+        if {$quiet} {
+            return ""
+        }
+        error "no $clock arrival at [get_full_name $pin]"
+    }
+    return [lmap corner $corners {sta::time_sta_ui [dict get $times $clock $corner]}]
 }
 
 proc median {values} {
     set values [lsort -real $values]
     return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc pair_median {pairs} {
+    return [list [median [lmap pair $pairs {lindex $pair 0}]] [median [lmap pair $pairs {lindex $pair 1}]]]
 }
 
 proc flop_pin {iterm} {
@@ -177,97 +193,253 @@ proc top_groups {root} {
     return $groups
 }
 
+# Flops that a data port reaches or that reach one, which the port budgets time
+proc port_flops {} {
+    set inputs {}
+    foreach port [get_ports *] {
+        if {[get_property $port direction] eq "input" && ![regexp {^(clk_|rst_|scan_en$|scan_mode$)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set flops {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        set inst [$pin instance]
+        if {[regexp {^(SDF|DFF)} [[$inst cell] name]]} {
+            dict set flops [get_full_name $inst] 1
+        }
+    }
+    return $flops
+}
+
 proc slice_latencies {} {
     global slice_instances gate_pins tree_path
+    sta::worst_slack_cmd max
     set latencies {}
     foreach slice $slice_instances gate $gate_pins {
-        dict set latencies $gate [expr {[late_arrival $slice/clk_core] + $tree_path}]
+        dict set latencies $gate [lmap time [latency $slice/clk_core] path $tree_path {expr {$time + $path}}]
     }
     return $latencies
 }
 
 proc group_medians {groups} {
-    return [dict map {key pins} $groups {median [lmap pin $pins {late_arrival $pin}]}]
+    sta::worst_slack_cmd max
+    return [dict map {key pins} $groups {pair_median [lmap pin $pins {latency $pin}]}]
+}
+
+proc span {pairs index} {
+    set values [lmap pair $pairs {lindex $pair $index}]
+    return [format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 proc report_latencies {label groups} {
-    set top [dict values [group_medians $groups]]
+    global port_groups
+    set medians [group_medians $groups]
+    set top [dict values $medians]
+    set ports [lmap key $port_groups {dict get $medians $key}]
     set slices [dict values [slice_latencies]]
-    puts [format "clock: %s, top groups %d from %.1f to %.1f ps, slices from %.1f to %.1f ps" $label \
-        [llength $top] [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] \
-        [tcl::mathfunc::min {*}$slices] [tcl::mathfunc::max {*}$slices]]
+    puts "clock: $label"
+    foreach corner {slow fast} index {0 1} {
+        puts [format "clock:   %-4s top groups %d from %s ps, port groups %d from %s ps, slices from %s ps" $corner \
+            [llength $top] [span $top $index] [llength $ports] [span $ports $index] [span $slices $index]]
+    }
 }
 
-set groups [top_groups $core_root]
-set grouped [llength [concat {*}[dict values $groups]]]
-set flops [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^(SDF|DFF)}]]
-puts "clock: $grouped of $flops flop clock pins in [dict size $groups] groups of clk_core"
+# Port flops against the mean arrival of the top's registers, as the port budgets
+# and the sign-off clock check count them
+proc report_port_spread {label} {
+    global port_flop_names corners
+    sta::worst_slack_cmd max
+    foreach clock {clk_core clk_ring} {
+        set pairs {}
+        foreach name [dict keys $port_flop_names] {
+            set pair [latency [get_pins $name/CLK] $clock 1]
+            if {$pair ne ""} {
+                lappend pairs $pair
+            }
+        }
+        foreach corner $corners index {0 1} {
+            set mean [mean_clock_arrival $clock $corner]
+            set offsets [lmap pair $pairs {expr {[lindex $pair $index] - $mean}}]
+            puts [format "clock: %s, %s %-4s mean %.1f ps, %d port flops from %+.1f to %+.1f ps of it" $label $clock $corner \
+                $mean [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        }
+    }
+}
+
+# The groups are found again once the slew repair has added repeaters.
+proc find_groups {} {
+    global core_root groups port_groups port_flop_names
+    set groups [top_groups $core_root]
+    set port_groups {}
+    dict for {key pins} $groups {
+        foreach pin $pins {
+            if {[dict exists $port_flop_names [string map {\\ {}} [file dirname $pin]]]} {
+                lappend port_groups $key
+                break
+            }
+        }
+    }
+    set grouped [llength [concat {*}[dict values $groups]]]
+    puts "clock: $grouped flop clock pins in [dict size $groups] groups of clk_core, [llength $port_groups] of them with port flops"
+}
+
+set port_flop_names [port_flops]
+find_groups
 report_latencies "tree built" $groups
+report_port_spread "tree built"
 
 # Clock slew
 # Each buffer or clock gate whose loads see more than the limit at the slow corner is
-# sized up one step. A BUFx24 that still drives a leaf far away gets a BUFx12f halfway
-# to it. This comes ahead of the balance, since a repeater moves its branch by a
-# step, and once more after it, by sizing alone, for the delay buffers.
+# sized up one step. A BUFx24 that is still over it gets a BUFx12f for its loads beyond
+# 25 um on each side, since a repeater for each distant leaf loaded one ring buffer
+# with 15 inputs at 114 ps. This comes ahead of the balance, and once more after it,
+# by sizing alone, for the delay buffers. The tree is held 10 ps under the limit,
+# since global routing read up to 24 ps more than the placement estimate on the
+# longest clock nets.
 set next_size {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24
     ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
 set repeater_cell [kit::cell BUFx12f $clock_vt]
+set tree_slew_limit [expr {$clock_slew_limit - 10}]
+set clock_reach 25.0
 set padded_count 0
-proc fix_clock_slew {repeat} {
-    global next_size repeater_cell slow_corner clock_slew_limit padded_count
-    for {set round 0} {$round < 5} {incr round} {
-        set drivers {}
-        set far_loads {}
+
+proc clock_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Pins one by one, since get_pins misses escaped names (u_ring/error\[4\]_reg/CLK)
+# when they come as one list.
+proc clock_pins {iterms} {
+    return [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+
+proc centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# A BUFx24 whose eight or more loads are all near gets a BUFx12f among the farther
+# half of them. A copy of the driver on its input net would keep the depth, but any
+# net edit outside the resizer leaves its parasitics state unusable (EST-0104).
+proc split_loads {driver} {
+    global repeater_cell padded_count
+    lassign [$driver getLocation] x0 y0
+    set ranked {}
+    foreach iterm [clock_loads $driver] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set moved [lmap item [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $item 1}]
+    lassign [centre $moved] x y
+    insert_buffer -buffer_cell $repeater_cell \
+        -load_pins [clock_pins $moved] \
+        -location [list [flow::microns $x] [flow::microns $y]] \
+        -buffer_name clkbuf_repeat_$padded_count -net_name clknet_repeat_$padded_count
+    incr padded_count
+}
+
+# The loads beyond reach of their driver are taken in groups by the side of the
+# driver that they lie on, and each group gets one repeater. A group of leaves has it
+# three quarters of the way to their centre, near the leaves that it drives, and a
+# single far load halfway.
+proc repeat_far_loads {driver loads} {
+    global repeater_cell padded_count clock_reach
+    lassign [$driver getLocation] x0 y0
+    set sides {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set dx [expr {$x - $x0}]
+        set dy [expr {$y - $y0}]
+        if {abs($dx) + abs($dy) <= [flow::dbu $clock_reach]} continue
+        set side [expr {abs($dx) > abs($dy) ? ($dx > 0 ? "east" : "west") : ($dy > 0 ? "north" : "south")}]
+        dict lappend sides $side $iterm
+    }
+    dict for {side far} $sides {
+        lassign [centre $far] x1 y1
+        set share [expr {[llength $far] > 1 ? 0.75 : 0.5}]
+        insert_buffer -buffer_cell $repeater_cell \
+            -load_pins [clock_pins $far] \
+            -location [list [flow::microns [expr {$x0 + $share * ($x1 - $x0)}]] [flow::microns [expr {$y0 + $share * ($y1 - $y0)}]]] \
+            -buffer_name clkbuf_repeat_$padded_count -net_name clknet_repeat_$padded_count
+        incr padded_count
+    }
+    return [dict size $sides]
+}
+
+proc fix_clock_slew {restructure} {
+    global next_size slow_corner tree_slew_limit
+    set block [ord::get_db_block]
+    for {set round 0} {$round < 10} {incr round} {
+        set over {}
         foreach port {clk_core clk_ring} {
             foreach iterm [flow::clock_network $port] {
-                if {[flow::pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner] <= $clock_slew_limit} continue
+                if {[flow::pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner] <= $tree_slew_limit} continue
                 set driver [[$iterm getNet] getFirstOutput]
-                if {$driver eq "NULL"} continue
-                set name [[$driver getInst] getName]
-                set master [[[$driver getInst] getMaster] getName]
-                dict set drivers $name $master
-                if {$repeat && [string match BUFx24* $master]} {
-                    lappend far_loads $iterm
+                if {$driver ne "NULL"} {
+                    dict lappend over [[$driver getInst] getName] $iterm
                 }
             }
         }
+        # The resizer's edits fail on nets whose parasitics an earlier edit of the same
+        # pass left stale, so the BUFx24s are dealt with first and sized cells after.
         set repeated 0
-        foreach iterm $far_loads {
-            set driver [[[$iterm getNet] getFirstOutput] getInst]
-            lassign [$driver getLocation] x0 y0
-            lassign [[$iterm getInst] getLocation] x1 y1
-            insert_buffer -buffer_cell $repeater_cell \
-                -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-                -location [list [flow::microns [expr {($x0 + $x1) / 2}]] [flow::microns [expr {($y0 + $y1) / 2}]]] \
-                -buffer_name clkbuf_repeat_$padded_count -net_name clknet_repeat_$padded_count
-            incr padded_count
-            incr repeated
-        }
-        set resized 0
-        dict for {name master} $drivers {
-            if {![regexp {^((?:BUF|ICG)\w+?)(_ASAP7.*)$} $master -> size suffix] || ![dict exists $next_size $size]} continue
-            replace_cell $name [dict get $next_size $size]$suffix
-            incr resized
+        set split 0
+        set sizes {}
+        dict for {name loads} $over {
+            set driver [$block findInst $name]
+            set master [[$driver getMaster] getName]
+            if {[regexp {^((?:BUF|ICG)\w+?)(_ASAP7.*)$} $master -> size suffix] && [dict exists $next_size $size]} {
+                dict set sizes $name [dict get $next_size $size]$suffix
+            } elseif {$restructure && [string match BUFx24* $master]} {
+                set added [repeat_far_loads $driver [clock_loads $driver]]
+                if {$added} {
+                    incr repeated $added
+                } elseif {[llength [clock_loads $driver]] >= 8} {
+                    split_loads $driver
+                    incr split
+                }
+            }
         }
         estimate_parasitics -placement
-        puts "clock: slew round $round, $resized cells sized up, $repeated repeaters"
-        if {!$resized && !$repeated} break
+        dict for {name cell} $sizes {
+            replace_cell $name $cell
+        }
+        set resized [dict size $sizes]
+        estimate_parasitics -placement
+        puts "clock: slew round $round, [dict size $over] drivers over [format %.0f $tree_slew_limit] ps, $resized cells sized up, $split split, $repeated repeaters"
+        if {!$resized && !$split && !$repeated} break
     }
 }
 
 fix_clock_slew 1
 detailed_placement
 estimate_parasitics -placement
+find_groups
+report_latencies "slew repaired" $groups
 
 # Balance
-# The builder leaves the top's groups spread over about 190 ps, the merge unit early
-# and the far ends of the bands late, and the slices land wherever their trunk puts
-# them. Padding each group up to the latest took some 860 delay buffers, and the
-# padding pulled the latest groups up with it. Instead the tree is walked from the
-# root, and each branch whose latest group is a whole step or more early gets delay
-# buffers at its own input, so that one buffer moves every group below it. The
-# target is the 98th percentile of the groups and slices, which leaves a few deep
-# gated groups above it.
+# The builder leaves the top's groups spread over about 190 ps, and the repeaters of
+# the slew repair add up to 150 ps to some far branches. The tree is walked from the
+# root, and each branch whose latest group is early by a step or more at both corners
+# gets delay buffers at its own input, so that one buffer moves every group below it.
+# The target at each corner is the latest slice or, if later, the 98th percentile of
+# the groups with port flops. Global routing put the top's registers 24 ps (slow) and
+# 20 ps (fast) later against the slice pins than the placement estimate, so the slices
+# are aimed a little later than the top, by slice_offset.
+set slice_offset {20.0 16.0}
 proc clock_children {iterm} {
     set inst [$iterm getInst]
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
@@ -286,24 +458,38 @@ proc clock_children {iterm} {
     return $children
 }
 
+proc later {first second} {
+    if {$first eq ""} {
+        return $second
+    }
+    if {$second eq ""} {
+        return $first
+    }
+    return [lmap a $first b $second {expr {max($a, $b)}}]
+}
+
 proc latest_below {iterm latencies} {
     set latest ""
     if {[dict exists $latencies $iterm]} {
         set latest [dict get $latencies $iterm]
     }
     foreach child [clock_children $iterm] {
-        set below [latest_below $child $latencies]
-        if {$below ne "" && ($latest eq "" || $below > $latest)} {
-            set latest $below
-        }
+        set latest [later $latest [latest_below $child $latencies]]
     }
     return $latest
+}
+
+# Whole steps that fit under the target at both corners, to the nearest
+proc step_count {target latest} {
+    global step
+    set fits [lmap goal $target time $latest size $step {expr {($goal - $time) / $size}}]
+    return [expr {max(0, int(round([tcl::mathfunc::min {*}$fits])))}]
 }
 
 proc insert_delays {load_pins count cell location} {
     global padded_count
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] -location $location \
+        insert_buffer -buffer_cell $cell -load_pins [lmap name $load_pins {get_pins $name}] -location $location \
             -buffer_name clkdelay_$padded_count -net_name clkdelay_net_$padded_count
         incr padded_count
     }
@@ -316,24 +502,38 @@ proc pad_branches {iterms target latencies} {
     foreach iterm $iterms {
         set latest [latest_below $iterm $latencies]
         if {$latest eq ""} continue
-        set count [expr {max(0, int(($target - $latest) / $step))}]
+        set count [step_count $target $latest]
         set inst [$iterm getInst]
         lassign [$inst getLocation] x y
         set location [list [flow::microns $x] [flow::microns $y]]
         insert_delays [list [$inst getName]/[[$iterm getMTerm] getName]] $count $delay_cell $location
-        set below [expr {$target - $count * $step}]
+        set below [lmap goal $target size $step {expr {$goal - $count * $size}}]
         set children [clock_children $iterm]
         if {[dict exists $latencies $iterm] && [llength $children]} {
-            set own [expr {max(0, int(($below - [dict get $latencies $iterm]) / $step))}]
+            set own [step_count $below [dict get $latencies $iterm]]
             insert_delays [dict get $groups $iterm] $own $flop_delay_cell $location
         }
         pad_branches $children $below $latencies
     }
 }
 
+proc balance_target {latencies} {
+    global port_groups gate_pins
+    set target {}
+    foreach index {0 1} {
+        set ports [lsort -real [lmap key $port_groups {lindex [dict get $latencies $key] $index}]]
+        set late [lindex $ports [expr {int(0.98 * [llength $ports])}]]
+        foreach gate $gate_pins {
+            set late [expr {max($late, [lindex [dict get $latencies $gate] $index])}]
+        }
+        lappend target $late
+    }
+    return $target
+}
+
 set delay_cell [kit::cell BUFx2 $clock_vt]
 set flop_delay_cell [kit::cell BUFx4 $clock_vt]
-set step 20.0
+set step {22.0 13.0}
 set root_loads {}
 foreach iterm [$core_root getITerms] {
     if {[$iterm isInputSignal]} {
@@ -341,13 +541,14 @@ foreach iterm [$core_root getITerms] {
     }
 }
 for {set round 0} {$round < 3} {incr round} {
-    set latencies [dict merge [group_medians $groups] [slice_latencies]]
-    set values [lsort -real [dict values $latencies]]
-    set target [lindex $values [expr {int(0.98 * [llength $values])}]]
+    set slices [dict map {gate pair} [slice_latencies] {lmap time $pair offset $slice_offset {expr {$time - $offset}}}]
+    set latencies [dict merge [group_medians $groups] $slices]
+    set target [balance_target $latencies]
     set before $padded_count
     pad_branches $root_loads $target $latencies
     estimate_parasitics -placement
-    report_latencies [format "balance round %d, target %.1f ps, %d delay buffers" $round $target [expr {$padded_count - $before}]] $groups
+    report_latencies [format "balance round %d, target %.1f ps slow and %.1f ps fast, %d delay buffers" \
+        $round {*}$target [expr {$padded_count - $before}]] $groups
     if {$padded_count == $before} break
 }
 
@@ -359,3 +560,4 @@ fix_clock_slew 0
 detailed_placement
 estimate_parasitics -placement
 report_latencies "built" $groups
+report_port_spread "built"

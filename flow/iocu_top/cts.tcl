@@ -65,6 +65,7 @@ optimize_mirroring
 global_connect
 estimate_parasitics -placement
 lappend slack_lines {*}[flow::corner_slack "legalized"]
+report_port_spread "legalized"
 
 # Checks
 flow::check_constraints 4_cts
