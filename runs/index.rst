@@ -118,3 +118,12 @@ typical-only, so every timing figure here is an estimate.
      - none
      - not run
      - as top-cts-1
+   * - `top-route-1 <top-route-1.rst>`_
+     - iocu_top
+     - global route of top-cts-1's tree, detailed route stopped at one marker
+     - -47.2 at global route
+     - -390.2 at global route
+     - -35.3 at global route (fast)
+     - none
+     - one short (clock leaf net to VSS on M4), stopped
+     - 286.5 x 557.3 die; 45,246 cells, 70.1% utilization

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source [file join $kit::root flow lib backend.tcl]
 
-flow::load 5_route {slow fast typical}
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_eco"}]
+flow::load $source_stage {slow fast typical}
 foreach corner {slow fast typical} {
     read_liberty -corner $corner [file join $slice_views [dict get $slice_liberty $corner]]
 }

@@ -10,7 +10,7 @@ export SLICE_VIEW_DIR
 SLICE_VIEWS := $(BUILD)/iocu_slice/$(SLICE_VIEW_DIR)/.written
 TOP_LIBRARY := $(LIBRARY) flow/lib/top_floorplan.tcl flow/lib/top_scan.tcl flow/iocu_top/setup.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top timing-top image-top check-test-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top eco-top final-top timing-top image-top check-test-top clean-top
 
 $(TOP)/iocu_slice_blackbox.v: $(PLATFORM) $(RTL) flow/iocu_top/setup.tcl flow/iocu_top/slice_blackbox.tcl
 	$(call stage,iocu_top,0_slice_blackbox,yosys -c flow/iocu_top/slice_blackbox.tcl)
@@ -44,7 +44,11 @@ $(TOP)/5_global_route.odb: $(TOP)/4_cts.odb $(TOP_BACKEND) flow/iocu_top/global_
 $(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(TOP_BACKEND) flow/iocu_top/route.tcl
 	$(call stage,iocu_top,5_route,$(TOP_OPENROAD) flow/iocu_top/route.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb $(TOP_BACKEND) flow/iocu_top/final.tcl
+# Repair on the extracted parasitics of the routed top, and a new route
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP_BACKEND) flow/iocu_top/eco.tcl
+	$(call stage,iocu_top,5_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/eco.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/5_eco.odb $(TOP_BACKEND) flow/iocu_top/final.tcl
 	$(call stage,iocu_top,6_final,$(TOP_OPENROAD) flow/iocu_top/final.tcl)
 
 # The slice's own GDS is merged in as the layout of its eight instances.
@@ -70,6 +74,7 @@ place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
 global-route-top: $(TOP)/5_global_route.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/6_final.gds
 image-top: $(TOP)/3_place.png
 
@@ -80,3 +85,24 @@ clean-top:
 check-test-top: $(TOP)/3_place.odb flow/iocu_top/check_test.tcl
 	$(call stage,iocu_top,check_test,$(TOP_OPENROAD) flow/iocu_top/check_test.tcl)
 	@grep -E "^check test|passed, .* failed" $(TOP)/logs/check_test.log
+
+# Hand-off of the top: GDS with the slices merged, abstract and timing views (one
+# corner a session), netlists and parasitics of both levels, and the constraints
+$(TOP)/views/.written: $(TOP)/6_final.odb $(SLICE_VIEWS) $(LIBRARY) flow/lib/views.tcl constraints/iocu_top_func.sdc
+	$(call stage,iocu_top,views_lef,VIEW=lef VIEW_SOURCE=6_final VIEW_DIR=views $(TOP_OPENROAD) flow/lib/views.tcl)
+	$(call stage,iocu_top,views_slow,VIEW=slow VIEW_SOURCE=6_final VIEW_DIR=views $(TOP_OPENROAD) flow/lib/views.tcl)
+	$(call stage,iocu_top,views_typical,VIEW=typical VIEW_SOURCE=6_final VIEW_DIR=views $(TOP_OPENROAD) flow/lib/views.tcl)
+	$(call stage,iocu_top,views_fast,VIEW=fast VIEW_SOURCE=6_final VIEW_DIR=views $(TOP_OPENROAD) flow/lib/views.tcl)
+	@touch $@
+
+.PHONY: views-top handoff-top
+views-top: $(TOP)/views/.written
+
+handoff-top: $(TOP)/6_final.gds $(TOP)/views/.written handoff-slice
+	@mkdir -p $(HANDOFF)/iocu_top
+	cp $(TOP)/6_final.gds $(HANDOFF)/iocu_top/iocu_top.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/iocu_top/iocu_top.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/iocu_top/iocu_top.spef
+	cp $(TOP)/views/iocu_top.lef $(TOP)/views/iocu_top_*.lib $(HANDOFF)/iocu_top/
+	cp constraints/iocu_top_func.sdc constraints/iocu_top_shift.sdc $(HANDOFF)/iocu_top/
+	@ls $(HANDOFF)/iocu_top

@@ -16,6 +16,9 @@ if {$view eq "lef"} {
 # With several corners loaded, every view would get the slow clock-to-output, so
 # each corner has a session of its own.
 flow::load $source_stage $view
+if {[info exists slice_views]} {
+    read_liberty [file join $slice_views [dict get $slice_liberty $view]]
+}
 
 # The SDC leaves the clock port's driving cell off for views, since the model would
 # otherwise carry its delay in every arc. The scan pins stay free so that the model

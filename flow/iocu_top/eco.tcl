@@ -1,0 +1,80 @@
+# iocu_top ECO on the routed database: repair on extracted parasitics, then a new route
+
+source [file join [file dirname [info script]] .. lib openroad.tcl]
+source [file join $kit::root flow lib backend.tcl]
+
+flow::load 5_route {slow fast}
+foreach corner {slow fast} {
+    read_liberty -corner $corner [file join $slice_views [dict get $slice_liberty $corner]]
+}
+set ::clock_tree_built 1
+flow::read_constraints $sdc_func
+set hold_margin $::env(HOLD_MARGIN)
+
+# Parasitics of the routed wires
+set spef [file join $flow::out 5_route.spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
+write_spef $spef
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+}
+set slack_lines [flow::corner_slack "routed"]
+
+# Repair
+# Setup is repaired in the functional mode. Hold repair sees the scan pins free, for
+# the shift paths along the chains, and uses plain buffers, since the kit's delay
+# cells end up on long wires after the reroute. Setup is repaired once more after it.
+repair_design
+repair_timing -setup -setup_margin 0
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0
+if {[catch {detailed_placement -max_displacement [list $legalize_reach $legalize_reach]} message]} {
+    flow::fail "detailed_placement: $message"
+}
+lappend slack_lines {*}[flow::corner_slack "repaired, estimated"]
+
+# Wires
+# Every signal wire is taken up and the block is routed again from a fresh global
+# route, as in the slice. The clock nets keep their non-default rule.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+pin_access
+global_route
+
+# Detailed route
+set violations_file [file join $flow::reports 5_eco_drc.rpt]
+# The router is stopped after 30 passes rather than left on a stubborn tile, and the
+# stage fails on what is left.
+detailed_route -output_drc $violations_file -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
+set violations 0
+if {[file exists $violations_file]} {
+    set handle [open $violations_file]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+puts "eco: $violations violations left by the router"
+if {$violations} {
+    flow::fail "$violations routing violations, see reports/5_eco_drc.rpt"
+}
+set antennas [check_antennas -report_file [file join $flow::reports 5_eco_antennas.txt]]
+if {$antennas} {
+    flow::fail "$antennas antenna violations after the ECO route"
+}
+
+set handle [open [file join $flow::reports 5_eco_slack.txt] w]
+puts $handle [join $slack_lines \n]
+close $handle
+flow::save 5_eco
+flow::finish
