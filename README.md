@@ -14,8 +14,9 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 The design is not signed off. The RTL is frozen (tag `rtl-freeze`). The slice has
 been routed to a GDS and run through the sign-off command, which passes 23 of its
 checks and fails on four, each listed in `signoff/pending`: setup (-50.3 ps),
-hold (-19.8 ps on one endpoint), slew on a few pins, and IR drop. The top is placed and its
-clock tree and routing are in progress; it has no GDS yet.
+hold (-19.8 ps on one endpoint), slew on a few pins, and IR drop. The top is placed
+with its clock trees. Its first detailed route came down to one short and was
+stopped after 3.5 hours (top-route-1), so the top has no GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -54,9 +55,16 @@ mutants over the bars at both levels), the constraints of both modes
 the project's own sign-off scripts ([doc/flat_timing.rst](doc/flat_timing.rst),
 scan shift and four-state simulations).
 
-Open: the top's clock tree, routing and GDS and its sign-off run; flat timing with
-extracted parasitics; the bus plan's figures from routed levels. These weaknesses
-are known:
+Open: the top's routing, ECO and GDS and its sign-off run; flat timing with
+extracted parasitics; the bus plan's figures from routed levels; the top's hand-off
+views (`make handoff-top` is written but has not run). These weaknesses are known:
+
+- The top's tree now holds its port flops within -33.9 to +27.8 ps of their mean at
+  global route, but its mean latency of 787 ps costs input ports about 80 ps in
+  derates, and the slices' scan inputs, timed through the slice view in functional
+  mode, miss by up to 297.8 ps. With this tree the top's global route stops at its
+  gate (top-cts-2). One clock leaf net in the north band is given guides below its
+  clock layers, and it carried the short that stopped the first detailed route.
 
 - The slice misses setup by 50.3 ps at the slow corner on the ingress data into its
   beat register, and hold by 19.8 ps on one post RAM input (slice-route-4). Global
@@ -90,10 +98,12 @@ this repository. The protocol models need the Debian package `rumur`, which
 | `make ci` | the landing checks (the test command): lock, design, bench, mutants and coverage of both levels, the slice flow through placement, the early sign-off run of both levels, and the floorplan and scan check |
 | `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own checks on the final netlists (hours, outside CI) |
 | `make final-slice`, `make views-slice`, `make handoff-slice` | the slice's clock tree, routes, ECO, final database and GDS; its LEF and Liberty for each corner; the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC with the budgets) in `build/handoff` |
+| `make final-top`, `make handoff-top` | the top's clock trees, routes, ECO, final database and GDS with the slices merged; its LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
 | `make scan-shift-slice`, `make xcheck-top`, `make signoff-checks` | the own checks one at a time, with `sims-test` and `signoff-checks-test` for their bad inputs |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of a level into `build/` |
 | `make check-floorplan` | floorplan and scan targets on the placed slice, and two bad cases that must fail |
 | `make model` | the two Murphi models, outside CI |
 | `signoff run signoff/iocu_top.toml --only bench` | the testbench on the RTL |
 
-Make `build/` a link to a folder outside the checkout before a long run.
+Make `build/` a link to a folder outside the checkout before a long run. `make
+BUILD=folder` puts a whole run in another folder under the checkout.
