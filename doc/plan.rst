@@ -1428,9 +1428,8 @@ come from those views.
 Placed levels
 -------------
 
-Each level has been placed once with its current floorplan, with estimated
-parasitics and ideal clocks. No level has had a clock tree, routing,
-extraction or an IR run yet.
+The table gives the first placement of each level, with estimated parasitics
+and ideal clocks. The figures of later runs are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -1465,6 +1464,16 @@ The flat misses are the ``scan_out`` ends of the chains in slices 4 to 7,
 timed in functional mode against their port budget, and the top's own paths.
 Every functional bus across the slice boundary meets flat at the slow corner.
 The top was placed with slice views written before the slice's clock tree,
-which make slice outputs look 725 to 760 ps better than they are flat. The top
-must be placed again with views from the slice's clock tree, and the scan ends
-need repeaters or a register at the south edge. Both are open.
+which made slice outputs look 725 to 760 ps better than they are flat. It has
+since been placed with the views of the slice's clock tree and its scan ends
+rebuffered (top-place-2).
+
+Routed levels
+-------------
+
+The slice is routed, repaired by an ECO on its routed database and signed off
+once (slice-route-4), with the misses listed in ``signoff/pending``. The top has
+clock trees balanced for its port flops at both corners (top-cts-2), but its mean
+latency of about 790 ps at the slow corner costs its input ports some 80 ps in
+derates, and its first detailed route (top-route-1) was stopped on one short. A
+faster trunk to the slice clock pins, which sets that latency, is the next step.
