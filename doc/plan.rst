@@ -1362,7 +1362,17 @@ slice share, so at 8.64 um it is about 3.5 x (8.64 / 13)^2 = 1.5 mV (derived),
 which leaves about 2.0 mV for the rails and vias. If the slice run shows more,
 the M5 straps over the SRAMs are widened. The IR runs take each
 fakeram7_256x34 at 1.5 mW and each other SRAM at 2.5 mW, 11 mW for each slice.
-No IR run has been made at either level yet.
+
+The slice's first sign-off run (slice-route-4) read 11.3 mV at the metadata RAM.
+The sign-off tool adds the 2.5 mW to the RAM's own Liberty power, so the RAM
+draws about 8.7 mA over its 8.4 um, and only one 0.12 um strap pair crossed its
+supply rails. The RAM is now centred on its nearest strap pair, and over it both
+straps of that pair are widened to 0.984 um, away from each other, with two rows
+of M4 to M5 vias on every RAM supply rail (slice-route-5). The strap pins and
+their centre lines are unchanged, so the top's vias still land on them. The
+sign-off tool's own solver, run on a placed database with the top's via
+positions as sources, then gives 2.03 mV (0.29%) on each rail. No sign-off IR
+run of the new grid, and no IR run of the top, has been made yet.
 
 Size
 ====

@@ -10,6 +10,10 @@ BACKEND := $(LIBRARY) flow/lib/backend.tcl constraints/iocu_slice_func.sdc
 SLICE_HOLD_MARGIN := 6
 SLICE_TREE_HOLD_MARGIN := 30
 
+# The ECO repairs hold to 20 ps, since its reroute moved one RAM input by 26 ps against
+# the extracted wires that it repaired on.
+SLICE_ECO_HOLD_MARGIN := 20
+
 # Layers of the GDS
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 KLAYOUT_COLOURS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
@@ -32,7 +36,7 @@ $(SLICE)/5_route.odb: $(SLICE)/5_global_route.odb $(BACKEND) flow/lib/route.tcl
 
 # Repair on the extracted parasitics of the routed slice, and reroute of what it moved
 $(SLICE)/5_eco.odb: $(SLICE)/5_route.odb $(BACKEND) flow/lib/eco.tcl
-	$(call stage,iocu_slice,5_eco,HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl)
+	$(call stage,iocu_slice,5_eco,HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl)
 
 $(SLICE)/6_final.odb: $(SLICE)/5_eco.odb $(BACKEND) flow/lib/final.tcl
 	$(call stage,iocu_slice,6_final,FINAL_SOURCE=5_eco $(OPENROAD) flow/lib/final.tcl)

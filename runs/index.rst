@@ -127,3 +127,12 @@ typical-only, so every timing figure here is an estimate.
      - none
      - one short (clock leaf net to VSS on M4), stopped
      - 286.5 x 557.3 die; 45,246 cells, 70.1% utilization
+   * - `slice-route-5 <slice-route-5.rst>`_
+     - iocu_slice
+     - grid over the metadata RAM, ECO changes, global route stopped at its gate, detailed route in progress at landing
+     - -209.9 at global route
+     - -177,477 at global route
+     - +5.7 at global route (fast)
+     - none
+     - 37 router markers in the extra passes, not finished
+     - 13,007 die

@@ -54,14 +54,16 @@ set_propagated_clock [all_clocks]
 # Clock slew
 # Without the padding, the upper buffers of the gate tree drive their leaves over longer
 # wires, and some leaves see more than 60 ps at the slow corner. Each buffer whose loads
-# see more is sized up one step.
+# see more than 45 ps is sized up one step, because the routed tree reads up to 15 ps
+# more than this estimate even with its wide wires.
+set slew_target 45.0
 set next_size {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24}
 set slow_corner [sta::find_scene slow]
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set drivers {}
     foreach iterm [flow::clock_network clk_core] {
-        if {[flow::pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner] <= 60.0} continue
+        if {[flow::pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner] <= $slew_target} continue
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver ne "NULL"} {
             dict set drivers [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]

@@ -90,7 +90,18 @@ set spine_channel [expr {$min_row_beside_macro + 2 * $macro_halo + 1.0}]
 set outer_x $core_x
 set inner_x [expr {$core_x + [snap [expr {$way_width + $filter_channel}] $site_width]}]
 set post_x [expr {$core_x + [snap [expr {$width - $spine_channel - $post_width}] $site_width]}]
-set meta_x [snap [expr {$post_x + $post_width - $meta_width}] $site_width]
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.5
+
+# The metadata RAM draws the most current of any macro on the least width. It is
+# centred on the strap pair nearest the spine end of the post data RAM, so that its M4
+# supply rails are fed at their middle. A pair is its VSS strap at the offset and its
+# VDD strap one width and spacing east.
+set pair_centre [expr {$core_x + $strap_offset + ($strap_width + $strap_spacing) / 2}]
+set pair [expr {round(($post_x + $post_width - $meta_width / 2 - $pair_centre) / $strap_pitch)}]
+set meta_x [snap [expr {$pair_centre + $pair * $strap_pitch - $meta_width / 2}] $site_width]
 set middle_channel [expr {$post_x - $inner_x - $way_width}]
 if {$middle_channel < $min_row_beside_macro + 2 * $macro_halo} {
     error [format "slice too narrow: %.2f um between the inner ways and the post data RAM" $middle_channel]
@@ -205,9 +216,76 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name slice -voltage_domains CORE -pins M5
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_boundary
+add_pdn_stripe -grid slice -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $kit::macros -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
+
+# Metadata RAM feed
+# The metadata RAM draws about 8.7 mA over 8.4 um, and one 0.12 um strap pair fed every
+# 8.64 um by the top drops 8 mV along it. Over the RAM each strap of its pair is widened
+# away from the other, to the 0.984 um that the M5 width rules allow, and gets two rows
+# of the grid's own M4 to M5 vias on every RAM supply rail, at the 0.034 um cut
+# spacing. The strap pins and their centre lines stay as they are, so the top's vias
+# still land on them.
+set wide_strap 0.984
+set via_step 0.12
+set via_rows {-0.029 0.029}
+set meta_box [$meta getBBox]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach {net_name direction} {VDD 1 VSS -1} {
+    set net [$block findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
+    set meta_middle [expr {([$meta_box xMin] + [$meta_box xMax]) / 2}]
+    set strap ""
+    set rail_vias {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [[$via getTopLayer] getName] eq "M5" && [[$via getBottomLayer] getName] eq "M4"} {
+                    lappend rail_vias [list $via {*}[$box getViaXY]]
+                }
+                continue
+            }
+            if {[[$box getTechLayer] getName] ne "M5" || [$box yMin] > [$meta_box yMin] || [$box yMax] < [$meta_box yMax]} continue
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {abs($centre - $meta_middle) > [flow::dbu $strap_pitch] / 2} continue
+            set strap $box
+        }
+    }
+    if {$strap eq ""} {
+        error "no $net_name strap crosses the metadata RAM"
+    }
+    if {$direction > 0} {
+        set west [$strap xMax]
+        set east [expr {[$strap xMin] + [flow::dbu $wide_strap]}]
+    } else {
+        set west [expr {[$strap xMax] - [flow::dbu $wide_strap]}]
+        set east [$strap xMin]
+    }
+    set bottom [expr {[$meta_box yMin] - [flow::dbu $macro_halo]}]
+    set top [expr {min([$meta_box yMax] + [flow::dbu $macro_halo], [$strap yMax])}]
+    odb::dbSBox_create $wire $m5 $west $bottom $east $top STRIPE
+
+    set added 0
+    foreach item $rail_vias {
+        lassign $item via x y
+        if {$x != ([$strap xMin] + [$strap xMax]) / 2 || $y < [$meta_box yMin] || $y > [$meta_box yMax]} continue
+        for {set step 1} {1} {incr step} {
+            set via_x [expr {$x + $direction * $step * [flow::dbu $via_step]}]
+            if {$via_x < $west + [flow::dbu 0.06] || $via_x > $east - [flow::dbu 0.06]} break
+            foreach row $via_rows {
+                odb::dbSBox_create $wire $via $via_x [expr {$y + [flow::dbu $row]}] STRIPE
+                incr added
+            }
+        }
+    }
+    if {!$added} {
+        error "no via added between the widened $net_name strap and the metadata RAM"
+    }
+    puts "grid: $net_name strap over the metadata RAM widened to $wide_strap um, $added vias added"
+}
+

@@ -71,8 +71,13 @@ views (`make handoff-top` is written but has not run). These weaknesses are know
   routing reads 400 to 600 ps worse than the placement estimate on this floorplan,
   and we think the SRAM columns, which block M2 to M4, leave too little horizontal
   passage (slice-route-2). The ECO on the routed slice wins most of it back.
-- The slice's IR drop is 1.62% against its share of 0.5%, at the metadata RAM
-  between the top's vias (DR-11).
+- The slice's IR drop was 1.62% against its share of 0.5%, at the metadata RAM
+  between the top's vias (DR-11). The grid is now widened over that RAM, and the
+  sign-off tool's solver gives 0.29% on a placed database, but no sign-off IR run
+  of the new grid has been made (slice-route-5).
+- The slice's global route has never passed its own gate (-209.9 ps in
+  slice-route-5), and the routed slices so far were taken on to detailed routing
+  from the saved database by hand, so `make signoff` stops at that stage.
 - Idle standard-cell power is 16.5% of the workload's on the placed levels, most of
   it in the top's own registers.
 - The four-state run of the top shows `axi_awvalid` and `axi_wvalid` unknown after
