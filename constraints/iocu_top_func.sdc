@@ -84,6 +84,14 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[47]}]
 set_output_delay {*}$ring -max 400 [get_ports {scan_out[47]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[47]}]
 
+# The slices' scan inputs are never sampled while scan_en is 0, since each reaches only
+# the SI pin of a scan flop that then takes D (make scan-input-cone proves it on the
+# slice netlist). Their setup is cut only under the case analysis. Hold stays, because
+# the flow's hold repair frees the mode pins and must still see these paths for shift.
+if {![info exists ::iocu_scan_free] || !$::iocu_scan_free} {
+    set_false_path -setup -through [get_pins u_slice*/scan_in*]
+}
+
 # Asynchronous resets
 # Each reset pin is sampled only by the first stage of its own iocu_sync, so it is bounded to one core period in place of a port budget, and has no hold check.
 # The input delays only give the flow's check a launching clock; the bound below replaces their setup check.

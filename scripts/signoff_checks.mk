@@ -1,4 +1,4 @@
-# The project's own sign-off checks on timing, clocks, power and the slice's IR sources,
+# The project's own sign-off checks on timing, clocks, power, the slice's IR sources and its scan inputs,
 # included by the Makefile
 
 CHECK_STAGE ?= 6_final
@@ -16,9 +16,9 @@ CHECK_NETLISTS := $(CHECK_LEVELS)
 endif
 
 .PHONY: signoff-checks signoff-checks-test design-figures clock-figures power-ratio power-activity slice-ir-sources \
-	design-figures-test clock-figures-test power-ratio-test slice-ir-sources-test
+	scan-input-cone design-figures-test clock-figures-test power-ratio-test slice-ir-sources-test scan-input-cone-test
 
-signoff-checks: design-figures clock-figures power-ratio slice-ir-sources
+signoff-checks: design-figures clock-figures power-ratio slice-ir-sources scan-input-cone
 	$(MAKE) flat-timing-all FLAT_STAGE=$(CHECK_STAGE)
 
 # SLVT share and utilization
@@ -119,6 +119,16 @@ slice-ir-sources: $(BUILD)/iocu_top/slice_supply_vias.txt $(BUILD)/iocu_slice/$(
 	@diff -q $(STA)/iocu_slice_ir_sources.toml $(IR_SOURCES_COMMITTED) || \
 		{ echo "IR-FAIL $(IR_SOURCES_COMMITTED) differs from $(STA)/iocu_slice_ir_sources.toml"; exit 1; }
 
+# Slice scan inputs in functional mode
+# This is the proof behind the false path that the top's functional SDC sets to the
+# slices' scan_in pins.
+CONE_NETLIST := $(firstword $(CHECK_NETLISTS))
+CONE_RUN = $(CHECK_STA) scripts/scan_input_cone.tcl
+scan-input-cone: $(CONE_NETLIST) $(PLATFORM) scripts/scan_input_cone.tcl constraints/iocu_slice_func.sdc
+	$(call stage,sta,scan_input_cone_$(CHECK_STAGE),CONE_NETLIST=$(CONE_NETLIST) \
+		CONE_REPORTS=$(STA)/scan_cone/$(CHECK_STAGE) $(CONE_RUN))
+	@cat $(STA)/scan_cone/$(CHECK_STAGE)/summary.txt
+
 # Bad inputs
 # Each must fail with its own message. The inputs are made here from the stage's own
 # files, in build/sta/cases.
@@ -141,7 +151,8 @@ check() { \
 }
 endef
 
-signoff-checks-test: flat-timing-test design-figures-test clock-figures-test power-ratio-test slice-ir-sources-test
+signoff-checks-test: flat-timing-test design-figures-test clock-figures-test power-ratio-test slice-ir-sources-test \
+	scan-input-cone-test
 
 FIGURES_INPUTS = FIGURES_SLICE_DATABASE=$(CHECK_SLICE_DATABASE) FIGURES_TOP_DATABASE=$(CHECK_TOP_DATABASE) FIGURES_REPORTS=$(CASES)/figures
 FIGURES_RUN = $(CHECK_OPENROAD) scripts/design_figures.tcl
@@ -198,3 +209,24 @@ slice-ir-sources-test: $(IR_VIAS) $(CHECK_SLICE_DATABASE)
 	check ir_one_moved IR "u_slice3 is fed at other points than u_slice0" IR_VIAS=$(CASES)/vias_one_moved.txt $(IR_RUN) && \
 	check ir_all_moved IR "[0-9]* of [0-9]* points are on no M5 strap" IR_VIAS=$(CASES)/vias_all_moved.txt $(IR_RUN) && \
 	check ir_short_line IR "line [0-9]* of [^ ]* is not" IR_VIAS=$(CASES)/vias_short_line.txt $(IR_RUN)
+
+# The edits rewire the netlist's first scan flop: its D to scan_in[0] in one copy, and
+# its SI to scan_in[1] with SE on rst_core_n in the other. The free SDC drops the mode's
+# case analysis.
+CONE_EDIT := BEGIN {n = split(edits, edit, " ")} \
+	/^ SDFH/ && !done {inside = 1} \
+	inside {for (i = 1; i <= n; i++) {split(edit[i], pair, "="); sub("\\." pair[1] "\\([^)]*\\)", "." pair[1] "(" pair[2] ")")}} \
+	inside && /\);$$/ {inside = 0; done = 1} \
+	{print}
+CONE_CASES := CONE_REPORTS=$(CASES)/scan_cone
+scan-input-cone-test: $(CONE_NETLIST) $(PLATFORM)
+	@mkdir -p $(CASES)
+	@awk -v edits="D=scan_in[0]" '$(CONE_EDIT)' $(CONE_NETLIST) > $(CASES)/cone_data.v
+	@awk -v edits="SI=scan_in[1] SE=rst_core_n" '$(CONE_EDIT)' $(CONE_NETLIST) > $(CASES)/cone_enable.v
+	@printf 'set ::iocu_scan_free 1\nsource [file join $$::kit::root constraints iocu_slice_func.sdc]\n' > $(CASES)/cone_free.sdc
+	@$(expect_fail); \
+	check cone_missing CONE "missing input $(CASES)/absent.v" $(CONE_CASES) CONE_NETLIST=$(CASES)/absent.v $(CONE_RUN) && \
+	check cone_free CONE "[^ ]* leaves scan_en at X, not 0" $(CONE_CASES) CONE_NETLIST=$(CONE_NETLIST) \
+		CONE_SDC=$(CASES)/cone_free.sdc $(CONE_RUN) && \
+	check cone_data CONE "scan_in\[0\] reaches [^ ]*/D (SDFH" $(CONE_CASES) CONE_NETLIST=$(CASES)/cone_data.v $(CONE_RUN) && \
+	check cone_enable CONE "SE of [^ ]* comes from port rst_core_n" $(CONE_CASES) CONE_NETLIST=$(CASES)/cone_enable.v $(CONE_RUN)
