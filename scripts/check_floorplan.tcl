@@ -7,7 +7,7 @@ if {![info exists ::env(BLOCK)]} {
     exit 1
 }
 set block_name $::env(BLOCK)
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : [file join $kit::root build $block_name 3_place.odb]}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : [file join $kit::build $block_name 3_place.odb]}]
 set settings_file [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : [file join $kit::root flow $block_name setup.tcl]}]
 # A bad case names the items that it must fail, and only those are judged.
 set expected [expr {[info exists ::env(EXPECT_FAIL)] ? $::env(EXPECT_FAIL) : {}}]
@@ -126,7 +126,7 @@ if {[file extension $database] eq ".def"} {
     foreach file [kit::macro_lef] {
         read_lef $file
     }
-    set slice_lef [file join $kit::root build iocu_slice views iocu_slice.lef]
+    set slice_lef [file join $kit::build iocu_slice views iocu_slice.lef]
     if {$block_name eq "iocu_top" && [file exists $slice_lef]} {
         read_lef $slice_lef
     }

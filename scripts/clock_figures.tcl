@@ -10,7 +10,7 @@ if {![regexp {^[4-6]_} $stage]} {
 set fail_prefix CLOCK
 set check_name "clock figures"
 source [file join [file dirname [info script]] flat_design.tcl]
-set reports [setting CLOCK_REPORTS [file join $kit::root build sta clock ${level}_${stage}_${mode}_$corner]]
+set reports [setting CLOCK_REPORTS [file join $kit::build sta clock ${level}_${stage}_${mode}_$corner]]
 file mkdir $reports
 check_annotation $reports
 sta::worst_slack_cmd max

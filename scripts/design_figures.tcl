@@ -5,9 +5,9 @@ source [file join $kit::root flow iocu_top setup.tcl]
 
 set stage [expr {[info exists ::env(FIGURES_STAGE)] ? $::env(FIGURES_STAGE) : "6_final"}]
 set databases [dict create \
-    $slice_design [expr {[info exists ::env(FIGURES_SLICE_DATABASE)] ? $::env(FIGURES_SLICE_DATABASE) : [file join $kit::root build $slice_design $stage.odb]}] \
-    $design [expr {[info exists ::env(FIGURES_TOP_DATABASE)] ? $::env(FIGURES_TOP_DATABASE) : [file join $kit::root build $design $stage.odb]}]]
-set reports [expr {[info exists ::env(FIGURES_REPORTS)] ? $::env(FIGURES_REPORTS) : [file join $kit::root build sta figures $stage]}]
+    $slice_design [expr {[info exists ::env(FIGURES_SLICE_DATABASE)] ? $::env(FIGURES_SLICE_DATABASE) : [file join $kit::build $slice_design $stage.odb]}] \
+    $design [expr {[info exists ::env(FIGURES_TOP_DATABASE)] ? $::env(FIGURES_TOP_DATABASE) : [file join $kit::build $design $stage.odb]}]]
+set reports [expr {[info exists ::env(FIGURES_REPORTS)] ? $::env(FIGURES_REPORTS) : [file join $kit::build sta figures $stage]}]
 file mkdir $reports
 set failures {}
 

@@ -14,7 +14,7 @@ set level [setting FLAT_LEVEL flat]
 # FLAT_SLICE=liberty times the same top through the slice's timing view instead, for comparison.
 set slice_model [setting FLAT_SLICE netlist]
 set clock_tree_built [regexp {^[4-6]_} $stage]
-set flat [file join $kit::root build flat]
+set flat [file join $kit::build flat]
 set failures {}
 
 proc fail {message} {
@@ -41,7 +41,7 @@ proc level_file {variable name extension} {
     if {[regexp {^[34]_} $stage]} {
         return [file join $flat ${name}_$stage.$extension]
     }
-    return [file join $::kit::root build $name $stage.$extension]
+    return [file join $::kit::build $name $stage.$extension]
 }
 
 # Inputs
@@ -83,7 +83,7 @@ stop_if_failed
 # SE is held at 1 (shift mode) passes no rising edge and every register behind it is
 # unclocked. The sequential files are read from copies without that condition.
 suppress_msg 1212
-set mended [file join $kit::root build sta liberty]
+set mended [file join $kit::build sta liberty]
 file mkdir $mended
 foreach vt $vt_list {
     foreach file [kit::liberty $vt $corner] {

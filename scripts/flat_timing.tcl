@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] .. flow lib kit.tcl]
 if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "write"} {
     set stage $::env(FLAT_STAGE)
     set corner $::env(FLAT_CORNER)
-    set flat [file join $kit::root build flat]
+    set flat [file join $kit::build flat]
     file mkdir $flat
     source [file join $kit::root flow lib openroad.tcl]
     flow::load $stage $corner

@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] .. flow lib kit.tcl]
 source [file join $kit::root flow iocu_top setup.tcl]
 
-set vias [expr {[info exists ::env(IR_VIAS)] ? $::env(IR_VIAS) : [file join $kit::root build iocu_top slice_supply_vias.txt]}]
-set database_file [expr {[info exists ::env(IR_SLICE_DATABASE)] ? $::env(IR_SLICE_DATABASE) : [file join $kit::root build $slice_design 6_final.odb]}]
-set output [expr {[info exists ::env(IR_SOURCES)] ? $::env(IR_SOURCES) : [file join $kit::root build sta ${slice_design}_ir_sources.toml]}]
+set vias [expr {[info exists ::env(IR_VIAS)] ? $::env(IR_VIAS) : [file join $kit::build iocu_top slice_supply_vias.txt]}]
+set database_file [expr {[info exists ::env(IR_SLICE_DATABASE)] ? $::env(IR_SLICE_DATABASE) : [file join $kit::build $slice_design 6_final.odb]}]
+set output [expr {[info exists ::env(IR_SOURCES)] ? $::env(IR_SOURCES) : [file join $kit::build sta ${slice_design}_ir_sources.toml]}]
 set failures {}
 
 proc fail {message} {
