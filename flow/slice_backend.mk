@@ -28,8 +28,10 @@ SLICE_CELL_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(BACKEND) flow/lib/cts.tcl flow/iocu_slice/clock.tcl
 	$(call stage,iocu_slice,4_cts,HOLD_MARGIN=$(SLICE_TREE_HOLD_MARGIN) $(OPENROAD) flow/lib/cts.tcl)
 
+# Route and repair in one session, a fresh route of the repaired slice and the gate in another
 $(SLICE)/5_global_route.odb: $(SLICE)/4_cts.odb $(BACKEND) flow/lib/global_route.tcl
-	$(call stage,iocu_slice,5_global_route,HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/global_route.tcl)
+	$(call stage,iocu_slice,5_global_route_repair,GLOBAL_ROUTE_STEP=repair HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/global_route.tcl)
+	$(call stage,iocu_slice,5_global_route,GLOBAL_ROUTE_STEP=gate HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/global_route.tcl)
 
 $(SLICE)/5_route.odb: $(SLICE)/5_global_route.odb $(BACKEND) flow/lib/route.tcl
 	$(call stage,iocu_slice,5_route,$(OPENROAD) flow/lib/route.tcl)

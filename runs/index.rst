@@ -136,3 +136,12 @@ typical-only, so every timing figure here is an estimate.
      - none
      - 37 router markers in the extra passes, not finished
      - 13,007 die
+   * - `slice-gr-1 <slice-gr-1.rst>`_
+     - iocu_slice
+     - global route with resistance-aware layers and a second session for the gate, on slice-route-5's tree (4 threads)
+     - -28.6 at global route
+     - -560 at global route
+     - +7.4 at global route (fast)
+     - none
+     - not run
+     - 13,007 die

@@ -208,7 +208,7 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route
+global_route -resistance_aware
 
 # Detailed route
 set violations_file [file join $flow::reports 5_eco_drc.rpt]

@@ -3,7 +3,10 @@
 source [file join [file dirname [info script]] openroad.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-flow::load 4_cts {slow fast}
+# The stage runs in two sessions. The first routes the tree database and repairs on
+# it, the second routes the repaired slice afresh and applies the gate.
+set step $::env(GLOBAL_ROUTE_STEP)
+flow::load [dict get {repair 4_cts gate 5_global_route_repaired} $step] {slow fast}
 set ::iocu_scan_free 1
 set ::clock_tree_built 1
 flow::read_constraints $sdc_func
@@ -22,40 +25,53 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Global route
 # Overflow stops the stage here, before detailed routing is started on a congested
-# design.
+# design. Layers are assigned by wire resistance, which moves long nets from M2 and
+# M3 to M4 and M5. On the same placement the plain assignment read -488 ps of setup
+# before repair, and this reads -143 ps. The route and ECO stages route again with
+# the same option, so that the detailed router follows the same layers.
 pin_access
 set congestion [file join $flow::reports 5_congestion.rpt]
-if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+if {[catch {global_route -congestion_report_file $congestion -resistance_aware -verbose} message]} {
     flow::fail "global route: $message"
     flow::save 5_global_route
     flow::finish
 }
 estimate_parasitics -global_routing
-set slack_lines [flow::corner_slack "global route"]
+set slack_lines [flow::corner_slack [dict get {repair "global route" gate "rerouted"} $step]]
 
-# Repair on global-route parasitics
-# Each repair is followed by legalization, and only the nets that it moved are routed
-# again. Wrapping the repairs themselves in one incremental session instead left the
-# rerouted slice 200 ps short of what the repair had reached.
-proc reroute_moved {} {
-    global_route -start_incremental
+# Repair
+# After the resistance-aware route, the incremental route that repair_design starts
+# stopped with GRT-0183 (heap underflow in maze routing) on the first net that it
+# moved, with or without the option. A second route in the same session left pins
+# without a route (EST-0026). The repairs therefore start on the parasitics of this
+# route and estimate the nets that they change from placement, and the repaired
+# slice is routed again in a new session.
+if {$step eq "repair"} {
+    grt::clear_route_guides
+    est::set_parasitics_src placement
+    # The fresh route of the repaired slice read longer wires on some nets than the
+    # repair saw (ir_addr[22]_reg/QN at 34 fF and 445 ps of slew), so slew and load
+    # keep a margin.
+    repair_design -slew_margin 20 -cap_margin 20
     detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
-repair_design
-reroute_moved
-repair_timing -setup -setup_margin $setup_margin
-reroute_moved
-lappend slack_lines {*}[flow::corner_slack "setup repair"]
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+    lappend slack_lines {*}[flow::corner_slack "setup repair"]
 
-# The kit's delay cells serve hold repair here too, as at the clock tree stage.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells */HB*]
-reroute_moved
-lappend slack_lines {*}[flow::corner_slack "hold repair"]
-global_connect
+    # The kit's delay cells serve hold repair here too, as at the clock tree stage.
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells */HB*]
+    detailed_placement
+    lappend slack_lines {*}[flow::corner_slack "hold repair"]
+    global_connect
+    flow::save 5_global_route_repaired
+    set handle [open [file join $flow::reports 5_global_route_repair_slack.txt] w]
+    puts $handle [join $slack_lines \n]
+    close $handle
+    flow::finish
+    exit
+}
 flow::save 5_global_route
 
 # Detailed routing takes most of an hour, so it starts only with setup within 5% of
