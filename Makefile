@@ -44,7 +44,7 @@ $(PLATFORM): flow/lib/kit.tcl
 	@touch $@
 
 # Stages of one block
-$(BUILD)/%/1_synth.v: $(PLATFORM) $(RTL) designs/%.json flow/%/setup.tcl flow/yosys/synth.tcl flow/yosys/reset_enable_map.v
+$(BUILD)/%/1_synth.v: $(PLATFORM) $(RTL) designs/%.json flow/%/setup.tcl flow/yosys/synth.tcl flow/yosys/reset_enable_map.v flow/yosys/reset_gate_map.v
 	$(call stage,$*,1_synth,yosys -c flow/yosys/synth.tcl)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(LIBRARY) flow/lib/floorplan.tcl flow/%/floorplan.tcl constraints/%_func.sdc

@@ -15,7 +15,7 @@ TOP_LIBRARY := $(LIBRARY) flow/lib/top_floorplan.tcl flow/lib/top_scan.tcl flow/
 $(TOP)/iocu_slice_blackbox.v: $(PLATFORM) $(RTL) flow/iocu_top/setup.tcl flow/iocu_top/slice_blackbox.tcl
 	$(call stage,iocu_top,0_slice_blackbox,yosys -c flow/iocu_top/slice_blackbox.tcl)
 
-$(TOP)/1_synth.v: $(TOP)/iocu_slice_blackbox.v $(PLATFORM) $(RTL) flow/iocu_top/setup.tcl flow/iocu_top/synth.tcl flow/yosys/synth.tcl flow/yosys/reset_enable_map.v
+$(TOP)/1_synth.v: $(TOP)/iocu_slice_blackbox.v $(PLATFORM) $(RTL) flow/iocu_top/setup.tcl flow/iocu_top/synth.tcl flow/yosys/synth.tcl flow/yosys/reset_enable_map.v flow/yosys/reset_gate_map.v
 	$(call stage,iocu_top,1_synth,yosys -c flow/iocu_top/synth.tcl)
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SLICE_VIEWS) $(TOP_LIBRARY) flow/iocu_top/floorplan.tcl constraints/iocu_top_func.sdc

@@ -1,7 +1,11 @@
 // Reset-over-enable flops recast as enable-over-reset, so that clockgate can take them
 
 // Behind a clock gate such a flop would miss its reset, so the active reset joins the
-// enable (en | reset) and the bank still shares one gate.
+// enable (en | reset) and the bank still shares one gate. The OR is an $_ORNOT_ on the
+// inactive reset, the only cell of that type before ABC, so the script can find the
+// banks that clockgate left alone and undo the recast with RESET_ENABLE_UNDO.
+
+`ifndef RESET_ENABLE_UNDO
 
 (* techmap_celltype = "$_SDFFE_PN0P_ $_SDFFE_PN1P_ $_SDFFE_PP0P_ $_SDFFE_PP1P_ $_SDFFE_PN0N_ $_SDFFE_PN1N_ $_SDFFE_PP0N_ $_SDFFE_PP1N_ $_SDFFE_NN0P_ $_SDFFE_NN1P_ $_SDFFE_NP0P_ $_SDFFE_NP1P_ $_SDFFE_NN0N_ $_SDFFE_NN1N_ $_SDFFE_NP0N_ $_SDFFE_NP1N_" *)
 module reset_enable_flop (C, R, E, D, Q);
@@ -18,7 +22,10 @@ module reset_enable_flop (C, R, E, D, Q);
     localparam ENABLE_POLARITY = _TECHMAP_CELLTYPE_[15:8] == "P";
 
     wire enable_active = ENABLE_POLARITY ? E : ~E;
-    wire reset_active = RESET_POLARITY ? R : ~R;
+    wire reset_inactive = RESET_POLARITY ? ~R : R;
+    wire enable_or_reset;
+
+    \$_ORNOT_ enable_or (.A(enable_active), .B(reset_inactive), .Y(enable_or_reset));
 
     $sdffce #(
         .WIDTH(1),
@@ -29,8 +36,22 @@ module reset_enable_flop (C, R, E, D, Q);
     ) _TECHMAP_REPLACE_ (
         .CLK(C),
         .SRST(R),
-        .EN(enable_active | reset_active),
+        .EN(enable_or_reset),
         .D(D),
         .Q(Q)
     );
 endmodule
+
+`else
+
+// The enable alone, for banks without a clock gate
+(* techmap_celltype = "$_ORNOT_" *)
+module reset_enable_undo (A, B, Y);
+    input A;
+    input B;
+    output Y;
+
+    assign Y = A;
+endmodule
+
+`endif

@@ -45,6 +45,7 @@ opt_clean -purge
 
 # Clock gates
 # Reset-over-enable banks are recast first, or clockgate would skip most of them.
+select -assert-none {t:$_ORNOT_}
 techmap -map [file join $kit::root flow yosys reset_enable_map.v]
 opt_expr
 simplemap
@@ -59,6 +60,28 @@ foreach path [split [string trim [tee -q -s result.string select -list t:ICG*]] 
     yosys cd
     incr index
 }
+
+# Recast banks without a clock gate
+# These go back to reset over enable with their own enable. Left as they are, ABC
+# can bury the late reset in a counter's carry chain behind the reset gate below.
+opt_clean
+select -set recast_gated t:ICG* {%x2:+[ENA,Y]} {t:$_ORNOT_} %i
+select -set recast_free {t:$_ORNOT_} @recast_gated %d
+select -set recast_flops @recast_free {%x2:+[Y,E]} {t:$_SDFFCE_*} %i
+foreach type {PN0P PN1P PP0P PP1P PN0N PN1N PP0N PP1N NN0P NN1P NP0P NP1P NN0N NN1N NP0N NP1N} {
+    chtype -map \$_SDFFCE_${type}_ \$_SDFFE_${type}_ @recast_flops
+}
+techmap -D RESET_ENABLE_UNDO -map [file join $kit::root flow yosys reset_enable_map.v] @recast_free
+opt_clean
+
+# Synchronous resets
+# Each one becomes a kit AND2 or OR2 at D before ABC runs, because ABC can fold a
+# reset into the next-state logic so that an X on Q survives it in simulation.
+set reset_gate_cells [list -D RESET_AND_CELL=[kit::cell AND2x2 $primary] -D RESET_OR_CELL=[kit::cell OR2x2 $primary]]
+techmap {*}$reset_gate_cells -map [file join $kit::root flow yosys reset_gate_map.v]
+simplemap
+opt_clean
+select -assert-none {t:$_SDFF_*} {t:$_SDFFE_*} {t:$_SDFFCE_*}
 
 # Register names
 splitnets
@@ -89,7 +112,11 @@ check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec [file join $out 1_synth.v]
 
 # Reports
-tee -q -o [file join $reports synth_stat.txt] stat {*}$liberty_args -liberty {*}[kit::macro_liberty]
+set area_args $liberty_args
+foreach file [kit::macro_liberty] {
+    lappend area_args -liberty $file
+}
+tee -q -o [file join $reports synth_stat.txt] stat {*}$area_args
 design -save mapped
 flatten
 tee -q -o [file join $reports synth_stat.json] stat -json
