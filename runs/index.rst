@@ -145,3 +145,12 @@ typical-only, so every timing figure here is an estimate.
      - none
      - not run
      - 13,007 die
+   * - `top-route-2 <top-route-2.rst>`_
+     - iocu_top
+     - detailed route of top-cts-2's tree, final stage and GDS without the ECO stage, sign-off run and flat timing
+     - -93.3 (sign-off); -283.1 flat
+     - -6,744 (sign-off)
+     - -29.3 (sign-off, fast); -43.1 flat
+     - none
+     - router clean in 9 passes; sign-off DRC 1,444 M6.W.2 and 304 V7.M7.EN.1 markers in the sampled windows
+     - 286.5 x 557.3 die; 45,704 cells, 70.2% utilization
