@@ -13,8 +13,9 @@ This first version gives each bus its stations, layers, repeaters and flat worst
 slack from the placed levels. The figures are from the top placed with the slice's
 clock tree views (top placement of 08:01 on the frozen RTL, the run after
 top-place-2), with ideal clocks and estimated parasitics, and from the flat run of
-``make flat-timing`` on the same placements. No routed figure exists yet for the
-top, so the layers are the plan's and not yet measured.
+``make flat-timing`` on the same placements. The flat slack of the routed levels
+follows the placed figures. The layers are the plan's, and their use on the routed
+top has not been counted yet.
 
 Stations
 --------
@@ -163,6 +164,72 @@ the placed levels with every slice copy linked to the slice netlist:
 
 Every functional bus meets with ideal clocks. The flat run's only failures are the
 scan chain ends of slice 7 in functional mode (-20.9 ps), which are not a bus of
-this plan. The figures must be taken again on the routed levels with their trees,
-since the top's tree launches the ingress port register well before the slice
-registers that it feeds (a flat run after the top's first tree read -283 ps).
+this plan.
+
+Routed levels
+~~~~~~~~~~~~~
+
+The same flat run on the routed levels (top-route-2 with the slices of
+slice-route-4, extracted parasitics and both clock trees) reads as below, in ps.
+Setup is at the slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Bus
+     - Setup
+     - Hold
+     - Worst setup path
+   * - Ingress ``ig_*``
+     - -264.7
+     - +32.8
+     - ``u_ingress/bus_data[191]`` to slice 6's beat register
+   * - Output ``ob_*``
+     - -24.7
+     - +70.5
+     - slice 5's ``ob_data[247]`` to the W store
+   * - Send ``snd_valid``
+     - +53.1
+     - +68.7
+     - ``u_merge/snd_valid[7]`` to slice 7's post write
+   * - Head-ready ``rdy_head``
+     - +195.5
+     - +44.0
+     - slice 7's ``rdy_head`` to the merge unit's credit
+   * - Notices ``nt_*``
+     - -283.1
+     - +103.8
+     - ``u_core/nt_addr[1]`` to slice 0's notice registers
+   * - Notice done ``ntd_*``
+     - -9.7
+     - +49.0
+     - slice 1's ``ntd_core[0]`` to the core port
+   * - Invalidates ``ir_*``
+     - +72.0
+     - +15.6
+     - slice 0's ``ir_mask[2]`` to a core-port clock gate
+   * - Accepts ``irt_accept``
+     - +42.1
+     - +63.2
+     - ``u_core/irt_accept[0]`` to slice 0's clock gate
+   * - Acknowledgments ``ack_valid``
+     - +70.5
+     - +87.8
+     -
+   * - Post credits ``pc_credit``
+     - +84.8
+     - +35.1
+     -
+   * - Write responses ``bd_valid``
+     - +59.2
+     - +116.3
+     -
+
+The buses into the slices miss because the top's tree launches its registers
+about 200 ps after the slice registers that capture them (832 against 631 ps at
+the slow corner), and because the longest slice inputs are driven with up to
+678 ps of slew, which slows the delay cell that the slice's hold repair put
+behind each input pin. The buses out of the slices gain the same 200 ps. A
+shorter trunk to the slice clock pins and repair of the slew on the routed top
+both come before any change to the stations.

@@ -1482,8 +1482,13 @@ Routed levels
 -------------
 
 The slice is routed, repaired by an ECO on its routed database and signed off
-once (slice-route-4), with the misses listed in ``signoff/pending``. The top has
-clock trees balanced for its port flops at both corners (top-cts-2), but its mean
-latency of about 790 ps at the slow corner costs its input ports some 80 ps in
-derates, and its first detailed route (top-route-1) was stopped on one short. A
-faster trunk to the slice clock pins, which sets that latency, is the next step.
+once (slice-route-4), with the misses listed in ``signoff/pending``. Its global
+route now assigns layers by wire resistance and passes its gate (slice-gr-1). The
+top is routed on the tree of top-cts-2, taken to GDS without its ECO stage and
+signed off once (top-route-2): 23 checks pass, and slack, slew, two ring clock
+pins, IR drop, DRC and the levels check fail. The IR and DRC misses come from the
+top's grid (two rows beside the eastern slices reach it only from the spine, and
+the stacked vias to the M8 mesh leave M6 pads too tall), so the top needs a new
+floorplan. Flat timing on the routed levels misses by 283.1 ps, because the top's
+flops launch about 200 ps after the slice registers that they feed. A faster trunk
+to the slice clock pins, which sets that latency, is the next step.

@@ -11,12 +11,14 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 
 <img src="runs/iocu_slice_route.png" width="220" alt="iocu_slice after detailed routing: the four filter ways in two columns on the west, the post RAMs at the spine edge on the east">
 
-The design is not signed off. The RTL is frozen (tag `rtl-freeze`). The slice has
-been routed to a GDS and run through the sign-off command, which passes 23 of its
-checks and fails on four, each listed in `signoff/pending`: setup (-50.3 ps),
-hold (-19.8 ps on one endpoint), slew on a few pins, and IR drop. The top is placed
-with its clock trees. Its first detailed route came down to one short and was
-stopped after 3.5 hours (top-route-1), so the top has no GDS or sign-off run yet.
+The design is not signed off. The RTL is frozen (tag `rtl-freeze`). Both levels
+have been routed to a GDS and run through the sign-off command. The slice passes 23
+of its checks and fails on four (slice-route-4): setup (-50.3 ps), hold (-19.8 ps
+on one endpoint), slew on a few pins, and IR drop. The top passes 23 and fails on
+seven (top-route-2): setup (-93.3 ps) and hold (-29.3 ps), slew on 364 pins, two
+ring clock pins, IR drop on two rows of its own cells, DRC at the via stacks of its
+grid, and the levels check, which waits for the slice. Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -31,14 +33,17 @@ estimate.
 | filter rate, one slice | 1 operation every 2 cycles | 2.0 cycles an operation | bench `test=filter` |
 | slice cells | 22,000 planned (limit file 44,000) | 22,770 synthesized at AMT depth 18, 31,680 after routing and ECO | slice-route-4 |
 | top cells | 16,000 planned (limit file 32,000) | 30,146 synthesized | top-place-2 |
-| slice outline at 54% | about twice as tall as wide at the top | slice 114.156 x 113.940 um (13,007 um2); top 286.524 x 546.480 um (156,580 um2) | slice-route-4, top placement on the frozen RTL |
+| slice outline at 54% | about twice as tall as wide at the top | slice 114.156 x 113.940 um (13,007 um2); top 286.524 x 557.280 um (159,674 um2) | slice-route-4, top-route-2 |
 | setup, slice, routed, slow corner | no negative slack | -50.3 ps, 163 of 11,499 endpoints (-581 ps before the ECO) | slice-route-4 |
 | hold, slice, routed | no negative slack | -19.8 ps at the fast corner, one endpoint | slice-route-4 |
-| setup and hold, flat across both levels | no negative slack | placed levels, ideal clocks: -68.8 ps setup on five scan ends, +7.6 ps hold; not yet on routed levels | top-place-2 |
+| setup, top, routed, slow corner | no negative slack | -93.3 ps, 256 of 17,510 endpoints, with the slices timed by their views; no ECO stage | top-route-2 |
+| hold, top, routed | no negative slack | -29.3 ps at the fast corner, 77 endpoints | top-route-2 |
+| setup and hold, flat across both levels | no negative slack | routed levels: -283.1 ps setup and -43.1 ps hold at the slow corner, -40.1 ps hold at the fast one | top-route-2 with slice-route-4 |
 | DRC and LVS, slice | clean | 0 DRC violations, LVS passes, no router marker | slice-route-4 |
+| DRC and LVS, top | clean | 1,444 M6.W.2 and 304 V7.M7.EN.1 markers in the sampled windows, LVS passes, no router marker | top-route-2 |
 | SLVT share | at most 28% of cells | 8.4% slice (routed), 9.4% top (placed) | slice-route-4, top-place-2 |
 | idle standard-cell power | at most 15% of workload power | 16.5% on the placed levels | `make power-ratio`, placed levels |
-| static IR drop | 0.5% slice, 2.0% top | slice 1.62% with the top's via positions as sources | slice-route-4 |
+| static IR drop | 0.5% slice, 2.0% top | slice 1.62% with the top's via positions as sources (slice-route-4); top 14.9% on VSS, at two rows fed only from the spine, VDD within 2% (top-route-2) | slice-route-4, top-route-2 |
 | port delays | ingress 400, AXI 500, core 550 ps, ring 2.5 ns | in the SDC, passed by the sdc check | slice-route-3, `signoff run --early` |
 
 The run records are in [runs/](runs/index.rst). Open items stand in `signoff/pending`.
@@ -51,21 +56,28 @@ Closed: the specification ([doc/interface.rst](doc/interface.rst),
 ([doc/protocol_models.rst](doc/protocol_models.rst)), the RTL of both levels (frozen),
 the self-checking testbench with its twelve runs (100% line and branch coverage,
 mutants over the bars at both levels), the constraints of both modes
-([doc/constraints.rst](doc/constraints.rst)), the slice to GDS with its views, and
+([doc/constraints.rst](doc/constraints.rst)), the slice to GDS with its views, the
+top to GDS with the slices merged, and
 the project's own sign-off scripts ([doc/flat_timing.rst](doc/flat_timing.rst),
 scan shift and four-state simulations).
 
-Open: the top's routing, ECO and GDS and its sign-off run; flat timing with
-extracted parasitics; the bus plan's figures from routed levels; the top's hand-off
-views (`make handoff-top` is written but has not run). These weaknesses are known:
+Open: the top's ECO stage, a new top floorplan for its grid, flat timing that
+meets, the bus plan's figures after closure, and the top's hand-off views (`make
+handoff-top` is written but has not run). These weaknesses are known:
 
-- The top's tree now holds its port flops within -33.9 to +27.8 ps of their mean at
-  global route, but its mean latency of 787 ps costs input ports about 80 ps in
-  derates, and the slices' scan inputs, timed through the slice view in functional
-  mode, miss by up to 297.8 ps. With this tree the top's global route stops at its
-  gate (top-cts-2). One clock leaf net in the north band is given guides below its
-  clock layers, and it carried the short that stopped the first detailed route.
-
+- The top's tree holds its port flops within -33.9 to +27.8 ps of their mean, but
+  its mean latency of 787 ps at the slow corner costs the input ports about 100 ps
+  in derates (top-cts-2, top-route-2). Flat, the top's flops launch about 200 ps
+  after the slice registers that they feed, and slice inputs driven with 678 ps of
+  slew slow the slices' input delay cells, so flat timing misses by 283.1 ps while
+  the top, timed through the slice views, misses by 93.3 ps. A faster trunk to the
+  slice clock pins is the next step.
+- The top's functional SDC cuts setup through the slices' scan inputs, which the
+  slice views check without the scan enable. `make scan-input-cone` proves on the
+  slice netlist that those inputs are never sampled while scan_en is 0.
+- The top's grid leaves two rows beside the eastern slices fed only from the spine
+  (VSS 14.9%), and its stacked vias from M5 to the M8 mesh leave M6 pads taller than
+  the deck allows (top-route-2).
 - The slice misses setup by 50.3 ps at the slow corner on the ingress data into its
   beat register, and hold by 19.8 ps on one post RAM input (slice-route-4). Global
   routing reads 400 to 600 ps worse than the placement estimate on this floorplan,
@@ -75,14 +87,16 @@ views (`make handoff-top` is written but has not run). These weaknesses are know
   between the top's vias (DR-11). The grid is now widened over that RAM, and the
   sign-off tool's solver gives 0.29% on a placed database, but no sign-off IR run
   of the new grid has been made (slice-route-5).
-- The slice's global route has never passed its own gate (-209.9 ps in
-  slice-route-5), and the routed slices so far were taken on to detailed routing
-  from the saved database by hand, so `make signoff` stops at that stage.
+- The slice's global route now routes by wire resistance and passes its gate
+  (-28.6 ps setup, slice-gr-1); the routed slices so far were taken on past that
+  gate by hand, and none routed with the new assignment has been signed off yet.
 - Idle standard-cell power is 16.5% of the workload's on the placed levels, most of
   it in the top's own registers.
-- The four-state run of the top shows `axi_awvalid` and `axi_wvalid` unknown after
-  reset, because synthesis folds the reset of the AXI FIFO fill counters into logic
-  that a four-state simulation cannot resolve.
+- The four-state run of the placed top shows `axi_awvalid` and `axi_wvalid` unknown
+  after reset, because ABC had folded the reset of the AXI FIFO fill counters into
+  q AND NOT q. Synthesis now ends every synchronous reset in a kit AND2 or OR2 at D,
+  and the top synthesized so passes, but no layout of either level has that
+  synthesis yet.
 - The top is 30,146 cells against 16,000 planned, and the output bus crosses more
   spine tracks than the plan gives between the middle rows.
 - A notice parked behind a write to the same line delays the next write's lookup;
@@ -104,7 +118,7 @@ this repository. The protocol models need the Debian package `rumur`, which
 | `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own checks on the final netlists (hours, outside CI) |
 | `make final-slice`, `make views-slice`, `make handoff-slice` | the slice's clock tree, routes, ECO, final database and GDS; its LEF and Liberty for each corner; the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC with the budgets) in `build/handoff` |
 | `make final-top`, `make handoff-top` | the top's clock trees, routes, ECO, final database and GDS with the slices merged; its LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
-| `make scan-shift-slice`, `make xcheck-top`, `make signoff-checks` | the own checks one at a time, with `sims-test` and `signoff-checks-test` for their bad inputs |
+| `make scan-shift-slice`, `make xcheck-top`, `make scan-input-cone`, `make signoff-checks` | the own checks one at a time, with `sims-test` and `signoff-checks-test` for their bad inputs |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of a level into `build/` |
 | `make check-floorplan` | floorplan and scan targets on the placed slice, and two bad cases that must fail |
 | `make model` | the two Murphi models, outside CI |
