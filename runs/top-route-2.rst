@@ -200,7 +200,9 @@ through the slice's views, the same path reads -73.4 ps, so the views hide about
 Not run
 =======
 
-The ECO stage and its route, the hand-off views of the top, and the top's IR drop
-with real bump positions were not run. This top is built on the views of
+The ECO stage and its route, and the top's IR drop with real bump positions, were
+not run. ``make views-top`` wrote the top's LEF and its Liberty views, one corner
+a session (25 to 53 s each; the clock tree path of the slow view is 954.1 ps),
+but the hand-off folder (``make handoff-top``) was not assembled. This top is built on the views of
 slice-route-4, and its synthesis predates the reset gates at D, so it shows the
 four-state miss of the pending list.

@@ -62,8 +62,9 @@ the project's own sign-off scripts ([doc/flat_timing.rst](doc/flat_timing.rst),
 scan shift and four-state simulations).
 
 Open: the top's ECO stage, a new top floorplan for its grid, flat timing that
-meets, the bus plan's figures after closure, and the top's hand-off views (`make
-handoff-top` is written but has not run). These weaknesses are known:
+meets, the bus plan's figures after closure, and the top's hand-off folder (`make
+views-top` has written the top's LEF and Liberty views of top-route-2, but `make
+handoff-top` has not run). These weaknesses are known:
 
 - The top's tree holds its port flops within -33.9 to +27.8 ps of their mean, but
   its mean latency of 787 ps at the slow corner costs the input ports about 100 ps
