@@ -193,7 +193,10 @@ slice 0's notice registers at -283.1 ps, and the ingress bus ``ig_*`` misses by
 capture at 631 ps, and inside the slice the input's delay cell (``HB4xp67``)
 takes 626 ps behind a slice pin that the top drives with 678 ps of slew. Timed
 through the slice's views, the same path reads -73.4 ps, so the views hide about
-200 ps here. The hold misses are the top's input ports (``axi_awready``,
+200 ps here. Part of it is the clock: the view gives one clock tree path of
+352.0 ps for every register, while flat timing clocks slice 0's notice registers
+about 260 ps after the slice's pin (372.0 ps), so they capture about 90 ps
+earlier than the top was balanced for. The hold misses are the top's input ports (``axi_awready``,
 ``cpu_nt_data``) and, at the fast corner, SRAM reads inside the slices
 (-19.8 ps).
 
