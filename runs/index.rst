@@ -154,3 +154,12 @@ typical-only, so every timing figure here is an estimate.
      - none
      - router clean in 9 passes; sign-off DRC 1,444 M6.W.2 and 304 V7.M7.EN.1 markers in the sampled windows
      - 286.5 x 557.3 die; 45,704 cells, 70.2% utilization
+   * - `top-grid-1 <top-grid-1.rst>`_
+     - iocu_top
+     - floorplan grid: M5 strap offset and stacked via rows, judged on the floorplan and on top-route-2 with the grid rebuilt
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged markers in 141 windows of the floorplan's grid (own draw)
+     - as top-route-2

@@ -265,7 +265,9 @@ dict for {place prefixes} $unit_regions {
 # the die, and its M8 straps cross the slices' M5 supply pins, where stacked vias join
 # them. The M8 pitch divides the slice row pitch, so every slice is fed at the same
 # points. The deck wants V6 and V8 cuts further apart than pdngen's default arrays,
-# hence the cut pitches.
+# hence the cut pitches. The M5 to M8 stacks are held to a few rows of cuts because
+# their M6 and M7 pads take the array's height. Each array stays centred on its
+# crossing, which keeps the slices' feed points where the slice's own IR run has them.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -275,21 +277,80 @@ set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+    -max_rows $stack_cut_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
 
 define_pdn_grid -name slices -macro -cells $slice_design -voltage_domains CORE \
     -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+    -max_rows $stack_cut_rows
 
 pdngen
+
+# Rail feeds
+# Every M2 rail must have a via to the M5 straps within one strap pitch of each of its
+# points, or the cells between are fed along the rail alone.
+set strap_reach [flow::dbu $strap_pitch]
+set unfed 0
+foreach net_name {VDD VSS} {
+    set rails {}
+    set feeds {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M2"} continue
+                lassign [$box getViaXY] x y
+                dict lappend feeds $y $x
+            } elseif {[[$box getTechLayer] getName] eq "M2"} {
+                lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    foreach rail $rails {
+        lassign $rail y x0 x1
+        set points {}
+        if {[dict exists $feeds $y]} {
+            foreach x [dict get $feeds $y] {
+                if {$x >= $x0 && $x <= $x1} {
+                    lappend points $x
+                }
+            }
+        }
+        set previous $x0
+        set gap 0
+        set gap_start $x0
+        foreach x [concat [lsort -integer $points] $x1] {
+            if {$x - $previous > $gap} {
+                set gap [expr {$x - $previous}]
+                set gap_start $previous
+            }
+            set previous $x
+        }
+        if {$gap > $strap_reach} {
+            incr unfed
+            if {$unfed <= 20} {
+                puts [format "rail feeds: %s rail at y %.3f um (x %.3f to %.3f) has no via to M5 over %.3f um from x %.3f" \
+                    $net_name [flow::microns $y] [flow::microns $x0] [flow::microns $x1] [flow::microns $gap] [flow::microns $gap_start]]
+            }
+        }
+    }
+    puts "rail feeds: $net_name [llength $rails] rails, [llength [concat {*}[dict values $feeds]]] vias to M5"
+}
+if {$unfed > 0} {
+    flow::fail "$unfed rails have no via to M5 within $strap_pitch um"
+}
 
 # Supply vias over the slices
 # The slice's own IR run feeds its M5 pins at these points, given in the slice's

@@ -71,8 +71,18 @@ set free_cone_pins ob_*
 # Power grid
 set rail_pitch 0.54
 set strap_pitch 5.4
+# The slices' M5 pins repeat every 5.4 um, VSS then VDD from 2.79 um in a west slice
+# and VDD then VSS from 2.622 um in a mirrored east one (x modulo 5.4 um). Where a top
+# strap runs a quarter micron or less beside another net's slice pin, pdngen ends it
+# short of the channel's first VSS rail, which is then fed along the rail alone. The
+# top's VSS and VDD pair therefore starts at x 5.394 um, which keeps it 2.3 um clear
+# of the pins of either orientation.
+set strap_offset 4.374
 set mesh_width 1.6
 set stack_cut_pitch 0.078
+# A stacked via from M5 to an M8 strap leaves M6 and M7 pads as tall as its cut array,
+# and the deck allows M6 no taller than 0.64 um. Eight cuts at 0.078 um make 0.6 um.
+set stack_cut_rows 8
 set mesh_cut_pitch 0.114
 
 # Scan
