@@ -76,9 +76,12 @@ handoff-top` has not run). These weaknesses are known:
 - The top's functional SDC cuts setup through the slices' scan inputs, which the
   slice views check without the scan enable. `make scan-input-cone` proves on the
   slice netlist that those inputs are never sampled while scan_en is 0.
-- The top's grid leaves two rows beside the eastern slices fed only from the spine
-  (VSS 14.9%), and its stacked vias from M5 to the M8 mesh leave M6 pads taller than
-  the deck allows (top-route-2).
+- The routed top's grid leaves eight VSS rails beside the eastern slices fed only
+  from the spine (14.9%), and its stacked vias from M5 to the M8 mesh leave M6 pads
+  taller than the deck allows (top-route-2). The floorplan now moves the top's
+  straps clear of the slice pins and limits the stacks to 8 rows of cuts, and fails
+  on any rail without a nearby via; on top-route-2 with the grid rebuilt VSS reads
+  1.27% (top-grid-1), but no top has been routed with the new grid.
 - The slice misses setup by 50.3 ps at the slow corner on the ingress data into its
   beat register, and hold by 19.8 ps on one post RAM input (slice-route-4). Global
   routing reads 400 to 600 ps worse than the placement estimate on this floorplan,
