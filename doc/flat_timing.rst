@@ -491,6 +491,54 @@ its SRAM and register roots (``clkbuf_4_2__f_clk_core_regs/A``). The slice's
 own clock stage sizes these for 60 ps at the slow corner with its own
 parasitics, and here they read up to 10 ps more with the placement estimate.
 
+Routed levels
+-------------
+
+The routed top of top-route-2, which has no ECO stage, with each slice copy linked
+to the routed slice of slice-route-4 and each level's extracted SPEF
+(``make flat-timing-all FLAT_STAGE=6_final``, 160 to 225 s a session):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure (ps)
+     - func, slow
+     - func, fast
+     - shift, slow
+     - shift, fast
+   * - Setup WNS
+     - -283.1
+     - +94.1
+     - +383.0
+     - +453.8
+   * - Failing setup endpoints
+     - 1,677
+     - 0
+     - 0
+     - 0
+   * - Hold WNS
+     - -43.1
+     - -40.1
+     - -43.1
+     - -40.1
+   * - Failing hold endpoints
+     - 36
+     - 195
+     - 36
+     - 195
+
+Paths from the top into the slices fail setup: the top's registers are clocked
+about 832 ps after the edge at the slow corner, and the slice registers that they
+feed at about 631 ps. Slice 0's notice registers sit about 260 ps after the
+slice's clock pin, while the slice's view gives every register 352.0 ps, so the
+top was balanced against a later capture than the slice has. The longest top
+wires also reach the slice pins with up to 678 ps of slew, which slows the delay
+cell behind each slice input. Timed through the views the worst such path reads
+-73.4 ps. The hold misses at the slow corner are the top's input ports
+(``axi_awready``, ``cpu_nt_data``), and at the fast corner also SRAM reads inside
+the slices (-19.8 ps).
+
 Design figures
 --------------
 
