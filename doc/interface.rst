@@ -771,9 +771,11 @@ given beside the limit, and the testbench checks the limit.
        single-port buffer.
    * - Hit latency
      - A line that some cores hold waits for their answers, and every later
-       line waits behind it on AXI. Ingress goes on accepting as long as each
-       arriving line finds a free post slot in its slice. The AXI output does
-       not make up the lost time, because its rate equals the ingress rate.
+       line waits behind it on AXI. The RTL offers its first W beat in cycle
+       t+7 at the earliest, where t is the edge at which the last answer is
+       transferred. Ingress goes on accepting as long as each arriving line
+       finds a free post slot in its slice. The AXI output does not make up
+       the lost time, because its rate equals the ingress rate.
    * - Outstanding writes
      - At most 144 lines wait for a response, as stated above.
    * - Ring latency

@@ -428,12 +428,18 @@ registered ``ir_mask`` has its bit and loads the output register that drives
 ``cpu_inv_*``, so ``cpu_inv_valid`` comes two edges after the slice's request
 at the earliest. The arbiter loads only while the core's acknowledgment routing
 FIFO of 16 slice numbers has room, counting the invalidate in the output
-register. A transfer pulses ``irt_accept[c]`` to the slice in the next cycle
-and pushes the slice number into the FIFO. The registered mask still shows the
-accepted bit for two cycles, so the arbiter passes over that slice while its
-request is in the output register and in the two cycles after the acceptance.
-Each ``cpu_ack`` transfer pops the FIFO and pulses ``ack_valid[c]`` to that
-slice in the next cycle.
+register and an accepted one not yet pushed. A transfer pulses
+``irt_accept[c]`` to the slice in the next cycle, and that pulse pushes the
+slice number into the FIFO at the following edge. The registered mask still
+shows the accepted bit for two cycles, so the arbiter passes over that slice
+while its request is in the output register and in the two cycles after the
+acceptance. Each ``cpu_ack`` transfer is registered in the core port. At the
+next edge it pops the FIFO and registers ``ack_valid[c]`` for that slice, so
+the pulse comes two cycles after the cycle of the transfer. Pushes and pops
+both wait one edge because ``cpu_inv_ready`` and ``cpu_ack_valid`` arrive
+550 ps into the cycle and leave too little time for the FIFO's count. Since
+both wait alike, an invalidate accepted at the edge of an acknowledgment is
+still never the one that it answers.
 
 An invalidate that comes from a lookup after a fill notice must reach the
 core after that notice has completed, or the core would answer it as if it had
@@ -567,22 +573,25 @@ transfer as edge t.
      - Output register, ``cpu_inv_valid`` high in cycle 8 at the earliest
    * - t
      - Core port
-     - ``ack_valid`` registered
-   * - t+1
-     - Slice
      - Acknowledgment registered
+   * - t+1
+     - Core port
+     - ``ack_valid`` registered
    * - t+2
      - Slice
-     - Pending bit cleared, ``rdy_head`` registered
+     - Acknowledgment registered
    * - t+3
+     - Slice
+     - Pending bit cleared, ``rdy_head`` registered
+   * - t+4
      - Merge unit
      - Send register
-   * - t+6
+   * - t+7
      - AXI port
-     - W output register, ``axi_wvalid`` high in cycle t+6
+     - W output register, ``axi_wvalid`` high in cycle t+7
 
 With the invalidate transferred at edge 9 and answered at the next edge, t is
-10 and the first W beat is offered in cycle 16.
+10 and the first W beat is offered in cycle 17.
 
 The ingress bus has no station. A station at mid-spine would send the beats for
 the two southern rows north and then back south, which doubles the bus in the
@@ -906,10 +915,11 @@ Credit loops
        overflow.
    * - Acknowledgment routing
      - 16 a core
-     - The arbiter grants only while the FIFO and the output register together
-       hold fewer than 16. At full rate in BROADCAST mode a core gets an
-       invalidate every two cycles, so 16 covers answers within 32 cycles, and
-       lines wait for eight answers anyway.
+     - The arbiter grants only while the FIFO, the output register and an
+       accepted invalidate not yet pushed together hold fewer than 16. At full
+       rate in BROADCAST mode a core gets an invalidate every two cycles, so 16
+       covers answers within 32 cycles, and lines wait for eight answers
+       anyway.
    * - Beat queue
      - 4 beats
      - Derived under Post buffer
@@ -1165,8 +1175,17 @@ and is listed below with it. Coverage runs in CI from the freeze on.
 
    * - Change
      - Reason
-   * - (none yet)
-     -
+   * - Core port: the invalidate transfer and the acknowledgment are
+       registered before the acknowledgment-order FIFO, and the held slice is
+       kept one-hot. Acknowledgments reach the slices one cycle later.
+     - Sign-off of the routed top (top-route-2) missed setup by up to 93.3 ps
+       at the slow corner on about 110 endpoints behind ``cpu_inv_ready`` and
+       ``cpu_ack_valid``, through the FIFO's count. At placement the worst
+       ``cpu_inv_ready`` path went from -5.1 to +86.2 ps.
+   * - Core port: the reserved field of a notice is latched with the notice
+       and reported when it is routed.
+     - The same run, ``cpu_nt_data`` into the error logic. The error is still
+       raised before the notice completes.
 
 Floorplan
 =========

@@ -44,8 +44,8 @@ module iocu_core_port (
   reg  [7:0]  notice_routed;
   reg  [33:0] notice_line [0:7];
   reg  [7:0]  notice_evict;
+  reg  [7:0]  notice_reserved;
   wire [7:0]  notice_capture;
-  wire [7:0]  notice_reserved;
   wire [7:0]  notice_granted;
   wire [7:0]  notice_done;
   wire [63:0] route_request;
@@ -59,12 +59,12 @@ module iocu_core_port (
 
       assign data = cpu_nt_data[40*c +: 40];
       assign notice_capture[c] = ports_open & cpu_nt_valid[c] & ~notice_held[c] & ~notice_routed[c] & ~cpu_nt_ready[c];
-      assign notice_reserved[c] = (data[5:1] != 5'd0);
 
       always @(posedge clk) begin
         if (notice_capture[c]) begin
           notice_line[c] <= data[39:6];
           notice_evict[c] <= data[0];
+          notice_reserved[c] <= (data[5:1] != 5'd0);
         end
       end
 
@@ -91,11 +91,13 @@ module iocu_core_port (
     end
   endgenerate
 
+  // A nonzero reserved field is reported when the held notice is routed, not at
+  // its capture, to keep the late notice data out of the error logic.
   always @(posedge clk) begin
     if (!rst_n)
       err_notice <= 1'b0;
     else
-      err_notice <= ((notice_capture & notice_reserved) != 8'd0);
+      err_notice <= ((notice_held & notice_granted & notice_reserved) != 8'd0);
   end
 
   // notice routing, one arbiter per slice
@@ -171,7 +173,9 @@ module iocu_core_port (
 
   // invalidate arbiters and acknowledgment routing, one set per core
   reg  [35:0] inv_data [0:7];
+  reg  [63:0] held_mask;
   reg  [63:0] accept_recent;
+  reg  [7:0]  ack_taken;
   reg         ack_ready;
 
   // A staged request bit stays set for two cycles after its acceptance pulse. The
@@ -182,21 +186,24 @@ module iocu_core_port (
       wire [7:0]  candidate;
       wire [7:0]  grant;
       wire [2:0]  grant_index;
+      wire [7:0]  accepted_by_slice;
+      wire        accepted;
+      wire [2:0]  accepted_slice;
       wire        room;
+      wire        offer;
       wire        load;
       wire        transfer;
-      wire [2:0]  held_slice;
       wire [2:0]  ack_slice;
       wire [4:0]  ack_count;
-      wire        ack_accept;
       reg  [30:0] chosen_addr;
       reg  [1:0]  chosen_kind;
       integer     k;
 
-      assign held_slice = inv_data[c][2:0];
-
+      // The held slice is also kept one-hot in held_mask, so that neither the
+      // request mask nor the acceptance pulse waits for a decoder.
       for (s = 0; s < 8; s = s + 1) begin : gen_candidate
-        assign candidate[s] = stage_mask[8*s + c] & ~(cpu_inv_valid[c] & (held_slice == s)) & ~irt_accept[8*s + c] & ~accept_recent[8*s + c];
+        assign candidate[s] = stage_mask[8*s + c] & ~(cpu_inv_valid[c] & held_mask[8*c + s]) & ~irt_accept[8*s + c] & ~accept_recent[8*s + c];
+        assign accepted_by_slice[s] = irt_accept[8*s + c];
       end
 
       iocu_arbiter u_arbiter (
@@ -217,22 +224,35 @@ module iocu_core_port (
         end
       end
 
-      // Room counts the output register. A request is offered only if its
-      // acknowledgment can still be queued when it is accepted.
-      assign room = ({1'b0, ack_count} + {5'd0, cpu_inv_valid[c]}) < 6'd16;
-      assign load = ports_open & room & (~cpu_inv_valid[c] | cpu_inv_ready[c]) & (candidate != 8'd0);
+      // The acceptance pulse, one edge after the transfer, is also the push into
+      // the order FIFO, since cpu_inv_ready arrives 550 ps into the cycle.
+      assign accepted = (accepted_by_slice != 8'd0);
+      assign accepted_slice[0] = accepted_by_slice[1] | accepted_by_slice[3] | accepted_by_slice[5] | accepted_by_slice[7];
+      assign accepted_slice[1] = accepted_by_slice[2] | accepted_by_slice[3] | accepted_by_slice[6] | accepted_by_slice[7];
+      assign accepted_slice[2] = accepted_by_slice[4] | accepted_by_slice[5] | accepted_by_slice[6] | accepted_by_slice[7];
+
+      // Room counts the accepted invalidate that is not yet queued and the one in
+      // the output register. A request is offered only if its acknowledgment can
+      // still be queued when it is accepted.
+      assign room = ({1'b0, ack_count} + {5'd0, accepted} + {5'd0, cpu_inv_valid[c]}) < 6'd16;
+      assign offer = ports_open & room & (candidate != 8'd0);
+      assign load = offer & (~cpu_inv_valid[c] | cpu_inv_ready[c]);
       assign transfer = cpu_inv_valid[c] & cpu_inv_ready[c];
 
+      // Valid is written from offer rather than load. The function is the same,
+      // and the ready input stays one gate from the flop.
       always @(posedge clk) begin
         if (!rst_n)
           cpu_inv_valid[c] <= 1'b0;
         else
-          cpu_inv_valid[c] <= ports_open & (load | (cpu_inv_valid[c] & ~cpu_inv_ready[c]));
+          cpu_inv_valid[c] <= offer | (ports_open & cpu_inv_valid[c] & ~cpu_inv_ready[c]);
       end
 
       always @(posedge clk) begin
-        if (load)
+        if (load) begin
           inv_data[c] <= {chosen_kind, chosen_addr, grant_index};
+          held_mask[8*c +: 8] <= grant;
+        end
       end
 
       assign cpu_inv_data[36*c +: 36] = inv_data[c];
@@ -243,14 +263,23 @@ module iocu_core_port (
             irt_accept[8*s + c] <= 1'b0;
             accept_recent[8*s + c] <= 1'b0;
           end else begin
-            irt_accept[8*s + c] <= transfer & (held_slice == s);
+            irt_accept[8*s + c] <= transfer & held_mask[8*c + s];
             accept_recent[8*s + c] <= irt_accept[8*s + c];
           end
         end
       end
 
       // acknowledgment routing
-      assign ack_accept = cpu_ack_valid[c] & ack_ready;
+      // Acknowledgments are registered before the order FIFO, since cpu_ack_valid
+      // arrives 550 ps into the cycle. Pushes wait one edge as well, so an
+      // invalidate accepted at the edge of an acknowledgment still queues behind
+      // the entry that the acknowledgment answers.
+      always @(posedge clk) begin
+        if (!rst_n)
+          ack_taken[c] <= 1'b0;
+        else
+          ack_taken[c] <= cpu_ack_valid[c] & ack_ready;
+      end
 
       iocu_fifo #(
         .WIDTH (3),
@@ -258,9 +287,9 @@ module iocu_core_port (
       ) u_ack_order (
         .clk       (clk),
         .rst_n     (rst_n),
-        .push      (transfer),
-        .push_data (held_slice),
-        .pop       (ack_accept),
+        .push      (accepted),
+        .push_data (accepted_slice),
+        .pop       (ack_taken[c]),
         .head      (ack_slice),
         .empty     (),
         .count     (ack_count)
@@ -271,7 +300,7 @@ module iocu_core_port (
           if (!rst_n)
             ack_valid[8*s + c] <= 1'b0;
           else
-            ack_valid[8*s + c] <= ack_accept & (ack_slice == s);
+            ack_valid[8*s + c] <= ack_taken[c] & (ack_slice == s);
         end
       end
     end

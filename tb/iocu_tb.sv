@@ -1017,13 +1017,14 @@ module iocu_tb;
   // R2-1 (park_race): a fill notice and a second write W2 to the line meet at
   // the filter while the first write W1 is out on AXI. The notice is swept
   // against W2's beat 0 and W1's response against the notice, six cycles each
-  // way, and AXI then holds W2 for 50 cycles.
+  // way, and AXI then holds W2 for 50 cycles. The line moves to another slice
+  // with each response offset, so every slice meets every notice offset.
   task automatic race_park();
     for (int notice_offset = -6; notice_offset <= 6; notice_offset++) begin
       for (int response_offset = -6; response_offset <= 6; response_offset++) begin
         logic [33:0] line;
         int core;
-        line = line_at(2, 128 + notice_offset, 200 + response_offset);
+        line = line_at((response_offset + 6) % 8, 128 + notice_offset, 200 + response_offset);
         core = (notice_offset + response_offset + 12) % 8;
         b_hold = 1'b1;
         send(line);
