@@ -163,3 +163,12 @@ typical-only, so every timing figure here is an estimate.
      - not run
      - 0 judged markers in 141 windows of the floorplan's grid (own draw)
      - as top-route-2
+   * - `slice-eco-1 <slice-eco-1.rst>`_
+     - iocu_slice
+     - ECO stage with a partial reroute, four attempts on slice-route-4's routed database, none finished
+     - not reached
+     - not reached
+     - not reached
+     - GRT-0116 with the kept wires (third attempt)
+     - 412,613 markers at 30% of the first pass (fourth attempt), stopped
+     - as slice-route-4
