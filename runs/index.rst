@@ -172,3 +172,12 @@ typical-only, so every timing figure here is an estimate.
      - GRT-0116 with the kept wires (third attempt)
      - 412,613 markers at 30% of the first pass (fourth attempt), stopped
      - as slice-route-4
+   * - `top-cts-3 <top-cts-3.rst>`_
+     - iocu_top
+     - tree stage with the slice's mean register arrival as target, steps by the worse corner and the new core port RTL (slice-route-4 views)
+     - -13.2
+     - -60.4
+     - -15.2 (fast); -8.8 (slow)
+     - not run
+     - not run
+     - 286.5 x 557.3 die; 44,092 cells, 70.0% utilization

@@ -88,22 +88,27 @@ foreach {side first second} {south 0 1 north 2 3} {
 estimate_parasitics -placement
 
 # Latencies
-# A slice's registers are reached a tree path after its pin, as its timing view gives
-# it at each corner. The top's registers are counted in groups, by the clock gate above
-# them or for the ungated ones by the leaf buffer that drives them, and each group by
-# its median. A latency is the pair of slow and fast arrivals, each midway between
-# early and late, as the port budgets measure them.
-proc slice_tree_path {file} {
+# A slice's port budgets count from the mean clock arrival at its registers, which
+# its views stage writes beside each timing view. The view's own clock tree path is
+# its latest register (352 ps against a mean of 310 ps at the slow corner in
+# slice-route-4), and a top balanced to it launched into the slices late. The top's
+# registers are counted in groups, by the clock gate above them or for the ungated
+# ones by the leaf buffer that drives them, and each group by its median. A latency
+# is the pair of slow and fast arrivals, each midway between early and late, as the
+# port budgets measure them.
+proc slice_arrival {corner} {
+    global slice_views slice_liberty
+    set file [file join $slice_views [file rootname [dict get $slice_liberty $corner]]_arrival.txt]
     set handle [open $file]
     set text [read $handle]
     close $handle
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-        error "no max_clock_tree_path in $file"
+    if {![regexp -line {^clk_core ([-0-9.]+)$} $text -> value]} {
+        error "no clk_core arrival in $file"
     }
     return $value
 }
 set corners {slow fast}
-set tree_path [lmap corner $corners {slice_tree_path [file join $slice_views [dict get $slice_liberty $corner]]}]
+set tree_path [lmap corner $corners {slice_arrival $corner}]
 
 proc latency {pin {clock clk_core} {quiet 0}} {
     global corners
@@ -433,8 +438,8 @@ report_latencies "slew repaired" $groups
 # Balance
 # The builder leaves the top's groups spread over about 190 ps, and the repeaters of
 # the slew repair add up to 150 ps to some far branches. The tree is walked from the
-# root, and each branch whose latest group is early by a step or more at both corners
-# gets delay buffers at its own input, so that one buffer moves every group below it.
+# root, and each branch whose latest group is early gets delay buffers at its own
+# input, so that one buffer moves every group below it.
 # The target at each corner is the latest slice or, if later, the 98th percentile of
 # the groups with port flops. Global routing put the top's registers 24 ps (slow) and
 # 20 ps (fast) later against the slice pins than the placement estimate, so the slices
@@ -479,11 +484,25 @@ proc latest_below {iterm latencies} {
     return $latest
 }
 
-# Whole steps that fit under the target at both corners, to the nearest
+# Whole steps for the smallest miss at the worse corner. A branch of long wires gains
+# less from the fast corner than a branch of cells does, so it can be 100 ps early at
+# the slow corner and on time at the fast one (u_core's clock_gate_62 in top3). Such
+# a branch takes more steps than the fast corner alone allows, and the two corners
+# share the miss.
 proc step_count {target latest} {
     global step
     set fits [lmap goal $target time $latest size $step {expr {($goal - $time) / $size}}]
-    return [expr {max(0, int(round([tcl::mathfunc::min {*}$fits])))}]
+    set most [expr {max(0, int(ceil([tcl::mathfunc::max {*}$fits])))}]
+    set best 0
+    set best_miss ""
+    for {set count 0} {$count <= $most} {incr count} {
+        set miss [tcl::mathfunc::max {*}[lmap goal $target time $latest size $step {expr {abs($goal - $time - $count * $size)}}]]
+        if {$best_miss eq "" || $miss < $best_miss} {
+            set best $count
+            set best_miss $miss
+        }
+    }
+    return $best
 }
 
 proc insert_delays {load_pins count cell location} {

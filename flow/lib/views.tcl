@@ -36,5 +36,17 @@ if {![string match 3_* $source_stage]} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# Mean register arrival
+# The block's port budgets count from the mean clock arrival at its registers, so the
+# level above aims its own registers at the block's clock pin plus this figure. The
+# timing view gives only the earliest and the latest register.
+if {![string match 3_* $source_stage]} {
+    set handle [open [file join $views ${design}_${view}_arrival.txt] w]
+    foreach clock [all_clocks] {
+        puts $handle [format "%s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+    }
+    close $handle
+}
 write_timing_model -library_name ${design}_$view -cell_name $design [file join $views ${design}_$view.lib]
 flow::finish
