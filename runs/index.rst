@@ -174,10 +174,10 @@ typical-only, so every timing figure here is an estimate.
      - as slice-route-4
    * - `top-cts-3 <top-cts-3.rst>`_
      - iocu_top
-     - tree stage with the slice's mean register arrival as target, steps by the worse corner and the new core port RTL (slice-route-4 views)
-     - -13.2
-     - -60.4
-     - -15.2 (fast); -8.8 (slow)
+     - tree stage with the slice's mean register arrival as target, steps by the worse corner, repeaters for wire slew and the new core port RTL (slice-route-4 views)
+     - -16.1
+     - -24.2
+     - -3.2 (fast); +5.6 (slow)
      - not run
      - not run
-     - 286.5 x 557.3 die; 44,092 cells, 70.0% utilization
+     - 286.5 x 557.3 die; 43,948 cells, 70.0% utilization

@@ -34,42 +34,59 @@ Two causes, and a third change from the RTL:
 Each run is the tree stage alone, 8 threads, on a copy of a placed top with
 slice-route-4's views: ``build/topclk`` from top3's placement with the new
 target only, ``build/topclk2`` from a placement of the new core port RTL with
-both clock changes.
+both clock changes, and ``build/topclk4`` from that placement with the slew
+repair below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - After legalization
      - top3
      - new target
      - new RTL, target and steps
+     - and repeaters for wire slew
    * - Setup WNS / TNS, slow (ps)
      - -98.4 / -1,101.2
      - -73.5 / -880.7
      - -13.2 / -60.4
+     - -16.1 / -24.2
    * - Hold WNS, slow / fast (ps)
      - -81.9 / -28.6
      - -80.0 / -27.2
      - -8.8 / -15.2
+     - +5.6 / -3.2
    * - Mean latency, slow / fast (ps)
      - 675.4 / 440.2
      - 639.0 / 419.9
      - 722.8 / 459.8
+     - 644.0 / 404.6
    * - Port flops against the mean, slow (ps)
      - -45.5 to +39.6
      - -43.9 to +43.0
      - -10.2 to +14.9
+     - -11.0 to +11.4
 
-The worst setup paths left are a wake term into a slice's clock gate
-(``u_core/ack_valid[9]_reg`` to ``u_gate1/clock_gate_6``, -13.2 ps), the scan
-output of slice 6 (-13.1 ps) and slice 1's output bus into ``axi_wdata``
+In the third run the worst setup paths were a wake term into a slice's clock
+gate (``u_core/ack_valid[9]_reg`` to ``u_gate1/clock_gate_6``, -13.2 ps), the
+scan output of slice 6 (-13.1 ps) and slice 1's output bus into ``axi_wdata``
 (-9.6 ps).
 
-The mean latency rose again in the last run because the target is also the 98th
-percentile of the groups with port flops, and the slew repair of the tree makes
-those late. It does not converge: in every run the drivers over 50 ps fell from
-about 30 to 20 and then rose to about 40 in ten rounds, as each size step loads
-the stage above. A tree built with smaller clusters (12 sinks, 25 um) and
-buffers every 40 um started 20 to 35 ps earlier but repaired the same way, and
-was stopped. Neither level has been routed with these changes.
+The mean latency rose in the third run because the target is also the 98th
+percentile of the groups with port flops, and the tree's slew repair made those
+late. It did not converge: the drivers over 50 ps fell from about 30 to 20 and
+then rose to about 40 in ten rounds, as each size step loaded the stage above.
+Most of those drivers were near 30 ps at their own output and lost the slew in
+their wires. A buffer whose output is at most 35 ps now gets repeaters for its
+loads beyond 25 um instead of a larger size. In the fourth run the repair ended
+at 8 drivers in eight rounds, the latest group came 629.5 ps after the edge
+rather than 750.9 ps, and the balance needed 263 delay buffers rather than 350.
+Its worst clock pin is at 46.3 ps (slow), against 55.0 ps.
+
+A tree built with smaller clusters (12 sinks, 25 um) and buffers every 40 um
+started 20 to 35 ps earlier but repaired the same way, and was stopped.
+
+The worst setup paths of the fourth run are a wake term into a slice's clock gate
+(``u_core/ack_valid[9]_reg`` to ``u_gate1/clock_gate_6``) and the scan outputs of
+the northern slices. Neither level has been routed with these changes, and the
+slice views are still those of slice-route-4.

@@ -305,6 +305,7 @@ set next_size {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUF
     ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
 set repeater_cell [kit::cell BUFx12f $clock_vt]
 set tree_slew_limit [expr {$clock_slew_limit - 10}]
+set wire_slew_limit [expr {$clock_slew_limit - 25}]
 set clock_reach 25.0
 set padded_count 0
 
@@ -385,7 +386,7 @@ proc repeat_far_loads {driver loads} {
 }
 
 proc fix_clock_slew {restructure} {
-    global next_size slow_corner tree_slew_limit
+    global next_size slow_corner tree_slew_limit wire_slew_limit
     set block [ord::get_db_block]
     for {set round 0} {$round < 10} {incr round} {
         set over {}
@@ -406,6 +407,17 @@ proc fix_clock_slew {restructure} {
         dict for {name loads} $over {
             set driver [$block findInst $name]
             set master [[$driver getMaster] getName]
+            # A buffer whose own output is well under the limit loses the slew in its
+            # wires, and a larger size only loads the stage above, so its far loads
+            # get repeaters instead.
+            if {$restructure && [string match BUF* $master]
+                    && [flow::pin_slew [get_pins $name/Y] $slow_corner] <= $wire_slew_limit} {
+                set added [repeat_far_loads $driver [clock_loads $driver]]
+                if {$added} {
+                    incr repeated $added
+                    continue
+                }
+            }
             if {[regexp {^((?:BUF|ICG)\w+?)(_ASAP7.*)$} $master -> size suffix] && [dict exists $next_size $size]} {
                 dict set sizes $name [dict get $next_size $size]$suffix
             } elseif {$restructure && [string match BUFx24* $master]} {
