@@ -181,3 +181,12 @@ typical-only, so every timing figure here is an estimate.
      - not run
      - not run
      - 286.5 x 557.3 die; 43,948 cells, 70.0% utilization
+   * - `top-gr-1 <top-gr-1.rst>`_
+     - iocu_top
+     - global route on the new grid and synthesis, tree of top3 (slice-route-4 views)
+     - -98.4 after the tree
+     - -1,101.2 after the tree
+     - -28.6 after the tree (fast)
+     - 41 after 50 extra iterations (GRT-0116)
+     - not run
+     - 286.5 x 557.3 die; 44,888 cells, 70.1% utilization

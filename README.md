@@ -11,7 +11,8 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 
 <img src="runs/iocu_slice_route.png" width="220" alt="iocu_slice after detailed routing: the four filter ways in two columns on the west, the post RAMs at the spine edge on the east">
 
-The design is not signed off. The RTL is frozen (tag `rtl-freeze`). Both levels
+The design is not signed off. The RTL is frozen (tag `rtl-freeze`), and the one
+change since, in the core port, is listed with its reason in the plan. Both levels
 have been routed to a GDS and run through the sign-off command. The slice passes 23
 of its checks and fails on four (slice-route-4): setup (-50.3 ps), hold (-19.8 ps
 on one endpoint), slew on a few pins, and IR drop. The top passes 23 and fails on
@@ -66,13 +67,23 @@ meets, the bus plan's figures after closure, and the top's hand-off folder (`mak
 views-top` has written the top's LEF and Liberty views of top-route-2, but `make
 handoff-top` has not run). These weaknesses are known:
 
-- The top's tree holds its port flops within -33.9 to +27.8 ps of their mean, but
-  its mean latency of 787 ps at the slow corner costs the input ports about 100 ps
-  in derates (top-cts-2, top-route-2). Flat, the top's flops launch about 200 ps
+- The top's tree held its port flops within -33.9 to +27.8 ps of their mean, but
+  its mean latency of 787 ps at the slow corner cost the input ports about 100 ps
+  in derates (top-cts-2, top-route-2). Flat, the top's flops launched about 200 ps
   after the slice registers that they feed, and slice inputs driven with 678 ps of
-  slew slow the slices' input delay cells, so flat timing misses by 283.1 ps while
-  the top, timed through the slice views, misses by 93.3 ps. A faster trunk to the
-  slice clock pins is the next step.
+  slew slowed the slices' input delay cells, so flat timing missed by 283.1 ps while
+  the top, timed through the slice views, missed by 93.3 ps. The tree stage now
+  aims at the slices' mean register arrival instead of their latest register, pads
+  each branch for the smaller miss at the worse corner, and gives wire-limited clock
+  buffers repeaters, and the core port registers its late inputs. The tree stage
+  then reads -16.1 ps of setup and -3.2 ps of hold with a mean latency of 644 ps
+  (top-cts-3, against -98.4 ps, -81.9 ps and 675 ps before), but no top has been
+  routed with these changes.
+- The top's global route with the new grid (top3, before the changes above) ended
+  with 41 overflows after 50 extra iterations, all in one column beside the AXI
+  pins of the north edge, next to a strap pair of the top's grid (top-gr-1). The
+  detailed route was not started. Runs with a smaller layer adjustment on M4 to M7 were
+  still iterating at landing.
 - The top's functional SDC cuts setup through the slices' scan inputs, which the
   slice views check without the scan enable. `make scan-input-cone` proves on the
   slice netlist that those inputs are never sampled while scan_en is 0.
