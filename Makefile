@@ -44,7 +44,11 @@ $(PLATFORM): flow/lib/kit.tcl
 	@touch $@
 
 # Stages of one block
-$(BUILD)/%/1_synth.v: $(PLATFORM) $(RTL) designs/%.json flow/%/setup.tcl flow/yosys/synth.tcl flow/yosys/reset_enable_map.v flow/yosys/reset_gate_map.v
+# A block's synthesis depends on the RTL files that its design file lists, so that a
+# change in the top's RTL leaves a hardened block as it is.
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+.SECONDEXPANSION:
+$(BUILD)/%/1_synth.v: $(PLATFORM) $$(call design_files,$$*) designs/%.json flow/%/setup.tcl flow/yosys/synth.tcl flow/yosys/reset_enable_map.v flow/yosys/reset_gate_map.v
 	$(call stage,$*,1_synth,yosys -c flow/yosys/synth.tcl)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(LIBRARY) flow/lib/floorplan.tcl flow/%/floorplan.tcl constraints/%_func.sdc
