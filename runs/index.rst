@@ -190,3 +190,12 @@ typical-only, so every timing figure here is an estimate.
      - 41 after 50 extra iterations (GRT-0116)
      - not run
      - 286.5 x 557.3 die; 44,888 cells, 70.1% utilization
+   * - `slice-route-6 <slice-route-6.rst>`_
+     - iocu_slice
+     - rebuilt from synthesis (reset gates, resistance-aware global route), ECO, final, GDS, views and sign-off with --record
+     - -37.2 (sign-off)
+     - -193 (sign-off)
+     - +4.3 (sign-off, fast)
+     - none
+     - router clean after the ECO; sign-off DRC 2 M5.AUX.3 markers in 36 of 144 windows
+     - 13,013 die; 31,602 cells, 62.5% utilization

@@ -9,15 +9,15 @@ iocu_slice,bench_workload_end_ns,3087.5
 iocu_slice,bench_workload_hits,139
 iocu_slice,bench_workload_notices,241
 iocu_slice,bench_workload_start_ns,960.5
-iocu_slice,cell_area_um2,4724.08
-iocu_slice,core_area_um2,12884.1
-iocu_slice,die_area_um2,13006.9
+iocu_slice,cell_area_um2,4693.07
+iocu_slice,core_area_um2,12890.2
+iocu_slice,die_area_um2,13013.1
 iocu_slice,excepted_endpoints,0
 iocu_slice,exceptions,2
-iocu_slice,hold_slack_ns,-0.019787
+iocu_slice,hold_slack_ns,0.004341
 iocu_slice,period_ns,1
-iocu_slice,power_mw,28.2878
-iocu_slice,setup_slack_ns,-0.050315
-iocu_slice,synth_cells,22764
+iocu_slice,power_mw,28.0862
+iocu_slice,setup_slack_ns,-0.03721
+iocu_slice,synth_cells,22890
 iocu_slice,timed_endpoints,23776
-iocu_slice,wire_length_um,202162
+iocu_slice,wire_length_um,195999
