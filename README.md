@@ -13,9 +13,11 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 
 The design is not signed off. The RTL is frozen (tag `rtl-freeze`), and the one
 change since, in the core port, is listed with its reason in the plan. Both levels
-have been routed to a GDS and run through the sign-off command. The slice passes 23
-of its checks and fails on four (slice-route-4): setup (-50.3 ps), hold (-19.8 ps
-on one endpoint), slew on a few pins, and IR drop. The top passes 23 and fails on
+have been routed to a GDS and run through the sign-off command. The slice, rebuilt
+from its synthesis, passes 22 of its checks and fails on four (slice-route-6):
+setup (-37.2 ps on 27 endpoints), the skew of its port registers against their
+mean, slew on 13 pins, and two DRC markers where its grid's M5 straps step in
+width. The top passes 23 and fails on
 seven (top-route-2): setup (-93.3 ps) and hold (-29.3 ps), slew on 364 pins, two
 ring clock pins, IR drop on two rows of its own cells, DRC at the via stacks of its
 grid, and the levels check, which waits for the slice. Every miss stands in
@@ -29,22 +31,22 @@ estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off run of slice-route-4 |
-| miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL; the bar of 10 holds on the slice's final netlist (gatesim) | bench `test=latency`, slice-route-4 |
+| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off run of slice-route-6 |
+| miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL; the bar of 10 holds on the slice's final netlist (gatesim) | bench `test=latency`, slice-route-6 |
 | filter rate, one slice | 1 operation every 2 cycles | 2.0 cycles an operation | bench `test=filter` |
-| slice cells | 22,000 planned (limit file 44,000) | 22,770 synthesized at AMT depth 18, 31,680 after routing and ECO | slice-route-4 |
+| slice cells | 22,000 planned (limit file 44,000) | 22,890 synthesized at AMT depth 18, 31,602 after routing and ECO | slice-route-6 |
 | top cells | 16,000 planned (limit file 32,000) | 30,146 synthesized | top-place-2 |
-| slice outline at 54% | about twice as tall as wide at the top | slice 114.156 x 113.940 um (13,007 um2); top 286.524 x 557.280 um (159,674 um2) | slice-route-4, top-route-2 |
-| setup, slice, routed, slow corner | no negative slack | -50.3 ps, 163 of 11,499 endpoints (-581 ps before the ECO) | slice-route-4 |
-| hold, slice, routed | no negative slack | -19.8 ps at the fast corner, one endpoint | slice-route-4 |
+| slice outline at 54% | about twice as tall as wide at the top | slice 114.210 x 113.940 um (13,013 um2); top 286.524 x 557.280 um (159,674 um2) | slice-route-6, top-route-2 |
+| setup, slice, routed, slow corner | no negative slack | -37.2 ps, 27 of 11,499 endpoints (-9.1 ps before the ECO) | slice-route-6 |
+| hold, slice, routed | no negative slack | +4.3 ps at the fast corner | slice-route-6 |
 | setup, top, routed, slow corner | no negative slack | -93.3 ps, 256 of 17,510 endpoints, with the slices timed by their views; no ECO stage | top-route-2 |
 | hold, top, routed | no negative slack | -29.3 ps at the fast corner, 77 endpoints | top-route-2 |
-| setup and hold, flat across both levels | no negative slack | routed levels: -283.1 ps setup and -43.1 ps hold at the slow corner, -40.1 ps hold at the fast one | top-route-2 with slice-route-4 |
-| DRC and LVS, slice | clean | 0 DRC violations, LVS passes, no router marker | slice-route-4 |
+| setup and hold, flat across both levels | no negative slack | routed levels: -283.1 ps setup and -43.1 ps hold at the slow corner, -40.1 ps hold at the fast one; not run with slice-route-6 | top-route-2 with slice-route-4 |
+| DRC and LVS, slice | clean | 2 M5.AUX.3 markers in 36 of 144 windows, LVS passes, no router marker | slice-route-6 |
 | DRC and LVS, top | clean | 1,444 M6.W.2 and 304 V7.M7.EN.1 markers in the sampled windows, LVS passes, no router marker | top-route-2 |
-| SLVT share | at most 28% of cells | 8.4% slice (routed), 9.4% top (placed) | slice-route-4, top-place-2 |
+| SLVT share | at most 28% of cells | 3.9% slice (routed), 9.4% top (placed) | slice-route-6, top-place-2 |
 | idle standard-cell power | at most 15% of workload power | 16.5% on the placed levels | `make power-ratio`, placed levels |
-| static IR drop | 0.5% slice, 2.0% top | slice 1.62% with the top's via positions as sources (slice-route-4); top 14.9% on VSS, at two rows fed only from the spine, VDD within 2% (top-route-2) | slice-route-4, top-route-2 |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.29% with the top's via positions as sources (slice-route-6); top 14.9% on VSS, at two rows fed only from the spine, VDD within 2% (top-route-2) | slice-route-6, top-route-2 |
 | port delays | ingress 400, AXI 500, core 550 ps, ring 2.5 ns | in the SDC, passed by the sdc check | slice-route-3, `signoff run --early` |
 
 The run records are in [runs/](runs/index.rst). Open items stand in `signoff/pending`.
@@ -93,25 +95,23 @@ handoff-top` has not run). These weaknesses are known:
   straps clear of the slice pins and limits the stacks to 8 rows of cuts, and fails
   on any rail without a nearby via; on top-route-2 with the grid rebuilt VSS reads
   1.27% (top-grid-1), but no top has been routed with the new grid.
-- The slice misses setup by 50.3 ps at the slow corner on the ingress data into its
-  beat register, and hold by 19.8 ps on one post RAM input (slice-route-4). Global
-  routing reads 400 to 600 ps worse than the placement estimate on this floorplan,
-  and we think the SRAM columns, which block M2 to M4, leave too little horizontal
-  passage (slice-route-2). The ECO on the routed slice wins most of it back.
-- The slice's IR drop was 1.62% against its share of 0.5%, at the metadata RAM
-  between the top's vias (DR-11). The grid is now widened over that RAM, and the
-  sign-off tool's solver gives 0.29% on a placed database, but no sign-off IR run
-  of the new grid has been made (slice-route-5).
-- The slice's global route now routes by wire resistance and passes its gate
-  (-28.6 ps setup, slice-gr-1); the routed slices so far were taken on past that
-  gate by hand, and none routed with the new assignment has been signed off yet.
+- The slice misses setup by 37.2 ps at the slow corner, at a clock gate enable and
+  at the ingress line file, whose registers are also clocked 63.5 ps after the
+  slice's mean arrival against the 50 ps that the clock check allows
+  (slice-route-6). Its tree balances the gated groups to each other but not the
+  port registers to the mean. Its global route now passes its gate (-12.3 ps setup
+  and -26.6 ps hold at the slow corner), and its ECO route spent 47 minutes on one marker between
+  a clock root net with the tree's non-default rule and a supply via pad on M4.
+- The slice's grid widens the M5 straps over the metadata RAM, which took its IR
+  drop from 1.62% to 0.29% (slice-route-5, slice-route-6), but the widened boxes
+  abut the full-height straps, so each strap steps in width and breaks M5.AUX.3.
 - Idle standard-cell power is 16.5% of the workload's on the placed levels, most of
   it in the top's own registers.
 - The four-state run of the placed top shows `axi_awvalid` and `axi_wvalid` unknown
   after reset, because ABC had folded the reset of the AXI FIFO fill counters into
   q AND NOT q. Synthesis now ends every synchronous reset in a kit AND2 or OR2 at D,
-  and the top synthesized so passes, but no layout of either level has that
-  synthesis yet.
+  and the top synthesized so passes; the routed slice of slice-route-6 has that
+  synthesis (its own four-state run passes), but no placed or routed top has.
 - The top is 30,146 cells against 16,000 planned, and the output bus crosses more
   spine tracks than the plan gives between the middle rows.
 - A notice parked behind a write to the same line delays the next write's lookup;
