@@ -539,6 +539,15 @@ cell behind each slice input. Timed through the views the worst such path reads
 (``axi_awready``, ``cpu_nt_data``), and at the fast corner also SRAM reads inside
 the slices (-19.8 ps).
 
+The same top with the rebuilt slice of slice-route-6 in every copy (its pins are
+unchanged, but the top was balanced against slice-route-4's views) reads -330.2 ps
+of setup on 1,318 endpoints and -52.5 ps of hold at the slow corner, and -54.4 ps
+of hold on 422 endpoints at the fast corner. The worst paths are again the
+notices into slice 0 (-330.2 ps) and the ingress bus (-161.0 ps). Inside the
+slices the worst setup is the clock gate enable of the slice's own sign-off
+(-37.2 ps), and the worst hold +4.3 ps. A top built on slice-route-6's views has
+not been routed.
+
 Design figures
 --------------
 

@@ -41,7 +41,7 @@ estimate.
 | hold, slice, routed | no negative slack | +4.3 ps at the fast corner | slice-route-6 |
 | setup, top, routed, slow corner | no negative slack | -93.3 ps, 256 of 17,510 endpoints, with the slices timed by their views; no ECO stage | top-route-2 |
 | hold, top, routed | no negative slack | -29.3 ps at the fast corner, 77 endpoints | top-route-2 |
-| setup and hold, flat across both levels | no negative slack | routed levels: -283.1 ps setup and -43.1 ps hold at the slow corner, -40.1 ps hold at the fast one; not run with slice-route-6 | top-route-2 with slice-route-4 |
+| setup and hold, flat across both levels | no negative slack | routed levels: -330.2 ps setup and -52.5 ps hold at the slow corner, -54.4 ps hold at the fast one, with a top built on slice-route-4's views (-283.1, -43.1 and -40.1 ps with slice-route-4 itself) | top-route-2 with slice-route-6 |
 | DRC and LVS, slice | clean | 2 M5.AUX.3 markers in 36 of 144 windows, LVS passes, no router marker | slice-route-6 |
 | DRC and LVS, top | clean | 1,444 M6.W.2 and 304 V7.M7.EN.1 markers in the sampled windows, LVS passes, no router marker | top-route-2 |
 | SLVT share | at most 28% of cells | 3.9% slice (routed), 9.4% top (placed) | slice-route-6, top-place-2 |
