@@ -71,8 +71,9 @@ final-slice: $(SLICE)/6_final.gds
 views-cts-slice: $(SLICE)/views_cts/.written
 views-slice: $(SLICE)/views/.written
 
-# Hand-off views of the slice: GDS, abstract, timing views, netlist, parasitics and
-# the constraints with the slice's port budgets
+# Hand-off views of the slice: GDS, abstract, timing views with the mean register
+# arrival that the top's tree aims at, netlist, parasitics and the constraints with
+# the slice's port budgets
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff-slice
 handoff-slice: $(SLICE)/6_final.gds $(SLICE)/views/.written
@@ -80,6 +81,6 @@ handoff-slice: $(SLICE)/6_final.gds $(SLICE)/views/.written
 	cp $(SLICE)/6_final.gds $(HANDOFF)/iocu_slice/iocu_slice.gds
 	cp $(SLICE)/6_final.v $(HANDOFF)/iocu_slice/iocu_slice.v
 	cp $(SLICE)/6_final.spef $(HANDOFF)/iocu_slice/iocu_slice.spef
-	cp $(SLICE)/views/iocu_slice.lef $(SLICE)/views/iocu_slice_*.lib $(HANDOFF)/iocu_slice/
+	cp $(SLICE)/views/iocu_slice.lef $(SLICE)/views/iocu_slice_*.lib $(SLICE)/views/iocu_slice_*_arrival.txt $(HANDOFF)/iocu_slice/
 	cp constraints/iocu_slice_func.sdc constraints/iocu_slice_shift.sdc $(HANDOFF)/iocu_slice/
 	@ls $(HANDOFF)/iocu_slice

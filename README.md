@@ -131,7 +131,7 @@ this repository. The protocol models need the Debian package `rumur`, which
 |---|---|
 | `make ci` | the landing checks (the test command): lock, design, bench, mutants and coverage of both levels, the slice flow through placement, the early sign-off run of both levels, and the floorplan and scan check |
 | `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own checks on the final netlists (hours, outside CI) |
-| `make final-slice`, `make views-slice`, `make handoff-slice` | the slice's clock tree, routes, ECO, final database and GDS; its LEF and Liberty for each corner; the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC with the budgets) in `build/handoff` |
+| `make final-slice`, `make views-slice`, `make handoff-slice` | the slice's clock tree, routes, ECO, final database and GDS; its LEF, and its Liberty and mean register arrival for each corner; the hand-off set (GDS, LEF, Liberty, arrivals, netlist, SPEF, SDC with the budgets) in `build/handoff` |
 | `make final-top`, `make handoff-top` | the top's clock trees, routes, ECO, final database and GDS with the slices merged; its LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
 | `make scan-shift-slice`, `make xcheck-top`, `make scan-input-cone`, `make signoff-checks` | the own checks one at a time, with `sims-test` and `signoff-checks-test` for their bad inputs |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of a level into `build/` |
