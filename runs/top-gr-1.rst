@@ -30,7 +30,11 @@ the nearest pairs at x = 148.2 and 153.6 um, so the strap alone does not explain
 the column, and the cause is not shown yet.
 
 Two global routes with the layer adjustment of M4 to M7 cut from 0.15 to 0.10
-were started on the trees of top-cts-3 (``build/topclk2`` and ``build/topclk4``);
-both were still in their extra iterations at landing, past 27 of 50. The fix is
-still open: either that adjustment, or keeping the strap pair of the bands away
-from the pin rows of the north and south edges.
+were started on the trees of top-cts-3. The one on the tree without the
+wire-slew repeaters (``build/topclk2``) ended worse, with 211 overflows (M3 49,
+M5 61, M6 22, M7 75) after 50 extra iterations, and its hotspots had moved to a
+row at y = 511 to 512 um, where the spine meets the north band, from x = 131 to
+169 um. So the smaller adjustment is not the fix, and the congestion sits where
+the spine's wires turn into the north band rather than at one strap. The route
+on the last tree (``build/topclk4``) was still iterating at landing. The fix is
+open.

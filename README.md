@@ -84,8 +84,9 @@ handoff-top` has not run). These weaknesses are known:
 - The top's global route with the new grid (top3, before the changes above) ended
   with 41 overflows after 50 extra iterations, all in one column beside the AXI
   pins of the north edge, next to a strap pair of the top's grid (top-gr-1). The
-  detailed route was not started. Runs with a smaller layer adjustment on M4 to M7 were
-  still iterating at landing.
+  detailed route was not started. A smaller layer adjustment on M4 to M7 ended
+  with 211 overflows on the new tree, along the row where the spine meets the
+  north band.
 - The top's functional SDC cuts setup through the slices' scan inputs, which the
   slice views check without the scan enable. `make scan-input-cone` proves on the
   slice netlist that those inputs are never sampled while scan_en is 0.
