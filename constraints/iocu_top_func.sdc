@@ -25,6 +25,11 @@ if {![info exists ::iocu_scan_free] || !$::iocu_scan_free} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew
+# The slices' timing views carry no transition limit on their pins, so the
+# library's 320 ps is set on the whole design, which lets repair see the slice inputs.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

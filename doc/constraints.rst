@@ -50,7 +50,10 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both modes.
 Clock paths have a slew limit of 60 ps (``set_max_transition -clock_path``), the
 figure that sign-off allows at clock pins at the typical corner. The trees are
 built to meet it at the slow corner, and ``make signoff`` reads the slew at every
-pin of each tree at every corner and mode against it.
+pin of each tree at every corner and mode against it. The top's files also set
+the library's data slew limit of 320 ps on the whole design, because the
+slices' timing views carry no limit on their pins and repair would otherwise
+leave the long wires into them unbuffered.
 Every input, the clock ports included, is driven by ``BUFx4_ASAP7_75t_R``, and
 every output drives 10 fF. Cells and nets are derated by 5% early and late. The
 three SRAMs have a typical view only, so their lib cells are derated by 10%

@@ -1346,6 +1346,17 @@ tracks, because each slice's output bus still runs up the spine on its own to
 OR gates placed near the slices. An OR stage for each row in the RTL is the
 fix, and it is open.
 
+The head of the spine, where it meets the north band, is the other narrow
+point. The band's placement region keeps out every cell that is not one of its
+members, and that includes the port buffers and the buffers that global
+placement adds for its own timing estimates. In top-gr-1 they stood in rows
+just below the band, so some 750 core and AXI bits ran down into the spine and
+back up, and about 4,200 nets crossed the head of the spine against some 3,550
+vertical tracks. The placement stage now removes global placement's buffers
+once the regions are gone, moves the buffer at each port beside its pin and
+lets repair buffer the wires again. The crossing count then falls to about
+1,700 and the placed top routes globally with no overflow (top-gr-2).
+
 Routing layers
 --------------
 

@@ -190,6 +190,15 @@ typical-only, so every timing figure here is an estimate.
      - 41 after 50 extra iterations (GRT-0116)
      - not run
      - 286.5 x 557.3 die; 44,888 cells, 70.1% utilization
+   * - `top-gr-2 <top-gr-2.rst>`_
+     - iocu_top
+     - global route with port buffers beside their pins and placement buffers rebuilt by repair (slice-route-6 views)
+     - -44.3
+     - -86.5
+     - -9.7 (fast); -9.2 (slow)
+     - 0
+     - not run
+     - 286.6 x 557.3 die; 43,724 cells, 70.7% utilization
    * - `slice-route-6 <slice-route-6.rst>`_
      - iocu_slice
      - rebuilt from synthesis (reset gates, resistance-aware global route), ECO, final, GDS, views and sign-off with --record

@@ -34,58 +34,52 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Slice scan ends
-# Each slice chain runs from its scan_in port to its scan_out port with no top flop
-# between, so the chains of the northern rows end about 450 um from their ports. The
-# timing-driven placer buffers those wires at up to 180 um and leaves the port buffer
-# mid-spine, which repair does not undo, so they missed their port budget. Each wire
-# keeps only its port buffer, moved beside the port, and repair buffers it again from
-# the slice pin.
-proc buffers_to_port {net} {
-    set buffers {}
-    while {[llength [$net getBTerms]] == 0} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        set inst [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
-        if {$inst eq "" || ![regexp {^BUF} [[$inst getMaster] getName]]} {
-            return ""
-        }
-        lappend buffers $inst
-        set net [[$inst findITerm Y] getNet]
+# Placement buffers and port buffers
+# The bands' regions keep every cell that is not a member out of the bands, and
+# global placement's own repair buffers and the port buffers are not members. On the
+# new core port some 650 u_core buffers, 520 output buffers and 350 input buffers
+# stood in the spine just below the north band, so about 750 core and AXI bits
+# crossed the head of the spine twice, and its vertical layers overflowed at global
+# route. The placement buffers are removed for repair to build again, and the buffer
+# at each port moves beside it. Global placement had put its own buffer at some 900
+# ports in place of the port buffer, and those stay as port buffers.
+proc port_of {net} {
+    if {$net eq "NULL"} {
+        return ""
     }
-    return $buffers
+    return [lindex [$net getBTerms] 0]
 }
 
-set removed 0
-foreach slice $slice_instances {
-    foreach iterm [[$block findInst $slice] getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![string match scan_out* $pin]} continue
-        set slice_net [$iterm getNet]
-        set buffers [buffers_to_port $slice_net]
-        if {![llength $buffers]} {
-            flow::fail "$slice/$pin does not reach its port through buffers alone"
-            continue
-        }
-        set port_buffer [lindex $buffers end]
-        foreach buffer [lrange $buffers 0 end-1] {
-            set net [[$buffer findITerm Y] getNet]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            incr removed
-        }
-        if {[llength $buffers] > 1} {
-            [$port_buffer findITerm A] connect $slice_net
-        }
-        set port_box [[lindex [[[$port_buffer findITerm Y] getNet] getBTerms] 0] getBBox]
-        $port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMax] + [flow::dbu 2.0]}]
+set placement_buffers {}
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input_port [port_of [[$inst findITerm A] getNet]]
+    set output_port [port_of [[$inst findITerm Y] getNet]]
+    if {$input_port ne "" || $output_port ne ""} {
+        lappend port_buffers [list $inst [expr {$input_port ne "" ? $input_port : $output_port}]]
+    } elseif {[regexp {(^|/)place[0-9]+$} [$inst getName]]} {
+        lappend placement_buffers [$inst getName]
     }
 }
-puts "scan ends: $removed placement buffers removed from the slice chains"
+if {[llength $placement_buffers]} {
+    remove_buffers {*}$placement_buffers
+}
+
+set die [$block getDieArea]
+set port_gap [flow::dbu 2.0]
+foreach entry $port_buffers {
+    lassign $entry inst port
+    set port_box [$port getBBox]
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    if {[$port_box yMin] > ([$die yMin] + [$die yMax]) / 2} {
+        set y [expr {[$port_box yMin] - $port_gap - [[$inst getMaster] getHeight]}]
+    } else {
+        set y [expr {[$port_box yMax] + $port_gap}]
+    }
+    $inst setLocation $x $y
+}
+puts "port buffers: [llength $placement_buffers] placement buffers removed, [llength $port_buffers] port buffers moved"
 
 # Scan chains
 # clk_core flops fill the top's core chains and clk_ring flops its ring chain. The
@@ -108,11 +102,12 @@ close $handle
 # buffer trees, and timing repair the functional mode again. Without a fanout bound,
 # slew repair strings the buffers of a wide net in series. scan_en, with some 7,200
 # loads, came out about 40 buffers deep and took over 3 ns, so the bound of 24 makes
-# trees of it and of the other wide enables.
+# trees of it and of the other wide enables. Wires are cut at the length that a
+# buffer drives within the slew limit, as global placement's own repair does.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_max_fanout 24 [current_design]
-repair_design
+repair_design -max_wire_length [expr {[rsz::find_max_wire_length] * 1e6}]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0
 repair_design
