@@ -1005,6 +1005,15 @@ about 100 flops, and depths above 16 need one more index bit in every FIFO of
 AMT indices, so at depth 18 the five chains hold about 1,089 each, still above
 the aim. The scan check of the placed slice reports the lengths.
 
+The slice's chains are stitched by location, in bands of rows, and every scan
+output stands at the south end of the spine edge. In slice-route-6 the chains
+ended wherever their serpentine did, up to 145 um from their output pin, and
+the top's functional check of ``scan_out`` from row 3 missed by up to 44.3 ps
+(top-gr-2). Each chain now walks its band towards its output, so that it ends
+in the nearest strip and at the spine edge. On a trial placement of the slice
+the ends came within 18 to 89 um of their pins, against 73 to 145 um, and the
+chains still shift (``make scan-shift-slice`` on that netlist).
+
 Verification
 ============
 

@@ -117,15 +117,33 @@ proc scan::stitch {chains strip_height avoid_last} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set members [lrange $by_y [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+            error "scan ports of chain $chain not found"
+        }
+
         # Serpentine through strips of the band
+        # The chain ends in the strip and at the side nearest its scan output, since
+        # the output is timed in the functional mode and the input is not. Ending
+        # anywhere left up to 145 um of wire inside the slice ahead of the pin.
         set strips {}
         foreach member $members {
             set strip [expr {[lindex $member 2] / $strip_height}]
             dict lappend strips $strip $member
         }
+        set out_box [$scan_out getBBox]
+        set out_x [expr {([$out_box xMin] + [$out_box xMax]) / 2}]
+        set out_y [expr {([$out_box yMin] + [$out_box yMax]) / 2}]
+        set walk [lsort -integer [dict keys $strips]]
+        if {abs($out_y - [lindex $walk 0] * $strip_height) < abs($out_y - [lindex $walk end] * $strip_height)} {
+            set walk [lreverse $walk]
+        }
+        set core [$block getCoreArea]
+        set east_last [expr {$out_x > ([$core xMin] + [$core xMax]) / 2}]
+        set east_first [expr {$east_last ^ ([llength $walk] % 2)}]
         set order {}
-        set east_first 1
-        foreach strip [lsort -integer [dict keys $strips]] {
+        foreach strip $walk {
             set row [lsort -integer -index 1 [dict get $strips $strip]]
             if {$east_first} {
                 set row [lreverse $row]
@@ -140,11 +158,6 @@ proc scan::stitch {chains strip_height avoid_last} {
             set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
         }
 
-        set scan_in [$block findBTerm "scan_in\[$chain\]"]
-        set scan_out [$block findBTerm "scan_out\[$chain\]"]
-        if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-            error "scan ports of chain $chain not found"
-        }
         set previous [$scan_in getNet]
         foreach member $order {
             set inst [lindex $member 0]
