@@ -190,6 +190,15 @@ typical-only, so every timing figure here is an estimate.
      - 41 after 50 extra iterations (GRT-0116)
      - not run
      - 286.5 x 557.3 die; 44,888 cells, 70.1% utilization
+   * - `slice-gr-2 <slice-gr-2.rst>`_
+     - iocu_slice
+     - global route with the tree mended and balanced on the route, full-height strap widening over the metadata RAM (slice-route-6 synthesis, 6 threads)
+     - -15.5
+     - -153.9
+     - -6.8 (fast); +0.7 (slow)
+     - 0
+     - not run; the deck on a floorplan window shows no M5.AUX.3
+     - 31,622 cells after the tree
    * - `top-gr-2 <top-gr-2.rst>`_
      - iocu_top
      - global route with port buffers beside their pins and placement buffers rebuilt by repair (slice-route-6 views)

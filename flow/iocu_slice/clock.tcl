@@ -1,5 +1,7 @@
 # iocu_slice clock tree
 
+source [file join [file dirname [info script]] clock_repair.tcl]
+
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
 set clock_vt [lindex $vt_list 0]
@@ -30,17 +32,92 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets
 
-# Latency balance
+# Builder's padding
 # The builder clocks the 98 clock gates on a tree of their own and pads the register
 # tree and some gate branches with delay buffers from its own estimate, which left the
-# gated groups 60 ps apart at the slow corner. Its delay buffers are taken out, and each
-# group (the flops under one clock gate, and the ungated flops) is padded by measured
-# steps until its median latency is within half a step of the latest group as first
-# measured. That target stays fixed, since the padding loads the tree above it.
+# gated groups 60 ps apart at the slow corner. Its delay buffers are taken out, and
+# the groups are balanced by measure further down.
 set padding [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
 if {[llength $padding]} {
     remove_buffers {*}$padding
 }
+
+# Small gated branches
+# The builder gives the flops under each clock gate a tree of two levels of their own,
+# so a gate takes its clock about 80 ps ahead of its flops, and the enable paths into
+# the gates of the notice wait masks, which start 30 um away, missed setup. A gate of
+# at most 20 flops within 15 um (half the perimeter of their box) drives them itself
+# instead, as an ICGx3 that the slew rounds below may size up, and so takes its clock
+# about 30 ps later than before, relative to its flops. Larger groups keep their
+# tree, since even an ICGx5 left 32 flops over 20 um at 72 ps of slew.
+set gates [lsearch -all -inline -regexp [lmap inst [$block getInsts] {list [[$inst getMaster] getName] $inst}] {^ICG}]
+set flattened 0
+foreach gate $gates {
+    lassign $gate master inst
+    regexp {^ICG\w+?(_ASAP7.*)$} $master -> suffix
+    set buffers {}
+    set dummies {}
+    set xs {}
+    set ys {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            set output [$load findITerm Y]
+            if {[regexp {^(BUF|INV|CKINV)} $master] && ($output eq "NULL" || [$output getNet] eq "NULL")} {
+                lappend dummies $load
+            } elseif {[regexp {^BUF} $master]} {
+                lappend buffers [$load getName]
+                lappend nets [$output getNet]
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                lassign [$load getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {![llength $xs] || ![llength $buffers]} continue
+    set spread [flow::microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {[llength $xs] > 20 || $spread > 15.0} continue
+    remove_buffers {*}$buffers
+    foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+    }
+    replace_cell [$inst getName] ICGx3$suffix
+    incr flattened
+}
+puts "clock: $flattened clock gates drive their flops directly"
+
+# Non-default rule
+# The builder gives its wide, spaced rule to the root nets of every gated branch as
+# well. Those nets are short, and in the ECO's reroute one of them took 47 minutes to
+# clear a spacing marker against a VSS via pad on M4, so the rule is kept only on the
+# nets above the clock gates.
+set cleared 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+puts "clock: non-default rule taken off $cleared nets below the clock gates"
 
 # Port buffer
 # The clock pin sits on the east edge, about 55 um from the tree roots. A buffer beside
@@ -57,7 +134,7 @@ set_propagated_clock [all_clocks]
 # see more than 45 ps is sized up one step, because the routed tree reads up to 15 ps
 # more than this estimate even with its wide wires.
 set slew_target 45.0
-set next_size {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24}
+set next_size {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
 set slow_corner [sta::find_scene slow]
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
@@ -71,7 +148,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set resized 0
     dict for {name master} $drivers {
-        if {![regexp {^(BUF\w+?)(_ASAP7.*)$} $master -> size suffix] || ![dict exists $next_size $size]} continue
+        if {![regexp {^((?:BUF|ICG)\w+?)(_ASAP7.*)$} $master -> size suffix] || ![dict exists $next_size $size]} continue
         replace_cell $name [dict get $next_size $size]$suffix
         incr resized
     }
@@ -79,74 +156,16 @@ for {set round 0} {$round < 3} {incr round} {
     if {!$resized} break
 }
 
-# Clock pins of the flops below a net, and the gates that a walk from it meets
-proc clock_groups {net gate} {
-    set groups {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master]} {
-                set output [$inst findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                set groups [dict merge $groups [clock_groups [[$inst findITerm GCLK] getNet] $iterm]]
-            } elseif {[regexp {^(SDF|DFF)} $master]} {
-                dict lappend groups $gate [$inst getName]/[[$iterm getMTerm] getName]
-            }
-        }
-    }
-    return $groups
-}
-
-# Median late arrival of a group at the slow corner
-proc group_latency {pins} {
-    set arrivals [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
-    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-
-# Groups by the pin where they are padded, the ungated flops at the input of the
-# buffer that the port net feeds
-set groups {}
-foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    dict for {gate pins} [clock_groups [[[$iterm getInst] findITerm Y] getNet] ""] {
-        dict set groups [expr {$gate eq "" ? $iterm : $gate}] $pins
-    }
-}
-set delay_cell [kit::cell BUFx2 $clock_vt]
-set step 20.0
+# Latency balance
+# Each group (the flops under one clock gate, and the ungated flops) is padded by
+# measured steps until its median latency is within half a step of the latest group
+# as first measured. That target stays fixed, since the padding loads the tree above
+# it. The global route stage balances the groups again on routed wires.
+set groups [slice_clock_groups 0]
 estimate_parasitics -placement
-set target [tcl::mathfunc::max {*}[dict values [dict map {gate pins} $groups {group_latency $pins}]]]
-set inserted 0
-for {set round 0} {$round < 4} {incr round} {
-    set latencies [dict map {gate pins} $groups {group_latency $pins}]
-    set padded 0
-    dict for {gate latency} $latencies {
-        set count [expr {int(($target - $latency) / $step + 0.5)}]
-        set inst [$gate getInst]
-        lassign [$inst getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $delay_cell \
-                -load_pins [get_pins [$inst getName]/[[$gate getMTerm] getName]] \
-                -location [list [flow::microns $x] [flow::microns $y]] \
-                -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
-            incr inserted
-            incr padded
-        }
-    }
-    set values [dict values $latencies]
-    puts [format "clock: round %d, target %.1f ps, groups from %.1f to %.1f ps, %d delay buffers added" \
-        $round $target [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $padded]
-    if {!$padded} break
-    estimate_parasitics -placement
-}
+set arrivals [clock_arrivals]
+set target [tcl::mathfunc::max {*}[dict values [dict map {pad pins} $groups {median [lmap pin $pins {dict get $arrivals $pin}]}]]]
+balance_clock_groups $groups $target 20.0 4 {estimate_parasitics -placement} clock
 
 # Leaf buffers of the ungated tree
 # Clock gates end the walk, since an SRAM must not hang behind a gated branch. The
@@ -186,6 +205,8 @@ if {![llength $leaves]} {
 # Each SRAM gets a BUFx12f beside its clock pins, driven from the same net as the
 # nearest ungated leaf buffer, so the SRAM takes its clock at the flops' level. A
 # smaller buffer was about 30 ps slower than the leaves into the 25 fF clock pin.
+# The metadata RAM has a read and a write clock pin, on which a BUFx12f gave 63 ps of
+# slew at sign-off, so it gets a BUFx16f.
 set by_macro {}
 foreach iterm $sram_clock_pins {
     dict lappend by_macro [[$iterm getInst] getName] $iterm
@@ -213,7 +234,8 @@ dict for {macro_name iterms} $by_macro {
         }
     }
 
-    set master [odb::dbDatabase_findMaster [ord::get_db] [kit::cell BUFx12f $clock_vt]]
+    set size [expr {[llength $iterms] > 1 ? "BUFx16f" : "BUFx12f"}]
+    set master [odb::dbDatabase_findMaster [ord::get_db] [kit::cell $size $clock_vt]]
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
     $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED

@@ -225,11 +225,14 @@ pdngen
 
 # Metadata RAM feed
 # The metadata RAM draws about 8.7 mA over 8.4 um, and one 0.12 um strap pair fed every
-# 8.64 um by the top drops 8 mV along it. Over the RAM each strap of its pair is widened
-# away from the other, to the 0.984 um that the M5 width rules allow, and gets two rows
-# of the grid's own M4 to M5 vias on every RAM supply rail, at the 0.034 um cut
-# spacing. The strap pins and their centre lines stay as they are, so the top's vias
-# still land on them.
+# 8.64 um by the top drops 8 mV along it. Each strap of its pair is widened away from
+# the other, to the 0.984 um that the M5 width rules allow, and gets two rows of the
+# grid's own M4 to M5 vias on every RAM supply rail, at the 0.034 um cut spacing. The
+# strap pins and their centre lines stay as they are, so the top's vias still land
+# on them.
+# The widening runs the whole height of the strap, because M5 must stay a rectangle
+# (M5.AUX.3). A bar set one spacing apart is no help, since the IR solver joins it to
+# the strap only through the RAM's rails and reads over 200 mV on VDD.
 set wide_strap 0.984
 set via_step 0.12
 set via_rows {-0.029 0.029}
@@ -266,9 +269,7 @@ foreach {net_name direction} {VDD 1 VSS -1} {
         set west [expr {[$strap xMax] - [flow::dbu $wide_strap]}]
         set east [$strap xMin]
     }
-    set bottom [expr {[$meta_box yMin] - [flow::dbu $macro_halo]}]
-    set top [expr {min([$meta_box yMax] + [flow::dbu $macro_halo], [$strap yMax])}]
-    odb::dbSBox_create $wire $m5 $west $bottom $east $top STRIPE
+    odb::dbSBox_create $wire $m5 $west [$strap yMin] $east [$strap yMax] STRIPE
 
     set added 0
     foreach item $rail_vias {

@@ -37,3 +37,8 @@ set sync_first_stage {(^|/)first_stage_reg$}
 # Placement
 set place_density 0.70
 set setup_margin 30
+
+# Global route
+# The fresh route of the repaired slice took up to 50 ps from paths that its repair
+# left at the margin, on wires that the repair could only estimate.
+set route_setup_margin 50

@@ -22,6 +22,8 @@ set slack_lines [flow::corner_slack "tree"]
 flow::save 4_cts_tree
 
 # Timing repair
+set clock_cells [clock_cells]
+set_dont_touch $clock_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 lappend slack_lines {*}[flow::corner_slack "setup repair"]
@@ -32,6 +34,7 @@ lappend slack_lines {*}[flow::corner_slack "setup repair"]
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells */HB*]
+unset_dont_touch $clock_cells
 lappend slack_lines {*}[flow::corner_slack "hold repair"]
 
 # Legalization
@@ -40,6 +43,7 @@ optimize_mirroring
 global_connect
 estimate_parasitics -placement
 lappend slack_lines {*}[flow::corner_slack "legalized"]
+lappend slack_lines [port_register_spread "legalized"]
 
 # Checks
 flow::check_constraints 4_cts

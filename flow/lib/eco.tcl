@@ -21,134 +21,17 @@ foreach corner [sta::scenes] {
 }
 set slack_lines [flow::corner_slack "routed"]
 
-# Clock slew
-# The tree was built on estimated wires. On the routed wires some tree nets reach
-# loads 20 to 50 um from their driver with up to 150 ps of slew, while the driver
-# itself sees 20 ps, so the wire is at fault. Such loads (over 50 ps at the slow
-# corner, which leaves 10 ps of the 60 ps limit for the reroute) are grouped within
-# 10 um of each other, and each group gets a buffer of its own halfway between the
-# driver and the group, which cuts the wire delay of each half to a quarter. A
-# driver whose own output is over 40 ps is sized up one step instead.
+# Clock tree on the routed wires
+# The tree was mended and balanced on the global route. Loads that still read over
+# 50 ps at the slow corner, which leaves 10 ps of the 60 ps limit for the reroute,
+# get repeaters or a larger driver, and the groups are balanced again both ways
+# about the mean arrival of all registers, so that a repeater on a trunk does not
+# leave the branch behind it late.
+source [file join $kit::root flow $design clock_repair.tcl]
 set clock_vt [lindex $vt_list 0]
-set slow_corner [sta::find_scene slow]
-set next_size {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3}
-proc sta_pin {iterm} {
-    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-set far {}
-foreach iterm [flow::clock_network clk_core] {
-    if {[flow::pin_slew [sta_pin $iterm] $slow_corner] > 50.0} {
-        dict lappend far [[$iterm getNet] getName] $iterm
-    }
-}
-set resized 0
-set split 0
-dict for {net_name iterms} $far {
-    set net [$block findNet $net_name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set master [[$driver getInst] getMaster]
-    if {[flow::pin_slew [sta_pin $driver] $slow_corner] > 40.0 || [llength $iterms] == [llength [$net getITerms]] - 1} {
-        if {[regexp {^((?:BUF|ICG)\w+?)(_ASAP7.*)$} [$master getName] -> size suffix] && [dict exists $next_size $size]} {
-            replace_cell [[$driver getInst] getName] [dict get $next_size $size]$suffix
-            incr resized
-        }
-        continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set groups {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set placed 0
-        for {set index 0} {$index < [llength $groups]} {incr index} {
-            lassign [lindex $groups $index] first_x first_y members
-            if {abs($x - $first_x) + abs($y - $first_y) <= [flow::dbu 10.0]} {
-                lset groups $index [list $first_x $first_y [concat $members [list $iterm]]]
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} {
-            lappend groups [list $x $y [list $iterm]]
-        }
-    }
-    foreach group $groups {
-        set members [lindex $group 2]
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $members {
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set count [llength $members]
-        set buffer_x [expr {($driver_x + $sum_x / $count) / 2}]
-        set buffer_y [expr {($driver_y + $sum_y / $count) / 2}]
-        insert_buffer -buffer_cell [kit::cell BUFx4 $clock_vt] \
-            -load_pins [lmap iterm $members {sta_pin $iterm}] \
-            -location [list [flow::microns $buffer_x] [flow::microns $buffer_y]] \
-            -buffer_name clkbuf_eco_$split -net_name clknet_eco_$split
-        incr split
-    }
-}
-puts "eco: clock slew, $split buffers added beside far loads, $resized drivers sized up"
-
-# Latency balance
-# The tree balanced the flops under each clock gate against the ungated flops on
-# estimated wires. On the routed wires the gated groups spread over about 70 ps
-# around the ungated flops, and those that come early cost the paths into them.
-# Each gated group whose median latency at the slow corner is more than half a step
-# under the ungated flops' median is padded at its gate with delay buffers of about
-# 20 ps each, as the tree stage does.
-proc flops_below {net} {
-    set flops {}
-    set gates {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master]} {
-                set output [$inst findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend gates $iterm
-            } elseif {[regexp {^(SDF|DFF)} $master]} {
-                lappend flops [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    return [list $flops $gates]
-}
-proc median_latency {pins} {
-    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-lassign [flops_below [[$block findBTerm clk_core] getNet]] ungated gates
-set target [median_latency $ungated]
-set delay_cell [kit::cell BUFx2 $clock_vt]
-set step 20.0
-set padded 0
-foreach gate $gates {
-    set flops [lindex [flops_below [[[$gate getInst] findITerm GCLK] getNet]] 0]
-    if {![llength $flops]} continue
-    set count [expr {int(($target - [median_latency $flops]) / $step + 0.5)}]
-    set inst [$gate getInst]
-    lassign [$inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $delay_cell \
-            -load_pins [get_pins [$inst getName]/CLK] \
-            -location [list [flow::microns $x] [flow::microns $y]] \
-            -buffer_name clkdelay_eco_$padded -net_name clkdelay_eco_net_$padded
-        incr padded
-    }
-}
-puts [format "eco: ungated flops at %.1f ps, %d delay buffers added at %d clock gates" $target $padded [llength $gates]]
+repair_clock_slew [far_clock_loads 50.0] eco
+balance_clock_groups [slice_clock_groups] mean 20.0 3 {} eco
+lappend slack_lines [port_register_spread "eco balanced"]
 
 # Delay cells on setup paths
 # Hold repair before routing put the kit's delay cells on the ingress paths against
@@ -184,17 +67,20 @@ puts "eco: $removed delay cells taken off setup paths"
 # Electrical repair buffers or resizes those first, setup repair follows, and hold
 # is repaired with plain buffers only. Slew and load keep a margin, because the
 # reroute made some nets longer than the repair saw them.
+set clock_cells [clock_cells]
+set_dont_touch $clock_cells
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $clock_cells
 detailed_placement
 lappend slack_lines {*}[flow::corner_slack "repaired, estimated"]
 
 # Wires
 # Rerouting only the nets that the repair changed left the router with the old wires
 # of their neighbours and 850,000 markers, so every signal wire is taken up and the
-# block is routed again from a fresh global route. The root nets of the tree keep
-# their wide, spaced rule.
+# block is routed again from a fresh global route. The clock nets above the gates
+# keep the tree's wide, spaced rule.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue

@@ -3,14 +3,46 @@
 source [file join [file dirname [info script]] openroad.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-# The stage runs in two sessions. The first routes the tree database and repairs on
-# it, the second routes the repaired slice afresh and applies the gate.
+# The stage runs in four sessions. The first routes the tree database and measures
+# the clock tree on the route, the second mends the tree, the third routes that
+# afresh and repairs on it, and the fourth routes the repaired slice afresh and
+# applies the gate.
 set step $::env(GLOBAL_ROUTE_STEP)
-flow::load [dict get {repair 4_cts gate 5_global_route_repaired} $step] {slow fast}
+flow::load [dict get {measure 4_cts mend 4_cts repair 5_global_route_clock gate 5_global_route_repaired} $step] {slow fast}
 set ::iocu_scan_free 1
 set ::clock_tree_built 1
 flow::read_constraints $sdc_func
 set hold_margin $::env(HOLD_MARGIN)
+source [file join $kit::root flow $design clock_repair.tcl]
+set clock_vt [lindex $vt_list 0]
+set clock_plan [file join $flow::out 5_global_route_clock.txt]
+
+# Clock tree on routed wires
+# The tree was built and balanced on estimated wires. On the global route a few long
+# clock nets read over 60 ps of slew, and the ECO's repeaters on them made whole
+# branches 40 ps late at sign-off. Loads over 45 ps, the tree stage's own target,
+# get repeaters here (with a bound of 50 ps, one load came out of the mended tree at
+# 78 ps). The groups are then balanced again about the mean arrival of all
+# registers, the reference of the port budgets, with delay buffers added in front of
+# early groups and taken out in front of late ones.
+# Repeaters for several loads stopped with EST-0104 (inconsistent parasitics state)
+# in any session that had estimated parasitics, so the tree is measured on the route
+# in one session and changed in the next, before any estimate. The balance then
+# runs on estimated wires with the difference to the route added.
+if {$step eq "mend"} {
+    set handle [open $clock_plan]
+    set plan [read $handle]
+    close $handle
+    repair_clock_slew [dict get $plan far] "global route"
+    set_wire_rc -clock -layers $clock_layers
+    estimate_parasitics -placement
+    balance_clock_groups [slice_clock_groups] mean 20.0 3 {estimate_parasitics -placement} "global route" [dict get $plan offsets]
+    detailed_placement
+    global_connect
+    flow::save 5_global_route_clock
+    flow::finish
+    exit
+}
 
 # Layers
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -37,7 +69,27 @@ if {[catch {global_route -congestion_report_file $congestion -resistance_aware -
     flow::finish
 }
 estimate_parasitics -global_routing
-set slack_lines [flow::corner_slack [dict get {repair "global route" gate "rerouted"} $step]]
+set label [dict get {measure "global route" repair "clock mended" gate "rerouted"} $step]
+set slack_lines [flow::corner_slack $label]
+lappend slack_lines [port_register_spread $label]
+if {$step eq "measure"} {
+    set groups [slice_clock_groups]
+    set far [far_clock_loads 45.0]
+    set routed [group_latencies $groups]
+    grt::clear_route_guides
+    set_wire_rc -clock -layers $clock_layers
+    estimate_parasitics -placement
+    set estimated [group_latencies $groups]
+    set offsets [dict map {key latency} $routed {expr {$latency - [dict get $estimated $key]}}]
+    set handle [open $clock_plan w]
+    puts $handle [dict create far $far offsets $offsets]
+    close $handle
+    set handle [open [file join $flow::reports 5_global_route_measure.txt] w]
+    puts $handle [join $slack_lines \n]
+    close $handle
+    flow::finish
+    exit
+}
 
 # Repair
 # After the resistance-aware route, the incremental route that repair_design starts
@@ -52,16 +104,23 @@ if {$step eq "repair"} {
     # The fresh route of the repaired slice read longer wires on some nets than the
     # repair saw (ir_addr[22]_reg/QN at 34 fF and 445 ps of slew), so slew and load
     # keep a margin.
+    set clock_cells [clock_cells]
+    set_dont_touch $clock_cells
     repair_design -slew_margin 20 -cap_margin 20
     detailed_placement
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin
     detailed_placement
     lappend slack_lines {*}[flow::corner_slack "setup repair"]
 
     # The kit's delay cells serve hold repair here too, as at the clock tree stage.
+    # Legalizing moved some of them up to 15 um from their loads, where an HB4xp67
+    # gave 340 ps of slew, so slew and load are repaired once more after it.
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use [get_lib_cells */HB*]
+    detailed_placement
+    repair_design -slew_margin 20 -cap_margin 20
+    unset_dont_touch $clock_cells
     detailed_placement
     lappend slack_lines {*}[flow::corner_slack "hold repair"]
     global_connect
@@ -73,6 +132,12 @@ if {$step eq "repair"} {
     exit
 }
 flow::save 5_global_route
+
+# Clock and electrical figures of the fresh route
+flow::clock_report 5_global_route clk_core 60
+flow::report 5_global_route_electrical.txt {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 # Detailed routing takes most of an hour, so it starts only with setup within 5% of
 # the period at the slow corner and hold within 60 ps at every corner. The hold misses
