@@ -4,11 +4,15 @@
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
+# The tree is built to 60 ps of slew at the slow corner, the limit that sign-off
+# sets at clock pins at the typical corner.
+set_max_transition 60 -clock_path [get_clocks clk_core]
 
 # clk_ring
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 30 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+set_max_transition 60 -clock_path [get_clocks clk_ring]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
