@@ -545,8 +545,50 @@ of setup on 1,318 endpoints and -52.5 ps of hold at the slow corner, and -54.4 p
 of hold on 422 endpoints at the fast corner. The worst paths are again the
 notices into slice 0 (-330.2 ps) and the ingress bus (-161.0 ps). Inside the
 slices the worst setup is the clock gate enable of the slice's own sign-off
-(-37.2 ps), and the worst hold +4.3 ps. A top built on slice-route-6's views has
-not been routed.
+(-37.2 ps), and the worst hold +4.3 ps.
+
+The top of top-route-3 was built on slice-route-6's own views, with port and
+placement buffers kept out of the head of the spine, and routed without an ECO
+stage. With slice-route-6 in every copy it reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure (ps)
+     - func, slow
+     - func, fast
+     - shift, slow
+     - shift, fast
+   * - Setup WNS
+     - -60.9
+     - +128.3
+     - +444.8
+     - +498.7
+   * - Failing setup endpoints
+     - 297
+     - 0
+     - 0
+     - 0
+   * - Hold WNS
+     - +9.4
+     - -14.9
+     - +9.4
+     - -14.9
+   * - Failing hold endpoints
+     - 0
+     - 62
+     - 0
+     - 62
+
+The worst setup path is the functional check of ``scan_out[31]``, from a chain
+of slice 6 that ends about 145 um from its pin inside the slice and then runs
+450 um to the south edge. Of the buses, the notice-done wires from slice 0 to
+``u_core`` miss by 36.5 ps and the ingress bus by 10.4 ps. Inside the slices the
+worst setup is still slice-route-6's clock gate enable (-37.2 ps). The hold
+misses at the fast corner are the top's own paths in the ring node and the
+ingress port (``u_ring/parity_set[27]_reg`` to ``u_ring/arriving[0]_reg``,
+-14.9 ps), with the ingress bus into slice 7 at -3.8 ps.
 
 Design figures
 --------------

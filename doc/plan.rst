@@ -1521,22 +1521,22 @@ Routed levels
 -------------
 
 The slice is routed, repaired by an ECO on its routed database and signed off
-(slice-route-6, rebuilt from its synthesis), with the misses listed in
-``signoff/pending``. Its global route assigns layers by wire resistance and
-passes its gate. The top is routed on the tree of top-cts-2, taken to GDS
-without its ECO stage and signed off once (top-route-2): 23 checks pass, and
-slack, slew, two ring clock pins, IR drop, DRC and the levels check fail. The IR
-and DRC misses come from the top's grid (two rows beside the eastern slices reach
-it only from the spine, and the stacked vias to the M8 mesh leave M6 pads too
-tall), which the floorplan has since changed (top-grid-1). Flat timing on the
-routed levels misses by 283.1 ps, because the top's flops launch about 200 ps
-after the slice registers that they feed.
+(slice-route-7). Its global route stage measures the tree on the route, repeats
+the loads with too much slew and balances the gated and ungated groups about the
+mean register arrival, and the ECO stage does the same on the extracted wires, so
+the port registers stay within the clock check's 50 ps. Sign-off leaves it open
+on setup alone (-2.4 ps on one SRAM input), and the whole slice builds in about
+1 h 20 min at 8 threads.
 
-The top's tree now aims its registers at each slice's clock pin plus the slice's
+The top is routed on slice-route-6's views, taken to GDS without its ECO stage
+and signed off (top-route-3): 23 checks pass, and slack, slew, DRC markers
+inside the slice copies and the levels check fail. The grid of top-grid-1 passes
+IR drop and leaves no marker at its via stacks. Flat timing on the routed levels
+misses by 60.9 ps of setup, at a scan output, and 14.9 ps of hold.
+
+The top's tree aims its registers at each slice's clock pin plus the slice's
 mean register arrival, which the slice's views stage writes beside each timing
 view and the hand-off carries. The slice's port budgets count from that mean, so
 the top launches into the slices when the budgets assume it, where the view's
 own clock tree path is the slice's latest register (352.0 against 300.0 ps at the
-slow corner in slice-route-4). With this and the core port change the tree stage
-reads -16.1 ps of setup and -3.2 ps of hold (top-cts-3); no top has been routed
-with it yet.
+slow corner in slice-route-4).

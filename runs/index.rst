@@ -217,3 +217,21 @@ typical-only, so every timing figure here is an estimate.
      - none
      - router clean after the ECO; sign-off DRC 2 M5.AUX.3 markers in 36 of 144 windows
      - 13,013 die; 31,602 cells, 62.5% utilization
+   * - `top-route-3 <top-route-3.rst>`_
+     - iocu_top
+     - detailed route, final, GDS and sign-off with --record on slice-route-6's views, no ECO stage
+     - -52.0 (sign-off); -119.8 at a scan output
+     - -1,471 (sign-off)
+     - -21.5 (sign-off, fast); -22.0 (slow)
+     - 0
+     - router clean in 8 passes; sign-off 552 M4.S.2 in slice copies
+     - 286.6 x 557.3 die; 43,724 cells, 70.7% utilization
+   * - `slice-route-7 <slice-route-7.rst>`_
+     - iocu_slice
+     - rebuilt with the tree mended at global route, ECO, final, GDS, views and sign-off with --record
+     - -2.4 (sign-off)
+     - -2.4 (sign-off)
+     - +2.8 (sign-off)
+     - 0
+     - router clean after the ECO; sign-off passes in 36 of 144 windows, a window over the metadata RAM has 600 M4.S.2
+     - 13,013 die; 31,749 cells, 61.9% utilization
