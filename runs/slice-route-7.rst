@@ -92,4 +92,9 @@ include the corner over the metadata RAM. The top's run of top-route-3, on
 slice-route-6, found 552 M4.S.2 markers there in its slice copies, and the same
 deck on a window of this slice (x = 80 to 108, y = 95 to 114 um) finds 600. They
 sit at the M4 pads of the M4 to M5 vias that the grid puts on the RAM's supply
-rails at a 0.12 um step, so the fix is in the floorplan's RAM feed and is open.
+rails at a 0.12 um step. Each via's M4 pad is 0.104 um wide, so neighbours stood
+16 nm apart against 40 nm. The floorplan now spaces them 0.16 um apart (180 and
+190 vias on the VDD and VSS rails, against 252 and 266): on the floorplan's GDS
+the deck finds no M4.S.2, V4.W.1 or V4.M4.EN.1 marker in a window over the RAM
+(x = 80 to 108, y = 80 to 114 um), where it found 888 M4.S.2 markers with the
+0.12 um step. No slice has been routed with it, so its IR drop is not measured.

@@ -227,14 +227,15 @@ pdngen
 # The metadata RAM draws about 8.7 mA over 8.4 um, and one 0.12 um strap pair fed every
 # 8.64 um by the top drops 8 mV along it. Each strap of its pair is widened away from
 # the other, to the 0.984 um that the M5 width rules allow, and gets two rows of the
-# grid's own M4 to M5 vias on every RAM supply rail, at the 0.034 um cut spacing. The
-# strap pins and their centre lines stay as they are, so the top's vias still land
-# on them.
+# grid's own M4 to M5 vias on every RAM supply rail. The vias stand 0.16 um apart,
+# because their M4 pads are 0.104 um wide and must keep 40 nm between them (M4.S.2),
+# which the 0.12 um of slice-route-7 did not. The strap pins and their centre lines
+# stay as they are, so the top's vias still land on them.
 # The widening runs the whole height of the strap, because M5 must stay a rectangle
 # (M5.AUX.3). A bar set one spacing apart is no help, since the IR solver joins it to
 # the strap only through the RAM's rails and reads over 200 mV on VDD.
 set wide_strap 0.984
-set via_step 0.12
+set via_step 0.16
 set via_rows {-0.029 0.029}
 set meta_box [$meta getBBox]
 set m5 [[ord::get_db_tech] findLayer M5]

@@ -82,7 +82,9 @@ top-route-2, but `make handoff-top` has not run). These weaknesses are known:
   rail of the metadata RAM. Their M4 pads break M4.S.2: 552 markers in the top's
   sampled windows (all in slice copies, top-route-3) and 600 in a window of
   slice-route-7 over that RAM. The slice's own sign-off checks 36 of its 144 windows
-  and did not draw that corner, so its DRC check passes.
+  and did not draw that corner, so its DRC check passes. The floorplan now spaces
+  those vias 0.16 um apart, which leaves no marker on a floorplan window, but no
+  slice has been routed with it.
 - The slice misses setup by 2.4 ps on one input of the post data RAM
   (slice-route-7), whose timing view is typical only.
 - The top's tree is built and repaired on estimated wires. On the routed top 7
