@@ -233,3 +233,68 @@ the slow corner), and because the longest slice inputs are driven with up to
 behind each input pin. The buses out of the slices gain the same 200 ps. A
 shorter trunk to the slice clock pins and repair of the slew on the routed top
 both come before any change to the stations.
+
+The top of top-route-3 was built on the views of the slice it is timed with
+(slice-route-6), kept its port buffers beside their pins and repaired the slew
+into the slice pins. The same flat run, with slice-route-6 in every copy, reads
+as below, in ps, setup at the slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Bus
+     - Setup
+     - Hold
+     - Worst setup path
+   * - Ingress ``ig_*``
+     - -10.4
+     - -3.8
+     - ``u_ingress/bus_data[119]`` to slice 7's beat register
+   * - Output ``ob_*``
+     - +37.7
+     - +90.1
+     - slice 1's ``ob_data[168]`` to the AXI W register
+   * - Send ``snd_valid``
+     - +187.4
+     - +39.5
+     - ``u_merge/snd_valid[6]`` to slice 6's busy register
+   * - Head-ready ``rdy_head``
+     - +188.5
+     - +73.7
+     - slice 7's ``rdy_head`` to the merge unit's credit
+   * - Notices ``nt_*``
+     - +6.2
+     - +57.3
+     - ``u_core/nt_addr[33]`` to slice 1's notice registers
+   * - Notice done ``ntd_*``
+     - -36.5
+     - +109.0
+     - slice 0's ``ntd_core[0]`` to the core port's ready register
+   * - Invalidates ``ir_*``
+     - -21.7
+     - +49.7
+     - slice 0's ``ir_mask[7]`` to a core-port clock gate
+   * - Accepts ``irt_accept``
+     - +44.1
+     - +74.3
+     - ``u_core/irt_accept[2]`` to slice 0's clock gate
+   * - Acknowledgments ``ack_valid``
+     - +93.6
+     - +63.9
+     - ``u_core/ack_valid[30]`` to slice 3's busy register
+   * - Post credits ``pc_credit``
+     - -12.4
+     - +94.6
+     - slice 7's ``pc_credit`` to the ingress port's credit counter
+   * - Write responses ``bd_valid``
+     - +183.4
+     - +115.1
+     - ``u_axi/bd_valid[2]`` to slice 2's busy register
+
+The buses into the slices now miss by 10.4 ps at most, where they missed by up to
+283.1 ps, because the top's registers launch at the slices' mean register
+arrival. What is left are the longest wires between the north band and row 0
+(notice done, invalidates) and between slice 7 and the south band (post credits),
+each about 450 um with only repeaters. The top's ECO stage, which repairs on the
+extracted wires, has not run on this layout.

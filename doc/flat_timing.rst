@@ -590,6 +590,16 @@ misses at the fast corner are the top's own paths in the ring node and the
 ingress port (``u_ring/parity_set[27]_reg`` to ``u_ring/arriving[0]_reg``,
 -14.9 ps), with the ingress bus into slice 7 at -3.8 ps.
 
+The same top with slice-route-7 in every copy, whose registers are clocked about
+23 ps later than slice-route-6's (mean 311.7 against 288.9 ps at the slow
+corner), reads -92.4 ps of setup on 482 endpoints at the slow corner (the
+notice-done wires from slice 0 at -92.4 ps, the output bus at -39.3 ps,
+``scan_out[39]`` at -80.6 ps) and -23.0 ps of hold on 174 endpoints at the fast
+corner, on the ingress bus into the slices. The buses into the slices gain and
+those out of them lose what the slice's later clock moves, so the top must be
+balanced against the views of the slice that it is built with. The shift mode
+was not run with this slice.
+
 Design figures
 --------------
 
