@@ -14,7 +14,7 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 The design is not signed off. The RTL is frozen (tag `rtl-freeze`), and the one
 change since, in the core port, is listed with its reason in the plan. Both levels
 have been routed to a GDS and run through the sign-off command. The slice, rebuilt
-with its tree mended on the global route (slice-route-7), passes 23 of its checks
+with its tree mended on the global route (slice-route-7), passes 26 of its checks
 and misses setup by 2.4 ps on one endpoint; the top's run found M4 spacing markers
 in its copies of an earlier slice, where the slice's own sampled DRC windows did not
 look. The top, routed clean on the slice's views (top-route-3), passes 23 and
