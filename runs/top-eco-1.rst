@@ -1,0 +1,98 @@
+=================================================
+top-eco-1: the top's ECO stage on top-route-3
+=================================================
+
+The top's ECO stage (``make eco-top``, 8 threads) ran on the routed database of
+top-route-3 (``build/top4``), then the final stage and the GDS. It extracts the
+routed wires, repairs slew, setup and hold on them, and routes the whole top
+again from a fresh global route, since rerouting only the changed nets does not
+work in this OpenROAD (slice-eco-1).
+
+Repair
+------
+
+.. code-block:: text
+
+   routed         slow  setup WNS -73.7 TNS -2782.7  hold WNS   9.4 TNS    0.0 ps
+   routed         fast  setup WNS 122.2 TNS     0.0  hold WNS -14.9 TNS -300.0 ps
+   [INFO RSZ-0038] Inserted 134 buffers in 127 nets.
+   [INFO RSZ-0051] Resized 119 instances: 31 up, 0 up match, 0 down, 88 VT
+   [INFO RSZ-0032] Inserted 304 hold buffers.
+   repaired, estimated slow  setup WNS -73.7 TNS -212.9  hold WNS  26.9 TNS 0.0 ps
+   repaired, estimated fast  setup WNS 122.2 TNS     0.0  hold WNS  10.0 TNS 0.0 ps
+
+Repair took every hold miss away and most of the setup total, but not the worst
+path, the functional check of ``scan_out[31]``, whose 450 um from slice 6 to
+the south edge are already repeated.
+
+Route
+-----
+
+The stage took 6,635 s, nearly all of it in the new detailed route, with a
+peak of 33.4 GB. The router ended clean in its ninth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Markers after it
+     - 21,018
+     - 4,454
+     - 3,259
+     - 244
+     - 60
+     - 8
+     - 4
+     - 4
+     - 0
+
+Final stage
+-----------
+
+The final stage took 401 s and the GDS 32 s. With the flow's own extraction:
+
+.. code-block:: text
+
+   final  slow     setup WNS -42.8 TNS -1262.9  hold WNS 12.1 TNS 0.0 ps
+   final  fast     setup WNS 160.6 TNS     0.0  hold WNS  0.7 TNS 0.0 ps
+   final  typical  setup WNS  88.1 TNS     0.0  hold WNS  6.2 TNS 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (flow's extraction)
+     - top-route-3
+     - this run
+   * - Setup, slow
+     - -73.7 ps, TNS -2,782.7
+     - -42.8 ps, TNS -1,262.9
+   * - Hold, slow and fast
+     - +9.4 and -14.9 ps
+     - +12.1 and +0.7 ps
+   * - Tree pins over 60 ps, slow
+     - 7 (77.8 ps)
+     - 5 (68.3 ps)
+   * - Cells
+     - 43,724
+     - 44,163
+
+Hold now passes at every corner in the flow's timing. The worst setup paths are
+``u_slice1/ir_mask[3]`` into a core-port clock gate (-42.8 ps), the
+``cpu_inv_ready[1]`` input into ``irt_accept[57]`` (-41.7 ps), where the hold
+buffers that the same input needed took the setup margin, and ``axi_awready``
+into the B order store (-41.6 ps). The scan output of slice 6 improved to
+-33.8 ps with the new route.
+
+Sign-off was not run on this layout, for lack of time in the session (the top's
+run takes about 70 minutes), so the figures above are the flow's own extraction
+and timing. Flat timing was not run either.

@@ -20,8 +20,10 @@ in its copies of an earlier slice, where the slice's own sampled DRC windows did
 look. The top, routed clean on the slice's views (top-route-3), passes 23 and
 fails on setup (-52.0 ps, and -119.8 ps at one scan output) and hold (-22.0 ps),
 slew on 360 pins, those slice DRC markers, and the levels check, which waits for the
-slice. Its ECO stage has not run. Every miss stands in `signoff/pending` with its
-figure.
+slice. Its ECO stage has since run once on that layout (top-eco-1): in the flow's
+own timing hold then passes at every corner and setup reads -42.8 ps, but that
+layout has not been through sign-off. Every miss stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
@@ -64,13 +66,13 @@ top to GDS with the slices merged, and
 the project's own sign-off scripts ([doc/flat_timing.rst](doc/flat_timing.rst),
 scan shift and four-state simulations).
 
-Open: the top's ECO stage, flat timing that meets, the bus plan's figures after
+Open: the top's ECO stage through sign-off, flat timing that meets, the bus plan's figures after
 closure, the `make signoff` release run from a clean checkout, and the top's
 hand-off folder (`make views-top` has written the top's LEF and Liberty views of
 top-route-2, but `make handoff-top` has not run). These weaknesses are known:
 
-- The routed top (top-route-3) has no ECO stage, which would route the whole top
-  again. Its misses are the notice-done wires from the southern slices into
+- The signed-off top (top-route-3) had no ECO stage, which routes the whole top
+  again in about 1 h 50 min; its one ECO run (top-eco-1) is not signed off. Its misses are the notice-done wires from the southern slices into
   `u_core` (-52.0 ps), the functional check of the northern slices' scan outputs
   at the south edge (-119.8 ps), hold at the `cpu_inv_ready` inputs (-22.0 ps),
   whose registers are clocked about 100 ps after the budget's reference once
