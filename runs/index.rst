@@ -237,10 +237,10 @@ typical-only, so every timing figure here is an estimate.
      - 13,013 die; 31,749 cells, 61.9% utilization
    * - `top-eco-1 <top-eco-1.rst>`_
      - iocu_top
-     - ECO stage on top-route-3 (repair on extracted wires, full new route), final and GDS; no sign-off run
-     - -42.8 (flow)
+     - ECO stage on top-route-3 (repair on extracted wires, full new route), final and GDS; sign-off of slack and slew only
+     - -42.8 (flow); -128.4 (sign-off)
      - -1,262.9 (flow)
-     - +0.7 (flow, fast); +12.1 (slow)
+     - +0.7 (flow, fast); -18.3 (sign-off, fast)
      - 0
      - router clean in 9 passes; deck not run
      - 286.6 x 557.3 die; 44,163 cells, 70.7% utilization

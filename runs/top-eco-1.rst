@@ -93,6 +93,19 @@ buffers that the same input needed took the setup margin, and ``axi_awready``
 into the B order store (-41.6 ps). The scan output of slice 6 improved to
 -33.8 ps with the new route.
 
-Sign-off was not run on this layout, for lack of time in the session (the top's
-run takes about 70 minutes), so the figures above are the flow's own extraction
-and timing. Flat timing was not run either.
+Sign-off ran on this layout with ``--only slack,electrical`` (816 s, a run-time
+output folder, no record), and it reads the layout worse than the flow does:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.12837 ns, u_slice1/ob_data[206] to u_axi/axi_wdata[206]_reg/D; 107 of 17670 endpoints miss
+   fail output_setup/func/SS: -0.10534 ns, u_slice6/scan_out[4] to scan_out[34]; 12 of 727 endpoints miss
+   fail hold/func/FF: -0.01832 ns, cpu_inv_ready[1] to u_core/irt_accept[41]_reg/D; 53 of 17690 endpoints miss
+   fail slew/func/SS: 208 pins over; worst place17701/A 0.3979 ns (at most 0.32)
+
+Against top-route-3's sign-off, hold (-21.5 to -18.3 ps), the scan outputs
+(-119.8 to -105.3 ps) and slew (360 to 208 pins) improved, but setup moved from
+-52.0 to -128.4 ps, on the output bus from slice 1 into the AXI W register, a
+path that the flow's own timing does not show among its worst. The cause of the
+difference between the two extractions on that path is not found yet. The other
+sign-off checks and flat timing were not run on this layout.

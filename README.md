@@ -20,9 +20,10 @@ in its copies of an earlier slice, where the slice's own sampled DRC windows did
 look. The top, routed clean on the slice's views (top-route-3), passes 23 and
 fails on setup (-52.0 ps, and -119.8 ps at one scan output) and hold (-22.0 ps),
 slew on 360 pins, those slice DRC markers, and the levels check, which waits for the
-slice. Its ECO stage has since run once on that layout (top-eco-1): in the flow's
-own timing hold then passes at every corner and setup reads -42.8 ps, but that
-layout has not been through sign-off. Every miss stands in `signoff/pending` with
+slice. Its ECO stage has since run once on that layout (top-eco-1): the flow's
+own timing then reads -42.8 ps of setup and no hold miss, but sign-off's slack
+check reads -128.4 ps of setup on the output bus and -18.3 ps of hold, and the
+cause of the difference is open. Every miss stands in `signoff/pending` with
 its figure.
 
 ## Targets and results
