@@ -26,6 +26,33 @@ step() {
     fi
 }
 
+# A step in the background leaves its exit status beside its log.
+start_step() {
+    local name=$1
+    shift
+    echo "=== $name, in the background ($(date -u +%H:%M))"
+    ( "$@" >"$out/$name.log" 2>&1; echo $? >"$out/$name.status" ) &
+    pids[$name]=$!
+    starts[$name]=$SECONDS
+}
+
+finish_step() {
+    local name=$1
+    wait "${pids[$name]}"
+    local status
+    status=$(cat "$out/$name.status" 2>/dev/null || echo missing)
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "--- $name passed ($((SECONDS - starts[$name])) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED, status $status ($((SECONDS - starts[$name])) s)"
+        tail -n 20 "$out/$name.log"
+    fi
+}
+declare -A pids starts
+
 # Only SIGNOFF PASS signs a level off. OPEN, with every miss on the pending list,
 # is counted as a failed step here too.
 verdict() {
@@ -38,23 +65,25 @@ verdict() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF PASS'
 }
 
-# Slice to GDS and its views, then its sign-off
+# Slice to GDS and its views. Its sign-off then runs beside the top's first
+# stages, which are mostly single-threaded, and ends before the top's routing.
 step slice_layout make final-slice views-slice THREADS="$threads"
-step slice_signoff verdict "$out/slice_signoff.txt" \
-    signoff run signoff/iocu_slice.toml -j "$threads"
+start_step slice_signoff verdict "$out/slice_signoff.txt" \
+    signoff run signoff/iocu_slice.toml -j 4 --record
+step top_placement make global-route-top TOP_THREADS="$threads"
+finish_step slice_signoff
+step top_layout make final-top TOP_THREADS="$threads"
 
-# Top to GDS on the slice's views, then its sign-off
-step top_layout make final-top THREADS="$threads"
-step top_signoff verdict "$out/top_signoff.txt" \
-    signoff run signoff/iocu_top.toml -j "$threads"
-
-# Own checks on the final netlists
+# Top sign-off, with the own checks on the final netlists beside it
+start_step top_signoff verdict "$out/top_signoff.txt" \
+    signoff run signoff/iocu_top.toml -j "$((threads > 8 ? threads - 4 : threads))" --record
 step scan_shift_slice make scan-shift-slice
 step scan_shift_top make scan-shift-top
 step xcheck_slice make xcheck-slice
 step xcheck_top make xcheck-top
 step figures make -k signoff-checks CHECK_STAGE=6_final
 step checks_test make -k signoff-checks-test sims-test
+finish_step top_signoff
 
 echo
 for name in "${failures[@]}"; do

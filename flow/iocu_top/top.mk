@@ -1,9 +1,9 @@
 # iocu_top stages, included by the Makefile
 #
-# The top runs on 8 threads whatever THREADS says, so that its runs repeat.
+# The top runs on TOP_THREADS, not THREADS, and repeats exactly at a fixed count.
 
 TOP := $(BUILD)/iocu_top
-TOP_THREADS := 8
+TOP_THREADS ?= 8
 TOP_OPENROAD := THREADS=$(TOP_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 SLICE_VIEW_DIR ?= views
 export SLICE_VIEW_DIR
