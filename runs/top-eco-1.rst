@@ -106,6 +106,29 @@ output folder, no record), and it reads the layout worse than the flow does:
 Against top-route-3's sign-off, hold (-21.5 to -18.3 ps), the scan outputs
 (-119.8 to -105.3 ps) and slew (360 to 208 pins) improved, but setup moved from
 -52.0 to -128.4 ps, on the output bus from slice 1 into the AXI W register, a
-path that the flow's own timing does not show among its worst. The cause of the
-difference between the two extractions on that path is not found yet. The other
+path that the flow's own timing does not show among its worst. The other
 sign-off checks and flat timing were not run on this layout.
+
+Why the two disagree
+--------------------
+
+On that path the two extractions agree, and the two runs read different slice views: the top was built
+on slice-route-6's views, and sign-off's configuration names the slice's main
+build folder, which by then held slice-route-7. The same database and SPEF in sta,
+once with each view at the slow corner:
+
+.. code-block:: text
+
+   slice-route-6 views   u_slice1/ob_data[206]  466.6 ps from the clock pin   slack  +27.3 ps
+   slice-route-7 views   u_slice1/ob_data[206]  622.2 ps from the clock pin   slack -128.4 ps
+
+The second figure is sign-off's. Inside slice-route-7, ``ob_data[206]_reg``
+drives its output inverter and the scan input of a flop elsewhere in the slice
+(12.8 fF, 168 ps of slew on an SDFHx1), and it is clocked 34 ps after the
+mean register arrival, behind a delay buffer ahead of its clock gate. Over the
+whole output bus, clock-to-output less the mean arrival at 23 fF grew from
+175.9 to 214.0 ps on average and from 232.8 to 312.1 ps at worst. The slice's
+output bus budget of 550 ps leaves it 420 ps, so the slice's own repair had no
+reason to touch these paths. A top must be timed and signed off with the views
+that it was built on, and the output bus budget of the slice should be tightened
+to what the top's bus needs.

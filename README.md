@@ -22,8 +22,9 @@ fails on setup (-52.0 ps, and -119.8 ps at one scan output) and hold (-22.0 ps),
 slew on 360 pins, those slice DRC markers, and the levels check, which waits for the
 slice. Its ECO stage has since run once on that layout (top-eco-1): the flow's
 own timing then reads -42.8 ps of setup and no hold miss, but sign-off's slack
-check reads -128.4 ps of setup on the output bus and -18.3 ps of hold, and the
-cause of the difference is open. Every miss stands in `signoff/pending` with
+check reads -128.4 ps of setup on the output bus and -18.3 ps of hold. That run
+read slice-route-7's views on a top built on slice-route-6's, whose output bus
+pins are up to 156 ps faster; with the views it was built on, the path meets. Every miss stands in `signoff/pending` with
 its figure.
 
 ## Targets and results
