@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source [file join $kit::root flow lib backend.tcl]
+source [file join $kit::root flow lib congestion.tcl]
 
 flow::load 4_cts {slow fast}
 foreach corner {slow fast} {
@@ -22,8 +23,7 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # Global route
 pin_access
 set congestion [file join $flow::reports 5_congestion.rpt]
-if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
-    flow::fail "global route: $message"
+if {[flow::global_route_bounded $congestion $overflow_limit -verbose] < 0 || [llength $flow::failures]} {
     flow::save 5_global_route
     flow::finish
 }
