@@ -1366,6 +1366,14 @@ once the regions are gone, moves the buffer at each port beside its pin and
 lets repair buffer the wires again. The crossing count then falls to about
 1,700 and the placed top routes globally with no overflow (top-gr-2).
 
+On the release build the top's global route stopped instead with one GCell one
+track short (capacity 24, usage 25 on M4) at the north edge above the core
+port, where its notice and invalidate logic puts about 86 um2 of cells into an
+11 by 9.3 um window (102 um2) against the pins. We let global route leave up to
+10 overflowed GCells to the detailed router, which has the full track grid
+there, and the route and ECO stages still count every marker that remains. More
+than 10 stops the stage, as a placement that needs fixing.
+
 Routing layers
 --------------
 
