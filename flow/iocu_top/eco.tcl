@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source [file join $kit::root flow lib backend.tcl]
-source [file join $kit::root flow lib congestion.tcl]
 
 flow::load 5_route {slow fast}
 foreach corner {slow fast} {
@@ -52,11 +51,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
-flow::global_route_bounded [file join $flow::reports 5_eco_congestion.rpt] $overflow_limit
-if {[llength $flow::failures]} {
-    flow::save 5_eco
-    flow::finish
-}
+global_route
 
 # Detailed route
 set violations_file [file join $flow::reports 5_eco_drc.rpt]

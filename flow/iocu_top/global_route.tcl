@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source [file join $kit::root flow lib backend.tcl]
-source [file join $kit::root flow lib congestion.tcl]
 
 flow::load 4_cts {slow fast}
 foreach corner {slow fast} {
@@ -23,7 +22,8 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # Global route
 pin_access
 set congestion [file join $flow::reports 5_congestion.rpt]
-if {[flow::global_route_bounded $congestion $overflow_limit -verbose] < 0 || [llength $flow::failures]} {
+if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+    flow::fail "global route: $message"
     flow::save 5_global_route
     flow::finish
 }

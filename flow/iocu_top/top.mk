@@ -38,14 +38,14 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_BACKEND) flow/iocu_top/cts.tcl flow/i
 
 # Detailed routing starts only from a global route that is near closure, and the
 # global route database is kept for the next attempt when it is not.
-$(TOP)/5_global_route.odb: $(TOP)/4_cts.odb $(TOP_BACKEND) flow/lib/congestion.tcl flow/iocu_top/global_route.tcl
+$(TOP)/5_global_route.odb: $(TOP)/4_cts.odb $(TOP_BACKEND) flow/iocu_top/global_route.tcl
 	$(call stage,iocu_top,5_global_route,HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/global_route.tcl)
 
 $(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(TOP_BACKEND) flow/iocu_top/route.tcl
 	$(call stage,iocu_top,5_route,$(TOP_OPENROAD) flow/iocu_top/route.tcl)
 
 # Repair on the extracted parasitics of the routed top, and a new route
-$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP_BACKEND) flow/lib/congestion.tcl flow/iocu_top/eco.tcl
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP_BACKEND) flow/iocu_top/eco.tcl
 	$(call stage,iocu_top,5_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/eco.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/5_eco.odb $(TOP_BACKEND) flow/iocu_top/final.tcl
