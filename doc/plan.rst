@@ -1366,13 +1366,19 @@ once the regions are gone, moves the buffer at each port beside its pin and
 lets repair buffer the wires again. The crossing count then falls to about
 1,700 and the placed top routes globally with no overflow (top-gr-2).
 
-On the release build the top's global route stopped instead with one GCell one
-track short (capacity 24, usage 25 on M4) at the north edge above the core
-port, where its notice and invalidate logic puts about 86 um2 of cells into an
-11 by 9.3 um window (102 um2) against the pins. We let global route leave up to
-10 overflowed GCells to the detailed router, which has the full track grid
-there, and the route and ECO stages still count every marker that remains. More
-than 10 stops the stage, as a placement that needs fixing.
+On the release build (release-1) the top's global route failed after its 50
+extra rounds with one GCell over capacity, at x = 129.4 um and y = 552.9 um.
+The same route let through, with its congestion allowed, gave an estimated
+setup slack of -1,575.9 ps against -54.0 ps on top-route-3, so those rounds had
+detoured wires far. Stopped after 5 rounds instead, the route left 85 GCells
+over capacity, nearly all in two columns of the north band, x = 129.4 to 130.0
+um and 134.5 to 135.7 um, from y = 518 to 554 um. At x = 129.6 and 129.8 um the
+top's VSS and VDD straps on M5 drop a stack of V2 to V4 vias to every rail, so
+that column has fewer horizontal tracks, and the band's east-west traffic
+crosses the spine's axis there. The release build also placed 70 um2 of cells
+in an 11 by 9.3 um window at the edge above the core port (69%), where top-
+route-3 placed 34 um2 (33%). Fixing that, with fewer rail vias under the band's
+straps or a less dense band, is open.
 
 Routing layers
 --------------
