@@ -26,12 +26,12 @@ step() {
     fi
 }
 
-# A step in the background leaves its exit status beside its log.
+# A step in the background leaves its exit status and end time beside its log.
 start_step() {
     local name=$1
     shift
     echo "=== $name, in the background ($(date -u +%H:%M))"
-    ( "$@" >"$out/$name.log" 2>&1; echo $? >"$out/$name.status" ) &
+    ( "$@" >"$out/$name.log" 2>&1; echo "$? $SECONDS" >"$out/$name.status" ) &
     pids[$name]=$!
     starts[$name]=$SECONDS
 }
@@ -39,15 +39,16 @@ start_step() {
 finish_step() {
     local name=$1
     wait "${pids[$name]}"
-    local status
-    status=$(cat "$out/$name.status" 2>/dev/null || echo missing)
+    local status end
+    read -r status end <"$out/$name.status" || status=missing
+    local took=$(( ${end:-$SECONDS} - starts[$name] ))
     if [ "$status" = 0 ]; then
         passed=$((passed + 1))
-        echo "--- $name passed ($((SECONDS - starts[$name])) s)"
+        echo "--- $name passed ($took s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "--- $name FAILED, status $status ($((SECONDS - starts[$name])) s)"
+        echo "--- $name FAILED, status $status ($took s)"
         tail -n 20 "$out/$name.log"
     fi
 }
