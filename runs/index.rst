@@ -244,3 +244,21 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - router clean in 9 passes; deck not run
      - 286.6 x 557.3 die; 44,163 cells, 70.7% utilization
+   * - `release-1 <release-1.rst>`_
+     - iocu_slice
+     - ``make signoff`` from a clean checkout at 14 threads: GDS, views, sign-off with --record, scan shift and four-state runs
+     - -8.4 (sign-off)
+     - -11.0 (sign-off)
+     - +1.9 (sign-off)
+     - 0
+     - router clean after the ECO; sign-off passes in its sampled windows, and a window over the metadata RAM has no M4.S.2
+     - 13,013 die; 31,749 cells, 61.9% utilization
+   * - `release-1 <release-1.rst>`_
+     - iocu_top
+     - the same run: placement and tree on the new slice views, global route failed (GRT-0116)
+     - -47.6 (flow, tree)
+     - -95.3 (flow, tree)
+     - -10.7 (flow, tree, fast)
+     - 1 GCell after 50 extra rounds
+     - not routed
+     - 286.6 x 557.3 die; 71% utilization at the tree

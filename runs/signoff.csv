@@ -14,13 +14,13 @@ iocu_slice,core_area_um2,12890.2
 iocu_slice,die_area_um2,13013.1
 iocu_slice,excepted_endpoints,0
 iocu_slice,exceptions,2
-iocu_slice,hold_slack_ns,0.002802
+iocu_slice,hold_slack_ns,0.001886
 iocu_slice,period_ns,1
-iocu_slice,power_mw,28.5273
-iocu_slice,setup_slack_ns,-0.002382
+iocu_slice,power_mw,28.5264
+iocu_slice,setup_slack_ns,-0.008404
 iocu_slice,synth_cells,22890
 iocu_slice,timed_endpoints,23776
-iocu_slice,wire_length_um,191727
+iocu_slice,wire_length_um,191733
 iocu_top,bench_cycles_per_line,2
 iocu_top,bench_filter_cycles_per_op,2
 iocu_top,bench_idle_end_ns,5396.5

@@ -13,11 +13,12 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 
 The design is not signed off. The RTL is frozen (tag `rtl-freeze`), and the one
 change since, in the core port, is listed with its reason in the plan. Both levels
-have been routed to a GDS and run through the sign-off command. The slice, rebuilt
-with its tree mended on the global route (slice-route-7), passes 26 of its checks
-and misses setup by 2.4 ps on one endpoint; the top's run found M4 spacing markers
-in its copies of an earlier slice, where the slice's own sampled DRC windows did not
-look. The top, routed clean on the slice's views (top-route-3), passes 23 and
+have been routed to a GDS and run through the sign-off command. The first
+`make signoff` from a clean checkout (release-1) built the slice to GDS in 53
+minutes at 14 threads; its sign-off passes 25 checks and misses setup by 8.4 ps on
+three endpoints, and its M4 spacing markers over the metadata RAM are gone. The
+same run stopped at the top's global route, where the top's placement had
+diverged and left the north band unspread. The top, routed clean on the slice's views (top-route-3), passes 23 and
 fails on setup (-52.0 ps, and -119.8 ps at one scan output) and hold (-22.0 ps),
 slew on 360 pins, those slice DRC markers, and the levels check, which waits for the
 slice. Its ECO stage has since run once on that layout (top-eco-1): the flow's
@@ -41,12 +42,12 @@ estimate.
 | slice cells | 22,000 planned (limit file 44,000) | 22,890 synthesized at AMT depth 18, 31,749 after routing and ECO | slice-route-7 |
 | top cells | 16,000 planned (limit file 32,000) | 30,243 synthesized, 43,724 after routing | top-route-3 |
 | slice outline at 54% | about twice as tall as wide at the top | slice 114.210 x 113.940 um (13,013 um2); top 286.632 x 557.280 um (159,734 um2) | slice-route-7, top-route-3 |
-| setup, slice, routed, slow corner | no negative slack | -2.4 ps, 1 of 11,499 endpoints (-37.2 ps on 27 in slice-route-6) | slice-route-7 |
-| hold, slice, routed | no negative slack | +2.8 ps | slice-route-7 |
+| setup, slice, routed, slow corner | no negative slack | -8.4 ps, 3 of 11,499 endpoints (-2.4 ps on 1 in slice-route-7) | release-1 |
+| hold, slice, routed | no negative slack | +1.9 ps | release-1 |
 | setup, top, routed, slow corner | no negative slack | -52.0 ps, 91 of 17,670 endpoints; -119.8 ps at the scan output `scan_out[31]`; with the slices timed by their views; no ECO stage | top-route-3 |
 | hold, top, routed | no negative slack | -22.0 ps at the slow corner, -21.5 ps on 160 endpoints at the fast corner | top-route-3 |
 | setup and hold, flat across both levels | no negative slack | routed levels: -60.9 ps setup and +9.4 ps hold at the slow corner, -14.9 ps hold at the fast one (-330.2, -52.5 and -54.4 ps with top-route-2) | top-route-3 with slice-route-6 |
-| DRC and LVS, slice | clean | no judged marker in the 36 sampled windows and LVS passes (slice-route-7); 600 M4.S.2 markers in a window over the metadata RAM, which the sample missed | slice-route-7 |
+| DRC and LVS, slice | clean | no judged marker in the sampled windows and LVS passes; no M4.S.2 in a window over the metadata RAM, where slice-route-7 had 600 | release-1 |
 | DRC and LVS, top | clean | 552 M4.S.2 markers in the sampled windows, all inside slice copies; LVS passes; no router marker | top-route-3 |
 | SLVT share | at most 28% of cells | 4.1% slice, 5.8% top (routed) | slice-route-7, top-route-3 |
 | idle standard-cell power | at most 15% of workload power | 16.5% on the placed levels | `make power-ratio`, placed levels |
@@ -69,7 +70,8 @@ the project's own sign-off scripts ([doc/flat_timing.rst](doc/flat_timing.rst),
 scan shift and four-state simulations).
 
 Open: the top's ECO stage through sign-off, flat timing that meets, the bus plan's figures after
-closure, the `make signoff` release run from a clean checkout, and the top's
+closure, a `make signoff` release run that reaches the top's GDS (release-1 stopped
+at the top's global route), and the top's
 hand-off folder (`make views-top` has written the top's LEF and Liberty views of
 top-route-2, but `make handoff-top` has not run). These weaknesses are known:
 
@@ -82,15 +84,16 @@ top-route-2, but `make handoff-top` has not run). These weaknesses are known:
   the slice of its views read -60.9 ps of setup and -14.9 ps of hold.
 - The slice's chains now end beside their scan outputs (up to 145 um away before),
   but the top was routed on slice-route-6, whose chains do not.
-- The slice's grid puts two rows of M4 to M5 vias, 0.12 um apart, on each supply
-  rail of the metadata RAM. Their M4 pads break M4.S.2: 552 markers in the top's
-  sampled windows (all in slice copies, top-route-3) and 600 in a window of
-  slice-route-7 over that RAM. The slice's own sign-off checks 36 of its 144 windows
-  and did not draw that corner, so its DRC check passes. The floorplan now spaces
-  those vias 0.16 um apart, which leaves no marker on a floorplan window, but no
-  slice has been routed with it.
-- The slice misses setup by 2.4 ps on one input of the post data RAM
-  (slice-route-7), whose timing view is typical only.
+- The top's DRC figure (552 M4.S.2 markers, all in slice copies) is from
+  top-route-3, whose slices put the metadata RAM's feed vias 0.12 um apart. The
+  slice of release-1 spaces them 0.16 um apart and has no marker in that window,
+  but no top has been routed on it.
+- The slice misses setup by 8.4 ps on three inputs of the post data RAM
+  (release-1), whose timing view is typical only. The path spends 304 ps in two
+  hold buffers that the RAM's hold requirement put on it.
+- The top's global placement diverged on release-1's slice views and went back to
+  an unspread snapshot of its north band, so global route failed there
+  ([runs/release-1.rst](runs/release-1.rst)).
 - The top's tree is built and repaired on estimated wires. On the routed top 7
   pins of the tree read over 60 ps at the slow corner and 4 at the typical corner
   (77.8 and 74.2 ps at a leaf buffer's input), while sign-off's clock check, which
