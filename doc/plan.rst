@@ -1376,9 +1376,12 @@ um and 134.5 to 135.7 um, from y = 518 to 554 um. At x = 129.6 and 129.8 um the
 top's VSS and VDD straps on M5 drop a stack of V2 to V4 vias to every rail, so
 that column has fewer horizontal tracks, and the band's east-west traffic
 crosses the spine's axis there. The release build also placed 70 um2 of cells
-in an 11 by 9.3 um window at the edge above the core port (69%), where top-
-route-3 placed 34 um2 (33%). Fixing that, with fewer rail vias under the band's
-straps or a less dense band, is open.
+in an 11 by 9.3 um window at the edge above the core port (69%), where
+top-route-3 placed 34 um2 (33%). That window is dense because global placement
+diverged in the north band and went back to an earlier snapshot. With a slower
+growth of its density penalty (max_phi_coef 1.03) the band converges, the
+window holds 34 um2 again, and global route ends with no overflow after 6
+rounds (top-gr-3).
 
 Routing layers
 --------------

@@ -262,3 +262,12 @@ typical-only, so every timing figure here is an estimate.
      - 1 GCell after 50 extra rounds
      - not routed
      - 286.6 x 557.3 die; 71% utilization at the tree
+   * - `top-gr-3 <top-gr-3.rst>`_
+     - iocu_top
+     - placement with a slower density penalty, tree and global route on release-1's views
+     - -24.9 (flow, global route)
+     - -163.1 (flow, global route)
+     - -22.6 (flow, global route, fast)
+     - 0 after 6 extra rounds
+     - not routed in this run
+     - 286.6 x 557.3 die

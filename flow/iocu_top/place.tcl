@@ -20,8 +20,11 @@ buffer_ports -inputs -outputs
 # Global placement
 # The unit regions hold the ports in the bands and the merge unit at mid-spine. The
 # placer also spreads cells where routing would crowd, as it did at the head of the
-# spine.
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# spine. With its stock bound on the density penalty's growth, the north band
+# diverged on release-1's slice views and the placer went back to a snapshot that
+# left the band unspread, so global route failed there. A bound of 1.03 converges.
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
+    -max_phi_coef 1.03
 estimate_parasitics -placement
 flow::save 3_place_global
 
