@@ -271,3 +271,12 @@ typical-only, so every timing figure here is an estimate.
      - 0 after 6 extra rounds
      - not routed in this run
      - 286.6 x 557.3 die
+   * - `top-route-4 <top-route-4.rst>`_
+     - iocu_top
+     - top-gr-3's placement routed on release-1's slice, ECO repair
+     - -69.4 (flow, routed)
+     - -1,025.4 (flow, routed)
+     - -21.6 (flow, routed, fast)
+     - 0
+     - router clean in 8 passes
+     - 286.6 x 557.3 die
