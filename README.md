@@ -94,8 +94,10 @@ top-route-2, but `make handoff-top` has not run). These weaknesses are known:
 - The top's global placement diverged on release-1's slice views and went back to
   an unspread snapshot of its north band, so global route failed there
   ([runs/release-1.rst](runs/release-1.rst)). With a slower density penalty the
-  placement converges and global route ends with no overflow (top-gr-3), but no
-  release run has been made with it.
+  placement converges and global route ends with no overflow (top-gr-3). That top,
+  on release-1's slice, routes clean in 8 passes with -69.4 ps of setup on its
+  routed wires before its ECO stage (top-route-4), but no release run has been
+  made with it.
 - The top's tree is built and repaired on estimated wires. On the routed top 7
   pins of the tree read over 60 ps at the slow corner and 4 at the typical corner
   (77.8 and 74.2 ps at a leaf buffer's input), while sign-off's clock check, which
