@@ -13,20 +13,21 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 
 The design is not signed off. The RTL is frozen (tag `rtl-freeze`), and the one
 change since, in the core port, is listed with its reason in the plan. Both levels
-have been routed to a GDS and run through the sign-off command. The first
-`make signoff` from a clean checkout (release-1) built the slice to GDS in 53
-minutes at 14 threads; its sign-off passes 25 checks and misses setup by 8.4 ps on
-three endpoints, and its M4 spacing markers over the metadata RAM are gone. The
-same run stopped at the top's global route, where the top's placement had
-diverged and left the north band unspread. The top, routed clean on the slice's views (top-route-3), passes 23 and
-fails on setup (-52.0 ps, and -119.8 ps at one scan output) and hold (-22.0 ps),
-slew on 360 pins, those slice DRC markers, and the levels check, which waits for the
-slice. Its ECO stage has since run once on that layout (top-eco-1): the flow's
-own timing then reads -42.8 ps of setup and no hold miss, but sign-off's slack
-check reads -128.4 ps of setup on the output bus and -18.3 ps of hold. That run
-read slice-route-7's views on a top built on slice-route-6's, whose output bus
-pins are up to 156 ps faster; with the views it was built on, the path meets. Every miss stands in `signoff/pending` with
-its figure.
+have been routed to a GDS and run through the sign-off command. The first `make
+signoff` from a clean checkout (release-1) built the slice to GDS in 53 minutes at
+14 threads; its sign-off passes 25 checks and misses setup by 8.4 ps on three
+endpoints, and its M4 spacing markers over the metadata RAM are gone. The same run
+stopped at the top's global route, where the top's placement had diverged and left
+the north band unspread. The last top run through sign-off, routed clean on
+slice-route-6's views (top-route-3), passes 23 and fails on setup (-52.0 ps, and
+-119.8 ps at one scan output) and hold (-22.0 ps), slew on 360 pins, the M4 spacing
+markers in its older slice copies, and the levels check, which waits for the slice.
+Its ECO stage has since run once on that layout (top-eco-1): the flow's own timing
+then reads -42.8 ps of setup and no hold miss, but sign-off's slack check reads
+-128.4 ps of setup on the output bus and -18.3 ps of hold. That run read
+slice-route-7's views on a top built on slice-route-6's, whose output bus pins are
+up to 156 ps faster; with the views it was built on, the path meets. Every miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
