@@ -273,10 +273,10 @@ typical-only, so every timing figure here is an estimate.
      - 286.6 x 557.3 die
    * - `top-route-4 <top-route-4.rst>`_
      - iocu_top
-     - top-gr-3's placement routed on release-1's slice, ECO repair
-     - -69.4 (flow, routed)
-     - -1,025.4 (flow, routed)
-     - -21.6 (flow, routed, fast)
+     - top-gr-3's placement routed on release-1's slice, ECO, final and GDS; sign-off of slack and slew only
+     - -132.1 (sign-off, equal to the flow's)
+     - -1,910 (sign-off)
+     - -17.1 (sign-off, fast)
      - 0
-     - router clean in 8 passes
+     - router clean in 8 passes and again in 12 after the ECO; deck not run
      - 286.6 x 557.3 die
