@@ -97,7 +97,9 @@ top-route-2, but `make handoff-top` has not run). These weaknesses are known:
   ([runs/release-1.rst](runs/release-1.rst)). With a slower density penalty the
   placement converges and global route ends with no overflow (top-gr-3). That top,
   on release-1's slice, routes clean in 8 passes with -69.4 ps of setup on its
-  routed wires before its ECO stage (top-route-4), but no release run has been
+  routed wires (top-route-4). After its ECO stage sign-off's slack check reads
+  -132.1 ps on the wake term into slice 0's clock gate, -26.7 ps at a scan output
+  and -17.1 ps of hold, with the views it was built on. No release run has been
   made with it.
 - The top's tree is built and repaired on estimated wires. On the routed top 7
   pins of the tree read over 60 ps at the slow corner and 4 at the typical corner
