@@ -238,7 +238,8 @@ is shown as open, and a listed item that passes fails until its row is removed.
        ``clk_core`` for the rest
    * - ``scan/slices``
      - Top: ``scan_in[5s+j]`` reaches pin ``scan_in[j]`` of ``u_slice<s>``, and
-       its ``scan_out[j]`` reaches ``scan_out[5s+j]``
+       its ``scan_out[j]`` reaches ``scan_out[5s+j]`` through the AND gate
+       whose other input is ``scan_mode``
 
 Two bad inputs in ``tests/cases`` show the check failing. With ``EXPECT_FAIL``
 set, only the items named are judged, and the run passes if each of them fails.

@@ -287,7 +287,8 @@ Scan ports
    * - ``scan_out``
      - out
      - 48
-     - Chain outputs, in the same order
+     - Chain outputs, in the same order. The slices' chain outputs are 0
+       unless ``scan_mode`` is 1.
 
 In functional simulation ``scan_en`` and ``scan_mode`` are held at 0. The
 chains are stitched by the flow, so in RTL ``scan_out`` is tied to 0 and only

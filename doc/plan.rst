@@ -339,11 +339,26 @@ Each slice's clock is gated in the spine by its own ``iocu_clock_gate``
 (``u_gate0`` to ``u_gate7``) beside the slice's clock pin. The enable for slice
 s is the OR of register outputs only:
 
-``!rst_station_n | busy[s] | ig_valid[s] | snd_valid[s] | nt_valid[s] | |ack_valid[s] | bd_valid[s] | |irt_accept[s]``
+``!rst_station_n | busy[s] | ig_valid[s] | snd_valid[s] | north_wake[s]``
 
 Every slice input that carries an event comes straight from a register in the
 top, so the register that drives the input in cycle k also opens the gate for
-edge k+1, at which the slice takes the input. The reset term keeps the clock
+edge k+1, at which the slice takes the input. ``north_wake[s]`` is a register
+beside the gate that holds ``nt_valid[s] | |ack_valid[s] | bd_valid[s]``. It is
+loaded from the next state of those three registers, which stand in the north
+band, about 450 um from the gates of the southern rows. The gate is clocked a
+slice's insertion delay (about 400 ps) ahead of the top's registers, so an
+enable driven across the die from the north band had only some 500 ps, and
+missed by up to 132 ps on the routed top (top-route-4). ``bd_valid`` is
+loaded from a registered response for the same reason (see the AXI port). An
+assertion in the top checks that ``north_wake`` equals the OR of the three.
+An invalidate acceptance needs no term of its own. It comes only while the
+slice's ``ir_mask`` holds that core, and ``busy`` is 1 in every such cycle, so
+the slice clock runs already. A second assertion in the top checks that
+``busy[s]`` is 1 whenever ``irt_accept`` for slice s is not 0. Each assertion
+was seen to fail once in the bench's reset_crossings run, the first with
+``bd_next`` left out of ``north_wake`` and the second with ``ir_mask`` left out
+of the invalidate unit's work term. The reset term keeps the clock
 running through the reset, which the synchronous reset needs. ``scan_mode``
 drives the gate's test enable and forces it open.
 
@@ -412,6 +427,9 @@ register. The AW entry is completed by beat 1, with the address from beat 0's
 output register and three entries, four lines in all. A FIFO of 144 slice
 numbers (8 x AMT_DEPTH) is pushed at each AW transfer and popped at each
 response, which sends ``bd_valid`` to that slice and logs a nonzero ``bresp``.
+The response is registered before it pops that FIFO, since ``axi_bvalid``
+arrives 500 ps into the cycle, so ``bd_valid`` comes two edges after the
+response is accepted.
 A line credit goes back to the merge unit once a line's AW and last W beat
 have both been accepted.
 
@@ -1014,6 +1032,14 @@ in the nearest strip and at the spine edge. On a trial placement of the slice
 the ends came within 18 to 89 um of their pins, against 73 to 145 um, and the
 chains still shift (``make scan-shift-slice`` on that netlist).
 
+The northern slices' chain outputs still cross some 450 um of the top to the
+south edge, and the functional output budget of 400 ps, which the
+specification's limits give every port in the functional mode, was missed by
+up to 68.4 ps at global route (top-gr-4). The top therefore ANDs each slice
+chain's output with ``scan_mode``. In shift the output passes, and in the
+functional mode it holds 0, so the long wire does not toggle and the
+functional check sees a constant.
+
 Verification
 ============
 
@@ -1132,13 +1158,13 @@ Results
      - Top
      - Slice
    * - Line coverage
-     - 100%, 747 of 747
-     - 100%, 377 of 377
+     - 100%, 768 of 768
+     - 100%, 383 of 383
    * - Branch coverage
-     - 100%, 431 of 431
-     - 100%, 250 of 250
+     - 100%, 437 of 437
+     - 100%, 254 of 254
    * - Mutants over all modules
-     - 27 of 30 caught, 1 more proved equivalent and 1 set aside
+     - 28 of 30 caught, 1 more proved equivalent and 1 set aside
      - 30 of 30 caught
    * - Mutants in control logic
      - 19 of 20 caught
@@ -1150,11 +1176,15 @@ Results
      - not run, no routed database yet
      - not run, no routed database yet
 
-Four of the top's mutants survive, and no port can show any of them:
+The figures are from ``signoff run ... --only lock,design,bench,mutants,coverage``
+on the RTL with the changes listed under RTL freeze. At the freeze the top had
+a fourth survivor, the ``irt_accept`` term of a slice's gate enable. An
+acceptance for core c comes only while the slice's ``ir_mask[c]`` is set, and
+``busy`` is 1 in every such cycle, so the slice clock ran already. The term
+has since been taken out, and an assertion checks this.
 
-* The ``irt_accept`` term of a slice's gate enable. An acceptance for core c
-  comes only while the slice's ``ir_mask[c]`` is set, and ``busy`` is 1 in
-  every such cycle, so the slice clock runs already.
+The top's survivors cannot be seen at any port:
+
 * ``ob_valid`` stuck at 1, alone or in the enable of the output data register.
   The top reads ``ob_valid`` only in an assertion, because the AXI port takes
   the beat timing from the merge unit's send, and the data register holds 0
@@ -1195,6 +1225,33 @@ and is listed below with it. Coverage runs in CI from the freeze on.
        and reported when it is routed.
      - The same run, ``cpu_nt_data`` into the error logic. The error is still
        raised before the notice completes.
+   * - Top: the notice, acknowledgment and write response terms of each
+       slice's gate enable come from a register beside the gate
+       (``north_wake``), loaded from their next state. The invalidate
+       acceptance term is dropped, with an assertion that ``busy`` covers it.
+     - Sign-off of top-route-4 missed setup by 132.1 ps at the enable of slice
+       0's clock gate, from ``u_core/irt_accept[3]_reg`` in the north band, and
+       by 48.8 and 30.2 ps from ``ack_valid`` and ``bd_valid``.
+   * - AXI port: the write response is registered before it pops the slice
+       order, so ``bd_valid`` comes one edge later.
+     - The same run: ``bd_valid`` missed by 8.9 ps from ``axi_bvalid``, and its
+       next state had to come from registers for ``north_wake``.
+   * - Slice post buffer: the beat queue's nonempty flag, which selects the
+       319 bits of the post RAMs' write word, is a register loaded from the
+       queue's next count, no longer decoded from the two pointers. An
+       assertion checks it against the pointers, and was seen to fail once
+       with the flag loaded from a count over 1.
+     - Sign-off of the slice in release-1 missed setup by 8.4 ps at the data
+       RAM's ``wd_in[171]``, from ``u_post.queue_tail[1]_reg`` through the
+       pointer compare (about 210 ps) and the select's fanout tree.
+   * - Top: each slice chain's output is ANDed with ``scan_mode``.
+     - The functional check of the northern slices' scan outputs missed by
+       119.8 ps in top-route-3, 26.7 ps in top-route-4 and 68.4 ps at the
+       global route of top-gr-4, which has the changes above.
+   * - Reset: each station is a register of its own that synthesis keeps.
+     - In the same run the stations had been merged into one register,
+       ``u_reset/axi_rst_n_reg``, which drove the gate enables of four slices
+       and missed by up to 60.7 ps.
 
 Floorplan
 =========

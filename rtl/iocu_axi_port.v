@@ -24,6 +24,7 @@ module iocu_axi_port #(
   input       [23:0]  ob_slice,
 
   output reg  [7:0]   bd_valid,
+  output wire [7:0]   bd_next,
   output reg          err_bresp,
 
   output reg          axi_awvalid,
@@ -232,10 +233,25 @@ module iocu_axi_port #(
   end
 
   // B tracking
+  // A response is registered before it pops the slice order, since axi_bvalid
+  // arrives 500 ps into the cycle. The slice's bd_valid then comes from
+  // registers only, so its wake term can be registered at the clock gate.
   wire       b_accept;
+  reg        b_taken;
+  reg        b_error;
   wire [2:0] b_slice;
 
   assign b_accept = axi_bvalid & axi_bready;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      b_taken <= 1'b0;
+      b_error <= 1'b0;
+    end else begin
+      b_taken <= b_accept;
+      b_error <= b_accept & (axi_bresp != 2'd0);
+    end
+  end
 
   iocu_fifo #(
     .WIDTH (3),
@@ -245,21 +261,25 @@ module iocu_axi_port #(
     .rst_n     (rst_n),
     .push      (aw_accept),
     .push_data (aw_head[2:0]),
-    .pop       (b_accept),
+    .pop       (b_taken),
     .head      (b_slice),
     .empty     (),
     .count     ()
   );
 
+  assign bd_next = {8{rst_n & b_taken}} & (8'd1 << b_slice);
+
+  always @(posedge clk) begin
+    bd_valid <= bd_next;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
-      bd_valid <= 8'd0;
       err_bresp <= 1'b0;
     end else begin
       axi_bready <= ports_open;
-      bd_valid <= {8{b_accept}} & (8'd1 << b_slice);
-      err_bresp <= b_accept & (axi_bresp != 2'd0);
+      err_bresp <= b_error;
     end
   end
 

@@ -32,12 +32,16 @@ module iocu_core_port (
   input      [15:0]  ir_kind,
   output reg [63:0]  irt_accept,
   output reg [63:0]  ack_valid,
+  output     [7:0]   wake_next,
 
   output reg         err_notice
 );
 
   genvar c;
   genvar s;
+
+  wire [7:0]  nt_valid_next;
+  wire [63:0] ack_valid_next;
 
   // notice capture, one register per core
   reg  [7:0]  notice_held;
@@ -131,11 +135,10 @@ module iocu_core_port (
         end
       end
 
+      assign nt_valid_next[s] = rst_n & (request != 8'd0);
+
       always @(posedge clk) begin
-        if (!rst_n)
-          nt_valid[s] <= 1'b0;
-        else
-          nt_valid[s] <= (request != 8'd0);
+        nt_valid[s] <= nt_valid_next[s];
       end
 
       always @(posedge clk) begin
@@ -296,11 +299,10 @@ module iocu_core_port (
       );
 
       for (s = 0; s < 8; s = s + 1) begin : gen_ack
+        assign ack_valid_next[8*s + c] = rst_n & ack_taken[c] & (ack_slice == s);
+
         always @(posedge clk) begin
-          if (!rst_n)
-            ack_valid[8*s + c] <= 1'b0;
-          else
-            ack_valid[8*s + c] <= ack_taken[c] & (ack_slice == s);
+          ack_valid[8*s + c] <= ack_valid_next[8*s + c];
         end
       end
     end
@@ -314,5 +316,13 @@ module iocu_core_port (
   end
 
   assign cpu_ack_ready = {8{ack_ready}};
+
+  // Next state of each slice's notice and acknowledgment inputs, for its wake
+  // register at the clock gate
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : gen_wake
+      assign wake_next[s] = nt_valid_next[s] | (ack_valid_next[8*s +: 8] != 8'd0);
+    end
+  endgenerate
 
 endmodule

@@ -37,14 +37,20 @@ module iocu_reset (
   end
 
   // Each slice and unit has its own station, placed beside it to keep the reset tree local.
-  always @(posedge clk_core) begin
-    slice_rst_n <= {8{spine_rst_n}};
-    ingress_rst_n <= spine_rst_n;
-    merge_rst_n <= spine_rst_n;
-    axi_rst_n <= spine_rst_n;
-    cpu_rst_n <= spine_rst_n;
-    node_rst_n <= spine_rst_n;
-  end
+  // The stations share one input, so each is kept, or synthesis would merge them into one
+  // register that drives the whole die.
+  genvar s;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : gen_slice_station
+      (* keep *) always @(posedge clk_core) slice_rst_n[s] <= spine_rst_n;
+    end
+  endgenerate
+
+  (* keep *) always @(posedge clk_core) ingress_rst_n <= spine_rst_n;
+  (* keep *) always @(posedge clk_core) merge_rst_n <= spine_rst_n;
+  (* keep *) always @(posedge clk_core) axi_rst_n <= spine_rst_n;
+  (* keep *) always @(posedge clk_core) cpu_rst_n <= spine_rst_n;
+  (* keep *) always @(posedge clk_core) node_rst_n <= spine_rst_n;
 
   // port open
   always @(posedge clk_core) begin

@@ -45,7 +45,7 @@ module iocu_slice_post (
 
   wire         read_now = snd_valid | second_due;
   wire [2:0]   queue_count = queue_tail - queue_head;
-  wire         queued = (queue_tail != queue_head);
+  reg          queued;
   wire         write_now = (beat_valid | queued) & ~read_now;
   wire         push = beat_valid & (read_now | queued);
   wire         pop = write_now & queued;
@@ -139,6 +139,16 @@ module iocu_slice_post (
 
   wire [2:0] queue_next = queue_count + {2'd0, push} - {2'd0, pop};
 
+  // The queue's empty flag has a register of its own, because it selects all 319
+  // bits of the post RAMs' write word. Decoded from the pointers, it left the path
+  // to the data RAM's inputs 8.4 ps short at sign-off (release-1).
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      queued <= 1'b0;
+    else
+      queued <= (queue_next != 3'd0);
+  end
+
   always @(posedge clk_core) begin
     if (!rst_core_n)
       rdy_head <= 1'b0;
@@ -196,6 +206,8 @@ module iocu_slice_post (
   always @(posedge clk_core) begin
     if (rst_core_n && checks_live)
       assert (queue_next <= 3'd4);
+    if (rst_core_n && checks_live)
+      assert (queued == (queue_tail != queue_head));
     if (rst_core_n && checks_live)
       assert (!(read_now && write_now));
     if (rst_core_n && checks_live && snd_valid)

@@ -109,6 +109,9 @@ module iocu_top (
   wire [7:0] busy;
   wire [7:0] sweep_done;
   wire [7:0] gate_enable;
+  wire [7:0] core_wake_next;
+  wire [7:0] bd_next;
+  reg  [7:0] north_wake;
   wire [7:0] slice_clk;
 
   iocu_reset u_reset (
@@ -172,6 +175,7 @@ module iocu_top (
     .ob_info     (ob_info),
     .ob_slice    (ob_slice),
     .bd_valid    (bd_valid),
+    .bd_next     (bd_next),
     .err_bresp   (err_bresp),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -214,6 +218,7 @@ module iocu_top (
     .ir_kind       (ir_kind),
     .irt_accept    (irt_accept),
     .ack_valid     (ack_valid),
+    .wake_next     (core_wake_next),
     .err_notice    (err_notice)
   );
 
@@ -238,15 +243,54 @@ module iocu_top (
 
   // Every term of a slice's gate enable is a register output. An event from the
   // top therefore opens the edge at which the slice captures it.
+  // The notice, acknowledgment and write response registers stand in the north
+  // band, and the gate is clocked a slice's insertion delay ahead of them, so
+  // their wake term is registered again from their next state at the gate.
+  // An invalidate acceptance needs no term, because it comes only while the
+  // slice's ir_mask holds that core, and busy covers every such cycle.
+  always @(posedge clk_core) begin
+    north_wake <= core_wake_next | bd_next;
+  end
+
   genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : gen_wake
-      assign gate_enable[s] = ~slice_rst_n[s] | busy[s] | bus_valid[s] | snd_valid[s] | nt_valid[s] | bd_valid[s] | (ack_valid[8*s +: 8] != 8'd0) | (irt_accept[8*s +: 8] != 8'd0);
+      assign gate_enable[s] = ~slice_rst_n[s] | busy[s] | bus_valid[s] | snd_valid[s] | north_wake[s];
+    end
+  endgenerate
+
+  // wake checks
+  // Assertions start after four edges of reset, as in the units.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
+  always @(posedge clk_core) begin
+    if (!cpu_rst_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : gen_wake_check
+      always @(posedge clk_core) begin
+        if (checks_live && cpu_rst_n && axi_rst_n && slice_rst_n[s]) begin
+          assert (north_wake[s] == (nt_valid[s] | bd_valid[s] | (ack_valid[8*s +: 8] != 8'd0)));
+          if (irt_accept[8*s +: 8] != 8'd0)
+            assert (busy[s]);
+        end
+      end
     end
   endgenerate
 
   // The top's own chains are stitched by the flow.
   assign scan_out[47:40] = 8'd0;
+
+  // Slice chain outputs
+  // Outside shift the northern slices' chain ends would toggle some 450 um of wire
+  // to the south edge within the functional output budget, which they missed by up
+  // to 120 ps (top-route-3). Gated by scan_mode, they hold 0 in functional mode.
+  wire [39:0] slice_scan_out;
+
+  assign scan_out[39:0] = slice_scan_out & {40{scan_mode}};
 
   // slice clock gates
 
@@ -315,7 +359,7 @@ module iocu_top (
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[0+:5]),
-    .scan_out      (scan_out[0+:5]),
+    .scan_out      (slice_scan_out[0+:5]),
     .busy          (busy[0]),
     .sweep_done    (sweep_done[0]),
     .ig_valid      (bus_valid[0]),
@@ -358,7 +402,7 @@ module iocu_top (
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[5+:5]),
-    .scan_out      (scan_out[5+:5]),
+    .scan_out      (slice_scan_out[5+:5]),
     .busy          (busy[1]),
     .sweep_done    (sweep_done[1]),
     .ig_valid      (bus_valid[1]),
@@ -401,7 +445,7 @@ module iocu_top (
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[10+:5]),
-    .scan_out      (scan_out[10+:5]),
+    .scan_out      (slice_scan_out[10+:5]),
     .busy          (busy[2]),
     .sweep_done    (sweep_done[2]),
     .ig_valid      (bus_valid[2]),
@@ -444,7 +488,7 @@ module iocu_top (
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[15+:5]),
-    .scan_out      (scan_out[15+:5]),
+    .scan_out      (slice_scan_out[15+:5]),
     .busy          (busy[3]),
     .sweep_done    (sweep_done[3]),
     .ig_valid      (bus_valid[3]),
@@ -487,7 +531,7 @@ module iocu_top (
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[20+:5]),
-    .scan_out      (scan_out[20+:5]),
+    .scan_out      (slice_scan_out[20+:5]),
     .busy          (busy[4]),
     .sweep_done    (sweep_done[4]),
     .ig_valid      (bus_valid[4]),
@@ -530,7 +574,7 @@ module iocu_top (
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[25+:5]),
-    .scan_out      (scan_out[25+:5]),
+    .scan_out      (slice_scan_out[25+:5]),
     .busy          (busy[5]),
     .sweep_done    (sweep_done[5]),
     .ig_valid      (bus_valid[5]),
@@ -573,7 +617,7 @@ module iocu_top (
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[30+:5]),
-    .scan_out      (scan_out[30+:5]),
+    .scan_out      (slice_scan_out[30+:5]),
     .busy          (busy[6]),
     .sweep_done    (sweep_done[6]),
     .ig_valid      (bus_valid[6]),
@@ -616,7 +660,7 @@ module iocu_top (
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[35+:5]),
-    .scan_out      (scan_out[35+:5]),
+    .scan_out      (slice_scan_out[35+:5]),
     .busy          (busy[7]),
     .sweep_done    (sweep_done[7]),
     .ig_valid      (bus_valid[7]),

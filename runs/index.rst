@@ -280,3 +280,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - router clean in 8 passes and again in 12 after the ECO; deck not run
      - 286.6 x 557.3 die
+   * - `top-gr-4 <top-gr-4.rst>`_
+     - iocu_top
+     - slice gate wake terms registered at the gate, stations kept apart, hold repair with a setup margin; synthesis to global route on release-1's views
+     - -68.4 (flow, global route, a scan output)
+     - -442.5 (flow, global route)
+     - -9.2 (flow, global route, fast)
+     - 0
+     - not routed
+     - 286.6 x 557.3 die

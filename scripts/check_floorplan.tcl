@@ -476,9 +476,43 @@ if {$block_name eq "iocu_slice"} {
 
 # Scan chains
 # A chain is followed from its scan_in port through buffers and inverters to the scan
-# input of each flop, and from the flop's output to the next, until scan_out.
+# input of each flop, and from the flop's output to the next, until scan_out. At the
+# top, a slice's chain passes the AND gate that holds its scan_out low outside shift.
+set scan_mode_nets {}
+set mode_port [$block findBTerm scan_mode]
+if {$mode_port ne "NULL" && [$mode_port getNet] ne "NULL"} {
+    set queue [list [$mode_port getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $scan_mode_nets $current]} continue
+        dict set scan_mode_nets $current 1
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+
 proc passes_on {inst} {
-    return [regexp {^(BUF|INV|HB|CKINV|DLL)} [[$inst getMaster] getName]]
+    global scan_mode_nets
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|CKINV|DLL)} $master]} {
+        return 1
+    }
+    if {![regexp {^AND2} $master]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $scan_mode_nets [$iterm getNet]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc reached {net} {

@@ -44,10 +44,11 @@ lappend slack_lines {*}[flow::corner_slack "setup repair"]
 # Setup is repaired in the functional mode, since scan_en would otherwise be timed at
 # the core clock into every scan flop. Hold repair sees the scan pins free, so that
 # the shift paths between the flops of a chain are repaired too, and may use the
-# kit's delay cells, as in the slice.
+# kit's delay cells, as in the slice. It leaves each path it delays 10 ps of setup,
+# because the hold buffers of top-route-4 left ingress-to-merge paths 13 ps short.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use [get_lib_cells */HB*]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 

@@ -25,12 +25,15 @@ set slack_lines [flow::corner_slack "routed"]
 # Setup is repaired in the functional mode. Hold repair sees the scan pins free, for
 # the shift paths along the chains, and uses plain buffers, since the kit's delay
 # cells end up on long wires after the reroute. Setup is repaired once more after it.
-repair_design
-repair_timing -setup -setup_margin 0
+# The new route below changes every wire, so slew, load and setup keep margins.
+# Without them top-route-4 came out of it with 318 pins over the slew limit, up to
+# 492 ps behind an AO21x1 on 31 fF, and setup 93 ps worse than the repair saw.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 if {[catch {detailed_placement -max_displacement [list $legalize_reach $legalize_reach]} message]} {
     flow::fail "detailed_placement: $message"
 }

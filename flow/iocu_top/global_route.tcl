@@ -48,10 +48,11 @@ repair_timing -setup -setup_margin $setup_margin
 reroute_moved
 lappend slack_lines {*}[flow::corner_slack "setup repair"]
 
-# Hold repair sees the scan pins free, as at the clock tree stage.
+# Hold repair sees the scan pins free and keeps a setup margin, as at the clock tree
+# stage.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use [get_lib_cells */HB*]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
