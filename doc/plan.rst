@@ -1158,10 +1158,10 @@ Results
      - Top
      - Slice
    * - Line coverage
-     - 100%, 768 of 768
+     - 100%, 774 of 774
      - 100%, 383 of 383
    * - Branch coverage
-     - 100%, 437 of 437
+     - 100%, 441 of 441
      - 100%, 254 of 254
    * - Mutants over all modules
      - 28 of 30 caught, 1 more proved equivalent and 1 set aside
