@@ -289,3 +289,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - not routed
      - 286.6 x 557.3 die
+   * - `top-gr-5 <top-gr-5.rst>`_
+     - iocu_top
+     - top-gr-4 with the slice chain outputs gated by scan_mode; synthesis to global route on release-1's views, stage gate passed
+     - -17.2 (flow, global route)
+     - -343.0 (flow, global route)
+     - -23.4 (flow, global route, fast)
+     - 0
+     - not routed
+     - 286.6 x 557.3 die
