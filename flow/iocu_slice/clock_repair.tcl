@@ -98,15 +98,22 @@ proc group_latencies {groups} {
 # fixed or the mean of all registers, taken again in each round, since the groups
 # that can't come earlier hold it up. The refresh script updates the parasitics.
 # Offsets, by pad and for the mean, are added to what the parasitics give, so that
-# the latencies of the global route can be moved on estimated wires.
+# the latencies of the global route can be moved on estimated wires. The slew repair
+# in between can set a group at a new pad, and such a group takes the mean's offset.
 proc balance_clock_groups {groups target step rounds refresh label {offsets {}}} {
     global clock_vt
     set delay_cell [kit::cell BUFx2 $clock_vt]
     set inserted [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkdelay*]]
+    set default_offset [expr {[dict exists $offsets mean] ? [dict get $offsets mean] : 0.0}]
+    set unmeasured [llength [lmap key [dict keys $groups] {if {[dict exists $offsets $key]} continue; set key}]]
+    if {[dict size $offsets] && $unmeasured} {
+        puts "$label: $unmeasured groups without a measured offset take the mean's, [format %.1f $default_offset] ps"
+    }
     for {set round 0} {$round <= $rounds} {incr round} {
         set latencies [group_latencies $groups]
-        dict for {key offset} $offsets {
-            dict set latencies $key [expr {[dict get $latencies $key] + $offset}]
+        dict for {key latency} $latencies {
+            set offset [expr {[dict exists $offsets $key] ? [dict get $offsets $key] : $default_offset}]
+            dict set latencies $key [expr {$latency + $offset}]
         }
         set mean [dict get $latencies mean]
         set aim [expr {$target eq "mean" ? $mean : $target}]
