@@ -298,3 +298,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - not routed
      - 286.6 x 557.3 die
+   * - `slice-gr-2 <slice-gr-2.rst>`_
+     - iocu_slice
+     - the registered queue flag; synthesis to global route at 3 threads
+     - -47.8 (flow, fresh global route, clock gate enables)
+     - -419.8 (flow, fresh global route)
+     - +4.3 (flow, fresh global route, fast)
+     - 0
+     - not routed
+     - 13,013 die
