@@ -307,3 +307,21 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - not routed
      - 13,013 die
+   * - `release-2 <release-2.rst>`_
+     - iocu_slice
+     - ``make signoff`` from a clean checkout of f4a17f5 at 14 threads: GDS, views, sign-off with --record (SIGNOFF OPEN, 26 passed), scan shift and four-state runs
+     - -8.4 (sign-off)
+     - -11.0 (sign-off)
+     - +1.9 (sign-off)
+     - 0
+     - router clean after the ECO; sign-off passes in its sampled windows
+     - 13,013 die; 31,749 cells, 62.5% utilization
+   * - `release-2 <release-2.rst>`_
+     - iocu_top
+     - the same run: GDS with the slices merged, sign-off with --record (SIGNOFF FAIL, 25 passed; drc failed only on its pending row), own checks
+     - -79.9 (sign-off)
+     - -1,292 (sign-off)
+     - -16.0 (sign-off, fast)
+     - 0
+     - router clean in 14 passes and again in 9 after the ECO; no judged marker in 325 sampled windows
+     - 286.6 x 557.3 die; 44,684 cells, 70.8% utilization

@@ -31,16 +31,16 @@ iocu_top,bench_workload_end_ns,3087.5
 iocu_top,bench_workload_hits,139
 iocu_top,bench_workload_notices,241
 iocu_top,bench_workload_start_ns,960.5
-iocu_top,cell_area_um2,7530.58
+iocu_top,cell_area_um2,7508.95
 iocu_top,core_area_um2,157916
 iocu_top,die_area_um2,159734
 iocu_top,excepted_endpoints,176
 iocu_top,exceptions,15
-iocu_top,hold_slack_ns,-0.022007
+iocu_top,hold_slack_ns,-0.015973
 iocu_top,max_delays_ns,1
 iocu_top,period_ns,1
-iocu_top,power_mw,254.928
-iocu_top,setup_slack_ns,-0.119757
+iocu_top,power_mw,256.554
+iocu_top,setup_slack_ns,-0.079947
 iocu_top,synth_cells,30243
 iocu_top,timed_endpoints,36834
-iocu_top,wire_length_um,1.20112e+06
+iocu_top,wire_length_um,1.13123e+06

@@ -15,10 +15,14 @@ CHECK_LEVELS := $(FLAT)/iocu_slice_$(CHECK_STAGE).v $(FLAT)/iocu_top_$(CHECK_STA
 CHECK_NETLISTS := $(CHECK_LEVELS)
 endif
 
-.PHONY: signoff-checks signoff-checks-test design-figures clock-figures power-ratio power-activity slice-ir-sources \
+.PHONY: signoff-checks flat-timing-checks signoff-checks-test design-figures clock-figures power-ratio power-activity slice-ir-sources \
 	scan-input-cone design-figures-test clock-figures-test power-ratio-test slice-ir-sources-test scan-input-cone-test
 
-signoff-checks: design-figures clock-figures power-ratio slice-ir-sources scan-input-cone
+# Flat timing is a prerequisite of its own, so that make -k still runs it when another
+# check fails (release-2 skipped it after the clock figures failed).
+signoff-checks: design-figures clock-figures power-ratio slice-ir-sources scan-input-cone flat-timing-checks
+
+flat-timing-checks:
 	$(MAKE) flat-timing-all FLAT_STAGE=$(CHECK_STAGE)
 
 # SLVT share and utilization

@@ -11,23 +11,20 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 
 <img src="runs/iocu_slice_route.png" width="220" alt="iocu_slice after detailed routing: the four filter ways in two columns on the west, the post RAMs at the spine edge on the east">
 
-The design is not signed off. The RTL is frozen (tag `rtl-freeze`), and the one
-change since, in the core port, is listed with its reason in the plan. Both levels
-have been routed to a GDS and run through the sign-off command. The first `make
-signoff` from a clean checkout (release-1) built the slice to GDS in 53 minutes at
-14 threads; its sign-off passes 25 checks and misses setup by 8.4 ps on three
-endpoints, and its M4 spacing markers over the metadata RAM are gone. The same run
-stopped at the top's global route, where the top's placement had diverged and left
-the north band unspread. The last top run through sign-off, routed clean on
-slice-route-6's views (top-route-3), passes 23 and fails on setup (-52.0 ps, and
--119.8 ps at one scan output) and hold (-22.0 ps), slew on 360 pins, the M4 spacing
-markers in its older slice copies, and the levels check, which waits for the slice.
-Its ECO stage has since run once on that layout (top-eco-1): the flow's own timing
-then reads -42.8 ps of setup and no hold miss, but sign-off's slack check reads
--128.4 ps of setup on the output bus and -18.3 ps of hold. That run read
-slice-route-7's views on a top built on slice-route-6's, whose output bus pins are
-up to 156 ps faster; with the views it was built on, the path meets. Every miss
-stands in `signoff/pending` with its figure.
+The design is not signed off. The second `make signoff` from a clean checkout
+(release-2, commit f4a17f5) built both levels to GDS and ran the sign-off command at
+each. The slice gives SIGNOFF OPEN with 26 checks passed; its one miss, 8.4 ps of
+setup on three inputs of the post data RAM, stands in `signoff/pending`. The top
+gives SIGNOFF FAIL with 25 passed: setup misses by 79.9 ps, hold by 16.0 ps and slew
+on 281 pins, the levels check waits for the slice, and drc failed only because its
+pending row had nothing left under it (the sampled windows are clean). The RTL is
+frozen (tag `rtl-freeze`), and the changes since are listed with their reasons in the
+plan. Those made after release-2 take the worst top paths of that run out of the
+RTL: the slice gates' wake terms are registered at the gates, the reset stations are
+kept apart, and the slices' scan outputs are gated by `scan_mode`. With them the
+top's global route ends at -17.2 ps (top-gr-5, not routed yet), and the slice's post
+RAM inputs have +18.6 ps at its global route (slice-gr-2). Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -37,22 +34,22 @@ estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off run of slice-route-7 |
+| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off runs of release-2 |
 | miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL; the bar of 10 holds on the slice's final netlist (gatesim) | bench `test=latency`, slice-route-7 |
 | filter rate, one slice | 1 operation every 2 cycles | 2.0 cycles an operation | bench `test=filter` |
 | slice cells | 22,000 planned (limit file 44,000) | 22,890 synthesized at AMT depth 18, 31,749 after routing and ECO | slice-route-7 |
-| top cells | 16,000 planned (limit file 32,000) | 30,243 synthesized, 43,724 after routing | top-route-3 |
+| top cells | 16,000 planned (limit file 32,000) | 30,243 synthesized, 44,684 after routing and ECO | release-2 |
 | slice outline at 54% | about twice as tall as wide at the top | slice 114.210 x 113.940 um (13,013 um2); top 286.632 x 557.280 um (159,734 um2) | slice-route-7, top-route-3 |
-| setup, slice, routed, slow corner | no negative slack | -8.4 ps, 3 of 11,499 endpoints (-2.4 ps on 1 in slice-route-7) | release-1 |
-| hold, slice, routed | no negative slack | +1.9 ps | release-1 |
-| setup, top, routed, slow corner | no negative slack | -52.0 ps, 91 of 17,670 endpoints; -119.8 ps at the scan output `scan_out[31]`; with the slices timed by their views; no ECO stage | top-route-3 |
-| hold, top, routed | no negative slack | -22.0 ps at the slow corner, -21.5 ps on 160 endpoints at the fast corner | top-route-3 |
+| setup, slice, routed, slow corner | no negative slack | -8.4 ps, 3 of 11,499 endpoints | release-1, repeated by release-2 |
+| hold, slice, routed | no negative slack | +1.9 ps | release-1, repeated by release-2 |
+| setup, top, routed, slow corner | no negative slack | -79.9 ps, 68 of 17,670 endpoints (slice gate enables from a merged reset station and `bd_valid`); -5.1 ps at `scan_out[35]`; with the slices timed by their views | release-2 |
+| hold, top, routed | no negative slack | -7.2 ps on 1 endpoint at the slow corner, -16.0 ps on 10 at the fast corner | release-2 |
 | setup and hold, flat across both levels | no negative slack | routed levels: -60.9 ps setup and +9.4 ps hold at the slow corner, -14.9 ps hold at the fast one (-330.2, -52.5 and -54.4 ps with top-route-2) | top-route-3 with slice-route-6 |
-| DRC and LVS, slice | clean | no judged marker in the sampled windows and LVS passes; no M4.S.2 in a window over the metadata RAM, where slice-route-7 had 600 | release-1 |
-| DRC and LVS, top | clean | 552 M4.S.2 markers in the sampled windows, all inside slice copies; LVS passes; no router marker | top-route-3 |
-| SLVT share | at most 28% of cells | 4.1% slice, 5.8% top (routed) | slice-route-7, top-route-3 |
-| idle standard-cell power | at most 15% of workload power | 16.5% on the placed levels | `make power-ratio`, placed levels |
-| static IR drop | 0.5% slice, 2.0% top | both pass at sign-off, the slice with the top's via positions as sources | slice-route-7, top-route-3 |
+| DRC and LVS, slice | clean | no judged marker in the sampled windows and LVS passes; no M4.S.2 in a window over the metadata RAM, where slice-route-7 had 600 | release-1, release-2 |
+| DRC and LVS, top | clean | no judged marker in 325 sampled windows of 1,624; LVS passes; no router marker | release-2 |
+| SLVT share | at most 28% of cells | 4.1% slice, 6.4% top, 4.5% of the whole design (routed) | release-2 |
+| idle standard-cell power | at most 15% of workload power | 16.2% on the routed levels (typical corner) | `make signoff-checks`, release-2 |
+| static IR drop | 0.5% slice, 2.0% top | both pass at sign-off, the slice with the top's via positions as sources | release-2 |
 | port delays | ingress 400, AXI 500, core 550 ps, ring 2.5 ns | in the SDC, passed by the sdc check | slice-route-3, `signoff run --early` |
 
 The run records are in [runs/](runs/index.rst). Open items stand in `signoff/pending`.
@@ -70,52 +67,44 @@ top to GDS with the slices merged, and
 the project's own sign-off scripts ([doc/flat_timing.rst](doc/flat_timing.rst),
 scan shift and four-state simulations).
 
-Open: the top's ECO stage through sign-off, flat timing that meets, the bus plan's figures after
-closure, a `make signoff` release run that reaches the top's GDS (release-1 stopped
-at the top's global route), and the top's
-hand-off folder (`make views-top` has written the top's LEF and Liberty views of
-top-route-2, but `make handoff-top` has not run). These weaknesses are known:
+Open: a release run with the RTL changes made after release-2, flat timing that
+meets, the bus plan's figures after closure, and the top's hand-off folder (`make
+views-top` has written the top's LEF and Liberty views of top-route-2, but `make
+handoff-top` has not run). These weaknesses are known:
 
-- The signed-off top (top-route-3) had no ECO stage, which routes the whole top
-  again in about 1 h 50 min; its one ECO run (top-eco-1) is not signed off. Its misses are the notice-done wires from the southern slices into
-  `u_core` (-52.0 ps), the functional check of the northern slices' scan outputs
-  at the south edge (-119.8 ps), hold at the `cpu_inv_ready` inputs (-22.0 ps),
-  whose registers are clocked about 100 ps after the budget's reference once
-  derated, and 360 pins over the slew limit at the slow corner. Flat, the top and
-  the slice of its views read -60.9 ps of setup and -14.9 ps of hold.
-- The slice's chains now end beside their scan outputs (up to 145 um away before),
-  but the top was routed on slice-route-6, whose chains do not.
-- The top's DRC figure (552 M4.S.2 markers, all in slice copies) is from
-  top-route-3, whose slices put the metadata RAM's feed vias 0.12 um apart. The
-  slice of release-1 spaces them 0.16 um apart and has no marker in that window,
-  but no top has been routed on it.
+- The top of release-2 misses setup by 79.9 ps at the enables of the slice clock
+  gates, from a reset station that synthesis had merged with the others
+  (`u_reset/axi_rst_n_reg`) and from `bd_valid` in the north band, and hold by
+  16.0 ps at the fast corner. Its ECO stage repairs on the routed wires and then
+  routes the whole top again, which left 281 pins over the slew limit, worst
+  449.4 ps at a slice's ingress input. The ECO's repairs now keep margins for that
+  new route, but no routed top has them yet.
+- The RTL changes after release-2 have run to global route only: the top reads
+  -17.2 ps there (top-gr-5), on the AXI W store's clock gates behind `axi_wready`
+  and on notice inputs, and the slice reads -47.8 ps on clock gate enables inside
+  its invalidate unit (slice-gr-2). Neither has been routed.
+- Flat, the routed levels of release-2 read -164.5 ps of setup on the ingress bus
+  into slice 6 and -8.4 ps of hold at the slow corner; release-2 skipped its flat
+  timing after the clock figures failed, and it was run by hand on that build
+  (`make signoff-checks` now runs it whatever the other checks give).
 - The slice misses setup by 8.4 ps on three inputs of the post data RAM
-  (release-1), whose timing view is typical only. The path spends 304 ps in two
-  hold buffers that the RAM's hold requirement put on it.
-- The top's global placement diverged on release-1's slice views and went back to
-  an unspread snapshot of its north band, so global route failed there
-  ([runs/release-1.rst](runs/release-1.rst)). With a slower density penalty the
-  placement converges and global route ends with no overflow (top-gr-3). That top,
-  on release-1's slice, routes clean in 8 passes with -69.4 ps of setup on its
-  routed wires (top-route-4). After its ECO stage sign-off's slack check reads
-  -132.1 ps on the wake term into slice 0's clock gate, -26.7 ps at a scan output
-  and -17.1 ps of hold, with the views it was built on. No release run has been
-  made with it.
-- The top's tree is built and repaired on estimated wires. On the routed top 7
-  pins of the tree read over 60 ps at the slow corner and 4 at the typical corner
-  (77.8 and 74.2 ps at a leaf buffer's input), while sign-off's clock check, which
-  reads the registers' clock pins, passes. The slice now measures and mends its
-  tree on the global route, and the top does not yet.
+  (release-1 and release-2), whose timing view is typical only. The path spends
+  304 ps in two hold buffers that the RAM's hold requirement put on it.
+- The top's tree is built and repaired on estimated wires. On the routed top of
+  release-2, 12 pins of the tree read over 60 ps at the slow corner (76.4 ps at a
+  leaf buffer's input), while sign-off's clock check, which reads the registers'
+  clock pins, passes. The slice measures and mends its tree on the global route,
+  and the top does not yet.
 - The top's functional SDC cuts setup through the slices' scan inputs, which the
   slice views check without the scan enable. `make scan-input-cone` proves on the
   slice netlist that those inputs are never sampled while scan_en is 0.
-- Idle standard-cell power is 16.5% of the workload's on the placed levels, most of
-  it in the top's own registers.
-- The top is 30,146 cells against 16,000 planned, and the output bus crosses more
+- Idle standard-cell power is 16.2% of the workload's on the routed levels, most of
+  it in the top's own cells (10.17 of 10.59 mW).
+- The top is 30,243 cells against 16,000 planned, and the output bus crosses more
   spine tracks than the plan gives between the middle rows.
 - A notice parked behind a write to the same line delays the next write's lookup;
   with such notices mixed in, some seeds measured up to 2.04 cycles a line.
-- Four mutants of the top and one of the slice survive, each because no port can
+- Three mutants of the top and one of the slice survive, each because no port can
   show it ([doc/plan.rst](doc/plan.rst), section Verification).
 
 ## Building
