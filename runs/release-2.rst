@@ -3,7 +3,7 @@ release-2: ``make signoff`` from a clean checkout to both GDS files
 =====================================================================
 
 ``make signoff THREADS=14`` ran on a fresh clone of commit f4a17f5 with an empty
-build folder, from 23:14 (UTC). It is the first release run that reached
+build folder, from 23:14 to 04:44 UTC (330 minutes). It is the first release run that reached
 the top's GDS: the slice was built to GDS and views and signed off beside the
 top's placement, the top was built to GDS, and the top's sign-off ran with the
 project's own checks beside it. Both sign-off runs used ``--record``. The RTL
@@ -174,9 +174,20 @@ endpoints. The ingress bus misses flat by far more than at the top alone
 from ``ig_data`` to the beat register uses more than the 400 ps that the
 slice's 600 ps input budget leaves it.
 
-The script's last step, the tests of the own checks on their bad inputs
-(``make -k signoff-checks-test sims-test``), was still running when this record
-was written, so the script's closing count is not recorded here.
+In the shift mode setup meets at both corners (+527.5 and +563.5 ps) and hold
+reads the same -8.4 and -16.0 ps.
+
+The tests of the own checks on their bad inputs (``make -k signoff-checks-test
+sims-test``) passed in 1,351 s. The script's closing count:
+
+.. code-block:: text
+
+   failed: slice_signoff
+   failed: figures
+   failed: top_signoff
+   signoff: 8 passed, 3 failed
+
+The slice's step counts as failed because its verdict is OPEN, not PASS.
 
 The top's GDS with the slices merged, drawn by the GDS stage
 (``flow/lib/gds.py``): `iocu_top_release2.png <iocu_top_release2.png>`_.
