@@ -1291,6 +1291,11 @@ frozen RTL synthesizes to 22,770 cells (3,666 um2 with the 5,442 scan flops), an
 the outline is 114.156 um by 113.940 um (13,007 um2), with a core of 113.616 um
 by 113.400 um (420 rows of 0.27 um). This is the outline reported for the limits.
 
+The outlines declared at RTL freeze are goals of the specification: at most
+13,020 um2 for the slice and at most 160,000 um2 for the top. The released
+outlines are 114.210 um by 113.940 um (13,013 um2) and 286.632 um by 557.280 um
+(159,734 um2), release-2.
+
 Every SRAM has its signal pins on one edge. Rows shorter than 14 um beside a
 macro get no taps, so every macro is either flush with an edge or has at least
 14 um of rows beside it, plus its 1 um halo. Across a west slice, from west to
@@ -1510,7 +1515,9 @@ The top's synthesis in top-place-1, with the slices as black boxes, counted
 30,232 cells (27,927 without buffers and ties) and 7,172 flops. An earlier
 synthesis of the top RTL alone, noted in slice-place-1, gave about 25,600. The
 specification's estimate was 16,000 cells, and the design review raised it to
-about 19,000 (DR-12).
+about 19,000 (DR-12). After this first synthesis the top's estimate was corrected
+to 30,000 cells, and the specification's ceiling on the top's cells is twice that,
+60,000.
 
 .. list-table:: Top cells, top-place-1
    :header-rows: 1

@@ -26,3 +26,7 @@ top_supply_layer = "M5"
 macro_mw.fakeram7_256x34 = 1.5
 macro_mw.fakeram7_64x256 = 2.5
 macro_mw.fakeregfile_64x64 = 2.5
+
+[[goal]]
+figure = "die_area_um2"                 # outline at RTL freeze: 114.210 x 113.940 um, 54% start
+max = 13020

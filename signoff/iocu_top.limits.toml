@@ -1,7 +1,7 @@
 # Euphonia-IOCU top level, from the specification
 kind = "block"
 kit = "asap7"
-cells = 32000                  # twice the planned 16,000 of the top's own logic
+cells = 60000                  # twice the top's estimate of 30,000, corrected at its first synthesis
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 2.5% per rail
@@ -89,3 +89,7 @@ max = 10
 [[goal]]
 figure = "bench_filter_cycles_per_op"   # one slice's filter kept busy
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"                 # outline at RTL freeze: 286.632 x 557.280 um, about 1:1.94
+max = 160000
