@@ -202,11 +202,14 @@ if {![llength $leaves]} {
 }
 
 # SRAMs on the register tree
-# Each SRAM gets a BUFx12f beside its clock pins, driven from the same net as the
-# nearest ungated leaf buffer, so the SRAM takes its clock at the flops' level. A
-# smaller buffer was about 30 ps slower than the leaves into the 25 fF clock pin.
-# The metadata RAM has a read and a write clock pin, on which a BUFx12f gave 63 ps of
-# slew at sign-off, so it gets a BUFx16f.
+# Each SRAM gets a buffer of its own, driven from the net two buffers above the
+# nearest ungated leaf, so the SRAM takes its clock ahead of the flops, and delay
+# buffers then set its lead (see balance_sram_clocks). From the net one buffer up,
+# the SRAM's own buffer left it as late as the flops. That net is the root of the
+# register tree, whose driver stands in the middle of the slice, so the buffer goes
+# halfway between the driver and the SRAM's pins, which split the wire: beside the
+# pins it read 120 ps of slew at its input on the global route. It is a BUFx16f, and
+# a BUFx24 for the metadata RAM's read and write clock pins.
 set by_macro {}
 foreach iterm $sram_clock_pins {
     dict lappend by_macro [[$iterm getInst] getName] $iterm
@@ -234,19 +237,29 @@ dict for {macro_name iterms} $by_macro {
         }
     }
 
-    set size [expr {[llength $iterms] > 1 ? "BUFx16f" : "BUFx12f"}]
+    set source [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < 2} {incr level} {
+        set parent [$source getFirstOutput]
+        if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} break
+        set source [[[$parent getInst] findITerm A] getNet]
+    }
+    lassign [[$source getFirstOutput] getAvgXY] found source_x source_y
+    set size [expr {[llength $iterms] > 1 ? "BUFx24" : "BUFx16f"}]
     set master [odb::dbDatabase_findMaster [ord::get_db] [kit::cell $size $clock_vt]]
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
-    $buffer setLocation $buffer_x $pin_y
+    $buffer setLocation [expr {($source_x + $buffer_x) / 2}] [expr {($source_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $source
     set sram_net [odb::dbNet_create $block clknet_sram_$index]
     $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
     foreach iterm $iterms {
         $iterm connect $sram_net
     }
-    puts [format "clock: %s hung beside leaf %s, %.1f um away" $macro_name \
-        [$nearest getName] [flow::microns $best_distance]]
+    puts [format "clock: %s hung above leaf %s, %.1f um away, on %s" $macro_name \
+        [$nearest getName] [flow::microns $best_distance] [$source getName]]
     incr index
 }
+
+estimate_parasitics -placement
+balance_sram_clocks 20.0 20.0 4 {estimate_parasitics -placement} clock

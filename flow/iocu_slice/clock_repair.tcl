@@ -281,3 +281,113 @@ proc clock_cells {} {
 proc clock_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+
+# SRAM clock pins, by the buffer that drives each SRAM
+proc sram_clock_groups {} {
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_sram_* [$inst getName]]} continue
+        set pins {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                lappend pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            }
+        }
+        dict set groups [pin_name [$inst findITerm A]] $pins
+    }
+    return $groups
+}
+
+# SRAM latency
+# An SRAM needs 50 ps of hold at every corner. Clocked with the registers that
+# launch its inputs, the post data RAM took two hold buffers (304 ps at the slow
+# corner) on its write data, which then missed setup by 8.4 ps. Each SRAM is
+# therefore clocked a lead ahead of the earliest of its launching registers, by
+# delay buffers in front of its own buffer, which the tree stage hangs one level
+# above the register leaves. With a lead of 20 ps at the slow corner (about 12 ps
+# at the fast one), a launch through one gate meets hold with at most one small
+# delay cell, and the setup paths into the SRAMs give up no more than that.
+proc sram_launch_registers {groups} {
+    set launch {}
+    dict for {pad pins} $groups {
+        set macros [lsort -unique [lmap pin $pins {regsub {/[^/]+$} $pin {}}]]
+        set inputs [get_pins -of_objects [get_cells $macros] -filter "direction == input"]
+        set clocks {}
+        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+            set name [get_full_name $start]
+            if {[regsub {/[^/]+$} $name {/CLK} clock]} {
+                lappend clocks $clock
+            }
+        }
+        dict set launch $pad [lsort -unique $clocks]
+    }
+    return $launch
+}
+
+proc balance_sram_clocks {lead step rounds refresh label} {
+    global clock_vt
+    set delay_cell [kit::cell BUFx2 $clock_vt]
+    set groups [sram_clock_groups]
+    set launch [sram_launch_registers $groups]
+    set inserted [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkdelay*]]
+    for {set round 0} {$round <= $rounds} {incr round} {
+        set arrivals {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+            dict set arrivals [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
+        }
+        set added 0
+        set moved 0
+        set removed {}
+        set lines {}
+        dict for {name pins} $groups {
+            set registers [lmap pin [dict get $launch $name] {if {![dict exists $arrivals $pin]} continue; dict get $arrivals $pin}]
+            if {![llength $registers]} {
+                error "$label: no launching register found for the SRAM behind [join $name /]"
+            }
+            set earliest [tcl::mathfunc::min {*}$registers]
+            # The write clock of the two-port RAM has no clock-to-output arc in its
+            # view, so the SRAM's latency is taken at the clock pins that have one.
+            set measured [lmap pin $pins {if {![dict exists $arrivals $pin]} continue; dict get $arrivals $pin}]
+            if {![llength $measured]} {
+                error "$label: no clock latency found at [join $pins {, }]"
+            }
+            set latency [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+            set aim [expr {$earliest - $lead}]
+            lappend lines [format "%s %.1f ps, aim %.1f ps" [lindex $name 0] $latency $aim]
+            set count [expr {$round < $rounds ? int(round(($aim - $latency) / $step)) : 0}]
+            set pad [named_pin $name]
+            set inst [$pad getInst]
+            lassign [$inst getLocation] x y
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $delay_cell \
+                    -load_pins [get_pins [$inst getName]/[[$pad getMTerm] getName]] \
+                    -location [list [flow::microns $x] [flow::microns $y]] \
+                    -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
+                incr inserted
+                incr added
+            }
+            if {$count < 0} {
+                set chain [delay_chain $pad]
+                if {[llength $chain]} {
+                    lappend removed {*}[lrange $chain 0 [expr {-$count - 1}]]
+                } else {
+                    # Without delay buffers to take out, the SRAM's buffer moves up one
+                    # level of the tree.
+                    set source [$pad getNet]
+                    set parent [$source getFirstOutput]
+                    if {$parent ne "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+                        $pad disconnect
+                        $pad connect [[[$parent getInst] findITerm A] getNet]
+                        incr moved
+                    }
+                }
+            }
+        }
+        if {[llength $removed]} {
+            remove_buffers {*}$removed
+        }
+        puts "$label: SRAM round $round, [join $lines {; }], $added delay buffers added, [llength $removed] taken out, $moved moved up"
+        if {!$added && !$moved && ![llength $removed]} break
+        uplevel #0 $refresh
+    }
+}

@@ -31,6 +31,7 @@ source [file join $kit::root flow $design clock_repair.tcl]
 set clock_vt [lindex $vt_list 0]
 repair_clock_slew [far_clock_loads 50.0] eco
 balance_clock_groups [slice_clock_groups] mean 20.0 3 {} eco
+balance_sram_clocks 20.0 20.0 2 {} eco
 lappend slack_lines [port_register_spread "eco balanced"]
 
 # Delay cells on setup paths
