@@ -32,7 +32,7 @@ endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all platform synth-slice floorplan-slice place-slice views-placed-slice check-test-slice image-slice check-floorplan model ci signoff clean-slice
+.PHONY: all platform synth-slice floorplan-slice place-slice views-placed-slice check-test-slice image-slice check-floorplan gate-enables-slice gate-enables-test model ci signoff clean-slice
 
 all: place-slice
 
@@ -91,6 +91,13 @@ check-floorplan: $(BUILD)/iocu_slice/3_place.odb
 	BLOCK=iocu_slice DATABASE=tests/cases/floorplan_pin_west.def EXPECT_FAIL="pins/edge pins/order" \
 		$(OPENROAD) scripts/check_floorplan.tcl
 
+# Every clock gate enable of the slice starts at its own registers, at most five cells
+# back, and the bad case must fail
+gate-enables-slice: $(BUILD)/iocu_slice/1_synth.v scripts/gate_enables.py
+	python3 scripts/gate_enables.py $< --no-inputs --max-depth 5
+
+gate-enables-test: scripts/gate_enables.py tests/cases/gate_enables_bad.v
+	! python3 scripts/gate_enables.py tests/cases/gate_enables_bad.v --no-inputs --max-depth 5
 
 # Protocol models, outside CI
 model:

@@ -146,8 +146,10 @@ module iocu_slice_filter #(
       op_valid <= start;
   end
 
+  // The fields load in every idle cycle and are read only with op_valid, so the
+  // start decision reaches their D pins and no clock gate.
   always @(posedge clk_core) begin
-    if (start) begin
+    if (can_start) begin
       op_write <= start_write;
       op_evict <= start_notice & ncand_evict;
       op_core <= ncand_core;
@@ -245,9 +247,7 @@ module iocu_slice_filter #(
     if (!rst_core_n) begin
       sweep_active <= 1'b0;
       sweep_done <= 1'b0;
-      sweep_set <= 8'd0;
     end else if (sweep_active) begin
-      sweep_set <= sweep_set + 8'd1;
       if (sweep_set == 8'hff) begin
         sweep_active <= 1'b0;
         sweep_done <= 1'b1;
@@ -255,6 +255,14 @@ module iocu_slice_filter #(
     end else if (!sweep_done) begin
       sweep_active <= 1'b1;
     end
+  end
+
+  // Zero outside the sweep, so the counter needs no enable and the reset pin no clock gate
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      sweep_set <= 8'd0;
+    else
+      sweep_set <= sweep_active ? sweep_set + 8'd1 : 8'd0;
   end
 
   // Parity errors
@@ -265,14 +273,11 @@ module iocu_slice_filter #(
       err_parity <= op_valid & poison;
   end
 
+  // Set and way count only with err_parity. They load in every cycle, so the
+  // parity trees reach no clock gate.
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      err_set <= 8'd0;
-      err_way <= 2'd0;
-    end else if (op_valid & poison) begin
-      err_set <= op_addr[7:0];
-      err_way <= poison_way;
-    end
+    err_set <= op_addr[7:0];
+    err_way <= poison_way;
   end
 
   // Notice done, one edge after the write-back
@@ -324,10 +329,11 @@ module iocu_slice_filter #(
     end else begin
       if (alloc_write)
         order_tail <= next_index(order_tail);
-      if (snd_valid) begin
+      if (snd_valid)
         order_send <= order_second;
-        order_second <= next_index(order_second);
-      end
+      // Rebuilt from order_send when idle, so that only the five bits of order_send
+      // keep snd_valid as an enable, too few for a clock gate
+      order_second <= next_index(snd_valid ? order_second : order_send);
       if (bd_valid)
         order_free <= next_index(order_free);
       if (alloc_write & ~snd_valid)
@@ -399,10 +405,12 @@ module iocu_slice_filter #(
         end
       end
 
+      // No enable, because the acknowledgment clears come from deep in the
+      // invalidate unit and would otherwise end on a clock gate
       always @(posedge clk_core) begin
         if (reserved_here)
           pending <= alloc_pending;
-        else if (|clear)
+        else
           pending <= pending_left;
       end
 
@@ -412,6 +420,27 @@ module iocu_slice_filter #(
       end
     end
   endgenerate
+
+  // Notice pin register
+  // The table takes a notice one edge after the pins, so that nt_valid and nt_core
+  // reach no clock gate. The fields load in every cycle and count only with notice_valid.
+  reg        notice_valid;
+  reg [2:0]  notice_core;
+  reg        notice_evict;
+  reg [30:0] notice_addr;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      notice_valid <= 1'b0;
+    else
+      notice_valid <= nt_valid;
+  end
+
+  always @(posedge clk_core) begin
+    notice_core <= nt_core;
+    notice_evict <= nt_evict;
+    notice_addr <= nt_addr;
+  end
 
   // Notice table, one entry for each core
   reg  [2:0] rr_pointer;
@@ -431,7 +460,7 @@ module iocu_slice_filter #(
       reg [30:0]          addr;
       reg [AMT_DEPTH-1:0] wait_mask;
 
-      wire capture = nt_valid & (nt_core == c);
+      wire capture = notice_valid & (notice_core == c);
       wire applied = op_valid & ~op_write & (op_core == c);
       wire park = park_now & (ncand_core == c);
       wire load = ncand_load & (pick_core == c);
@@ -466,26 +495,28 @@ module iocu_slice_filter #(
 
       always @(posedge clk_core) begin
         if (capture) begin
-          evict <= nt_evict;
-          addr <= nt_addr;
+          evict <= notice_evict;
+          addr <= notice_addr;
         end
       end
 
-      // The candidate's own mask is empty until it parks, so its new mask is chosen by the
-      // registered candidate core, and the late park decision only enables the register.
-      wire candidate = ncand_valid & (ncand_core == c);
-      wire [AMT_DEPTH-1:0] wait_next = (candidate ? park_mask : wait_mask) & ~free_vector;
+      // The mask has no enable, because the frees come from deep in the AMT and
+      // the invalidate unit. A notice parks only while it is the candidate, and
+      // a candidate's own mask is empty, so parking can OR its mask in.
+      wire [AMT_DEPTH-1:0] wait_next = (wait_mask | ({AMT_DEPTH{park}} & park_mask)) & ~free_vector;
 
       always @(posedge clk_core) begin
         if (capture)
           wait_mask <= {AMT_DEPTH{1'b0}};
-        else if (park | (|(wait_mask & free_vector)))
+        else
           wait_mask <= wait_next;
       end
 
       always @(posedge clk_core) begin
         if (rst_core_n && checks_live && capture)
           assert (!valid);
+        if (rst_core_n && checks_live && park)
+          assert (wait_mask == {AMT_DEPTH{1'b0}});
       end
     end
   endgenerate
@@ -514,16 +545,16 @@ module iocu_slice_filter #(
     end
   end
 
+  // Written as gates, so that the late load decision reaches the D pins and no clock gate
+  wire [35:0] ncand_picked = {pick_core, tab_evict[pick_core], tab_addr_flat[31*pick_core +: 31], tab_parked[pick_core]};
+  wire [35:0] ncand_held = {ncand_core, ncand_evict, ncand_addr, ncand_proceed};
+
   always @(posedge clk_core) begin
-    if (ncand_load) begin
-      ncand_core <= pick_core;
-      ncand_evict <= tab_evict[pick_core];
-      ncand_addr <= tab_addr_flat[31*pick_core +: 31];
-      ncand_proceed <= tab_parked[pick_core];
-    end
+    {ncand_core, ncand_evict, ncand_addr, ncand_proceed} <=
+      (ncand_picked & {36{ncand_load}}) | (ncand_held & {36{~ncand_load}});
   end
 
-  assign work = ~sweep_done | (|tab_valid) | nt_valid | ncand_valid | op_valid | ntd_stage | request_valid;
+  assign work = ~sweep_done | (|tab_valid) | nt_valid | notice_valid | ncand_valid | op_valid | ntd_stage | request_valid;
 
   // Checks
   always @(posedge clk_core) begin
@@ -531,6 +562,8 @@ module iocu_slice_filter #(
       assert (free_any | (start_notice & ncand_evict));
     if (rst_core_n && checks_live && snd_valid)
       assert (unsent_looked != 0);
+    if (rst_core_n && checks_live)
+      assert (order_second == next_index(order_send));
   end
 
 endmodule

@@ -29,12 +29,12 @@ module iocu_slice_ingress (
       beat_valid <= ig_valid;
   end
 
+  // The data load in every cycle and count only with beat_valid, so ig_valid
+  // reaches no clock gate
   always @(posedge clk_core) begin
-    if (ig_valid) begin
-      beat_data <= ig_data;
-      beat_strb <= ig_strb;
-      beat_info <= ig_last ? {24'd0, ig_attr} : ig_addr;
-    end
+    beat_data <= ig_data;
+    beat_strb <= ig_strb;
+    beat_info <= ig_last ? {24'd0, ig_attr} : ig_addr;
   end
 
   // Addresses of lines not yet looked up, by post slot
@@ -49,10 +49,10 @@ module iocu_slice_ingress (
   wire        more_waiting = line_valid & (arrive_slot != next_slot);
   wire [30:0] next_addr = line_file[next_slot];
 
-  always @(posedge clk_core) begin
-    if (arrival)
-      line_file[arrive_slot] <= ig_addr;
-  end
+  // The slot at arrive_slot is written in every cycle, so the ig_ pins reach no
+  // clock gate. It holds no waiting line, and only an arrival moves past it.
+  always @(posedge clk_core)
+    line_file[arrive_slot] <= ig_addr;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -78,13 +78,14 @@ module iocu_slice_ingress (
       line_valid <= from_file | from_port;
   end
 
-  // The start decision only enables the register, and the data does not wait for it
+  // The data does not wait for the start decision. The select is written as gates,
+  // so that the decision reaches the D pins and no clock gate.
   wire [30:0] following = more_waiting ? next_addr : ig_addr;
+  wire        line_load = line_start | ~line_valid;
+  wire [30:0] line_next = line_valid ? following : ig_addr;
 
-  always @(posedge clk_core) begin
-    if (line_start | ~line_valid)
-      line_addr <= line_valid ? following : ig_addr;
-  end
+  always @(posedge clk_core)
+    line_addr <= (line_next & {31{line_load}}) | (line_addr & {31{~line_load}});
 
   assign work = ig_valid | line_valid;
 

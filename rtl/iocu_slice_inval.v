@@ -78,12 +78,13 @@ module iocu_slice_inval #(
   end
 
   // Request to the core port
+  // No enable, so irt_accept reaches no clock gate
   always @(posedge clk_core) begin
     if (!rst_core_n)
       ir_mask <= 8'd0;
     else if (load)
       ir_mask <= load_mask;
-    else if (|(ir_mask & irt_accept))
+    else
       ir_mask <= mask_left;
   end
 
@@ -103,11 +104,10 @@ module iocu_slice_inval #(
       push_index <= load_index;
   end
 
+  // Address and kind count only with ir_mask, and take no reset, which keeps the
+  // reset pin off their clock gate
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      ir_addr <= 31'd0;
-      ir_kind <= 2'd0;
-    end else if (load) begin
+    if (load) begin
       ir_addr <= amt_addr_flat[31*load_index +: 31];
       ir_kind <= head_entry[INDEX_WIDTH+1:INDEX_WIDTH];
     end

@@ -56,8 +56,11 @@ module iocu_slice_post (
   wire [5:0] read_addr = second_due ? {second_slot, 1'b1} : {send_line[4:0], 1'b0};
   wire [5:0] port_addr = read_now ? read_addr : write_beat[5:0];
 
+  // Every beat is written at the tail, so snd_valid reaches no clock gate. A beat
+  // that is not pushed finds the queue empty, and a full queue pops its head to
+  // the RAM at the edge that writes the tail.
   always @(posedge clk_core) begin
-    if (push)
+    if (beat_valid)
       queue_slot[queue_tail[1:0]] <= beat_word;
   end
 
@@ -106,8 +109,7 @@ module iocu_slice_post (
       pc_credit <= 1'b0;
     end else begin
       second_due <= snd_valid;
-      if (snd_valid)
-        send_line <= send_line + 6'd1;
+      send_line <= send_line + {5'd0, snd_valid};
       if (write_now)
         write_beat <= write_beat + 7'd1;
       read_done <= read_now;

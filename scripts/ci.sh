@@ -44,6 +44,7 @@ step slice_function verdict "$out/slice_function.txt" \
 
 # Slice flow through global placement
 step slice_place make place-slice THREADS=8
+step slice_gate_enables make gate-enables-slice gate-enables-test
 
 # Constraints and taps before routing
 step slice_early verdict "$out/slice_early.txt" \
