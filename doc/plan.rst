@@ -254,7 +254,18 @@ cycle and stalls the filter pipeline, which is why it is done in the cycle
 before the read.
 
 The notice table has one entry for each core, since each core has one notice
-outstanding, so ``nt_`` needs no back-pressure. The notice candidate is
+outstanding, so ``nt_`` needs no back-pressure. The ``nt_`` pins pass a
+register of their own (``notice_valid`` and the fields beside it), and the
+table takes the notice one edge later, so that no pin reaches a clock gate
+enable (section Clock gates inside the slice). The extra edge is the same as
+a core port that routes the notice a cycle later. Until it is applied, a
+notice has no effect and has not completed. The interface document leaves
+the order of a notice and an inbound write to the same line free (section
+Requests that meet), a core reads the line only after its notice has
+completed and answers at once an invalidate that comes before that (core
+rules 1 and 3), and the pipeline model takes a notice into the table at any
+edge and counts its timing from cycle A. A later capture therefore gives only
+orders that are already allowed. The notice candidate is
 compared with the AMT in every cycle, but it parks only in a cycle in which the
 filter is idle and an operation could start (``can_start``). If its line then
 matches an AMT entry, the notice goes back to the table as parked, with the
@@ -383,6 +394,51 @@ edge that registers it, and its own ``busy`` term keeps the clock running for
 the next edge, at which it acts. A slice that waits only for ``snd_valid``,
 ``ack_valid`` or ``bd_valid`` can sleep, because those inputs wake it
 themselves.
+
+Clock gates inside the slice
+----------------------------
+
+Synthesis turns every group of 8 or more flops that share an enable into an
+ICGx1 clock gate. The gate takes its clock ahead of its flops, so a path that
+ends on its enable has less than a cycle. In the slice every enable therefore
+starts at the slice's own registers and passes at most five cells, and no
+slice pin reaches one. ``make gate-enables-slice`` checks this on the
+synthesized netlist, and ``make gate-enables-test`` shows that a netlist with
+a pin and a six-cell path on two enables fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Registers
+     - How the enable is kept short
+   * - Notice pin register
+     - Loaded in every cycle, and the notice table takes its notice from it
+   * - Beat register, line address file
+     - Loaded in every cycle. The file writes its slot at ``arrive_slot``,
+       which holds no waiting line until an arrival moves past it.
+   * - Beat queue slots
+     - Every beat in the beat register is written at the tail, pushed or not.
+       A beat that is not pushed finds the queue empty, and a full queue
+       writes its head to the RAM at the edge that writes the tail.
+   * - Wait masks, AMT pending masks, ``ir_mask``, sweep counter
+     - No enable. The frees and clears come from deep in the AMT and the
+       invalidate unit.
+   * - Operation fields, ``err_set``, ``err_way``
+     - Loaded in every idle cycle or every cycle, and read only with
+       ``op_valid`` or ``err_parity``
+   * - Write and notice candidates
+     - The hold select is written as gates, so the start decision reaches the
+       D pins only
+   * - ``order_second``, ``send_line``
+     - Rebuilt from ``order_send`` and counted with an adder, which leaves the
+       five bits of ``order_send`` under ``snd_valid``, too few for a gate
+   * - ``ir_addr``, ``ir_kind``
+     - No reset, since they count only while ``ir_mask`` is not 0
+
+A parking notice ORs its mask into its own, which is empty while the notice is
+the candidate, and ``order_second`` is always the index after ``order_send``.
+Assertions check both.
 
 Reset sweep
 -----------
@@ -752,7 +808,8 @@ Slice ports
    * - ``ir_addr``
      - out
      - 31
-     - Address bits [39:9] of the invalidate
+     - Address bits [39:9] of the invalidate, meaningful only while
+       ``ir_mask`` is not 0
    * - ``ir_kind``
      - out
      - 2
@@ -781,11 +838,11 @@ Slice ports
    * - ``err_set``
      - out
      - 8
-     - Its set
+     - Its set, meaningful only with ``err_parity``
    * - ``err_way``
      - out
      - 2
-     - Its way
+     - Its way, meaningful only with ``err_parity``
 
 Every slice input except ``cfg_broadcast``, ``slice_id`` and the scan inputs
 comes straight from a register in the top, and every slice output straight
@@ -1158,11 +1215,11 @@ Results
      - Top
      - Slice
    * - Line coverage
-     - 100%, 774 of 774
-     - 100%, 383 of 383
+     - 100%, 772 of 772
+     - 100%, 381 of 381
    * - Branch coverage
-     - 100%, 441 of 441
-     - 100%, 254 of 254
+     - 100%, 434 of 434
+     - 100%, 247 of 247
    * - Mutants over all modules
      - 28 of 30 caught, 1 more proved equivalent and 1 set aside
      - 30 of 30 caught
@@ -1252,6 +1309,24 @@ and is listed below with it. Coverage runs in CI from the freeze on.
      - In the same run the stations had been merged into one register,
        ``u_reset/axi_rst_n_reg``, which drove the gate enables of four slices
        and missed by up to 60.7 ps.
+   * - Slice: every clock gate enable starts at the slice's own registers and
+       passes at most five cells (section Clock gates inside the slice).
+       Notices enter the table from a pin register, one edge after the
+       ``nt_`` pins. The other pin and deep terms left the enables as that
+       section lists, and ``ir_addr``, ``ir_kind``, ``err_set`` and
+       ``err_way`` lost their resets. Two assertions check the parking mask
+       and ``order_second``, and each was seen to fail once on a broken copy,
+       the first with parked notices compared again while they waited and the
+       second with ``order_second`` rebuilt from itself.
+     - Flat timing of the routed levels read -66.9 ps from
+       ``u_core/nt_core[2]_reg`` to ``u_slice0/clock_gate_30/ENA``, a notice
+       capture enable, and slice-gr-2 read -47.8 ps at the enables of gates
+       0, 1, 2, 19, 20, 25 and 97, the notices' wait masks, from
+       ``u_inval.core[5].slot[6][3]_reg`` through 13 levels. Of the 98 gates
+       of the synthesized slice, 58 had a pin in the enable's cone and 21
+       more were deeper than five cells, the deepest 15. Now there are 65
+       gates, none behind a pin, the deepest 5 cells, and 22,432 cells
+       against 22,809.
 
 Floorplan
 =========

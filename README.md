@@ -82,7 +82,9 @@ handoff-top` has not run). These weaknesses are known:
 - The RTL changes after release-2 have run to global route only: the top reads
   -17.2 ps there (top-gr-5), on the AXI W store's clock gates behind `axi_wready`
   and on notice inputs, and the slice reads -47.8 ps on clock gate enables inside
-  its invalidate unit (slice-gr-2). Neither has been routed.
+  its invalidate unit (slice-gr-2). Neither has been routed. The slice's gate
+  enables have since been moved off its pins and deep paths, at most five cells
+  from its own registers, and no global route has run on that RTL yet.
 - Flat, the routed levels of release-2 read -164.5 ps of setup on the ingress bus
   into slice 6 and -8.4 ps of hold at the slow corner; release-2 skipped its flat
   timing after the clock figures failed, and it was run by hand on that build
@@ -124,6 +126,7 @@ this repository. The protocol models need the Debian package `rumur`, which
 | `make scan-shift-slice`, `make xcheck-top`, `make scan-input-cone`, `make signoff-checks` | the own checks one at a time, with `sims-test` and `signoff-checks-test` for their bad inputs |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of a level into `build/` |
 | `make check-floorplan` | floorplan and scan targets on the placed slice, and two bad cases that must fail |
+| `make gate-enables-slice`, `make gate-enables-test` | the enable cone of every clock gate in the synthesized slice, and a bad case that must fail |
 | `make model` | the two Murphi models, outside CI |
 | `signoff run signoff/iocu_top.toml --only bench` | the testbench on the RTL |
 
