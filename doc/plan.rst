@@ -1326,7 +1326,10 @@ and is listed below with it. Coverage runs in CI from the freeze on.
        of the synthesized slice, 58 had a pin in the enable's cone and 21
        more were deeper than five cells, the deepest 15. Now there are 65
        gates, none behind a pin, the deepest 5 cells, and 22,432 cells
-       against 22,809.
+       against 22,809. At placement with ideal clocks the worst gate enable
+       has +327.9 ps, from ``u_filter.op_valid_reg``, where slice-gr-2's
+       placement had +34.4 ps on the wait masks, and the slice's worst setup
+       slack is +26.9 ps (+26.4 ps).
 
 Floorplan
 =========
