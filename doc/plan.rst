@@ -425,8 +425,9 @@ a pin and a six-cell path on two enables fails.
      - No enable. The frees and clears come from deep in the AMT and the
        invalidate unit.
    * - Operation fields, ``err_set``, ``err_way``
-     - Loaded in every idle cycle or every cycle, and read only with
-       ``op_valid`` or ``err_parity``
+     - The fields load in every idle cycle and are read only with
+       ``op_valid``. ``err_set`` and ``err_way`` load with every operation
+       (``op_valid``, a register) and are read only with ``err_parity``.
    * - Write and notice candidates
      - The hold select is written as gates, so the start decision reaches the
        D pins only
@@ -1216,16 +1217,16 @@ Results
      - Slice
    * - Line coverage
      - 100%, 772 of 772
-     - 100%, 381 of 381
+     - 100%, 382 of 382
    * - Branch coverage
      - 100%, 434 of 434
-     - 100%, 247 of 247
+     - 100%, 249 of 249
    * - Mutants over all modules
      - 28 of 30 caught, 1 more proved equivalent and 1 set aside
-     - 30 of 30 caught
+     - 29 of 30 caught
    * - Mutants in control logic
      - 19 of 20 caught
-     - 19 of 20 caught
+     - 18 of 20 caught
    * - Synthesized netlist
      - every run passes from all four starts
      - every run passes from all four starts
@@ -1252,7 +1253,16 @@ The top's survivors cannot be seen at any port:
   before a write, because ``busy`` covers a beat in the ingress register or
   the queue. Timing, not simulation, would see this fault.
 
-The slice's survivor drops ``ig_valid`` from the ingress unit's work term.
+The slice's survivors cannot be seen at any port either:
+
+* ``ig_valid`` dropped from the ingress unit's work term, below.
+* ``op_valid`` stuck at 1 in the load of ``err_set`` and ``err_way``, and
+  ``err_way[1]`` stuck at 0 in their hold. The two registers load with the
+  operation whose lookup sets ``err_parity`` at the same edge, and the ring node
+  reads them only in the cycle of that pulse, so what they hold at any other
+  time is never seen.
+
+The first of them drops ``ig_valid`` from the ingress unit's work term.
 ``busy`` then falls in the cycle after beat 0 arrives, and the lookup of a
 line whose beat 1 comes late waits for beat 1. A miss cannot leave before
 beat 1 anyway, so only the invalidates of a hit come later, which no limit of

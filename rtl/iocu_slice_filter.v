@@ -273,11 +273,13 @@ module iocu_slice_filter #(
       err_parity <= op_valid & poison;
   end
 
-  // Set and way count only with err_parity. They load in every cycle, so the
-  // parity trees reach no clock gate.
+  // Set and way count only with err_parity, so they load with every operation and
+  // the parity trees reach no clock gate.
   always @(posedge clk_core) begin
-    err_set <= op_addr[7:0];
-    err_way <= poison_way;
+    if (op_valid) begin
+      err_set <= op_addr[7:0];
+      err_way <= poison_way;
+    end
   end
 
   // Notice done, one edge after the write-back
