@@ -26,7 +26,7 @@ FLAT_TOP_NETLIST_FILE := $(FLAT)/iocu_top_$(FLAT_STAGE).v
 FLAT_TOP_SPEF_FILE := $(FLAT)/iocu_top_$(FLAT_STAGE).spef
 endif
 
-.PHONY: flat-timing flat-timing-all flat-timing-views flat-timing-test
+.PHONY: flat-timing flat-timing-all flat-timing-views flat-timing-test slice-input-arrival
 
 # Netlist and estimated parasitics of a placed level
 $(FLAT)/iocu_slice_%.v $(FLAT)/iocu_slice_%.spef: $(BUILD)/iocu_slice/%.odb $(LIBRARY) $(FLAT_SCRIPT) constraints/iocu_slice_func.sdc
@@ -53,6 +53,12 @@ $(FLAT)/$(FLAT_STAGE)_%/passed: $(FLAT_LEVELS) $(FLAT_SOURCES) constraints/iocu_
 flat-timing-views: $(FLAT_LEVELS)
 	$(call stage,iocu_top,flat_timing_$(FLAT_STAGE)_$(FLAT_MODE)_$(FLAT_CORNER)_views,FLAT_SLICE=liberty $(FLAT_RUN) FLAT_ALLOWANCE=$(FLAT_ALLOWANCE) $(FLAT_STA) $(FLAT_SCRIPT))
 	@cat $(FLAT)/$(FLAT_STAGE)_$(FLAT_MODE)_$(FLAT_CORNER)_views/summary.txt
+
+# Earliest arrival at every slice input against its copy's mean register arrival, for the
+# slice's hold budgets. It reads only the FLAT_* files, so a release build can be named there.
+slice-input-arrival:
+	$(call stage,iocu_top,slice_input_arrival_$(FLAT_STAGE)_$(FLAT_CORNER),$(FLAT_RUN) $(FLAT_STA) scripts/slice_input_arrival.tcl)
+	@cat $(FLAT)/$(FLAT_STAGE)_$(FLAT_MODE)_$(FLAT_CORNER)_inputs/$(FLAT_MODE).txt
 
 # Each bad input must fail with its own message.
 flat-timing-test: $(FLAT_LEVELS)
