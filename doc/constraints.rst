@@ -432,3 +432,112 @@ after routing have not been run.
 
 The floorplan check on the placed slice passes all 16 items (run slice-place-2 in
 the run records). Its open items on the top stand in ``signoff/pending``.
+
+The slice was run to its clock tree stage twice on two threads, once with the
+minimums of 0 and once with the measured budgets, and
+``scripts/slice_input_paths.tcl`` (``make slice-input-paths``) read each result at both corners with placement-estimated parasitics and its own
+SDC. The hold cells counted are those that repair added (``hold<N>``) on the chain
+of buffers and delay cells that starts at each input port, and their delay is the
+sum at the slow corner. Slack is the worst from the group's ports, setup at the
+slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 14 14 16 16 16
+
+   * - Group
+     - Pins
+     - Hold cells, 0 / budgets
+     - Their delay (ps)
+     - Setup, 0 / budgets
+     - Hold, 0 / budgets
+     - Budget
+   * - Ingress
+     - 328
+     - 555 / 616
+     - 47,073 / 51,989
+     - -3.0 / -27.0
+     - -0.2 / -18.7
+     - -30
+   * - Send
+     - 1
+     - 2 / 3
+     - 298 / 332
+     - +36.3 / +11.9
+     - +2.9 / -20.1
+     - -20
+   * - Notices
+     - 36
+     - 32 / 28
+     - 4,822 / 4,164
+     - +29.8 / +29.8
+     - +32.4 / +30.9
+     - 15
+   * - Answers
+     - 16
+     - 16 / 16
+     - 1,283 / 1,283
+     - +27.8 / +27.8
+     - +26.7 / +26.7
+     - 0
+   * - ``bd_valid``
+     - 1
+     - 1 / 1
+     - 74 / 74
+     - +121.9 / +121.9
+     - +38.3 / +43.3
+     - 5
+   * - Static
+     - 4
+     - 4 / 0
+     - 302 / 0
+     - +162.4 / +264.9
+     - +64.5 / +51.3
+     - 30
+   * - Reset
+     - 1
+     - 0 / 1
+     - 0 / 97
+     - +43.1 / +25.9
+     - +35.3 / +44.0
+     - -30
+   * - ``scan_in``
+     - 5
+     - 6 / 10
+     - 802 / 1,371
+     - +108.2 / +25.8
+     - +33.5 / +51.9
+     - -30
+   * - All inputs
+     - 392
+     - 616 / 675
+     - 54,654 / 59,309
+     -
+     -
+     -
+
+Over the whole slice the stage's log reads:
+
+.. code-block:: text
+
+   minimums of 0:
+   legalized      slow     setup WNS    -5.4 TNS     -13.9   hold WNS     7.8 TNS       0.0 ps
+   legalized      fast     setup WNS   156.9 TNS       0.0   hold WNS     2.6 TNS       0.0 ps
+   measured budgets:
+   legalized      slow     setup WNS   -24.5 TNS    -165.7   hold WNS     9.0 TNS       0.0 ps
+   legalized      fast     setup WNS   157.0 TNS       0.0   hold WNS   -17.6 TNS    -154.7 ps
+
+With the measured budgets the repair puts 59 more hold cells behind the inputs,
+6,594 in the slice against 6,521. The ingress paths lose 24 ps of setup, and
+repair stops with hold misses on the ingress and send inputs at the fast corner
+(``Unable to repair all hold checks within margin``), where more delay would
+cost setup. The notices and static inputs shed hold cells, but their paths were
+not the slice's worst. The measured budgets therefore do not help the ingress
+bus. Its northern slices lose setup because of the hold of the short wires to
+slices 0 and 1, and moving that hold into the top is the change that would let
+the ingress budget rise. The early sign-off run of the slice on the new
+placement passes lock, placement, exceptions, constrained and sdc (SIGNOFF
+PARTIAL, 5 passed). With the previous port entries of the sign-off
+configuration, the same SDC fails the sdc check on the notices, ``bd_valid`` and
+static minimums. Routing, the views and the top have not been run with the
+budgets.

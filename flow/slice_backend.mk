@@ -66,6 +66,12 @@ endef
 $(eval $(call slice_views,views_cts,4_cts))
 $(eval $(call slice_views,views,6_final))
 
+# Hold cells behind the input pins and the slack of the input paths at the tree
+.PHONY: slice-input-paths
+slice-input-paths: $(SLICE)/4_cts.odb scripts/slice_input_paths.tcl
+	$(call stage,iocu_slice,4_cts_inputs,$(OPENROAD) scripts/slice_input_paths.tcl)
+	@cat $(SLICE)/reports/4_cts_inputs.txt
+
 cts-slice: $(SLICE)/4_cts.odb
 global-route-slice: $(SLICE)/5_global_route.odb
 route-slice: $(SLICE)/5_route.odb
