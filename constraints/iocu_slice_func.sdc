@@ -39,20 +39,20 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # Port budgets, from the mean clock arrival at the slice's registers
-# The minimum input delays are the earliest arrivals that the top gave each group on
-# the routed levels of release-2, less 20 ps for a new route of the top. Several are
-# negative, because the top launches those groups before the slice's mean.
+# Every input changes no earlier than 40 ps after that mean, at every corner. The
+# top keeps this by delay on its short wires, so the slice puts no hold cells behind
+# its pins.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 # Ingress bus
 set ingress [get_ports {ig_valid ig_last ig_data[*] ig_strb[*] ig_addr[*] ig_attr[*]}]
 set_input_delay {*}$core -max 600 $ingress
-set_input_delay {*}$core -min -30 $ingress
+set_input_delay {*}$core -min 40 $ingress
 
 # Send command and head-ready
 set_input_delay {*}$core -max 450 [get_ports snd_valid]
-set_input_delay {*}$core -min -20 [get_ports snd_valid]
+set_input_delay {*}$core -min 40 [get_ports snd_valid]
 set_output_delay {*}$core -max 500 [get_ports rdy_head]
 set_output_delay {*}$core -min 0 [get_ports rdy_head]
 
@@ -64,7 +64,7 @@ set_output_delay {*}$core -min 0 $output_bus
 # Notices
 set notices [get_ports {nt_valid nt_core[*] nt_evict nt_addr[*]}]
 set_input_delay {*}$core -max 500 $notices
-set_input_delay {*}$core -min 15 $notices
+set_input_delay {*}$core -min 40 $notices
 set notice_done [get_ports {ntd_valid ntd_core[*]}]
 set_output_delay {*}$core -max 500 $notice_done
 set_output_delay {*}$core -min 0 $notice_done
@@ -75,25 +75,25 @@ set_output_delay {*}$core -max 550 $invalidates
 set_output_delay {*}$core -min 0 $invalidates
 set answers [get_ports {irt_accept[*] ack_valid[*]}]
 set_input_delay {*}$core -max 500 $answers
-set_input_delay {*}$core -min 0 $answers
+set_input_delay {*}$core -min 40 $answers
 
 # Write responses and post credits
 set_input_delay {*}$core -max 500 [get_ports bd_valid]
-set_input_delay {*}$core -min 5 [get_ports bd_valid]
+set_input_delay {*}$core -min 40 [get_ports bd_valid]
 set_output_delay {*}$core -max 500 [get_ports pc_credit]
 set_output_delay {*}$core -min 0 [get_ports pc_credit]
 
 # Configuration and errors
 set static [get_ports {cfg_broadcast slice_id[*]}]
 set_input_delay {*}$core -max 500 $static
-set_input_delay {*}$core -min 30 $static
+set_input_delay {*}$core -min 40 $static
 set errors [get_ports {err_parity err_set[*] err_way[*]}]
 set_output_delay {*}$core -max 500 $errors
 set_output_delay {*}$core -min 0 $errors
 
 # Reset, sweep and clock gate enable
 set_input_delay {*}$core -max 500 [get_ports rst_core_n]
-set_input_delay {*}$core -min -30 [get_ports rst_core_n]
+set_input_delay {*}$core -min 40 [get_ports rst_core_n]
 set_output_delay {*}$core -max 500 [get_ports sweep_done]
 set_output_delay {*}$core -min 0 [get_ports sweep_done]
 set_output_delay {*}$core -max 600 [get_ports busy]
@@ -102,7 +102,6 @@ set_output_delay {*}$core -min 0 [get_ports busy]
 # Scan
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$core -max 500 $scan_inputs
-set_input_delay {*}$core -min -5 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -min -30 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 40 $scan_inputs
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -40,18 +40,6 @@ set_timing_derate -late -cell_delay 1.10 $srams
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max 4000 $data_inputs
-
-# The top's registers launch the same inputs in shift mode, so the minimum delays are
-# those of functional mode.
-set_input_delay {*}$core -min -30 [get_ports {ig_valid ig_last ig_data[*] ig_strb[*] ig_addr[*] ig_attr[*]}]
-set_input_delay {*}$core -min -20 [get_ports snd_valid]
-set_input_delay {*}$core -min 15 [get_ports {nt_valid nt_core[*] nt_evict nt_addr[*]}]
-set_input_delay {*}$core -min 0 [get_ports {irt_accept[*] ack_valid[*]}]
-set_input_delay {*}$core -min 5 [get_ports bd_valid]
-set_input_delay {*}$core -min 30 [get_ports {cfg_broadcast slice_id[*]}]
-set_input_delay {*}$core -min -30 [get_ports rst_core_n]
-set_input_delay {*}$core -min -5 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -min -30 [get_ports {scan_in[*]}]
-
+set_input_delay {*}$core -min 40 $data_inputs
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -74,8 +74,8 @@ A port delay is the part of the period used outside the block, counted from
 the mean clock arrival at the block's own registers. Each file gets that
 reference from ``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``: before the
 tree it is the ideal clock edge, and after the tree it is the register whose
-latency is nearest the mean. Minimum output delays are 0, and the slice's minimum
-input delays are derived below. The top's other minimum delays are 0.
+latency is nearest the mean. Minimum output delays are 0, the slice's minimum
+input delays are 40 ps (below), and the top's other minimum delays are 0.
 
 The slice's budgets and their reasons are in the design plan, section Port
 budgets. In func mode the slice's scan ports are given 500 ps. In shift mode
@@ -128,31 +128,40 @@ chain 47 has its own lines.
 Slice input hold budgets
 ------------------------
 
-A slice input's minimum delay tells the slice's hold repair how early the top can
-change it. With a minimum of 0 the repair assumes that the top's data arrives
-exactly at the slice's mean register clock, and it places delay cells behind the
-pin until hold holds with that arrival. Those cells stay on the long paths too,
-so a minimum that is too low costs setup on the slices furthest from the
-launching register, and one that is too high leaves hold misses for the top's
-sign-off to find.
+Every slice input changes no earlier than 40 ps after the slice's mean register
+clock arrival, at every corner and in both modes. This minimum input delay is a
+contract that the top keeps, and the slice's hold repair counts on it, so the
+slice puts no delay cells behind its pins. A delay cell behind a slice pin is
+paid for in all eight copies, and on the routed levels it sits on the long paths
+too: in release-2, flat at the slow corner, ``u_slice6/beat_data[239]_reg`` took
+its data through 464 ps of hold cells (two HB4xp67 behind a slice pin that the
+top drove with 197 ps of slew), with minimums of 0.
 
-The earliest arrival at a slice pin is the fast corner clock-to-output of the
-launching register in the top, plus the shortest wire from it to the pin
-(repeaters included), less the skew between the top's tree at that register and
-the slice's mean register arrival. We measure it flat on the routed levels of
-release-2 at the fast corner, with every slice copy linked to the slice's
-netlist and SPEF. The run is ``make slice-input-arrival FLAT_STAGE=6_final
+The 40 ps come from the slice's own need. Its port registers sit within 35 ps of
+the mean (the sign-off skew bound at ports, 24 ps latest in slice-gr-2), and the
+hold check adds the 8 ps uncertainty and the flop's hold time, less the pin's
+input buffer. A data bit that reaches the D pin 40 ps after the mean meets hold
+at every port register without a delay cell.
+
+The top sees each slice input's hold need through the hold arcs of the slice's
+timing views, so its own hold repair adds delay where its wire to a slice is
+short, and the flat hold check at the fast corner proves the contract on the
+routed levels. The table gives the earliest arrival that the top gave each
+group on the routed levels of release-2 at the fast corner, which is where that
+delay is needed. It was measured flat with every slice copy linked to the
+slice's netlist and SPEF (``make slice-input-arrival FLAT_STAGE=6_final
 FLAT_CORNER=fast`` with ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``,
-``FLAT_SLICE_NETLIST`` and ``FLAT_SLICE_SPEF`` naming the release's files, and it
-takes about 4 minutes and 4.4 GB. For each input of each copy the script takes the earliest arrival at
-the cells that the pin drives inside the copy, since OpenSTA keeps no arrival at
-a hierarchical pin, and subtracts the mean clock arrival of that copy's
-registers (SRAMs left out, as in the slice's views). A slice is hardened once,
-so each group gets the minimum over the eight copies.
+``FLAT_SLICE_NETLIST`` and ``FLAT_SLICE_SPEF`` naming the release's files, about
+4 minutes and 4.4 GB). For each input of each copy the script takes the earliest
+arrival at the cells that the pin drives inside the copy, since OpenSTA keeps no
+arrival at a hierarchical pin, and subtracts the mean clock arrival of that
+copy's registers (SRAMs left out, as in the slice's views). The skew is taken at
+the launching register's early clock arrival, so it holds the 5% early derate of
+the whole of the top's tree (27 to 30 ps here).
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 25 9 9 9 10 8 8 9
+   :widths: 16 30 12 12 12 12
 
    * - Group
      - Launching register, copy
@@ -160,129 +169,73 @@ so each group gets the minimum over the eight copies.
      - Wire
      - Skew
      - Measured
-     - Margin
-     - Budget
-     - Before
    * - Ingress ``ig_*``
      - ``u_ingress/bus_data[148]_reg``, slice 0
      - 29.8
      - 21.1
      - -58.0
      - -7.1
-     - 20
-     - -30
-     - 0
    * - Send ``snd_valid``
      - ``u_merge/snd_valid[3]_reg``, slice 3
      - 29.6
      - 14.6
      - -41.2
      - 3.0
-     - 20
-     - -20
-     - 0
    * - Notices ``nt_*``
      - ``u_core/nt_core[23]_reg``, slice 7
      - 30.3
      - 24.4
      - -18.6
      - 36.1
-     - 20
-     - 15
-     - 0
    * - Answers ``irt_accept``, ``ack_valid``
      - ``u_core/ack_valid[57]_reg``, slice 7
      - 29.4
      - 29.1
      - -34.6
      - 24.0
-     - 20
-     - 0
-     - 0
    * - ``bd_valid``
      - ``u_axi/bd_valid[7]_reg``, slice 7
      - 28.3
      - 33.4
      - -34.7
      - 27.1
-     - 20
-     - 5
-     - 0
    * - Static ``cfg_broadcast``, ``slice_id``
      - ``u_ring/cfg_broadcast_reg``, slice 0
      - 38.9
      - 40.7
      - -28.5
      - 51.1
-     - 20
-     - 30
-     - 0
    * - Reset ``rst_core_n``
      - ``u_reset/axi_rst_n_reg``, slice 1
      - 24.3
      - 50.4 (0)
      - -29.6
      - 45.1 (-5.3)
-     - 20
-     - -30
-     - 0
    * - ``scan_en``, ``scan_mode``
      - port ``scan_en``, slice 1
-     -
+     - none
      - 54.3
      - -36.8
      - 17.4
-     - 20
-     - -5
-     - 0
    * - ``scan_in``
      - port ``scan_in[5]``, slice 1
-     -
+     - none
      - 27.8
      - -36.8
      - -9.0
-     - 20
-     - -30
-     - 0
 
-All figures are in ps. The budget is the measured figure less the margin,
-rounded down to 5 ps. The skew is taken at the launching register's early clock
-arrival, so it holds the 5% early derate of the whole of the top's tree (27 to
-30 ps here). The flat hold check gives back only the part of the tree that is
-common to both registers, 4.7 ps on the ingress path, so the figures are on the
-safe side by a few ps. A port's skew is the arrival of its input delay, which the
-top's SDC counts from its own mean register arrival. ``slice_id`` is tied to a
-constant in the top and has no arrival. The scan ports only switch with
-``scan_en`` and ``scan_mode`` free, which is how the flow's repair sees them.
+All figures are in ps. The worst is the ingress bus at slices 0 and 1, which
+sit beside the launching registers: there the top must add about 47 ps at the
+fast corner to reach 40 ps. ``slice_id`` is tied to a constant in the top and has
+no arrival. The reset stations were merged into one register in release-2, and
+the RTL now keeps one beside each slice.
 
-The margin of 20 ps covers the difference between these routed figures and a
-future route of the top. The top aims its registers at each slice's clock pin
-plus the mean arrival of the slice's views, so a new slice moves every skew by
-as much as its mean moves. Two routes of the slice with the same pins
-(slice-route-6 and slice-route-7) moved the mean by 23 ps at the slow corner,
-about 14 ps at the fast one. The rest is left for a new tree and new repeaters
-in the top.
-
-The reset stations were merged into one register in release-2, which sits
-50.4 ps of wire away from slice 1. The RTL now keeps one station beside each
-slice, so for reset we count no wire at all (-5.3 ps) before the margin.
-
-Note that most budgets are lower than the 0 used before. The top launches the
-ingress bus, the send command and the scan ports before the mean of the nearest
-slices (slices 0, 1 and 3), so the earliest arrival is at or before it. Only
-the notices, ``bd_valid`` and the static inputs may rise. The northern slices see
-the ingress bus up to 199 ps later than slice 0, but one hardened slice serves
-all eight, so a higher ingress budget would need hold cells in the top on the
-short wires to slices 0 and 1.
-
-Shift mode uses the same minimums, since the same top registers launch these
-inputs in both modes. The sign-off configuration of the slice holds each
-group's minimum in its ``[[timing.port]]`` entries, in both modes.
-
-The top's SDC sets no delay on the slice pins, because they are pins of its
-instances and not ports. The top sees each slice input's hold need through the
-slice's timing views (a ``hold_rising`` arc on each input), so its own hold
-repair keeps the top's side of the same budget.
+Minimums taken from these arrivals, less a 20 ps margin for a new route of the
+top, were tried first. They are negative for the ingress bus, the send command,
+the reset and the scan inputs, because the top launches those before the mean of
+the nearest slices, and the slice then put 59 more hold cells behind its pins
+and lost 24 ps of setup on the ingress paths at its clock tree stage (section
+What was run). Hold for the short wires belongs to the top, where it is paid once.
 
 Exceptions
 ==========
@@ -451,7 +404,7 @@ slow corner and hold at the fast one.
      - Their delay (ps)
      - Setup, 0 / budgets
      - Hold, 0 / budgets
-     - Budget
+     - Measured budget
    * - Ingress
      - 328
      - 555 / 616
@@ -539,5 +492,5 @@ the ingress budget rise. The early sign-off run of the slice on the new
 placement passes lock, placement, exceptions, constrained and sdc (SIGNOFF
 PARTIAL, 5 passed). With the previous port entries of the sign-off
 configuration, the same SDC fails the sdc check on the notices, ``bd_valid`` and
-static minimums. Routing, the views and the top have not been run with the
-budgets.
+static minimums. The contract of 40 ps replaced the measured budgets, and the
+next routed slice gives its figures.

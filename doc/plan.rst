@@ -806,8 +806,8 @@ Port budgets
 
 The slice constraints give each port the part of the 1,000 ps cycle that is
 used outside the slice, counted from the slice's mean clock arrival. Minimum
-output delays are 0, and the minimum input delays are measured on the routed
-levels in Constraints, section Slice input hold budgets.
+output delays are 0. Every input has a minimum of 40 ps, which the top keeps by
+delay on its short wires (Constraints, section Slice input hold budgets).
 
 .. list-table::
    :header-rows: 1

@@ -34,53 +34,27 @@ name = "shift"
 sdc = ["constraints/iocu_slice_shift.sdc"]
 
 # Port budgets at the slice boundary, against the mean clock arrival at the
-# slice's registers; the top's side of each path is the part of the cycle given.
-# The minimum of each input group is the top's earliest arrival on the routed
-# release-2 levels less a margin for a new route of the top, in both modes.
+# slice's registers; the top's side of each path is the part of the cycle given
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name = "ig_*"
 modes = ["func"]
-input_ns = [-0.03, 0.6]
+input_ns = [0.04, 0.6]
 
 [[timing.port]]
 name = "snd_valid"
 modes = ["func"]
-input_ns = [-0.02, 0.45]
+input_ns = [0.04, 0.45]
 
 [[timing.port]]
-name = ["nt_valid", "nt_core*", "nt_evict", "nt_addr*"]
+name = ["nt_valid", "nt_core*", "nt_evict", "nt_addr*", "irt_accept*", "ack_valid*", "bd_valid", "cfg_broadcast", "rst_core_n", "slice_id*"]
 modes = ["func"]
-input_ns = [0.015, 0.5]
-
-[[timing.port]]
-name = ["irt_accept*", "ack_valid*"]
-modes = ["func"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "bd_valid"
-modes = ["func"]
-input_ns = [0.005, 0.5]
-
-[[timing.port]]
-name = ["cfg_broadcast", "slice_id*"]
-modes = ["func"]
-input_ns = [0.03, 0.5]
-
-[[timing.port]]
-name = "rst_core_n"
-modes = ["func"]
-input_ns = [-0.03, 0.5]
-
-[[timing.port]]
-name = ["scan_en", "scan_mode"]
-modes = ["func"]
-input_ns = [-0.005, 0.5]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [-0.03, 0.5]
+input_ns = [0.04, 0.5]
 
 [[timing.port]]
 name = ["ob_*", "ir_*"]
@@ -98,44 +72,8 @@ modes = ["func"]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
-name = ["ig_*", "rst_core_n", "scan_in*"]
-modes = ["shift"]
-input_ns = [-0.03, 4.0]
-
-[[timing.port]]
-name = "snd_valid"
-modes = ["shift"]
-input_ns = [-0.02, 4.0]
-
-[[timing.port]]
-name = ["nt_valid", "nt_core*", "nt_evict", "nt_addr*"]
-modes = ["shift"]
-input_ns = [0.015, 4.0]
-
-[[timing.port]]
-name = "bd_valid"
-modes = ["shift"]
-input_ns = [0.005, 4.0]
-
-[[timing.port]]
-name = ["cfg_broadcast", "slice_id*"]
-modes = ["shift"]
-input_ns = [0.03, 4.0]
-
-[[timing.port]]
-name = ["scan_en", "scan_mode"]
-modes = ["shift"]
-input_ns = [-0.005, 4.0]
-
-[[timing.port]]
 name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.5]
+input_ns = [0.04, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
