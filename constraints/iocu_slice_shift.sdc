@@ -40,6 +40,6 @@ set_timing_derate -late -cell_delay 1.10 $srams
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max 4000 $data_inputs
-set_input_delay {*}$core -min 0 $data_inputs
+set_input_delay {*}$core -min 40 $data_inputs
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

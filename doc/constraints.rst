@@ -74,7 +74,8 @@ A port delay is the part of the period used outside the block, counted from
 the mean clock arrival at the block's own registers. Each file gets that
 reference from ``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``: before the
 tree it is the ideal clock edge, and after the tree it is the register whose
-latency is nearest the mean. Minimum delays are 0.
+latency is nearest the mean. Minimum output delays are 0, the slice's minimum
+input delays are 40 ps (below), and the top's other minimum delays are 0.
 
 The slice's budgets and their reasons are in the design plan, section Port
 budgets. In func mode the slice's scan ports are given 500 ps. In shift mode
@@ -123,6 +124,118 @@ In shift mode the ring ports and chain 47 stay on ``clk_ring`` and all others on
 ``clk_core``. Note that a port on one clock that is launched or captured on the
 other would fall under the crossing bound and lose its hold check, which is why
 chain 47 has its own lines.
+
+Slice input hold budgets
+------------------------
+
+Every slice input changes no earlier than 40 ps after the slice's mean register
+clock arrival, at every corner and in both modes. This minimum input delay is a
+contract that the top keeps, and the slice's hold repair counts on it, so the
+slice puts no delay cells behind its pins. A delay cell behind a slice pin is
+paid for in all eight copies, and on the routed levels it sits on the long paths
+too: in release-2, flat at the slow corner, ``u_slice6/beat_data[239]_reg`` took
+its data through 464 ps of hold cells (two HB4xp67 behind a slice pin that the
+top drove with 197 ps of slew), with minimums of 0.
+
+The 40 ps come from the slice's own need. Its port registers sit within 35 ps of
+the mean (the sign-off skew bound at ports, 24 ps latest in slice-gr-2), and the
+hold check adds the 8 ps uncertainty and the flop's hold time, less the pin's
+input buffer. A data bit that reaches the D pin 40 ps after the mean meets hold
+at every port register without a delay cell.
+
+The top sees each slice input's hold need through the hold arcs of the slice's
+timing views, so its own hold repair adds delay where its wire to a slice is
+short, and the flat hold check at the fast corner proves the contract on the
+routed levels. The table gives the earliest arrival that the top gave each
+group on the routed levels of release-2 at the fast corner, which is where that
+delay is needed. It was measured flat with every slice copy linked to the
+slice's netlist and SPEF (``make slice-input-arrival FLAT_STAGE=6_final
+FLAT_CORNER=fast`` with ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``,
+``FLAT_SLICE_NETLIST`` and ``FLAT_SLICE_SPEF`` naming the release's files, about
+4 minutes and 4.4 GB). For each input of each copy the script takes the earliest
+arrival at the cells that the pin drives inside the copy, since OpenSTA keeps no
+arrival at a hierarchical pin, and subtracts the mean clock arrival of that
+copy's registers (SRAMs left out, as in the slice's views). The skew is taken at
+the launching register's early clock arrival, so it holds the 5% early derate of
+the whole of the top's tree (27 to 30 ps here).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 12 12 12
+
+   * - Group
+     - Launching register, copy
+     - Clock to output
+     - Wire
+     - Skew
+     - Measured
+   * - Ingress ``ig_*``
+     - ``u_ingress/bus_data[148]_reg``, slice 0
+     - 29.8
+     - 21.1
+     - -58.0
+     - -7.1
+   * - Send ``snd_valid``
+     - ``u_merge/snd_valid[3]_reg``, slice 3
+     - 29.6
+     - 14.6
+     - -41.2
+     - 3.0
+   * - Notices ``nt_*``
+     - ``u_core/nt_core[23]_reg``, slice 7
+     - 30.3
+     - 24.4
+     - -18.6
+     - 36.1
+   * - Answers ``irt_accept``, ``ack_valid``
+     - ``u_core/ack_valid[57]_reg``, slice 7
+     - 29.4
+     - 29.1
+     - -34.6
+     - 24.0
+   * - ``bd_valid``
+     - ``u_axi/bd_valid[7]_reg``, slice 7
+     - 28.3
+     - 33.4
+     - -34.7
+     - 27.1
+   * - Static ``cfg_broadcast``, ``slice_id``
+     - ``u_ring/cfg_broadcast_reg``, slice 0
+     - 38.9
+     - 40.7
+     - -28.5
+     - 51.1
+   * - Reset ``rst_core_n``
+     - ``u_reset/axi_rst_n_reg``, slice 1
+     - 24.3
+     - 50.4 (0)
+     - -29.6
+     - 45.1 (-5.3)
+   * - ``scan_en``, ``scan_mode``
+     - port ``scan_en``, slice 1
+     - none
+     - 54.3
+     - -36.8
+     - 17.4
+   * - ``scan_in``
+     - port ``scan_in[5]``, slice 1
+     - none
+     - 27.8
+     - -36.8
+     - -9.0
+
+All figures are in ps. The worst is the ingress bus at slices 0 and 1, which
+sit beside the launching registers: there the top must add about 47 ps at the
+fast corner to reach 40 ps. ``slice_id`` is tied to a constant in the top and has
+no arrival. The reset stations were merged into one register in release-2, and
+the RTL now keeps one beside each slice.
+
+Minimums taken from these arrivals, less a 20 ps margin for a new route of the
+top, were tried first. They are negative for the ingress bus, the send command,
+the reset and the scan inputs, because the top launches those before the mean of
+the nearest slices, and the slice then put 59 more hold cells behind its pins
+and lost 24 ps of setup on the ingress paths at its clock tree stage (section
+What was run). Hold for the short wires belongs to the top, where it is paid once.
 
 Exceptions
 ==========
@@ -272,3 +385,112 @@ after routing have not been run.
 
 The floorplan check on the placed slice passes all 16 items (run slice-place-2 in
 the run records). Its open items on the top stand in ``signoff/pending``.
+
+The slice was run to its clock tree stage twice on two threads, once with the
+minimums of 0 and once with the measured budgets, and
+``scripts/slice_input_paths.tcl`` (``make slice-input-paths``) read each result at both corners with placement-estimated parasitics and its own
+SDC. The hold cells counted are those that repair added (``hold<N>``) on the chain
+of buffers and delay cells that starts at each input port, and their delay is the
+sum at the slow corner. Slack is the worst from the group's ports, setup at the
+slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 14 14 16 16 16
+
+   * - Group
+     - Pins
+     - Hold cells, 0 / budgets
+     - Their delay (ps)
+     - Setup, 0 / budgets
+     - Hold, 0 / budgets
+     - Measured budget
+   * - Ingress
+     - 328
+     - 555 / 616
+     - 47,073 / 51,989
+     - -3.0 / -27.0
+     - -0.2 / -18.7
+     - -30
+   * - Send
+     - 1
+     - 2 / 3
+     - 298 / 332
+     - +36.3 / +11.9
+     - +2.9 / -20.1
+     - -20
+   * - Notices
+     - 36
+     - 32 / 28
+     - 4,822 / 4,164
+     - +29.8 / +29.8
+     - +32.4 / +30.9
+     - 15
+   * - Answers
+     - 16
+     - 16 / 16
+     - 1,283 / 1,283
+     - +27.8 / +27.8
+     - +26.7 / +26.7
+     - 0
+   * - ``bd_valid``
+     - 1
+     - 1 / 1
+     - 74 / 74
+     - +121.9 / +121.9
+     - +38.3 / +43.3
+     - 5
+   * - Static
+     - 4
+     - 4 / 0
+     - 302 / 0
+     - +162.4 / +264.9
+     - +64.5 / +51.3
+     - 30
+   * - Reset
+     - 1
+     - 0 / 1
+     - 0 / 97
+     - +43.1 / +25.9
+     - +35.3 / +44.0
+     - -30
+   * - ``scan_in``
+     - 5
+     - 6 / 10
+     - 802 / 1,371
+     - +108.2 / +25.8
+     - +33.5 / +51.9
+     - -30
+   * - All inputs
+     - 392
+     - 616 / 675
+     - 54,654 / 59,309
+     -
+     -
+     -
+
+Over the whole slice the stage's log reads:
+
+.. code-block:: text
+
+   minimums of 0:
+   legalized      slow     setup WNS    -5.4 TNS     -13.9   hold WNS     7.8 TNS       0.0 ps
+   legalized      fast     setup WNS   156.9 TNS       0.0   hold WNS     2.6 TNS       0.0 ps
+   measured budgets:
+   legalized      slow     setup WNS   -24.5 TNS    -165.7   hold WNS     9.0 TNS       0.0 ps
+   legalized      fast     setup WNS   157.0 TNS       0.0   hold WNS   -17.6 TNS    -154.7 ps
+
+With the measured budgets the repair puts 59 more hold cells behind the inputs,
+6,594 in the slice against 6,521. The ingress paths lose 24 ps of setup, and
+repair stops with hold misses on the ingress and send inputs at the fast corner
+(``Unable to repair all hold checks within margin``), where more delay would
+cost setup. The notices and static inputs shed hold cells, but their paths were
+not the slice's worst. The measured budgets therefore do not help the ingress
+bus. Its northern slices lose setup because of the hold of the short wires to
+slices 0 and 1, and moving that hold into the top is the change that would let
+the ingress budget rise. The early sign-off run of the slice on the new
+placement passes lock, placement, exceptions, constrained and sdc (SIGNOFF
+PARTIAL, 5 passed). With the previous port entries of the sign-off
+configuration, the same SDC fails the sdc check on the notices, ``bd_valid`` and
+static minimums. The contract of 40 ps replaced the measured budgets, and the
+next routed slice gives its figures.

@@ -864,7 +864,8 @@ Port budgets
 
 The slice constraints give each port the part of the 1,000 ps cycle that is
 used outside the slice, counted from the slice's mean clock arrival. Minimum
-delays are 0.
+output delays are 0. Every input has a minimum of 40 ps, which the top keeps by
+delay on its short wires (Constraints, section Slice input hold budgets).
 
 .. list-table::
    :header-rows: 1

@@ -38,23 +38,23 @@ sdc = ["constraints/iocu_slice_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.04, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "ig_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.04, 0.6]
 
 [[timing.port]]
 name = "snd_valid"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.04, 0.45]
 
 [[timing.port]]
 name = ["nt_valid", "nt_core*", "nt_evict", "nt_addr*", "irt_accept*", "ack_valid*", "bd_valid", "cfg_broadcast", "rst_core_n", "slice_id*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.04, 0.5]
 
 [[timing.port]]
 name = ["ob_*", "ir_*"]
@@ -73,7 +73,7 @@ output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.5]
+input_ns = [0.04, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
