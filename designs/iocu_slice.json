@@ -37,6 +37,7 @@
       "rtl/iocu_merge.v",
       "rtl/iocu_reset.v",
       "rtl/iocu_ring_node.v",
+      "rtl/iocu_skid.v",
       "rtl/iocu_sync.v",
       "rtl/iocu_top.v",
       "model/iocu_ref.sv",

@@ -11,6 +11,7 @@
     "rtl/iocu_merge.v",
     "rtl/iocu_reset.v",
     "rtl/iocu_ring_node.v",
+    "rtl/iocu_skid.v",
     "rtl/iocu_slice.v",
     "rtl/iocu_slice_filter.v",
     "rtl/iocu_slice_ingress.v",

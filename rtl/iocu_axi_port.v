@@ -3,7 +3,7 @@
 // The eight slices drive zero when idle and their output buses are ORed. Every
 // slice answers a send with the same latency, and the port takes the edges of
 // beat 0 and beat 1 from the delayed send pulse, which leaves the late ob_ wires
-// only register data to feed. Each queue keeps its head in the output register,
+// only register data to feed. Each queue ends in an output stage of two registers,
 // and a beat that finds the queue empty goes straight there. The B queue holds the slice
 // number of every line whose AW was accepted, in order, and routes each response.
 module iocu_axi_port #(
@@ -27,7 +27,7 @@ module iocu_axi_port #(
   output wire [7:0]   bd_next,
   output reg          err_bresp,
 
-  output reg          axi_awvalid,
+  output              axi_awvalid,
   input               axi_awready,
   output      [39:0]  axi_awaddr,
   output      [7:0]   axi_awlen,
@@ -36,7 +36,7 @@ module iocu_axi_port #(
   output      [3:0]   axi_awcache,
   output      [2:0]   axi_awprot,
 
-  output reg          axi_wvalid,
+  output              axi_wvalid,
   input               axi_wready,
   output      [255:0] axi_wdata,
   output      [31:0]  axi_wstrb,
@@ -112,46 +112,52 @@ module iocu_axi_port #(
   end
 
   // W queue
+  // A beat is loaded into the output stage only while its skid is empty, and the
+  // store, its pop and the bypass follow from that registered flag. axi_wready then
+  // reaches the stage's flags and no clock gate.
   wire               w_push;
   wire [W_WIDTH-1:0] w_beat;
-  wire               w_head_free;
+  wire               w_room;
   wire               w_store_empty;
   wire               w_bypass;
+  wire               w_load;
   wire [W_WIDTH-1:0] w_store_head;
-  reg  [W_WIDTH-1:0] w_head;
+  wire [W_WIDTH-1:0] w_head;
+  wire               w_spare;
 
   assign w_push = beat0_due | beat1_due;
   assign w_beat = {merged_last, merged_strb, merged_data};
-  assign w_head_free = ~axi_wvalid | axi_wready;
-  assign w_bypass = w_push & w_head_free & w_store_empty;
+  assign w_room = ~w_spare;
+  assign w_bypass = w_push & w_room & w_store_empty;
+  assign w_load = w_room & (w_push | ~w_store_empty);
 
   iocu_fifo #(
     .WIDTH (W_WIDTH),
-    .DEPTH (7)
+    .DEPTH (6)
   ) u_w_store (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (w_push & ~w_bypass),
     .push_data (w_beat),
-    .pop       (w_head_free & ~w_store_empty),
+    .pop       (w_room & ~w_store_empty),
     .head      (w_store_head),
     .empty     (w_store_empty),
     .count     ()
   );
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      axi_wvalid <= 1'b0;
-    else if (!ports_open)
-      axi_wvalid <= 1'b0;
-    else if (w_head_free)
-      axi_wvalid <= w_push | ~w_store_empty;
-  end
-
-  always @(posedge clk) begin
-    if (w_head_free && (w_push || !w_store_empty))
-      w_head <= w_store_empty ? w_beat : w_store_head;
-  end
+  iocu_skid #(
+    .WIDTH (W_WIDTH)
+  ) u_w_out (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ports_open (ports_open),
+    .load       (w_load),
+    .load_data  (w_store_empty ? w_beat : w_store_head),
+    .out_valid  (axi_wvalid),
+    .out_ready  (axi_wready),
+    .out_data   (w_head),
+    .spare      (w_spare)
+  );
 
   assign axi_wdata = w_head[255:0];
   assign axi_wstrb = w_head[287:256];
@@ -161,11 +167,13 @@ module iocu_axi_port #(
   reg  [33:0]         line_address;
   wire                aw_push;
   wire [AW_WIDTH-1:0] aw_line;
-  wire                aw_head_free;
+  wire                aw_room;
   wire                aw_store_empty;
   wire                aw_bypass;
+  wire                aw_load;
   wire [AW_WIDTH-1:0] aw_store_head;
-  reg  [AW_WIDTH-1:0] aw_head;
+  wire [AW_WIDTH-1:0] aw_head;
+  wire                aw_spare;
 
   always @(posedge clk) begin
     if (beat0_due)
@@ -174,36 +182,37 @@ module iocu_axi_port #(
 
   assign aw_push = beat1_due;
   assign aw_line = {merged_info[6:0], line_address};
-  assign aw_head_free = ~axi_awvalid | axi_awready;
-  assign aw_bypass = aw_push & aw_head_free & aw_store_empty;
+  assign aw_room = ~aw_spare;
+  assign aw_bypass = aw_push & aw_room & aw_store_empty;
+  assign aw_load = aw_room & (aw_push | ~aw_store_empty);
 
   iocu_fifo #(
     .WIDTH (AW_WIDTH),
-    .DEPTH (3)
+    .DEPTH (2)
   ) u_aw_store (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (aw_push & ~aw_bypass),
     .push_data (aw_line),
-    .pop       (aw_head_free & ~aw_store_empty),
+    .pop       (aw_room & ~aw_store_empty),
     .head      (aw_store_head),
     .empty     (aw_store_empty),
     .count     ()
   );
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      axi_awvalid <= 1'b0;
-    else if (!ports_open)
-      axi_awvalid <= 1'b0;
-    else if (aw_head_free)
-      axi_awvalid <= aw_push | ~aw_store_empty;
-  end
-
-  always @(posedge clk) begin
-    if (aw_head_free && (aw_push || !aw_store_empty))
-      aw_head <= aw_store_empty ? aw_line : aw_store_head;
-  end
+  iocu_skid #(
+    .WIDTH (AW_WIDTH)
+  ) u_aw_out (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ports_open (ports_open),
+    .load       (aw_load),
+    .load_data  (aw_store_empty ? aw_line : aw_store_head),
+    .out_valid  (axi_awvalid),
+    .out_ready  (axi_awready),
+    .out_data   (aw_head),
+    .spare      (aw_spare)
+  );
 
   assign axi_awaddr = {aw_head[33:0], 6'd0};
   assign axi_awcache = aw_head[37:34];
@@ -212,23 +221,40 @@ module iocu_axi_port #(
   assign axi_awsize = 3'd5;
   assign axi_awburst = 2'd1;
 
+  // accepted transfers
+  // Both acceptances are registered before the credit count and the slice order,
+  // since the readies arrive 500 ps into the cycle. The slice of an accepted AW is
+  // taken from the port along with it.
+  reg       aw_taken;
+  reg       wlast_taken;
+  reg [2:0] aw_taken_slice;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aw_taken <= 1'b0;
+      wlast_taken <= 1'b0;
+    end else begin
+      aw_taken <= axi_awvalid & axi_awready;
+      wlast_taken <= axi_wvalid & axi_wready & axi_wlast;
+    end
+  end
+
+  always @(posedge clk) begin
+    aw_taken_slice <= aw_head[2:0];
+  end
+
   // line credit return
   // ahead counts AW acceptances less last-W acceptances. A line is done at the
   // second of its two acceptances.
-  wire       aw_accept;
-  wire       wlast_accept;
   reg  [3:0] ahead;
-
-  assign aw_accept = axi_awvalid & axi_awready;
-  assign wlast_accept = axi_wvalid & axi_wready & axi_wlast;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ahead <= 4'd0;
       line_done <= 1'b0;
     end else begin
-      ahead <= ahead + {3'd0, aw_accept} - {3'd0, wlast_accept};
-      line_done <= (aw_accept & wlast_accept) | (aw_accept & ahead[3]) | (wlast_accept & ~ahead[3] & (ahead != 4'd0));
+      ahead <= ahead + {3'd0, aw_taken} - {3'd0, wlast_taken};
+      line_done <= (aw_taken & wlast_taken) | (aw_taken & ahead[3]) | (wlast_taken & ~ahead[3] & (ahead != 4'd0));
     end
   end
 
@@ -236,21 +262,23 @@ module iocu_axi_port #(
   // A response is registered before it pops the slice order, since axi_bvalid
   // arrives 500 ps into the cycle. The slice's bd_valid then comes from
   // registers only, so its wake term can be registered at the clock gate.
+  // The response code is registered at the pin and judged one edge later.
   wire       b_accept;
   reg        b_taken;
-  reg        b_error;
+  reg  [1:0] b_response;
   wire [2:0] b_slice;
 
   assign b_accept = axi_bvalid & axi_bready;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       b_taken <= 1'b0;
-      b_error <= 1'b0;
-    end else begin
+    else
       b_taken <= b_accept;
-      b_error <= b_accept & (axi_bresp != 2'd0);
-    end
+  end
+
+  always @(posedge clk) begin
+    b_response <= axi_bresp;
   end
 
   iocu_fifo #(
@@ -259,8 +287,8 @@ module iocu_axi_port #(
   ) u_b_order (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (aw_accept),
-    .push_data (aw_head[2:0]),
+    .push      (aw_taken),
+    .push_data (aw_taken_slice),
     .pop       (b_taken),
     .head      (b_slice),
     .empty     (),
@@ -279,7 +307,7 @@ module iocu_axi_port #(
       err_bresp <= 1'b0;
     end else begin
       axi_bready <= ports_open;
-      err_bresp <= b_error;
+      err_bresp <= b_taken & (b_response != 2'd0);
     end
   end
 

@@ -1,8 +1,8 @@
 // Core port: notice routing, invalidate arbiters and acknowledgment routing
 //
-// Each core's notice is captured at its first valid cycle and sent to the slice
-// that owns its line, one notice per slice per cycle, with the cores taken in
-// round robin. cpu_nt_ready pulses when that slice reports the notice applied.
+// Each core's notice is captured from the pins and sent to the slice that owns its
+// line, one notice per slice per cycle, with the cores taken in round robin.
+// cpu_nt_ready pulses when that slice reports the notice applied.
 // Invalidate requests are registered in the north band, and each core's arbiter
 // picks among the slices that request it. A queue of slice numbers for each core
 // routes the acknowledgments back in issue order.
@@ -44,11 +44,14 @@ module iocu_core_port (
   wire [63:0] ack_valid_next;
 
   // notice capture, one register per core
+  reg  [7:0]  notice_seen;
   reg  [7:0]  notice_held;
   reg  [7:0]  notice_routed;
   reg  [33:0] notice_line [0:7];
   reg  [7:0]  notice_evict;
-  reg  [7:0]  notice_reserved;
+  reg  [4:0]  notice_reserved [0:7];
+  wire [7:0]  notice_bad;
+  wire [7:0]  notice_load;
   wire [7:0]  notice_capture;
   wire [7:0]  notice_granted;
   wire [7:0]  notice_done;
@@ -62,15 +65,27 @@ module iocu_core_port (
       wire [7:0]  done_by_slice;
 
       assign data = cpu_nt_data[40*c +: 40];
-      assign notice_capture[c] = ports_open & cpu_nt_valid[c] & ~notice_held[c] & ~notice_routed[c] & ~cpu_nt_ready[c];
+
+      // The notice registers load while the slot is free and the valid was high at
+      // the edge before, so their enable comes from registers and stays off when
+      // no notice is presented. The notice is held only if its valid is still
+      // high, because a core in reset drops it without a transfer.
+      always @(posedge clk) begin
+        notice_seen[c] <= cpu_nt_valid[c];
+      end
+
+      assign notice_load[c] = ports_open & notice_seen[c] & ~notice_held[c] & ~notice_routed[c] & ~cpu_nt_ready[c];
+      assign notice_capture[c] = notice_load[c] & cpu_nt_valid[c];
 
       always @(posedge clk) begin
-        if (notice_capture[c]) begin
+        if (notice_load[c]) begin
           notice_line[c] <= data[39:6];
           notice_evict[c] <= data[0];
-          notice_reserved[c] <= (data[5:1] != 5'd0);
+          notice_reserved[c] <= data[5:1];
         end
       end
+
+      assign notice_bad[c] = (notice_reserved[c] != 5'd0);
 
       for (s = 0; s < 8; s = s + 1) begin : gen_slice
         assign route_request[8*s + c] = notice_held[c] & (notice_line[c][2:0] == s);
@@ -96,12 +111,13 @@ module iocu_core_port (
   endgenerate
 
   // A nonzero reserved field is reported when the held notice is routed, not at
-  // its capture, to keep the late notice data out of the error logic.
+  // its capture, to keep the late notice data out of the error logic. The field
+  // is kept whole for the same reason.
   always @(posedge clk) begin
     if (!rst_n)
       err_notice <= 1'b0;
     else
-      err_notice <= ((notice_held & notice_granted & notice_reserved) != 8'd0);
+      err_notice <= ((notice_held & notice_granted & notice_bad) != 8'd0);
   end
 
   // notice routing, one arbiter per slice
@@ -182,8 +198,7 @@ module iocu_core_port (
   reg         ack_ready;
 
   // A staged request bit stays set for two cycles after its acceptance pulse. The
-  // slice just accepted is passed over in those cycles and while it sits in the
-  // output register.
+  // slice just accepted is passed over in those cycles.
   generate
     for (c = 0; c < 8; c = c + 1) begin : gen_invalidate
       wire [7:0]  candidate;
@@ -202,10 +217,8 @@ module iocu_core_port (
       reg  [1:0]  chosen_kind;
       integer     k;
 
-      // The held slice is also kept one-hot in held_mask, so that neither the
-      // request mask nor the acceptance pulse waits for a decoder.
       for (s = 0; s < 8; s = s + 1) begin : gen_candidate
-        assign candidate[s] = stage_mask[8*s + c] & ~(cpu_inv_valid[c] & held_mask[8*c + s]) & ~irt_accept[8*s + c] & ~accept_recent[8*s + c];
+        assign candidate[s] = stage_mask[8*s + c] & ~irt_accept[8*s + c] & ~accept_recent[8*s + c];
         assign accepted_by_slice[s] = irt_accept[8*s + c];
       end
 
@@ -239,16 +252,19 @@ module iocu_core_port (
       // still be queued when it is accepted.
       assign room = ({1'b0, ack_count} + {5'd0, accepted} + {5'd0, cpu_inv_valid[c]}) < 6'd16;
       assign offer = ports_open & room & (candidate != 8'd0);
-      assign load = offer & (~cpu_inv_valid[c] | cpu_inv_ready[c]);
       assign transfer = cpu_inv_valid[c] & cpu_inv_ready[c];
 
-      // Valid is written from offer rather than load. The function is the same,
-      // and the ready input stays one gate from the flop.
+      // The output register is loaded only while it is empty, so the arbiter and
+      // the load see registered state alone, and cpu_inv_ready reaches only the
+      // valid and the acceptance pulses. A core then takes at most one invalidate
+      // every two cycles.
+      assign load = offer & ~cpu_inv_valid[c];
+
       always @(posedge clk) begin
         if (!rst_n)
           cpu_inv_valid[c] <= 1'b0;
         else
-          cpu_inv_valid[c] <= offer | (ports_open & cpu_inv_valid[c] & ~cpu_inv_ready[c]);
+          cpu_inv_valid[c] <= load | (ports_open & cpu_inv_valid[c] & ~cpu_inv_ready[c]);
       end
 
       always @(posedge clk) begin

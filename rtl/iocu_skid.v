@@ -1,0 +1,79 @@
+// Output stage of a valid/ready channel: a head register and a skid register
+//
+// The two entries take turns as the head, and the port is driven from the head by a
+// registered select. A new word is loaded only while the skid is empty, so the
+// caller's load and everything behind it depend on registered state alone, and the
+// late ready meets only the valid, skid and select flags.
+module iocu_skid #(
+  parameter WIDTH = 8
+) (
+  input              clk,
+  input              rst_n,
+  input              ports_open,
+
+  input              load,
+  input  [WIDTH-1:0] load_data,
+
+  output reg         out_valid,
+  input              out_ready,
+  output [WIDTH-1:0] out_data,
+
+  output reg         spare
+);
+
+  reg  [WIDTH-1:0] entry0;
+  reg  [WIDTH-1:0] entry1;
+  reg              read;
+  wire             write;
+
+  // entries
+  assign write = read ^ out_valid;
+
+  always @(posedge clk) begin
+    if (load && !write)
+      entry0 <= load_data;
+  end
+
+  always @(posedge clk) begin
+    if (load && write)
+      entry1 <= load_data;
+  end
+
+  assign out_data = read ? entry1 : entry0;
+
+  // flags
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      spare <= 1'b0;
+      read <= 1'b0;
+    end else begin
+      out_valid <= ports_open & (load | spare | (out_valid & ~out_ready));
+      spare <= ~out_ready & (spare | (load & out_valid));
+      read <= read ^ (out_valid & out_ready);
+    end
+  end
+
+  // Assertions start after four edges of reset. From a random start the reset
+  // stations hold random values for the first four edges, so rst_n can read
+  // high over random state, or fall briefly while other units still run on it.
+  // Once four edges have read low, no random high can follow.
+  reg  [2:0] reset_edges = 3'd0;
+  wire       checks_live = reset_edges[2];
+
+  always @(posedge clk) begin
+    if (!rst_n && !checks_live)
+      reset_edges <= reset_edges + 3'd1;
+  end
+
+  // A word offered and not taken stays on the port unchanged, and a full pair
+  // takes no load.
+  always @(posedge clk) begin
+    if (rst_n && checks_live && ports_open) begin
+      if ($past(out_valid && !out_ready && ports_open))
+        assert (out_valid && out_data == $past(out_data));
+      assert (!(load && spare));
+    end
+  end
+
+endmodule
