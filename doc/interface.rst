@@ -428,7 +428,8 @@ because every inbound write to such a set invalidates all cores anyway.
 The IOCU sends an invalidate when an inbound write finds the line held, when a
 fill to a full set takes a victim, and in the two cases of cause 2. It sends
 at most 16 invalidates to one core that have not been acknowledged, and then
-waits for an acknowledgment before sending that core another. Invalidates to
+waits for an acknowledgment before sending that core another. Two invalidates
+to one core are transferred at least two cycles apart. Invalidates to
 one core are transferred in the order they were issued, and invalidates from
 different slices can reach a core in any order.
 

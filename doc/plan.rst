@@ -419,39 +419,51 @@ two cycles apart. ``snd_valid`` is a one-hot register.
 
 The AXI port ORs the eight output buses, which are 0 when idle. It takes the
 timing of beat 0 and beat 1 from the merge unit's send, delayed to match the
-slice, so the late ``ob_`` wires feed only data registers. The W FIFO is the
-output register that drives ``axi_w*`` and seven entries behind it, eight
-beats in all, and a beat that finds the FIFO empty goes straight to the output
-register. The AW entry is completed by beat 1, with the address from beat 0's
-``ob_info`` and ``ob_slice`` and the attributes from beat 1. The AW FIFO is its
-output register and three entries, four lines in all. A FIFO of 144 slice
-numbers (8 x AMT_DEPTH) is pushed at each AW transfer and popped at each
-response, which sends ``bd_valid`` to that slice and logs a nonzero ``bresp``.
-The response is registered before it pops that FIFO, since ``axi_bvalid``
+slice, so the late ``ob_`` wires feed only data registers. The W queue ends in
+an output stage of two registers, a head and a skid, and ``axi_w*`` is driven
+from the head through a registered select. A beat enters the stage only while
+the skid is empty, and a beat that finds the six FIFO entries behind the stage
+empty goes straight there, so the queue holds eight beats in all. The FIFO,
+its pop and that bypass thus see registered state, and ``axi_wready`` reaches
+only the stage's valid, skid and select flags. The AW entry is completed by
+beat 1, with the address from beat 0's ``ob_info`` and ``ob_slice`` and the
+attributes from beat 1. The AW queue has the same output stage and two FIFO
+entries, four lines in all. A FIFO of 144 slice numbers (8 x AMT_DEPTH) is
+pushed one edge after each AW transfer and popped at each response, which
+sends ``bd_valid`` to that slice and logs a nonzero ``bresp``. The response
+and its code are registered before they pop that FIFO, since ``axi_bvalid``
 arrives 500 ps into the cycle, so ``bd_valid`` comes two edges after the
 response is accepted.
 A line credit goes back to the merge unit once a line's AW and last W beat
-have both been accepted.
+have both been accepted. Both acceptances are registered at the pins before
+they are counted.
 
-The core port captures each core's notice in a register in the first cycle of
-``cpu_nt_valid`` while the ports are open, and routes it to slice
-``addr[8:6]``. Each slice takes one notice a cycle, chosen round robin among
-the cores, so ``nt_valid`` is registered at the edge after the capture at the
-earliest. ``cpu_nt_ready[c]`` is registered one edge after the slice's
+The core port registers each core's ``cpu_nt_valid`` at the pin. While the
+ports are open and the core has no notice in progress, the notice registers
+load at the edge after a valid was seen, and the notice is held if
+``cpu_nt_valid`` is still high at that edge. Their enable therefore comes from
+registers and stays off while no notice is presented. A notice that follows
+the previous one's completion directly is still taken in its first cycle, and
+one after an idle cycle in its second. The core port routes the notice to
+slice ``addr[8:6]``. Each slice takes one notice a cycle, chosen round robin
+among the cores, so ``nt_valid`` is registered at the edge after the capture
+at the earliest. The reserved field is kept whole and judged when the notice
+is routed. ``cpu_nt_ready[c]`` is registered one edge after the slice's
 ``ntd_valid`` for core c.
 
 Invalidate requests from the slices first pass a register in the north band.
 Each core has an arbiter that chooses round robin among the slices whose
 registered ``ir_mask`` has its bit and loads the output register that drives
 ``cpu_inv_*``, so ``cpu_inv_valid`` comes two edges after the slice's request
-at the earliest. The arbiter loads only while the core's acknowledgment routing
+at the earliest. The register is loaded only while it is empty, so
+``cpu_inv_ready`` reaches only the valid and the acceptance pulses, and a core
+gets at most one invalidate every two cycles. The arbiter loads only while the core's acknowledgment routing
 FIFO of 16 slice numbers has room, counting the invalidate in the output
 register and an accepted one not yet pushed. A transfer pulses
 ``irt_accept[c]`` to the slice in the next cycle, and that pulse pushes the
 slice number into the FIFO at the following edge. The registered mask still
 shows the accepted bit for two cycles, so the arbiter passes over that slice
-while its request is in the output register and in the two cycles after the
-acceptance. Each ``cpu_ack`` transfer is registered in the core port. At the
+in the two cycles after the acceptance. Each ``cpu_ack`` transfer is registered in the core port. At the
 next edge it pops the FIFO and registers ``ack_valid[c]`` for that slice, so
 the pulse comes two cycles after the cycle of the transfer. Pushes and pops
 both wait one edge because ``cpu_inv_ready`` and ``cpu_ack_valid`` arrive
@@ -550,10 +562,10 @@ cycle n-1. The line below misses and meets no other traffic.
      - Output register drives beat 0 onto the output bus
    * - 8
      - AXI port
-     - W output register, ``axi_wvalid`` high in cycle 8
+     - W output stage, ``axi_wvalid`` high in cycle 8
    * - 9
      - AXI port
-     - AW output register, ``axi_awvalid`` high in cycle 9
+     - AW output stage, ``axi_awvalid`` high in cycle 9
 
 The first W beat is offered in cycle 8, two cycles inside the specification's
 limit of 10. Those two cycles are kept for stations on the send path or the
@@ -606,7 +618,7 @@ transfer as edge t.
      - Send register
    * - t+7
      - AXI port
-     - W output register, ``axi_wvalid`` high in cycle t+7
+     - W output stage, ``axi_wvalid`` high in cycle t+7
 
 With the invalidate transferred at edge 9 and answered at the next edge, t is
 10 and the first W beat is offered in cycle 17.
@@ -914,18 +926,18 @@ Credit loops
    * - Line credits
      - 4
      - A send at edge n takes a credit. Its AW and last W beat are accepted at
-       n+5 with the slave ready, the return is registered at n+5 and counted at
-       n+6, so a send at n+7 can reuse it. Sends every two cycles need
-       4 credits for this loop of 7 cycles, and also for 8 cycles if a station
-       is added on the return path. A ninth cycle would need a fifth credit, a
-       10-beat W FIFO and a 5-line AW FIFO.
+       n+5 with the slave ready. Both acceptances are registered at n+5, the
+       return at n+6, and the credit is counted at n+7, so a send at n+8 can
+       reuse it. Sends every two cycles need 4 credits for this loop of 8
+       cycles. A ninth cycle would need a fifth credit, a 10-beat W FIFO and a
+       5-line AW FIFO.
    * - W FIFO
      - 8 beats
      - Two beats for each credit, so it never overflows when ``axi_wready``
-       is low. The output register and 7 entries.
+       is low. The output stage of 2 and 6 entries.
    * - AW FIFO
      - 4 lines
-     - One for each credit. The output register and 3 entries.
+     - One for each credit. The output stage of 2 and 2 entries.
    * - Response tracking
      - 144
      - 8 x AMT_DEPTH entries of 3 bits. Every line between its AW transfer and
@@ -1158,7 +1170,7 @@ Results
      - Top
      - Slice
    * - Line coverage
-     - 100%, 774 of 774
+     - 100%, 789 of 789
      - 100%, 383 of 383
    * - Branch coverage
      - 100%, 441 of 441
@@ -1252,6 +1264,36 @@ and is listed below with it. Coverage runs in CI from the freeze on.
      - In the same run the stations had been merged into one register,
        ``u_reset/axi_rst_n_reg``, which drove the gate enables of four slices
        and missed by up to 60.7 ps.
+   * - AXI and core ports: no input with a 500 or 550 ps budget drives a clock
+       gate enable. The W and AW queues end in a head and skid register pair
+       with a registered select, loaded only while the skid is empty, and
+       their FIFOs shrink to 6 and 2 entries. The AW and last W acceptances
+       and the response code are registered at the pins, so a line credit
+       comes back one edge later. A notice's registers load at the edge after
+       its valid was seen, the valid sets only the held flag, and the reserved
+       field is kept whole. The invalidate output register loads only while
+       it is empty, so a core gets at most one invalidate every two cycles.
+       Assertions check that a word offered and not taken stays on the port
+       unchanged and that a full pair takes no load. Each was seen to fail
+       once, on a copy that loaded the head while it was offered and on one
+       that ignored the skid.
+     - The global route of top-gr-5 ended with these paths:
+
+       .. code-block:: text
+
+          axi_wready (in) 1245.0 ... u_axi/clock_gate_76/ENA 1413.4, gate clocked at 481.0 (mean register arrival 739.1)
+          setup -17.2 ps; clock gates 76, 80 and 82 of the W store the same way
+          cpu_nt_data[178] to u_core/notice_line[1][12]_reg, -16.9 ps, and eight more notice bits
+          cpu_inv_ready[7] to u_core/irt_accept[7]_reg, hold -9.7 ps at the slow corner
+
+       In the synthesized top, ``axi_awready``, ``axi_wready``,
+       ``cpu_nt_valid`` and ``cpu_inv_ready`` reached clock gate enables, and
+       the two AXI readies passed up to 6 and 8 gates. Now each of these
+       inputs passes at most two gates and the reset gate before a register.
+       The bench still gives 2.0 cycles a line, a miss latency of 8 cycles and
+       2.0 cycles a filter operation. The hold miss comes from a short path to
+       a register clocked late, which this change leaves as it was, so it is
+       left to the flow's repair.
 
 Floorplan
 =========
