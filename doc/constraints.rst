@@ -138,7 +138,7 @@ its data through 464 ps of hold cells (two HB4xp67 behind a slice pin that the
 top drove with 197 ps of slew), with minimums of 0.
 
 The 40 ps come from the slice's own need. Its port registers sit within 35 ps of
-the mean (the sign-off skew bound at ports, 24 ps latest in slice-gr-2), and the
+the mean (the sign-off skew bound at ports, 24 ps latest in slice-gr-3), and the
 hold check adds the 8 ps uncertainty and the flop's hold time, less the pin's
 input buffer. A data bit that reaches the D pin 40 ps after the mean meets hold
 at every port register without a delay cell.

@@ -190,7 +190,7 @@ typical-only, so every timing figure here is an estimate.
      - 41 after 50 extra iterations (GRT-0116)
      - not run
      - 286.5 x 557.3 die; 44,888 cells, 70.1% utilization
-   * - `slice-gr-2 <slice-gr-2.rst>`_
+   * - `slice-gr-mend <slice-gr-mend.rst>`_
      - iocu_slice
      - global route with the tree mended and balanced on the route, full-height strap widening over the metadata RAM (slice-route-6 synthesis, 6 threads)
      - -15.5
@@ -325,3 +325,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - router clean in 14 passes and again in 9 after the ECO; no judged marker in 325 sampled windows
      - 286.6 x 557.3 die; 44,684 cells, 70.8% utilization
+   * - `slice-gr-3 <slice-gr-3.rst>`_
+     - iocu_slice
+     - SRAM clocks 20 ps ahead of their launching registers; slice-gr-2's placement to global route at 4 threads
+     - -65.2 (flow, fresh global route, notice candidate)
+     - -1,378 (flow, fresh global route)
+     - -0.1 (flow, fresh global route, slow); +0.8 (fast)
+     - 0
+     - not routed
+     - 13,013 die

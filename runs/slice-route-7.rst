@@ -4,7 +4,7 @@ slice-route-7: the slice with its tree mended at global route
 
 This run rebuilds the slice from the committed files (``make BUILD=build/slice8
 route-slice``, then ``final-slice views-slice``, at 8 threads, from commit
-fd7f434), so it is the first routed slice with the changes of slice-gr-2 (the
+fd7f434), so it is the first routed slice with the changes of slice-gr-mend (the
 full-height strap widening over the metadata RAM, the tree mended and balanced
 on the global route and again in the ECO, the wide rule kept only above the
 clock gates) and with the scan chains ending beside their outputs. It was signed
