@@ -354,7 +354,10 @@ proc balance_sram_clocks {lead step rounds refresh label} {
             set latency [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
             set aim [expr {$earliest - $lead}]
             lappend lines [format "%s %.1f ps, aim %.1f ps" [lindex $name 0] $latency $aim]
-            set count [expr {$round < $rounds ? int(round(($aim - $latency) / $step)) : 0}]
+            # The aim is the latest that the SRAM may be, so a step is added only where
+            # it fits whole. Rounding to the nearest step added and took out one buffer
+            # by turns on an SRAM 11 ps from its aim.
+            set count [expr {$round < $rounds ? int(floor(($aim - $latency) / $step)) : 0}]
             set pad [named_pin $name]
             set inst [$pad getInst]
             lassign [$inst getLocation] x y
