@@ -21,11 +21,20 @@ foreach slice $slice_instances {
 }
 
 # Trees of the top's registers, one for each clock
+# The builder's dummy loads and its chains of BUFx16f delay buffers toggled in every
+# cycle for 0.9 mW of the 10.2 mW that release-2's top spent idle. The tree is
+# balanced by measure further down with BUFx2 steps, so both are left out.
 clock_tree_synthesis \
     -root_buf [kit::cell BUFx16f $clock_vt] \
     -buf_list [lmap size {BUFx4 BUFx8 BUFx12f} {kit::cell $size $clock_vt}] \
     -sink_clustering_enable \
+    -dont_use_dummy_load \
     -repair_clock_nets
+set padding [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
+if {[llength $padding]} {
+    remove_buffers {*}$padding
+}
+puts "clock: [llength $padding] delay buffers of the builder taken out"
 
 estimate_parasitics -placement
 
