@@ -21,6 +21,7 @@ foreach iterm [$clock_net getITerms] {
         lappend sram_clock_pins $iterm
     }
 }
+set sram_launch [sram_launch_registers]
 foreach iterm $sram_clock_pins {
     $iterm disconnect
 }
@@ -262,4 +263,4 @@ dict for {macro_name iterms} $by_macro {
 }
 
 estimate_parasitics -placement
-balance_sram_clocks 20.0 20.0 4 {estimate_parasitics -placement} clock
+balance_sram_clocks $sram_launch 20.0 20.0 4 {estimate_parasitics -placement} clock

@@ -307,11 +307,10 @@ proc sram_clock_groups {} {
 # above the register leaves. With a lead of 20 ps at the slow corner (about 12 ps
 # at the fast one), a launch through one gate meets hold with at most one small
 # delay cell, and the setup paths into the SRAMs give up no more than that.
-proc sram_launch_registers {groups} {
+proc sram_launch_registers {} {
     set launch {}
-    dict for {pad pins} $groups {
-        set macros [lsort -unique [lmap pin $pins {regsub {/[^/]+$} $pin {}}]]
-        set inputs [get_pins -of_objects [get_cells $macros] -filter "direction == input"]
+    foreach macro [get_cells -hierarchical * -filter "ref_name =~ fake*"] {
+        set inputs [get_pins -of_objects $macro -filter "direction == input"]
         set clocks {}
         foreach start [get_fanin -to $inputs -startpoints_only -flat] {
             set name [get_full_name $start]
@@ -319,16 +318,17 @@ proc sram_launch_registers {groups} {
                 lappend clocks $clock
             }
         }
-        dict set launch $pad [lsort -unique $clocks]
+        dict set launch [get_full_name $macro] [lsort -unique $clocks]
     }
     return $launch
 }
 
-proc balance_sram_clocks {lead step rounds refresh label} {
+# The launching registers are found before the session edits any net, since the
+# fan-in search crashed (signal 11) after the slew repair's edits.
+proc balance_sram_clocks {launch lead step rounds refresh label} {
     global clock_vt
     set delay_cell [kit::cell BUFx2 $clock_vt]
     set groups [sram_clock_groups]
-    set launch [sram_launch_registers $groups]
     set inserted [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkdelay*]]
     for {set round 0} {$round <= $rounds} {incr round} {
         set arrivals {}
@@ -340,7 +340,11 @@ proc balance_sram_clocks {lead step rounds refresh label} {
         set removed {}
         set lines {}
         dict for {name pins} $groups {
-            set registers [lmap pin [dict get $launch $name] {if {![dict exists $arrivals $pin]} continue; dict get $arrivals $pin}]
+            set starts {}
+            foreach pin $pins {
+                lappend starts {*}[dict get $launch [regsub {/[^/]+$} $pin {}]]
+            }
+            set registers [lmap pin [lsort -unique $starts] {if {![dict exists $arrivals $pin]} continue; dict get $arrivals $pin}]
             if {![llength $registers]} {
                 error "$label: no launching register found for the SRAM behind [join $name /]"
             }

@@ -29,9 +29,10 @@ set slack_lines [flow::corner_slack "routed"]
 # leave the branch behind it late.
 source [file join $kit::root flow $design clock_repair.tcl]
 set clock_vt [lindex $vt_list 0]
+set sram_launch [sram_launch_registers]
 repair_clock_slew [far_clock_loads 50.0] eco
 balance_clock_groups [slice_clock_groups] mean 20.0 3 {} eco
-balance_sram_clocks 20.0 20.0 2 {} eco
+balance_sram_clocks $sram_launch 20.0 20.0 2 {} eco
 lappend slack_lines [port_register_spread "eco balanced"]
 
 # Delay cells on setup paths

@@ -33,11 +33,12 @@ if {$step eq "mend"} {
     set handle [open $clock_plan]
     set plan [read $handle]
     close $handle
+    set sram_launch [sram_launch_registers]
     repair_clock_slew [dict get $plan far] "global route"
     set_wire_rc -clock -layers $clock_layers
     estimate_parasitics -placement
     balance_clock_groups [slice_clock_groups] mean 20.0 3 {estimate_parasitics -placement} "global route" [dict get $plan offsets]
-    balance_sram_clocks 20.0 20.0 3 {estimate_parasitics -placement} "global route"
+    balance_sram_clocks $sram_launch 20.0 20.0 3 {estimate_parasitics -placement} "global route"
     detailed_placement
     global_connect
     flow::save 5_global_route_clock
