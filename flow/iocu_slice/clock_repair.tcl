@@ -282,15 +282,25 @@ proc clock_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# SRAM clock pins, by the buffer that drives each SRAM
+# SRAM clock pins, by the buffer that drives each SRAM, through any repeater that
+# the slew repair put below it
 proc sram_clock_groups {} {
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match clkbuf_sram_* [$inst getName]]} continue
         set pins {}
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-                lappend pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        set nets [list [[$inst findITerm Y] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[[$load getMaster] isBlock]} {
+                    lappend pins [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]
+                } elseif {[regexp {^BUF} [[$load getMaster] getName]]} {
+                    lappend nets [[$load findITerm Y] getNet]
+                }
             }
         }
         dict set groups [pin_name [$inst findITerm A]] $pins
