@@ -25,12 +25,12 @@ SLICE_CELL_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L
 
 .PHONY: cts-slice global-route-slice route-slice eco-slice final-slice views-cts-slice views-slice
 
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(BACKEND) flow/lib/cts.tcl flow/iocu_slice/clock.tcl flow/iocu_slice/clock_repair.tcl
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(BACKEND) flow/lib/cts.tcl flow/iocu_slice/clock.tcl flow/iocu_slice/clock_repair.tcl flow/lib/clock_repair.tcl
 	$(call stage,iocu_slice,4_cts,HOLD_MARGIN=$(SLICE_TREE_HOLD_MARGIN) $(OPENROAD) flow/lib/cts.tcl)
 
 # Route and measure the clock tree, mend it, route and repair, and a fresh route of
 # the repaired slice with the gate, each in a session of its own
-$(SLICE)/5_global_route.odb: $(SLICE)/4_cts.odb $(BACKEND) flow/lib/global_route.tcl flow/iocu_slice/clock_repair.tcl
+$(SLICE)/5_global_route.odb: $(SLICE)/4_cts.odb $(BACKEND) flow/lib/global_route.tcl flow/iocu_slice/clock_repair.tcl flow/lib/clock_repair.tcl
 	$(call stage,iocu_slice,5_global_route_measure,GLOBAL_ROUTE_STEP=measure HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/global_route.tcl)
 	$(call stage,iocu_slice,5_global_route_mend,GLOBAL_ROUTE_STEP=mend HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/global_route.tcl)
 	$(call stage,iocu_slice,5_global_route_repair,GLOBAL_ROUTE_STEP=repair HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/lib/global_route.tcl)
@@ -40,7 +40,7 @@ $(SLICE)/5_route.odb: $(SLICE)/5_global_route.odb $(BACKEND) flow/lib/route.tcl
 	$(call stage,iocu_slice,5_route,$(OPENROAD) flow/lib/route.tcl)
 
 # Repair on the extracted parasitics of the routed slice, and reroute of what it moved
-$(SLICE)/5_eco.odb: $(SLICE)/5_route.odb $(BACKEND) flow/lib/eco.tcl flow/iocu_slice/clock_repair.tcl
+$(SLICE)/5_eco.odb: $(SLICE)/5_route.odb $(BACKEND) flow/lib/eco.tcl flow/iocu_slice/clock_repair.tcl flow/lib/clock_repair.tcl
 	$(call stage,iocu_slice,5_eco,HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl)
 
 $(SLICE)/6_final.odb: $(SLICE)/5_eco.odb $(BACKEND) flow/lib/final.tcl
