@@ -68,6 +68,13 @@ timing-top: $(TOP)/$(TOP_STAGE).odb flow/iocu_top/timing.tcl
 	$(call stage,iocu_top,$(TOP_STAGE)_shift_timing,STAGE=$(TOP_STAGE) MODE=shift $(TOP_OPENROAD) flow/iocu_top/timing.tcl)
 	@cat $(TOP)/reports/$(TOP_STAGE)_func_slack.txt $(TOP)/reports/$(TOP_STAGE)_shift_slack.txt
 
+# Growth of slew and load from a fresh global route to the extracted detailed route,
+# on a top whose ECO stage has written 5_route.spef
+.PHONY: route-estimate-top
+route-estimate-top:
+	$(call stage,iocu_top,route_estimate,$(TOP_OPENROAD) scripts/route_estimate.tcl)
+	@cat $(TOP)/reports/route_estimate.txt
+
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
