@@ -101,3 +101,13 @@ set clock_layers {M4 M7}
 set clock_wire_layers {M5 M6}
 set clock_slew_limit 60
 set setup_margin 10
+
+# Global route
+# From release-2's global route to its extracted detailed route, a tree pin read up
+# to 22.0 ps more, so the tree is mended on the route where a load reads over 38 ps.
+# Slew grew by less than 28.7% of the limit at 95 in 100 of the pins at 70% of it or
+# more, and load by less than 14.0% at the pins at half of it or more, which sets
+# the margins of the electrical repair on the route.
+set clock_mend_slew 38
+set route_slew_margin 29
+set route_cap_margin 14

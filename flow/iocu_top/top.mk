@@ -37,9 +37,13 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_BACKEND) flow/iocu_top/cts.tcl flow/i
 	$(call stage,iocu_top,4_cts,HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/cts.tcl)
 
 # Detailed routing starts only from a global route that is near closure, and the
-# global route database is kept for the next attempt when it is not.
-$(TOP)/5_global_route.odb: $(TOP)/4_cts.odb $(TOP_BACKEND) flow/iocu_top/global_route.tcl
-	$(call stage,iocu_top,5_global_route,HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/global_route.tcl)
+# global route database is kept for the next attempt when it is not. The clock tree
+# is measured on a first route and mended in a session of its own before the route
+# that the repairs work on.
+$(TOP)/5_global_route.odb: $(TOP)/4_cts.odb $(TOP_BACKEND) flow/iocu_top/global_route.tcl flow/lib/clock_repair.tcl
+	$(call stage,iocu_top,5_global_route_measure,GLOBAL_ROUTE_STEP=measure HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/global_route.tcl)
+	$(call stage,iocu_top,5_global_route_mend,GLOBAL_ROUTE_STEP=mend HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/global_route.tcl)
+	$(call stage,iocu_top,5_global_route,GLOBAL_ROUTE_STEP=repair HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/global_route.tcl)
 
 $(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(TOP_BACKEND) flow/iocu_top/route.tcl
 	$(call stage,iocu_top,5_route,$(TOP_OPENROAD) flow/iocu_top/route.tcl)
