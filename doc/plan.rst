@@ -1621,3 +1621,11 @@ view and the hand-off carries. The slice's port budgets count from that mean, so
 the top launches into the slices when the budgets assume it, where the view's
 own clock tree path is the slice's latest register (352.0 against 300.0 ps at the
 slow corner in slice-route-4).
+
+The top's global route stage measures and mends its tree as the slice's does
+(top-gr-6). Loads over 38 ps on the route get a repeater or a larger driver, the
+register groups are balanced about the mean register arrival, and the slice trunk
+gets a delay buffer for each step that the mean moves. Slew and load are repaired
+on the route with margins of 29% and 14% of their limits. On release-2, a tree
+pin read up to 22.0 ps more once routed and extracted than on the global route,
+and 95 in 100 of the pins near their limits grew by less than those margins.

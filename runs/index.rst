@@ -325,3 +325,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - router clean in 14 passes and again in 9 after the ECO; no judged marker in 325 sampled windows
      - 286.6 x 557.3 die; 44,684 cells, 70.8% utilization
+   * - `top-gr-6 <top-gr-6.rst>`_
+     - iocu_top
+     - global route stage with the tree measured and mended on the route and margins on slew and load, on release-2's tree database (4 threads)
+     - -7.1 (flow, global route)
+     - -126.9 (flow, global route)
+     - -22.4 (flow, global route, fast); -17.9 (slow)
+     - 0
+     - not routed
+     - 286.6 x 557.3 die; 45,255 cells

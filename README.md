@@ -90,11 +90,13 @@ handoff-top` has not run). These weaknesses are known:
 - The slice misses setup by 8.4 ps on three inputs of the post data RAM
   (release-1 and release-2), whose timing view is typical only. The path spends
   304 ps in two hold buffers that the RAM's hold requirement put on it.
-- The top's tree is built and repaired on estimated wires. On the routed top of
-  release-2, 12 pins of the tree read over 60 ps at the slow corner (76.4 ps at a
-  leaf buffer's input), while sign-off's clock check, which reads the registers'
-  clock pins, passes. The slice measures and mends its tree on the global route,
-  and the top does not yet.
+- On the routed top of release-2, 12 pins of the tree read over 60 ps at the slow
+  corner (76.4 ps at a leaf buffer's input), while sign-off's clock check, which
+  reads the registers' clock pins, passes. The top's global route stage now mends
+  its tree on the route and repairs slew and load there with margins. On
+  release-2's tree database this left no tree pin over 60 ps and no pin over the
+  slew limit on the route, but spread the register groups to +78.8 ps of the mean
+  and took hold to -22.4 ps (top-gr-6). No top has been routed with it yet.
 - The top's functional SDC cuts setup through the slices' scan inputs, which the
   slice views check without the scan enable. `make scan-input-cone` proves on the
   slice netlist that those inputs are never sampled while scan_en is 0.
