@@ -1,4 +1,7 @@
-// Flop FIFO with its head read through a mux from the read pointer
+// Flop FIFO with its head read through a mux from the read pointer. Each entry
+// is written on its own enable, which synthesis turns into a clock gate only for
+// entries of 8 bits or more. A narrower store gets one gate of its own, opened by
+// push, so that its flops see no clock while the FIFO is idle.
 module iocu_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH = 4,
@@ -17,6 +20,8 @@ module iocu_fifo #(
   localparam POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam [POINTER_WIDTH-1:0] LAST = DEPTH[POINTER_WIDTH-1:0] - 1'b1;
   localparam [COUNT_WIDTH-1:0] CAPACITY = DEPTH[COUNT_WIDTH-1:0];
+  // clock_gate_min_bits of the synthesis setup
+  localparam GATE_MIN_BITS = 8;
 
   reg [WIDTH-1:0] store [0:DEPTH-1];
   reg [POINTER_WIDTH-1:0] write_pointer;
@@ -24,10 +29,30 @@ module iocu_fifo #(
   reg [COUNT_WIDTH-1:0] fill;
 
   // storage
-  always @(posedge clk) begin
-    if (push)
-      store[write_pointer] <= push_data;
-  end
+  generate
+    if (WIDTH < GATE_MIN_BITS) begin : gated
+      wire store_clk;
+
+      // The test enable is tied low here, as synthesis ties it for the gates that
+      // it infers, and the scan step connects it to scan_mode.
+      iocu_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (1'b0),
+        .gated_clk   (store_clk)
+      );
+
+      // The gate opens only for a push, so the write needs no enable.
+      always @(posedge store_clk) begin
+        store[write_pointer] <= push_data;
+      end
+    end else begin : free
+      always @(posedge clk) begin
+        if (push)
+          store[write_pointer] <= push_data;
+      end
+    end
+  endgenerate
 
   // pointers
   always @(posedge clk) begin
