@@ -469,7 +469,11 @@ port also checks the header fields.
 
 The merge unit pushes each slice number into its order queue at edge 2, while
 beat 0 is on the ingress bus. The queue is 256 deep, eight times 32 slots, so
-it never fills, and its head is kept decoded in a register. The unit sends to
+it never fills, and its head is kept decoded in a register. Its entries are
+3 bits wide, too few for synthesis to give each one a clock gate, so the whole
+store is clocked through one gate of its own that a push opens. The response
+order FIFO of the AXI port and each core's acknowledgment routing FIFO are
+gated the same way. The unit sends to
 the head's slice when that slice shows ``rdy_head`` and a line credit is free.
 The head register is empty in the cycle after a send, so sends are at least
 two cycles apart. ``snd_valid`` is a one-hot register.
@@ -1217,13 +1221,13 @@ Results
      - Top
      - Slice
    * - Line coverage
-     - 100%, 772 of 772
+     - 100%, 775 of 775
      - 100%, 382 of 382
    * - Branch coverage
-     - 100%, 434 of 434
+     - 100%, 436 of 436
      - 100%, 249 of 249
    * - Mutants over all modules
-     - 28 of 30 caught, 1 more proved equivalent and 1 set aside
+     - 28 of 30 caught, 1 more proved equivalent
      - 29 of 30 caught
    * - Mutants in control logic
      - 19 of 20 caught
@@ -1341,6 +1345,29 @@ and is listed below with it. Coverage runs in CI from the freeze on.
        has +327.9 ps, from ``u_filter.op_valid_reg``, where slice-gr-2's
        placement had +34.4 ps on the wait masks, and the slice's worst setup
        slack is +26.9 ps (+26.4 ps).
+   * - FIFO: a store whose entries are narrower than 8 bits, the smallest
+       bank that synthesis gates, is clocked through one ``iocu_clock_gate``
+       of its own, opened by ``push``. Its test enable is tied low in the RTL
+       and the scan step connects it to ``scan_mode``, as for the gates that
+       synthesis infers. This gates the merge unit's order queue (``u_order``,
+       768 flops), the AXI port's response order (``u_b_order``, 432) and the
+       eight acknowledgment routing FIFOs (``u_ack_order``, 384 in all). Wider
+       stores keep one inferred gate for each entry.
+     - The idle standard-cell power of release-2 was 16.2% of the workload's,
+       over the specification's 15%. Those 1,584 flops have 3-bit entries,
+       so each entry was written through a hold mux and clocked in every
+       cycle. On the routed top of release-2 at the typical corner their
+       clock pins took about 2.4 mW of the 10.2 mW idle, and most of the tree
+       that reaches them is in the 4.4 mW above the gates. The estimated
+       saving is 3.4 to 4.5 mW idle, and no power run has been made on this
+       RTL yet. In the top's synthesis the flops on the ungated ``clk_core``
+       go from 2,213 to 581, the clock gates from 94 to 104, and the cells
+       from 30,170 to 30,168 (30,156 to 30,154 in the statistics report). A
+       second copy of each store's read pointer that synthesis had built, 48
+       flops, is gone too (7,274 flops to 7,226). No placed top has been
+       timed with this change. The response order's gate takes ``aw_accept``,
+       from ``axi_awready`` 500 ps into the cycle, where that signal used to
+       reach only the entries' hold muxes.
 
 Floorplan
 =========
