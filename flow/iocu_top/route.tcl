@@ -14,7 +14,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Detailed route
 # The first route took 3.5 hours and spent its last 2 in stubborn-tile passes on one
 # short, so the router stops after 20 passes. The ECO stage repairs on these wires
-# and routes the nets that it changes, and that route must end clean.
+# and then routes the top again, and that route must end clean.
 set violations_file [file join $flow::reports 5_route_drc.rpt]
 detailed_route -output_drc $violations_file -output_maze [file join $flow::out maze.log] \
     -drc_report_iter_step 10 -droute_end_iter 20 -verbose 1
@@ -31,16 +31,10 @@ if {$antennas} {
 }
 
 # Reports
+# Timing is left to the final stage, which extracts the routed nets.
 flow::report 5_route_area.txt {
     report_design_area
     report_cell_usage
 }
 flow::save 5_route
-
-# Parasitics for the ECO stage
-# They are extracted once the database is saved, since the extraction drops the
-# router's patches, and the ECO keeps most wires as they are.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
-write_spef [file join $flow::out 5_route.spef]
 flow::finish

@@ -48,7 +48,7 @@ $(TOP)/5_global_route.odb: $(TOP)/4_cts.odb $(TOP_BACKEND) flow/iocu_top/global_
 $(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(TOP_BACKEND) flow/iocu_top/route.tcl
 	$(call stage,iocu_top,5_route,$(TOP_OPENROAD) flow/iocu_top/route.tcl)
 
-# Repair on the extracted parasitics of the routed top, and a route of the nets it changed
+# Repair on the extracted parasitics of the routed top, and a new route
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP_BACKEND) flow/iocu_top/eco.tcl
 	$(call stage,iocu_top,5_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/eco.tcl)
 
