@@ -325,3 +325,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - router clean in 14 passes and again in 9 after the ECO; no judged marker in 325 sampled windows
      - 286.6 x 557.3 die; 44,684 cells, 70.8% utilization
+   * - `top-eco-2 <top-eco-2.rst>`_
+     - iocu_top
+     - ECO stage with an incremental route on release-2's routed top (6 threads, 26 GB), five attempts, none finished
+     - -25.6 (flow, repaired, estimated)
+     - -82.0 (flow, repaired, estimated)
+     - +5.0 (flow, repaired, estimated, fast); +20.8 (slow)
+     - not reported by the incremental global route
+     - not reached; the first pass held over 21 GB before 20%, stopped
+     - 286.6 x 557.3 die
