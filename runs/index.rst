@@ -352,3 +352,12 @@ typical-only, so every timing figure here is an estimate.
      - not reported by the incremental global route
      - not reached; the first pass held over 21 GB before 20%, stopped
      - 286.6 x 557.3 die
+   * - `top-eco-3 <top-eco-3.rst>`_
+     - iocu_top
+     - ECO stage reading the route stage's SPEF, incremental global route with congestion allowed and kept guides cleared, on release-2's routed top (8 threads)
+     - -25.6 (flow, repaired, estimated)
+     - -82.0 (flow, repaired, estimated)
+     - +5.0 (flow, repaired, estimated, fast); +20.8 (slow)
+     - congestion reported by the incremental global route
+     - not reached; 10,604 markers and 26.9 GB at 30% of the first pass, stopped
+     - 286.6 x 557.3 die
