@@ -1172,6 +1172,16 @@ judged in its place in the top.
 Every run starts with both resets at their minimum lengths, and the twelve
 runs take about 2.3 s of processor time on the RTL.
 
+The parked notices of ``sets`` accept either outcome that the interface
+document gives a fill and a write to one line (section Requests that meet),
+because with the pin registers of the core port and the slice a notice reaches
+the filter compare 6 cycles after its valid rises and a line 2 cycles after its
+beat 0, so a second write sent 4 cycles after the notice met it there and was
+looked up first. The write now follows by 6 cycles on seven cores of each slice
+and by 4 on the eighth, at least 48 of the 64 fills must park (56 do), and a
+fill that no write invalidated must complete after the second write's response,
+which is held 20 cycles longer than the first's.
+
 Parity errors
 -------------
 

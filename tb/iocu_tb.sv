@@ -12,6 +12,12 @@ module iocu_tb;
   localparam real RING_PERIOD_NS = 5.0;
   localparam int MISS_LATENCY_LIMIT = 10;
 
+  // Cycles from the edge that first sees a notice's valid to the end of its first
+  // filter compare, for a notice after an idle cycle, and from beat 0 of a line to
+  // its lookup
+  localparam int NOTICE_REACH_CYCLES = 6;
+  localparam int LINE_REACH_CYCLES = 2;
+
   // clocks
   real period_ns;
   real ring_phase_ns;
@@ -1296,25 +1302,56 @@ module iocu_tb;
   endtask
 
   // A fill notice of every core parked on every slice, with a younger write to
-  // the same line behind it
+  // the same line behind it. The write reaches the filter two cycles after the
+  // notice has parked, except on one core of each slice, where it comes two
+  // cycles sooner and meets the notice at the compare.
   task automatic park_everywhere();
+    int parked;
+    int written_first;
+    parked = 0;
+    written_first = 0;
     for (int slice = 0; slice < 8; slice++) begin
       for (int core = 0; core < 8; core++) begin
         logic [33:0] line;
+        longint invalidates;
+        int lead;
         line = line_at(slice, 100 + core, 700);
+        lead = core == slice ? 0 : 2;
         b_hold = 1'b1;
         send(line);
         wait_until_sent(2000);
+        invalidates = invalidates_seen[core];
         command(core, line, 1'b0, 1'b0);
-        wait_cycles(4);
+        wait_cycles(NOTICE_REACH_CYCLES - LINE_REACH_CYCLES + lead);
         send(line);
+
+        // The first write's response is let through alone, so a fill that waited
+        // for the first write only would complete before the second's response.
+        wait_cycles(20);
+        b_pass = 1;
         wait_cycles(20);
         b_hold = 1'b0;
+        b_pass = 0;
         drain(3000);
-        if (state_of(core, line) != LINE_INVALID)
-          fail($sformatf("core %0d kept %h after the write queued behind its parked fill", core, {line, 6'd0}));
+
+        // The order of the fill and the second write is free. A parked fill is
+        // applied first and the write invalidates it. A write looked up first
+        // holds the fill until its response, and the core reads the new data.
+        if (invalidates_seen[core] != invalidates) begin
+          parked++;
+          if (state_of(core, line) != LINE_INVALID)
+            fail($sformatf("core %0d kept %h after the write queued behind its parked fill", core, {line, 6'd0}));
+        end else begin
+          written_first++;
+          if (notice_done_cycle[core] <= response_cycle)
+            fail($sformatf("fill of core %0d completed at cycle %0d, before the response at %0d of the write looked up ahead of it",
+                           core, notice_done_cycle[core], response_cycle));
+        end
       end
     end
+    $display("%0d fills parked behind the first write, %0d applied after the second write's response", parked, written_first);
+    if (parked < 48)
+      fail("too few fills parked to cover the parked path");
   endtask
 
   task automatic test_sets();
