@@ -1156,7 +1156,9 @@ judged in its place in the top.
        counterexamples of the protocol models
    * - ``sets``
      - Every AMT entry of one slice as a write, as a victim and as the only
-       free entry. The victim order on one set of every slice against a model
+       free entry, and every slice's table full of writes in two rounds, so
+       that an entry that a response fails to free holds back a line in the
+       second. The victim order on one set of every slice against a model
        of the set (SP-1). The lowest and highest line addresses, a parked
        notice on every core and slice, and the parity phase (DR-7).
    * - ``ring``
@@ -1239,10 +1241,10 @@ Results
      - Top
      - Slice
    * - Line coverage
-     - 100%, 789 of 789
+     - 100%, 788 of 788
      - 100%, 382 of 382
    * - Branch coverage
-     - 100%, 441 of 441
+     - 100%, 436 of 436
      - 100%, 249 of 249
    * - Mutants over all modules
      - 28 of 30 caught, 1 more proved equivalent and 1 set aside

@@ -1445,9 +1445,9 @@ module iocu_tb;
     end
   endtask
 
-  // Each AMT entry of one slice in each of its roles. The table has 18
-  // entries, and the lowest free one is taken, so writes held for their
-  // responses place the entry under test.
+  // Each AMT entry of one slice in each of its roles, then every slice's table
+  // full. The table has 18 entries, and the lowest free one is taken, so writes
+  // held for their responses place the entry under test.
   task automatic amt_entries();
     localparam int SLICE = 4;
     localparam int DEPTH = 18;
@@ -1521,6 +1521,18 @@ module iocu_tb;
     b_hold = 1'b0;
     b_pass = 0;
     drain(5000);
+
+    // Every table full twice. An entry that a response fails to free in the first
+    // round holds back the last line of its slice in the second.
+    for (int round = 0; round < 2; round++) begin
+      b_hold = 1'b1;
+      for (int index = 0; index < DEPTH; index++)
+        for (int slice = 0; slice < 8; slice++)
+          send(line_at(slice, 120 + index, 23'h6E_0000 + round));
+      expect_sent(3000, $sformatf("a full table of writes in every slice, round %0d", round));
+      b_hold = 1'b0;
+      drain(5000);
+    end
   endtask
 
   // Flip bits of the filter word that tracks a line, in whichever way holds it
