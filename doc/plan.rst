@@ -1160,7 +1160,9 @@ judged in its place in the top.
        counterexamples of the protocol models
    * - ``sets``
      - Every AMT entry of one slice as a write, as a victim and as the only
-       free entry. The victim order on one set of every slice against a model
+       free entry, and every slice's table full of writes in two rounds, so
+       that an entry that a response fails to free holds back a line in the
+       second. The victim order on one set of every slice against a model
        of the set (SP-1). The lowest and highest line addresses, a parked
        notice on every core and slice, and the parity phase (DR-7).
    * - ``ring``
@@ -1175,6 +1177,16 @@ judged in its place in the top.
 
 Every run starts with both resets at their minimum lengths, and the twelve
 runs take about 2.3 s of processor time on the RTL.
+
+The parked notices of ``sets`` accept either outcome that the interface
+document gives a fill and a write to one line (section Requests that meet),
+because with the pin registers of the core port and the slice a notice reaches
+the filter compare 6 cycles after its valid rises and a line 2 cycles after its
+beat 0, so a second write sent 4 cycles after the notice met it there and was
+looked up first. The write now follows by 6 cycles on seven cores of each slice
+and by 4 on the eighth, at least 48 of the 64 fills must park (56 do), and a
+fill that no write invalidated must complete after the second write's response,
+which is held 20 cycles longer than the first's.
 
 Parity errors
 -------------
@@ -1233,10 +1245,10 @@ Results
      - Top
      - Slice
    * - Line coverage
-     - 100%, 789 of 789
+     - 100%, 788 of 788
      - 100%, 382 of 382
    * - Branch coverage
-     - 100%, 441 of 441
+     - 100%, 436 of 436
      - 100%, 249 of 249
    * - Mutants over all modules
      - 28 of 30 caught, 1 more proved equivalent

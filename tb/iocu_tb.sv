@@ -12,6 +12,12 @@ module iocu_tb;
   localparam real RING_PERIOD_NS = 5.0;
   localparam int MISS_LATENCY_LIMIT = 10;
 
+  // Cycles from the edge that first sees a notice's valid to the end of its first
+  // filter compare, for a notice after an idle cycle, and from beat 0 of a line to
+  // its lookup
+  localparam int NOTICE_REACH_CYCLES = 6;
+  localparam int LINE_REACH_CYCLES = 2;
+
   // clocks
   real period_ns;
   real ring_phase_ns;
@@ -1296,25 +1302,56 @@ module iocu_tb;
   endtask
 
   // A fill notice of every core parked on every slice, with a younger write to
-  // the same line behind it
+  // the same line behind it. The write reaches the filter two cycles after the
+  // notice has parked, except on one core of each slice, where it comes two
+  // cycles sooner and meets the notice at the compare.
   task automatic park_everywhere();
+    int parked;
+    int written_first;
+    parked = 0;
+    written_first = 0;
     for (int slice = 0; slice < 8; slice++) begin
       for (int core = 0; core < 8; core++) begin
         logic [33:0] line;
+        longint invalidates;
+        int lead;
         line = line_at(slice, 100 + core, 700);
+        lead = core == slice ? 0 : 2;
         b_hold = 1'b1;
         send(line);
         wait_until_sent(2000);
+        invalidates = invalidates_seen[core];
         command(core, line, 1'b0, 1'b0);
-        wait_cycles(4);
+        wait_cycles(NOTICE_REACH_CYCLES - LINE_REACH_CYCLES + lead);
         send(line);
+
+        // The first write's response is let through alone, so a fill that waited
+        // for the first write only would complete before the second's response.
+        wait_cycles(20);
+        b_pass = 1;
         wait_cycles(20);
         b_hold = 1'b0;
+        b_pass = 0;
         drain(3000);
-        if (state_of(core, line) != LINE_INVALID)
-          fail($sformatf("core %0d kept %h after the write queued behind its parked fill", core, {line, 6'd0}));
+
+        // The order of the fill and the second write is free. A parked fill is
+        // applied first and the write invalidates it. A write looked up first
+        // holds the fill until its response, and the core reads the new data.
+        if (invalidates_seen[core] != invalidates) begin
+          parked++;
+          if (state_of(core, line) != LINE_INVALID)
+            fail($sformatf("core %0d kept %h after the write queued behind its parked fill", core, {line, 6'd0}));
+        end else begin
+          written_first++;
+          if (notice_done_cycle[core] <= response_cycle)
+            fail($sformatf("fill of core %0d completed at cycle %0d, before the response at %0d of the write looked up ahead of it",
+                           core, notice_done_cycle[core], response_cycle));
+        end
       end
     end
+    $display("%0d fills parked behind the first write, %0d applied after the second write's response", parked, written_first);
+    if (parked < 48)
+      fail("too few fills parked to cover the parked path");
   endtask
 
   task automatic test_sets();
@@ -1408,9 +1445,9 @@ module iocu_tb;
     end
   endtask
 
-  // Each AMT entry of one slice in each of its roles. The table has 18
-  // entries, and the lowest free one is taken, so writes held for their
-  // responses place the entry under test.
+  // Each AMT entry of one slice in each of its roles, then every slice's table
+  // full. The table has 18 entries, and the lowest free one is taken, so writes
+  // held for their responses place the entry under test.
   task automatic amt_entries();
     localparam int SLICE = 4;
     localparam int DEPTH = 18;
@@ -1484,6 +1521,18 @@ module iocu_tb;
     b_hold = 1'b0;
     b_pass = 0;
     drain(5000);
+
+    // Every table full twice. An entry that a response fails to free in the first
+    // round holds back the last line of its slice in the second.
+    for (int round = 0; round < 2; round++) begin
+      b_hold = 1'b1;
+      for (int index = 0; index < DEPTH; index++)
+        for (int slice = 0; slice < 8; slice++)
+          send(line_at(slice, 120 + index, 23'h6E_0000 + round));
+      expect_sent(3000, $sformatf("a full table of writes in every slice, round %0d", round));
+      b_hold = 1'b0;
+      drain(5000);
+    end
   endtask
 
   // Flip bits of the filter word that tracks a line, in whichever way holds it
