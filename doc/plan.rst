@@ -1245,7 +1245,7 @@ Results
      - Top
      - Slice
    * - Line coverage
-     - 100%, 788 of 788
+     - 100%, 790 of 790
      - 100%, 382 of 382
    * - Branch coverage
      - 100%, 436 of 436
