@@ -104,16 +104,29 @@ if {$step eq "mend"} {
         $mean [dict get $plan mean] $count]
 
     # Legalization, with the clock cells fixed after it as at the tree stage
-    if {[catch {detailed_placement -max_displacement [list $legalize_reach $legalize_reach]} message]} {
-        flow::fail "detailed_placement: $message"
-    }
+    # The clock cells are free during it: with the tree's cells fixed, a delay buffer
+    # of the balance stayed on top of a repeater of the mend (DPL-0033 at the next
+    # step's placement check).
+    set clock_insts {}
     foreach port {clk_core clk_ring} {
         foreach iterm [flow::clock_network $port] {
             set inst [$iterm getInst]
             if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
-                $inst setPlacementStatus FIRM
+                dict set clock_insts [$inst getName] $inst
             }
         }
+    }
+    dict for {name inst} $clock_insts {
+        $inst setPlacementStatus PLACED
+    }
+    if {[catch {detailed_placement -max_displacement [list $legalize_reach $legalize_reach]} message]} {
+        flow::fail "detailed_placement: $message"
+    }
+    if {[catch {check_placement -verbose} message]} {
+        flow::fail "check_placement after the mend: $message"
+    }
+    dict for {name inst} $clock_insts {
+        $inst setPlacementStatus FIRM
     }
     global_connect
     flow::save 5_global_route_clock
