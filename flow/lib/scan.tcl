@@ -158,7 +158,7 @@ proc scan::stitch {chains strip_height avoid_last} {
             set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
         }
 
-        set previous [$scan_in getNet]
+        set previous [drive_input $scan_in]
         foreach member $order {
             set inst [lindex $member 0]
             scan::connect $inst SI $previous
@@ -201,6 +201,31 @@ proc scan::drive_output {bterm net} {
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+}
+
+# The net that a scan input drives through a buffer of its own. The scan inputs
+# have no load when the ports are buffered, so the buffer is added here. Without it
+# the chain's first flop met the port directly, which sign-off's port check fails
+# once no hold cell stands in front of that flop.
+proc scan::drive_input {bterm} {
+    set block [ord::get_db_block]
+    set in_net [$bterm getNet]
+    set buffer_master [[ord::get_db] findMaster [kit::cell BUFx2 [lindex $::vt_list 0]]]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$name"]
+    set net [odb::dbNet_create $block "scan_in_buffered_$name"]
+    foreach iterm [$in_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $net
 }
 
 # Scan inputs reached from a net through buffers and inverters, and whether the
