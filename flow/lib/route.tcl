@@ -64,11 +64,4 @@ flow::report 5_route_area.txt {
 }
 
 flow::save 5_route
-
-# Parasitics for the ECO stage
-# They are extracted once the database is saved, since the extraction drops the
-# router's patches, and the ECO keeps most wires as they are.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
-write_spef [file join $flow::out 5_route.spef]
 flow::finish
