@@ -361,3 +361,21 @@ typical-only, so every timing figure here is an estimate.
      - congestion reported by the incremental global route
      - not reached; 10,604 markers and 26.9 GB at 30% of the first pass, stopped
      - 286.6 x 557.3 die
+   * - `slice-route-8 <slice-route-8.rst>`_
+     - iocu_slice
+     - gate enables from registers, SRAM clocks ahead of their launch, 40 ps input budgets; synthesis to sign-off (without --record) at 6 and 8 threads
+     - -12.4 (sign-off; -1.8 before the ECO)
+     - -28.3 (sign-off)
+     - -9.4 (sign-off, fast; +3.7 before the ECO)
+     - 0
+     - router clean after the ECO; sign-off drc passes
+     - 12,964 die; 31,410 cells, 61.7% utilization
+   * - `slice-eco-2 <slice-eco-2.rst>`_
+     - iocu_slice
+     - ECO with a route of only the changed nets on slice-route-8's routed slice (6 threads)
+     - +2.9 (flow, repaired, estimated)
+     - 0 (flow, repaired, estimated)
+     - +20.0 (flow, repaired, estimated, fast)
+     - not applicable
+     - not reached; the router stopped twice on pins without access (DRT-1231), stopped after 30 minutes
+     - 12,964 die
