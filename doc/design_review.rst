@@ -111,19 +111,23 @@ of its record. Where none exists yet, it says so.
      - No station. The port register drives the whole spine, the core links
        run over the slice columns, and the spine is 40 um wide.
      - Run top-place-1 counted about 1,360 and 1,960 nets crossing between
-       rows 1 and 2 and between rows 2 and 3, above the about 1,460 tracks,
-       so the track count is not yet met. An OR stage for each row is open.
-       Run flat-place-1 gives each bus's flat slack after placement, the
-       worst +69.1 ps into slice 6. No global route of the top has run yet.
+       rows 1 and 2 and between rows 2 and 3, above the about 1,460 tracks.
+       Routed, the spine holds them: release-2's global route of the top has
+       no overflow and its detailed route ended clean, on M2 to M7. The
+       crossing counts were not taken again after routing. Flat timing of
+       release-2's routed levels reads -164.5 ps on the ingress bus into
+       slice 6, most of it in hold cells behind the slice's pins (Constraints,
+       section Slice input hold budgets).
    * - DR-11
      - The drop along a slice's M5 strap between two of the top's vias is
        counted by neither level's IR run, about 3.5 mV over the metadata RAM.
      - serious
      - The slice's IR run takes its sources at the top's via positions, and
        the M8 and M9 mesh pitch is 8.64 um.
-     - Slice sign-off IR with those sources, and the top's own IR run. No IR
-       run yet at either level. Run top-place-1 writes the 546 via positions
-       of each slice for that run.
+     - Slice sign-off IR with those sources, and the top's own IR run. Both
+       pass at sign-off in release-1 and release-2, the slice's from the 546
+       via positions that the top writes for each slice, and the slice's
+       again in slice-route-8.
    * - DR-12
      - The top's estimate of 16,000 cells leaves out its own storage, about
        5,400 flops, so 18,000 to 20,000 cells are likely.
@@ -209,5 +213,7 @@ of its record. Where none exists yet, it says so.
        chains hold 1,089, 1,089, 1,089, 1,089 and 1,086 flops, still above
        the aim.
      - Run slice-place-2, whose floorplan and scan check counts the chains
-       and their lengths. The scan shift simulation through every chain has
-       no run yet.
+       and their lengths, and the scan shift simulation through every chain
+       of both final netlists (``make scan-shift-slice`` and ``make
+       scan-shift-top``), which passes at both levels in release-2 and at the
+       slice in release-1.
