@@ -1300,7 +1300,7 @@ the interface document bounds.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit tagged ``rtl-freeze``. From there on, a change
+The RTL is frozen at commit b1e1571. From there on, a change
 to ``rtl/`` needs a reason from a report, a review finding or a failing test,
 and is listed below with it. Coverage runs in CI from the freeze on.
 
