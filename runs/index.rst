@@ -379,3 +379,12 @@ typical-only, so every timing figure here is an estimate.
      - not applicable
      - not reached; the router stopped twice on pins without access (DRT-1231), stopped after 30 minutes
      - 12,964 die
+   * - `top-route-5 <top-route-5.rst>`_
+     - iocu_top
+     - every change after release-2 but the ECO, on slice-route-8's views; synthesis to detailed route at 14 threads, final stage on the routed database, flat timing in the functional mode
+     - -82.8 (flow, final on the route, no ECO); -62.0 flat
+     - -2,322.8 (flow); -9,342.6 flat
+     - -30.6 (flow, fast); -25.9 flat, fast
+     - 0
+     - router clean in 7 passes (4,608 s)
+     - 285.8 x 557.3 die (159,256 um2); 44,742 cells, 70.7% utilization

@@ -11,20 +11,22 @@ post buffer of 32 lines and an address-match table of 18 entries, in six SRAM ma
 
 <img src="runs/iocu_slice_route.png" width="220" alt="iocu_slice after detailed routing: the four filter ways in two columns on the west, the post RAMs at the spine edge on the east">
 
-The design is not signed off. The second `make signoff` from a clean checkout
+The design is not signed off. The last `make signoff` from a clean checkout
 (release-2, commit f4a17f5) built both levels to GDS and ran the sign-off command at
-each. The slice gives SIGNOFF OPEN with 26 checks passed; its one miss, 8.4 ps of
-setup on three inputs of the post data RAM, stands in `signoff/pending`. The top
-gives SIGNOFF FAIL with 25 passed: setup misses by 79.9 ps, hold by 16.0 ps and slew
-on 281 pins, the levels check waits for the slice, and drc failed only because its
-pending row had nothing left under it (the sampled windows are clean). The RTL is
-frozen (tag `rtl-freeze`), and the changes since are listed with their reasons in the
-plan. Those made after release-2 take the worst top paths of that run out of the
-RTL: the slice gates' wake terms are registered at the gates, the reset stations are
-kept apart, and the slices' scan outputs are gated by `scan_mode`. With them the
-top's global route ends at -17.2 ps (top-gr-5, not routed yet), and the slice's post
-RAM inputs have +18.6 ps at its global route (slice-gr-2). Every miss stands in
-`signoff/pending` with its figure.
+each: the slice gave SIGNOFF OPEN with 26 checks passed and the top SIGNOFF FAIL with
+25 passed. The RTL froze at commit b1e1571, and every change since is listed with its
+reason in the plan. Those made after release-2 take the causes of that run's misses
+out of the RTL and the flow: every clock gate enable in the slice starts at its own
+registers, the top's AXI readies and notice valids reach registers at their pins, the
+narrow FIFO stores are gated on their push, each slice SRAM is clocked ahead of the
+registers that launch its inputs, and every slice input carries a 40 ps minimum delay
+that the top keeps. Routed with them (slice-route-8), the slice has +71.9 ps at the
+post data RAM's inputs that release-2 missed, and it misses by 12.4 ps of setup and
+9.4 ps of hold only after its ECO's new route (-1.8 and +3.7 ps before it).
+The top routed with them on those views (top-route-5, no ECO yet) reads -82.8 ps of
+setup and -30.6 ps of hold before its ECO, where release-2 read -86.4 and -18.7 ps,
+and 105 pins over the slew limit against 735; flat, the ingress bus went from
+-164.5 to -38.8 ps and every slice input meets hold at both corners. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -37,14 +39,14 @@ estimate.
 | sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off runs of release-2 |
 | miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL; the bar of 10 holds on the slice's final netlist (gatesim) | bench `test=latency`, slice-route-7 |
 | filter rate, one slice | 1 operation every 2 cycles | 2.0 cycles an operation | bench `test=filter` |
-| slice cells | 22,000 planned (limit file 44,000) | 22,890 synthesized at AMT depth 18, 31,749 after routing and ECO | slice-route-7 |
+| slice cells | 22,000 planned (limit file 44,000) | 22,716 synthesized at AMT depth 18, 31,410 after routing and ECO | slice-route-8 |
 | top cells | 16,000 planned, 30,000 after the first synthesis (limit file 60,000) | 30,243 synthesized, 44,684 after routing and ECO | release-2 |
-| outline | about twice as tall as wide at the top, slice at 54%; at most 13,020 um2 slice and 160,000 um2 top | slice 114.210 x 113.940 um (13,013 um2); top 286.632 x 557.280 um (159,734 um2) | slice-route-7, top-route-3 |
-| setup, slice, routed, slow corner | no negative slack | -8.4 ps, 3 of 11,499 endpoints | release-1, repeated by release-2 |
-| hold, slice, routed | no negative slack | +1.9 ps | release-1, repeated by release-2 |
+| outline | about twice as tall as wide at the top, slice at 54%; at most 13,020 um2 slice and 160,000 um2 top | slice 113.778 x 113.940 um (12,964 um2); top 285.768 x 557.280 um (159,256 um2) | slice-route-8, top-route-5 |
+| setup, slice, routed, slow corner | no negative slack | -12.4 ps on 7 of 11,521 endpoints after the ECO's new route (-1.8 ps before it); release-2 -8.4 ps on 3 | slice-route-8 (sign-off without `--record`), release-2 |
+| hold, slice, routed | no negative slack | -9.4 ps on 1 endpoint at the fast corner after the ECO's new route (+3.7 ps before it); release-2 +1.9 ps | slice-route-8, release-2 |
 | setup, top, routed, slow corner | no negative slack | -79.9 ps, 68 of 17,670 endpoints (slice gate enables from a merged reset station and `bd_valid`); -5.1 ps at `scan_out[35]`; with the slices timed by their views | release-2 |
 | hold, top, routed | no negative slack | -7.2 ps on 1 endpoint at the slow corner, -16.0 ps on 10 at the fast corner | release-2 |
-| setup and hold, flat across both levels | no negative slack | routed levels: -60.9 ps setup and +9.4 ps hold at the slow corner, -14.9 ps hold at the fast one (-330.2, -52.5 and -54.4 ps with top-route-2) | top-route-3 with slice-route-6 |
+| setup and hold, flat across both levels | no negative slack | routed levels before the top's ECO: -62.0 ps setup and -7.9 ps hold at the slow corner, -25.9 ps hold at the fast one; ingress bus -38.8 ps (release-2: -164.5 ps) | top-route-5 with slice-route-8 |
 | DRC and LVS, slice | clean | no judged marker in the sampled windows and LVS passes; no M4.S.2 in a window over the metadata RAM, where slice-route-7 had 600 | release-1, release-2 |
 | DRC and LVS, top | clean | no judged marker in 325 sampled windows of 1,624; LVS passes; no router marker | release-2 |
 | SLVT share | at most 28% of cells | 4.1% slice, 6.4% top, 4.5% of the whole design (routed) | release-2 |
@@ -67,48 +69,50 @@ top to GDS with the slices merged, and
 the project's own sign-off scripts ([doc/flat_timing.rst](doc/flat_timing.rst),
 scan shift and four-state simulations).
 
-Open: a release run with the RTL changes made after release-2, flat timing that
-meets, the bus plan's figures after closure, and the top's hand-off folder (`make
+Open: a release run with every change made after release-2 (it needs about five
+hours at 14 threads and starts at the beginning of a session), flat timing that
+meets, the bus plan's figures after closure, and the hand-off folder (`make
 views-top` has written the top's LEF and Liberty views of top-route-2, but `make
 handoff-top` has not run). These weaknesses are known:
 
-- The top of release-2 misses setup by 79.9 ps at the enables of the slice clock
-  gates, from a reset station that synthesis had merged with the others
-  (`u_reset/axi_rst_n_reg`) and from `bd_valid` in the north band, and hold by
-  16.0 ps at the fast corner. Its ECO stage repairs on the routed wires and then
-  routes the whole top again, which left 281 pins over the slew limit, worst
-  449.4 ps at a slice's ingress input. The ECO's repairs now keep margins for that
-  new route, but no routed top has them yet.
-- The RTL changes after release-2 have run to global route only: the top reads
-  -17.2 ps there (top-gr-5), on the AXI W store's clock gates behind `axi_wready`
-  and on notice inputs, and the slice reads -47.8 ps on clock gate enables inside
-  its invalidate unit (slice-gr-2). Neither has been routed. The slice's gate
-  enables have since been moved off its pins and deep paths, at most five cells
-  from its own registers, and no global route has run on that RTL yet.
-- Flat, the routed levels of release-2 read -164.5 ps of setup on the ingress bus
-  into slice 6 and -8.4 ps of hold at the slow corner; release-2 skipped its flat
-  timing after the clock figures failed, and it was run by hand on that build
-  (`make signoff-checks` now runs it whatever the other checks give).
-- The slice misses setup by 8.4 ps on three inputs of the post data RAM
-  (release-1 and release-2), whose timing view is typical only. The path spends
-  304 ps in two hold buffers that the RAM's hold requirement put on it.
-- On the routed top of release-2, 12 pins of the tree read over 60 ps at the slow
-  corner (76.4 ps at a leaf buffer's input), while sign-off's clock check, which
-  reads the registers' clock pins, passes. The top's global route stage now mends
-  its tree on the route and repairs slew and load there with margins. On
-  release-2's tree database this left no tree pin over 60 ps and no pin over the
-  slew limit on the route, but spread the register groups to +78.8 ps of the mean
-  and took hold to -22.4 ps (top-gr-6). No top has been routed with it yet.
+- Each level's ECO stage repairs on the extracted wires and then routes every signal
+  net again, which undoes part of what it repaired. The slice of slice-route-8 read
+  -1.8 ps of setup and +3.7 ps of hold after detailed routing and -12.4 and -9.4 ps
+  after the ECO, and release-2's top came out of its ECO with 281 pins over the slew
+  limit. Routes of only the changed nets were tried three times (top-eco-2,
+  top-eco-3, slice-eco-2) and none finished. Slew and load are now repaired on the
+  top's global route with margins taken from routed figures (top-gr-6), so that the
+  first detailed route meets them.
+- The routed top of top-route-5, before an ECO, misses setup on the output bus into
+  the AXI W skid register (-82.8 ps with the slice views, -62.0 ps flat), at the
+  slice gates' wake registers (-49.6 ps) and at the core port's notice registers
+  (-49.1 ps), and hold at `cpu_inv_ready` into `irt_accept` (-30.6 ps at the fast
+  corner), a short input path to registers clocked late against the budget's
+  reference.
+- The top's clock tree is mended on its global route, but in top-route-5 the mend's
+  repeaters moved the mean register arrival by 81 ps, the register groups spread to
+  +49.0 ps of it, and three clock pins still read up to 79.7 ps of slew on the route.
+- Every slice input carries a 40 ps minimum delay that the top keeps by the hold
+  arcs of the slice's views (doc/constraints.rst).
+  Flat on the routed levels of top-route-5 and slice-route-8 every slice input
+  meets hold (+13.0 ps slow, +10.0 ps fast), so the top keeps that contract before
+  its ECO; flat setup reads -62.0 ps and fast hold -25.9 ps, on the top's own inputs
+  and the output bus.
+- After the ECO's new route the slice has two pins over the slew limit (343 ps at a
+  hold cell driving a scan input), and two scan inputs met their chains' first flops
+  without a buffer; the stitch step now buffers every scan input, and no routed slice
+  has that yet. Almost all of the slice's 5,995 hold cells are on the scan chains.
 - The top's functional SDC cuts setup through the slices' scan inputs, which the
   slice views check without the scan enable. `make scan-input-cone` proves on the
   slice netlist that those inputs are never sampled while scan_en is 0.
-- Idle standard-cell power is 16.2% of the workload's on the routed levels, most of
-  it in the top's own cells (10.17 of 10.59 mW).
-- The top is 30,243 cells against 16,000 planned, and the output bus crosses more
-  spine tracks than the plan gives between the middle rows.
+- Idle standard-cell power was 16.2% of the workload's on release-2's routed levels,
+  most of it in the top's own cells (10.17 of 10.59 mW). The narrow FIFO stores are
+  now gated on their push and the tree builder's dummy loads and delay chains are
+  gone, about 4 to 5 mW by an estimate on release-2's activity, not yet measured on
+  routed levels.
 - A notice parked behind a write to the same line delays the next write's lookup;
   with such notices mixed in, some seeds measured up to 2.04 cycles a line.
-- Three mutants of the top and one of the slice survive, each because no port can
+- Three mutants of the top and three of the slice survive, each because no port can
   show it ([doc/plan.rst](doc/plan.rst), section Verification).
 
 ## Building
