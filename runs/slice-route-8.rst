@@ -94,6 +94,10 @@ The hold cells left in the slice are almost all on the scan chains, since hold
 repair sees the shift paths, where a flop's output drives its neighbour's scan
 input directly.
 
+.. image:: iocu_slice_route8.png
+   :width: 300
+   :alt: the routed slice of slice-route-8, from its GDS
+
 Sign-off
 --------
 

@@ -68,6 +68,11 @@ them, and the repeaters that the tree stage itself added still read up to
 Routed
 ------
 
+.. image:: iocu_top_route5.png
+   :width: 300
+   :alt: the routed top of top-route-5, cells and straps with the eight slices as blocks
+
+
 The final stage on the routed database, without the ECO's repairs, and flat
 timing of both routed levels (slice-route-8's slice) read:
 

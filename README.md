@@ -39,14 +39,14 @@ estimate.
 | sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off runs of release-2 |
 | miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL; the bar of 10 holds on the slice's final netlist (gatesim) | bench `test=latency`, slice-route-7 |
 | filter rate, one slice | 1 operation every 2 cycles | 2.0 cycles an operation | bench `test=filter` |
-| slice cells | 22,000 planned (limit file 44,000) | 22,716 synthesized at AMT depth 18, 31,410 after routing and ECO | slice-route-8 |
+| slice cells | 22,000 planned (limit file 44,000) | 22,716 synthesized at AMT depth 18, 31,410 after routing and ECO | slice-route-8 (aa9aaa5) |
 | top cells | 16,000 planned, 30,000 after the first synthesis (limit file 60,000) | 30,243 synthesized, 44,684 after routing and ECO | release-2 |
-| outline | about twice as tall as wide at the top, slice at 54%; at most 13,020 um2 slice and 160,000 um2 top | slice 113.778 x 113.940 um (12,964 um2); top 285.768 x 557.280 um (159,256 um2) | slice-route-8, top-route-5 |
-| setup, slice, routed, slow corner | no negative slack | -12.4 ps on 7 of 11,521 endpoints after the ECO's new route (-1.8 ps before it); release-2 -8.4 ps on 3 | slice-route-8 (sign-off without `--record`), release-2 |
-| hold, slice, routed | no negative slack | -9.4 ps on 1 endpoint at the fast corner after the ECO's new route (+3.7 ps before it); release-2 +1.9 ps | slice-route-8, release-2 |
+| outline | about twice as tall as wide at the top, slice at 54%; at most 13,020 um2 slice and 160,000 um2 top | slice 113.778 x 113.940 um (12,964 um2); top 285.768 x 557.280 um (159,256 um2) | slice-route-8 (aa9aaa5), top-route-5 (ebfc455) |
+| setup, slice, routed, slow corner | no negative slack | -12.4 ps on 7 of 11,521 endpoints after the ECO's new route (-1.8 ps before it); release-2 -8.4 ps on 3 | slice-route-8 (commit aa9aaa5, sign-off without `--record`), release-2 (f4a17f5) |
+| hold, slice, routed | no negative slack | -9.4 ps on 1 endpoint at the fast corner after the ECO's new route (+3.7 ps before it); release-2 +1.9 ps | slice-route-8 (aa9aaa5), release-2 (f4a17f5) |
 | setup, top, routed, slow corner | no negative slack | -79.9 ps, 68 of 17,670 endpoints (slice gate enables from a merged reset station and `bd_valid`); -5.1 ps at `scan_out[35]`; with the slices timed by their views | release-2 |
 | hold, top, routed | no negative slack | -7.2 ps on 1 endpoint at the slow corner, -16.0 ps on 10 at the fast corner | release-2 |
-| setup and hold, flat across both levels | no negative slack | routed levels before the top's ECO: -62.0 ps setup and -7.9 ps hold at the slow corner, -25.9 ps hold at the fast one; ingress bus -38.8 ps (release-2: -164.5 ps) | top-route-5 with slice-route-8 |
+| setup and hold, flat across both levels | no negative slack | routed levels before the top's ECO: -62.0 ps setup and -7.9 ps hold at the slow corner, -25.9 ps hold at the fast one; ingress bus -38.8 ps (release-2: -164.5 ps) | top-route-5 (commit ebfc455) with slice-route-8 (aa9aaa5) |
 | DRC and LVS, slice | clean | no judged marker in the sampled windows and LVS passes; no M4.S.2 in a window over the metadata RAM, where slice-route-7 had 600 | release-1, release-2 |
 | DRC and LVS, top | clean | no judged marker in 325 sampled windows of 1,624; LVS passes; no router marker | release-2 |
 | SLVT share | at most 28% of cells | 4.1% slice, 6.4% top, 4.5% of the whole design (routed) | release-2 |
