@@ -67,7 +67,10 @@ proc sram_launch_registers {} {
 }
 
 # The launching registers are found before the session edits any net, since the
-# fan-in search crashed (signal 11) after the slew repair's edits.
+# fan-in search crashed (signal 11) after the slew repair's edits. An SRAM that is
+# late with no delay buffer to take out is reported and left. Moving its buffer up a
+# level is a net edit outside the resizer, after which the next estimate_parasitics
+# stopped the tree stage (EST-0104).
 proc balance_sram_clocks {launch lead step rounds refresh label} {
     global clock_vt
     set delay_cell [kit::cell BUFx2 $clock_vt]
@@ -79,7 +82,7 @@ proc balance_sram_clocks {launch lead step rounds refresh label} {
             dict set arrivals [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
         }
         set added 0
-        set moved 0
+        set late {}
         set removed {}
         set lines {}
         dict for {name pins} $groups {
@@ -121,23 +124,18 @@ proc balance_sram_clocks {launch lead step rounds refresh label} {
                 if {[llength $chain]} {
                     lappend removed {*}[lrange $chain 0 [expr {-$count - 1}]]
                 } else {
-                    # Without delay buffers to take out, the SRAM's buffer moves up one
-                    # level of the tree.
-                    set source [$pad getNet]
-                    set parent [$source getFirstOutput]
-                    if {$parent ne "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
-                        $pad disconnect
-                        $pad connect [[[$parent getInst] findITerm A] getNet]
-                        incr moved
-                    }
+                    lappend late [format "%s %.1f ps" [lindex $name 0] [expr {$latency - $aim}]]
                 }
             }
         }
         if {[llength $removed]} {
             remove_buffers {*}$removed
         }
-        puts "$label: SRAM round $round, [join $lines {; }], $added delay buffers added, [llength $removed] taken out, $moved moved up"
-        if {!$added && !$moved && ![llength $removed]} break
+        puts "$label: SRAM round $round, [join $lines {; }], $added delay buffers added, [llength $removed] taken out"
+        if {[llength $late]} {
+            puts "$label: late with no delay buffer to take out: [join $late {, }]"
+        }
+        if {!$added && ![llength $removed]} break
         uplevel #0 $refresh
     }
 }
