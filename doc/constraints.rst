@@ -254,7 +254,8 @@ above it.
      - Each reset pin is asynchronous and feeds only the first stage of its own
        ``iocu_sync``. The bound keeps the pin's path within one core period in
        place of a port budget. Hold has no meaning for an asynchronous input.
-       The pins have no input delay, so no clocked port loses its hold check.
+       The false path starts at the two reset pins alone, so no clocked port
+       loses its hold check.
    * - ``set_max_delay 1000 -ignore_clock_latency`` and
        ``set_false_path -hold`` between ``clk_core`` and ``clk_ring``, each way
      - The clocks are asynchronous. Every path between them ends at an
@@ -346,7 +347,7 @@ is shown as open, and a listed item that passes fails until its row is removed.
    * - ``scan/chains``, ``scan/length``, ``scan/domains``
      - Each chain runs from its ``scan_in`` through buffers to each flop's
        ``SI`` and on to its ``scan_out``. Every scan flop is on a chain and no
-       plain flop is left. A chain holds at most 1,050 flops (about 1,000) and
+       plain flop is left. A chain holds at most 1,100 flops (1,000 and 10%) and
        its flops share one clock port, ``clk_ring`` for chain 47 and
        ``clk_core`` for the rest
    * - ``scan/slices``

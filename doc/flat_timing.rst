@@ -689,11 +689,7 @@ its net in the placed slice.
 Not run
 =======
 
-* The routed levels. No extracted SPEF has been timed flat, and the final
-  netlists and their taps have only been read in the bad-input cases.
 * Once ``clock_tree_built`` is 1, ``at_mean_arrival`` in the top's SDC takes
   its mean over the slice registers too, so the port reference of a flat run
   differs from the top's own sign-off. The difference has not been measured.
 * Crosstalk. The SPEF is read without coupling.
-* The slice's IR run with the sources, which needs the routed slice and its
-  power run.

@@ -1148,7 +1148,8 @@ judged in its place in the top.
    * - ``latency``
      - The uncontended miss of every slice, at most 10 cycles. Beat 1 late by
        1 to 12 cycles on an idle block (R2-2), and single notices with idle
-       gaps (DR-9).
+       gaps (DR-9). Hits on an idle block with beat 1 late by 0 to 12 cycles,
+       each invalidate out in cycle 10 at the latest.
    * - ``filter``
      - One slice kept busy by notices of all cores and by writes that hit, at
        most 2.0 cycles a filter operation
@@ -1635,7 +1636,10 @@ which feed its rails in the spine and the bands. The M8 and M9 mesh has a
 pitch of 8.64 um, which divides the row pitch of 120.96 um, so the top's vias
 land at the same place in every slice (546 stacked-via points a slice in
 top-place-1). Power enters at bumps on a 50 um grid over the die, VDD and VSS
-alternating, each bump one source point on the M9 stripe of its net.
+alternating. Each bump lands on a 16 um pad that joins the M9 straps of its
+net under it, so the top's IR run takes its sources every 2 um along those
+straps within the pad (``scripts/top_ir_sources.tcl`` writes them into the
+top's sign-off configuration).
 
 The specification allows 2.5% static drop on each rail, which is 17.5 mV of the
 0.7 V supply. We give 2.0% (14.0 mV) to the top, from the bumps to the vias on
@@ -1658,8 +1662,13 @@ straps of that pair are widened to 0.984 um, away from each other, with two rows
 of M4 to M5 vias on every RAM supply rail (slice-route-5). The strap pins and
 their centre lines are unchanged, so the top's vias still land on them. The
 sign-off tool's own solver, run on a placed database with the top's via
-positions as sources, then gives 2.03 mV (0.29%) on each rail. No sign-off IR
-run of the new grid, and no IR run of the top, has been made yet.
+positions as sources, then gives 2.03 mV (0.29%) on each rail, as the routed
+slice's sign-off does (release-2). The top's sign-off in release-2 fed every
+M9 strap along its whole length and read 9.04 mV. Fed from the bumps, the same
+routed top reads 15.8 mV (2.25%) at the slices' supply pins, over its 2.0%
+(run top-ir-1). About 9 mV of it lies in the M8 straps and the stacks down to
+the slices, and the rest along M9 and M8 from the bumps, so both parts fall
+with the width of the M8 and M9 straps, now 1.6 um at the 8.64 um pitch.
 
 Size
 ====

@@ -388,3 +388,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - router clean in 7 passes (4,608 s)
      - 285.8 x 557.3 die (159,256 um2); 44,742 cells, 70.7% utilization
+   * - `top-ir-1 <top-ir-1.rst>`_
+     - iocu_top
+     - sign-off power and IR only, on release-2's routed top, fed from the bump grid (1 thread)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run; IR drop 2.25% (15.8 mV) against the top's 2.0%
+     - 286.6 x 557.3 die

@@ -1,4 +1,4 @@
-# The project's own sign-off checks on timing, clocks, power, the slice's IR sources and its scan inputs,
+# The project's own sign-off checks on timing, clocks, power, both levels' IR sources and the slice's scan inputs,
 # included by the Makefile
 
 CHECK_STAGE ?= 6_final
@@ -16,11 +16,12 @@ CHECK_NETLISTS := $(CHECK_LEVELS)
 endif
 
 .PHONY: signoff-checks flat-timing-checks signoff-checks-test design-figures clock-figures power-ratio power-activity slice-ir-sources \
-	scan-input-cone design-figures-test clock-figures-test power-ratio-test slice-ir-sources-test scan-input-cone-test
+	top-ir-sources scan-input-cone design-figures-test clock-figures-test power-ratio-test slice-ir-sources-test \
+	top-ir-sources-test scan-input-cone-test
 
 # Flat timing is a prerequisite of its own, so that make -k still runs it when another
 # check fails (release-2 skipped it after the clock figures failed).
-signoff-checks: design-figures clock-figures power-ratio slice-ir-sources scan-input-cone flat-timing-checks
+signoff-checks: design-figures clock-figures power-ratio slice-ir-sources top-ir-sources scan-input-cone flat-timing-checks
 
 flat-timing-checks:
 	$(MAKE) flat-timing-all FLAT_STAGE=$(CHECK_STAGE)
@@ -123,6 +124,15 @@ slice-ir-sources: $(BUILD)/iocu_top/slice_supply_vias.txt $(BUILD)/iocu_slice/$(
 	@diff -q $(STA)/iocu_slice_ir_sources.toml $(IR_SOURCES_COMMITTED) || \
 		{ echo "IR-FAIL $(IR_SOURCES_COMMITTED) differs from $(STA)/iocu_slice_ir_sources.toml"; exit 1; }
 
+# Feed points of the top's IR run
+# The committed file must equal the one made from the bump grid and the top's M9 straps.
+TOP_IR_SOURCES_COMMITTED := signoff/iocu_top_ir_sources.toml
+top-ir-sources: $(BUILD)/iocu_top/$(CHECK_STAGE).odb scripts/top_ir_sources.tcl
+	$(call stage,sta,top_ir_sources,IR_TOP_DATABASE=$(BUILD)/iocu_top/$(CHECK_STAGE).odb \
+		IR_SOURCES=$(STA)/iocu_top_ir_sources.toml $(CHECK_OPENROAD) scripts/top_ir_sources.tcl)
+	@diff -q $(STA)/iocu_top_ir_sources.toml $(TOP_IR_SOURCES_COMMITTED) || \
+		{ echo "IR-FAIL $(TOP_IR_SOURCES_COMMITTED) differs from $(STA)/iocu_top_ir_sources.toml"; exit 1; }
+
 # Slice scan inputs in functional mode
 # This is the proof behind the false path that the top's functional SDC sets to the
 # slices' scan_in pins.
@@ -156,7 +166,7 @@ check() { \
 endef
 
 signoff-checks-test: flat-timing-test design-figures-test clock-figures-test power-ratio-test slice-ir-sources-test \
-	scan-input-cone-test
+	top-ir-sources-test scan-input-cone-test
 
 FIGURES_INPUTS = FIGURES_SLICE_DATABASE=$(CHECK_SLICE_DATABASE) FIGURES_TOP_DATABASE=$(CHECK_TOP_DATABASE) FIGURES_REPORTS=$(CASES)/figures
 FIGURES_RUN = $(CHECK_OPENROAD) scripts/design_figures.tcl
@@ -213,6 +223,14 @@ slice-ir-sources-test: $(IR_VIAS) $(CHECK_SLICE_DATABASE)
 	check ir_one_moved IR "u_slice3 is fed at other points than u_slice0" IR_VIAS=$(CASES)/vias_one_moved.txt $(IR_RUN) && \
 	check ir_all_moved IR "[0-9]* of [0-9]* points are on no M5 strap" IR_VIAS=$(CASES)/vias_all_moved.txt $(IR_RUN) && \
 	check ir_short_line IR "line [0-9]* of [^ ]* is not" IR_VIAS=$(CASES)/vias_short_line.txt $(IR_RUN)
+
+# The slice's database has no M9 mesh, so no bump finds a strap.
+TOP_IR_RUN = IR_SOURCES=$(CASES)/top_ir_sources.toml $(CHECK_OPENROAD) scripts/top_ir_sources.tcl
+top-ir-sources-test: $(CHECK_TOP_DATABASE) $(CHECK_SLICE_DATABASE)
+	@mkdir -p $(CASES)
+	@$(expect_fail); \
+	check top_ir_missing IR "missing input" IR_TOP_DATABASE=$(CASES)/absent.odb $(TOP_IR_RUN) && \
+	check top_ir_no_mesh IR "[^ ]* has no M9 strap on VDD" IR_TOP_DATABASE=$(CHECK_SLICE_DATABASE) $(TOP_IR_RUN)
 
 # The edits rewire the netlist's first scan flop: its D to scan_in[0] in one copy, and
 # its SI to scan_in[1] with SE on rst_core_n in the other. The free SDC drops the mode's

@@ -1,4 +1,4 @@
-include = "signoff/iocu_top.limits.toml"
+include = ["signoff/iocu_top.limits.toml", "signoff/iocu_top_ir_sources.toml"]
 design = "designs/iocu_top.json"
 patience = 3
 
