@@ -771,6 +771,13 @@ given beside the limit, and the testbench checks the limit.
      - A stream of lines all to one slice cannot exceed one line every four
        cycles, because each line's two beats are written and read through a
        single-port buffer.
+   * - Invalidate latency
+     - The invalidates that a line's lookup sends (cause 0 or 2) have
+       ``cpu_inv_valid`` high in cycle 10 at the latest, however late beat 1
+       comes. The RTL gives cycle 8. The lookup starts on beat 0 alone, so a
+       late beat 1 delays the line's W beats but not its invalidates. This
+       holds with no other line, notice, invalidate or response in progress,
+       also when the slice was idle with its clock stopped.
    * - Hit latency
      - A line that some cores hold waits for their answers, and every later
        line waits behind it on AXI. The RTL offers its first W beat in cycle

@@ -11,6 +11,7 @@ module iocu_tb;
   localparam int RING_RESET_CYCLES = 8;
   localparam real RING_PERIOD_NS = 5.0;
   localparam int MISS_LATENCY_LIMIT = 10;
+  localparam int INVALIDATE_LATENCY_LIMIT = 10;
 
   // Cycles from the edge that first sees a notice's valid to the end of its first
   // filter compare, for a notice after an idle cycle, and from beat 0 of a line to
@@ -494,6 +495,170 @@ module iocu_tb;
     @(posedge clk_core);
   endtask
 
+  // Workload accounting
+  // Every cycle of the workload window without a W transfer is charged to the
+  // line whose first W beat comes next. When that line waited for answers,
+  // the cycles that an answer one cycle after its last invalidate would still
+  // have cost go to the lookup, and the rest to the cores' answer time.
+
+  // A line's first W beat comes 8 edges after its last answer at the earliest
+  localparam int ANSWER_TO_W = 8;
+
+  typedef struct {
+    logic [33:0] line;
+    longint accepted;
+    logic rewrite;
+  } account_line_t;
+
+  logic account_on = 1'b0;
+  logic account_beat_one = 1'b0;
+  longint account_last_beat;
+  account_line_t account_order[$];
+  logic [33:0] account_unanswered [8][$];
+  logic [33:0] account_awaiting_response[$];
+  longint account_invalidated [logic [33:0]];
+  longint account_answered [logic [33:0]];
+  longint account_noticed [logic [33:0]];
+  logic [3:0] account_notice_kind [logic [33:0]];
+  longint account_responded [logic [33:0]];
+  longint account_cores;
+  longint account_lookup;
+  longint account_other;
+  longint account_answer_to_w;
+  int account_stalls;
+  int account_parked;
+
+  function automatic void account_clear();
+    account_last_beat = -1;
+    account_cores = 0;
+    account_lookup = 0;
+    account_other = 0;
+    account_answer_to_w = -1;
+    account_stalls = 0;
+    account_parked = 0;
+  endfunction
+
+  function automatic void account_line(account_line_t entry, longint idle);
+    longint needed;
+    longint lookup;
+    logic [33:0] line;
+    logic answered;
+    logic parked;
+    line = entry.line;
+    answered = account_answered.exists(line);
+    if (answered && (account_answer_to_w < 0 || cycle - account_answered[line] < account_answer_to_w))
+      account_answer_to_w = cycle - account_answered[line];
+    if (idle <= 0)
+      return;
+    needed = cycle - idle;
+
+    // A line written again while in flight, with a notice for it completed
+    // after its beat 0, had its lookup held by that notice.
+    parked = entry.rewrite && account_noticed.exists(line) && account_noticed[line] > entry.accepted;
+    account_stalls++;
+    if (parked)
+      account_parked++;
+    if (answered && cycle <= account_answered[line] + ANSWER_TO_W) begin
+      lookup = account_invalidated[line] + 1 + ANSWER_TO_W - needed;
+      lookup = lookup < 0 ? 0 : (lookup > idle ? idle : lookup);
+      account_lookup += lookup;
+      account_cores += idle - lookup;
+    end else begin
+      account_other += idle;
+    end
+
+    if (account_stalls <= 40) begin
+      string events;
+      events = $sformatf("accepted %0d", entry.accepted - cycle);
+      if (account_responded.exists(line))
+        events = {events, $sformatf(", previous response %0d", account_responded[line] - cycle)};
+      if (account_noticed.exists(line)) begin
+        string kind;
+        kind = account_notice_kind[line][0] ? "evict" : "fill";
+        events = {events, $sformatf(", %s notice of core %0d done %0d", kind, account_notice_kind[line][3:1],
+                                    account_noticed[line] - cycle)};
+      end
+      if (answered)
+        events = {events, $sformatf(", last invalidate %0d, last answer %0d",
+                                    account_invalidated[line] - cycle, account_answered[line] - cycle)};
+      $display("stall of %0d cycles before %h (slice %0d%s): %s, relative to its first W beat",
+               idle, {line, 6'd0}, line[2:0], entry.rewrite ? ", written again in flight" : "", events);
+    end
+  endfunction
+
+  function automatic void account_report(longint idle);
+    $display("workload idle W cycles %0d, %0d stalls (%0d behind a notice held by a write to the same line)",
+             idle, account_stalls, account_parked);
+    $display("workload idle W cycles by cause: %0d cores' answer time, %0d lookup before the invalidate, %0d other",
+             account_cores, account_lookup, account_other);
+    if (account_answer_to_w >= 0)
+      $display("workload fewest cycles from an answer to its line's first W beat %0d", account_answer_to_w);
+  endfunction
+
+  // Acknowledgments are taken before the invalidates of the same edge, which
+  // they never answer.
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      account_beat_one <= 1'b0;
+      account_order.delete();
+      account_awaiting_response.delete();
+      for (int core = 0; core < 8; core++)
+        account_unanswered[core].delete();
+      account_invalidated.delete();
+      account_answered.delete();
+      account_noticed.delete();
+      account_notice_kind.delete();
+      account_responded.delete();
+    end else begin
+      for (int core = 0; core < 8; core++)
+        if (cpu_ack_valid[core] && cpu_ack_ready[core] && account_unanswered[core].size() > 0)
+          account_answered[account_unanswered[core].pop_front()] = cycle;
+      for (int core = 0; core < 8; core++)
+        if (cpu_inv_valid[core] && cpu_inv_ready[core]) begin
+          account_unanswered[core].push_back(cpu_inv_data[36*core +: 34]);
+          account_invalidated[cpu_inv_data[36*core +: 34]] = cycle;
+        end
+      for (int core = 0; core < 8; core++)
+        if (cpu_nt_valid[core] && cpu_nt_ready[core]) begin
+          account_noticed[cpu_nt_data[40*core+6 +: 34]] = cycle;
+          account_notice_kind[cpu_nt_data[40*core+6 +: 34]] = {3'(core), cpu_nt_data[40*core]};
+        end
+
+      if (ig_valid && ig_ready) begin
+        if (!account_beat_one) begin
+          account_line_t entry;
+          entry.line = ig_hdr[39:6];
+          entry.accepted = cycle;
+          entry.rewrite = in_flight.exists(ig_hdr[39:6]) && in_flight[ig_hdr[39:6]] > 1;
+          account_order.push_back(entry);
+        end
+        account_beat_one <= !account_beat_one;
+      end
+
+      // Invalidates of a line between two of its first W beats belong to the later write
+      if (axi_wvalid && axi_wready) begin
+        longint idle;
+        idle = (account_on && account_last_beat >= 0) ? cycle - account_last_beat - 1 : 0;
+        if (!axi_wlast && account_order.size() > 0) begin
+          account_line_t entry;
+          entry = account_order.pop_front();
+          if (account_on)
+            account_line(entry, idle);
+          account_awaiting_response.push_back(entry.line);
+          account_invalidated.delete(entry.line);
+          account_answered.delete(entry.line);
+          account_noticed.delete(entry.line);
+        end else begin
+          account_other += idle;
+        end
+        if (account_on)
+          account_last_beat = cycle;
+      end
+      if (axi_bvalid && axi_bready && account_awaiting_response.size() > 0)
+        account_responded[account_awaiting_response.pop_front()] = cycle;
+    end
+  end
+
   // Tests
 
   // Sustained stream of lines spread over the slices, with cores filling and
@@ -510,6 +675,10 @@ module iocu_tb;
   // hit-latency rule allows. The window runs from the first W beat after
   // AXI opens to the last W beat, with AXI never stalled inside it and each
   // response within 6 cycles. It also gives the activity for power.
+  //
+  // With +rewrite_in_flight, lines are written again while in flight and
+  // cores send notices for them. This is a measurement only: the 2.0 limit
+  // is not applied, and the idle W cycles are printed by what they waited for.
   task automatic test_workload(logic random_order);
     logic [33:0] pool[$];
     int backlog;
@@ -518,6 +687,9 @@ module iocu_tb;
     real cycles_per_line;
     int hits_before;
     int order[8];
+    logic rewrite_in_flight;
+
+    rewrite_in_flight = $test$plusargs("rewrite_in_flight");
 
     for (int index = 0; index < 512; index++)
       pool.push_back(line_at(index % 8, index / 8, 5));
@@ -529,7 +701,7 @@ module iocu_tb;
     read_latency_min = 10;
     read_latency_max = 40;
     answer_delay_max = 4;
-    avoid_in_flight = 1'b1;
+    avoid_in_flight = !rewrite_in_flight;
     core_auto = 1'b1;
     b_latency_min = 2;
     b_latency_max = 6;
@@ -563,7 +735,7 @@ module iocu_tb;
       begin
         logic [33:0] line;
         line = pool[8 * noise.range(0, 63) + slice];
-        while (is_in_flight(line))
+        while (is_in_flight(line) && !rewrite_in_flight)
           line = pool[8 * noise.range(0, 63) + slice];
         queue_line(make_line(line, 0));
       end
@@ -573,6 +745,8 @@ module iocu_tb;
         hits_before = int'(causes_seen[0]);
         w_beat_first = -1;
         lines_written = 0;
+        account_clear();
+        account_on = 1'b1;
         aw_hold = 1'b0;
         w_hold = 1'b0;
       end
@@ -590,13 +764,17 @@ module iocu_tb;
         finish_run();
       end
     end
+    account_on = 1'b0;
     cycles_per_line = real'(w_beat_last - w_beat_first + 1) / real'(total);
     $display("FIGURE cycles_per_line %0.4f", cycles_per_line);
     $display("FIGURE workload_start_ns %0.1f", w_beat_first_ns);
     $display("FIGURE workload_end_ns %0.1f", w_beat_last_ns);
     $display("FIGURE workload_hits %0d", int'(causes_seen[0]) - hits_before);
     $display("FIGURE workload_notices %0d", notices_done);
-    if (cycles_per_line > 2.0)
+    account_report(w_beat_last - w_beat_first + 1 - 2 * total);
+    if (rewrite_in_flight)
+      $display("note: lines written again while in flight, so the 2.0 limit is not applied");
+    else if (cycles_per_line > 2.0)
       fail($sformatf("%0.4f cycles per line, the limit is 2.0", cycles_per_line));
     if (int'(causes_seen[0]) - hits_before < 50)
       fail($sformatf("the workload had only %0d hits", int'(causes_seen[0]) - hits_before));
@@ -662,6 +840,44 @@ module iocu_tb;
       queue_line(entry);
       drain(2000);
     end
+
+    // hits on an idle block, beat 1 late by 0 to 12 cycles
+    worst = 0;
+    for (int gap = 0; gap <= 12; gap++) begin
+      ingress_line_t entry;
+      logic [33:0] line;
+      longint accepted;
+      int core;
+      int latency;
+      core = (3 * gap) % 8;
+      line = line_at(gap % 8, 90 + gap, 970);
+      fill_and_wait(core, line, 1'b0);
+      wait_cycles(80);
+      entry = make_line(line, 1);
+      entry.beat_gap = 8'(gap);
+      queue_line(entry);
+      accepted = -1;
+      latency = -1;
+      for (int waited = 0; waited < 200 && latency < 0; waited++) begin
+        @(posedge clk_core);
+        if (accepted < 0 && ig_valid && ig_ready)
+          accepted = cycle;
+        if (accepted >= 0 && cpu_inv_valid[core])
+          latency = int'(cycle - accepted);
+      end
+      if (latency < 0) begin
+        fail($sformatf("no invalidate to core %0d for the hit with beat 1 late by %0d", core, gap));
+      end else begin
+        $display("invalidate latency to core %0d, beat 1 late by %0d: %0d cycles", core, gap, latency);
+        if (latency > INVALIDATE_LATENCY_LIMIT)
+          fail($sformatf("invalidate in cycle %0d with beat 1 late by %0d cycles, the limit is cycle %0d",
+                         latency, gap, INVALIDATE_LATENCY_LIMIT));
+        if (latency > worst)
+          worst = latency;
+      end
+      drain(2000);
+    end
+    $display("FIGURE invalidate_latency_cycles %0d", worst);
 
     // isolated notices with idle gaps
     for (int core = 0; core < 8; core++) begin
