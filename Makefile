@@ -82,6 +82,19 @@ $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/lib/picture.tcl flow/lib/ima
 
 image-slice: $(BUILD)/iocu_slice/3_place.png
 
+# Units, macros and clock tree of any stage of either block. PICTURE_RUN names the
+# run under the title in the legend.
+PICTURE_STAGE ?= 6_final
+PICTURE_SIZE ?= 900
+PICTURE_RUN ?=
+$(BUILD)/%_units.png: $(BUILD)/%.odb flow/lib/openroad.tcl flow/lib/picture_units.tcl flow/lib/image_units.py
+	$(call stage,$(*D),picture_units_$(*F),STAGE=$(*F) $(OPENROAD) flow/lib/picture_units.tcl)
+	$(call stage,$(*D),image_units_$(*F),klayout -zz -r flow/lib/image_units.py -rd boxes=$(BUILD)/$*_units.txt \
+		-rd out=$@ -rd size=$(PICTURE_SIZE) -rd title="$(*D) $(*F)" -rd run="$(PICTURE_RUN)")
+
+.PHONY: picture-slice
+picture-slice: $(BUILD)/iocu_slice/$(PICTURE_STAGE)_units.png
+
 # Floorplan and scan targets of the placed slice, then two cases that must fail
 check-floorplan: $(BUILD)/iocu_slice/3_place.odb
 	BLOCK=iocu_slice $(OPENROAD) scripts/check_floorplan.tcl
@@ -120,4 +133,5 @@ clean-slice:
 -include flow/iocu_top/top.mk
 -include scripts/flat_timing.mk
 -include scripts/signoff_checks.mk
+-include scripts/bus_plan.mk
 -include scripts/sims.mk

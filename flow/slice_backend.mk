@@ -80,16 +80,66 @@ final-slice: $(SLICE)/6_final.gds
 views-cts-slice: $(SLICE)/views_cts/.written
 views-slice: $(SLICE)/views/.written
 
-# Hand-off views of the slice: GDS, abstract, timing views with the mean register
-# arrival that the top's tree aims at, netlist, parasitics and the constraints with
-# the slice's port budgets
+# Hand-off of the slice
+# The GDS and the views come from the flow. The netlist, the SPEF of each corner and the
+# database that the constraints are read on come from the sign-off run, which extracts
+# the parasitics that it times with. Make can't rebuild those, so a file that is missing
+# or older than the layout fails its rule.
 HANDOFF := $(BUILD)/handoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+PYTHON_EXE ?= python3
+# Sign-off names the corners by the kit's process
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_typical := TT
+SIGNOFF_CORNER_fast := FF
+
+define signoff_file
+	@test -s $(1) || { echo "handoff: FAIL $(1) is missing, and only make signoff writes it"; exit 1; }
+	@test $(1) -nt $(2) || { echo "handoff: FAIL $(1) is older than $(2), so make signoff must run again"; exit 1; }
+endef
+
+SLICE_HANDOFF := $(HANDOFF)/iocu_slice
+SLICE_SIGNOFF := $(SIGNOFF_OUT)/iocu_slice
+SLICE_HANDOFF_FILES := iocu_slice.gds iocu_slice.lef iocu_slice.v \
+	$(foreach corner,$(HANDOFF_CORNERS),iocu_slice_$(corner).lib iocu_slice_$(corner)_arrival.txt iocu_slice_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),iocu_slice_$(mode).sdc)
+HANDOFF_SOURCES := iocu_slice/iocu_slice.gds=$(SLICE)/6_final.gds \
+	iocu_slice/iocu_slice.lef=$(SLICE)/views/iocu_slice.lef \
+	iocu_slice/iocu_slice.v=$(SLICE_SIGNOFF)/layout/final.v \
+	$(foreach corner,$(HANDOFF_CORNERS),iocu_slice/iocu_slice_$(corner).lib=$(SLICE)/views/iocu_slice_$(corner).lib \
+		iocu_slice/iocu_slice_$(corner)_arrival.txt=$(SLICE)/views/iocu_slice_$(corner)_arrival.txt \
+		iocu_slice/iocu_slice_$(corner).spef=$(SLICE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
+	$(foreach mode,$(HANDOFF_MODES),iocu_slice/iocu_slice_$(mode).sdc=constraints/iocu_slice_$(mode).sdc)
+
+$(SLICE_HANDOFF)/iocu_slice.gds: $(SLICE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_HANDOFF)/iocu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_HANDOFF)/iocu_slice_$(corner).lib $(SLICE_HANDOFF)/iocu_slice_$(corner)_arrival.txt): $(SLICE)/views/.written
+	@mkdir -p $(@D)
+	cp $(SLICE)/views/$(@F) $@
+
+$(SLICE_HANDOFF)/iocu_slice.v: $(SLICE)/6_final.odb $(wildcard $(SLICE_SIGNOFF)/layout/final.v)
+	$(call signoff_file,$(SLICE_SIGNOFF)/layout/final.v,$(SLICE)/6_final.odb)
+	@mkdir -p $(@D)
+	cp $(SLICE_SIGNOFF)/layout/final.v $@
+
+define slice_spef
+$(SLICE_HANDOFF)/iocu_slice_$(1).spef: $(SLICE)/6_final.odb $(wildcard $(SLICE_SIGNOFF)/parasitics/$(2).spef)
+	$$(call signoff_file,$(SLICE_SIGNOFF)/parasitics/$(2).spef,$(SLICE)/6_final.odb)
+	@mkdir -p $$(@D)
+	cp $(SLICE_SIGNOFF)/parasitics/$(2).spef $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call slice_spef,$(corner),$(SIGNOFF_CORNER_$(corner)))))
+
+# Plain constraints, resolved on the sign-off database with the hand-off's SPEF
+$(SLICE_HANDOFF)/iocu_slice_%.sdc: constraints/iocu_slice_%.sdc scripts/handoff_sdc.tcl $(LIBRARY) $(SLICE)/6_final.odb \
+		$(wildcard $(SLICE_SIGNOFF)/layout/final.odb) $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_HANDOFF)/iocu_slice_$(corner).spef)
+	$(call signoff_file,$(SLICE_SIGNOFF)/layout/final.odb,$(SLICE)/6_final.odb)
+	$(call stage,iocu_slice,handoff_sdc_$*,MODE=$* HANDOFF=$(HANDOFF) HANDOFF_LAYOUT=$(SLICE_SIGNOFF)/layout/final.odb \
+		$(OPENROAD) scripts/handoff_sdc.tcl)
+
 .PHONY: handoff-slice
-handoff-slice: $(SLICE)/6_final.gds $(SLICE)/views/.written
-	@mkdir -p $(HANDOFF)/iocu_slice
-	cp $(SLICE)/6_final.gds $(HANDOFF)/iocu_slice/iocu_slice.gds
-	cp $(SLICE)/6_final.v $(HANDOFF)/iocu_slice/iocu_slice.v
-	cp $(SLICE)/6_final.spef $(HANDOFF)/iocu_slice/iocu_slice.spef
-	cp $(SLICE)/views/iocu_slice.lef $(SLICE)/views/iocu_slice_*.lib $(SLICE)/views/iocu_slice_*_arrival.txt $(HANDOFF)/iocu_slice/
-	cp constraints/iocu_slice_func.sdc constraints/iocu_slice_shift.sdc $(HANDOFF)/iocu_slice/
-	@ls $(HANDOFF)/iocu_slice
+handoff-slice: $(addprefix $(SLICE_HANDOFF)/,$(SLICE_HANDOFF_FILES))

@@ -28,6 +28,9 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/lib/picture.tcl flow/lib/image.py
 	$(call stage,iocu_top,picture,STAGE=3_place $(TOP_OPENROAD) flow/lib/picture.tcl)
 	$(call stage,iocu_top,image,klayout -zz -r flow/lib/image.py -rd boxes=$(TOP)/3_place_boxes.txt -rd out=$@ -rd size=1000)
 
+.PHONY: picture-top
+picture-top: $(TOP)/$(PICTURE_STAGE)_units.png
+
 # Hold is repaired to 10 ps at the tree and at global route, for the change from the
 # slice's clock tree views to its routed ones.
 TOP_HOLD_MARGIN := 10
@@ -97,8 +100,9 @@ check-test-top: $(TOP)/3_place.odb flow/iocu_top/check_test.tcl
 	$(call stage,iocu_top,check_test,$(TOP_OPENROAD) flow/iocu_top/check_test.tcl)
 	@grep -E "^check test|passed, .* failed" $(TOP)/logs/check_test.log
 
-# Hand-off of the top: GDS with the slices merged, abstract and timing views (one
-# corner a session), netlists and parasitics of both levels, and the constraints
+# Abstract and timing views of the top, one corner a session. The top's SDC keeps the
+# driving cell on its clock ports, so these models carry that driver's delay in their
+# arcs, and the hand-off leaves them out.
 $(TOP)/views/.written: $(TOP)/6_final.odb $(SLICE_VIEWS) $(LIBRARY) flow/lib/views.tcl constraints/iocu_top_func.sdc
 	$(call stage,iocu_top,views_lef,VIEW=lef VIEW_SOURCE=6_final VIEW_DIR=views $(TOP_OPENROAD) flow/lib/views.tcl)
 	$(call stage,iocu_top,views_slow,VIEW=slow VIEW_SOURCE=6_final VIEW_DIR=views $(TOP_OPENROAD) flow/lib/views.tcl)
@@ -106,14 +110,83 @@ $(TOP)/views/.written: $(TOP)/6_final.odb $(SLICE_VIEWS) $(LIBRARY) flow/lib/vie
 	$(call stage,iocu_top,views_fast,VIEW=fast VIEW_SOURCE=6_final VIEW_DIR=views $(TOP_OPENROAD) flow/lib/views.tcl)
 	@touch $@
 
-.PHONY: views-top handoff-top
+.PHONY: views-top
 views-top: $(TOP)/views/.written
 
-handoff-top: $(TOP)/6_final.gds $(TOP)/views/.written handoff-slice
-	@mkdir -p $(HANDOFF)/iocu_top
-	cp $(TOP)/6_final.gds $(HANDOFF)/iocu_top/iocu_top.gds
-	cp $(TOP)/6_final.v $(HANDOFF)/iocu_top/iocu_top.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/iocu_top/iocu_top.spef
-	cp $(TOP)/views/iocu_top.lef $(TOP)/views/iocu_top_*.lib $(HANDOFF)/iocu_top/
-	cp constraints/iocu_top_func.sdc constraints/iocu_top_shift.sdc $(HANDOFF)/iocu_top/
-	@ls $(HANDOFF)/iocu_top
+# Hand-off of the top, as for the slice
+TOP_HANDOFF := $(HANDOFF)/iocu_top
+TOP_SIGNOFF := $(SIGNOFF_OUT)/iocu_top
+SLICE_COPIES := 8
+TOP_HANDOFF_FILES := iocu_top.gds iocu_top.v $(foreach corner,$(HANDOFF_CORNERS),iocu_top_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),iocu_top_$(mode).sdc)
+HANDOFF_SOURCES += iocu_top/iocu_top.gds=$(TOP)/6_final.gds \
+	iocu_top/iocu_top.v=$(TOP_SIGNOFF)/layout/final.v \
+	$(foreach corner,$(HANDOFF_CORNERS),iocu_top/iocu_top_$(corner).spef=$(TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
+	$(foreach mode,$(HANDOFF_MODES),iocu_top/iocu_top_$(mode).sdc=constraints/iocu_top_$(mode).sdc)
+HANDOFF_FILES := $(addprefix $(SLICE_HANDOFF)/,$(SLICE_HANDOFF_FILES)) $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES))
+
+# The top's GDS is handed off only once the slice's own layout is found in full at each
+# of its placements, since a missing stream would leave empty references.
+$(TOP_HANDOFF)/iocu_top.gds: $(TOP)/6_final.gds $(SLICE)/6_final.gds scripts/handoff_gds.py
+	@mkdir -p $(@D) $(TOP)/reports
+	$(PYTHON_EXE) scripts/handoff_gds.py $(TOP)/6_final.gds iocu_top $(SLICE)/6_final.gds iocu_slice \
+		--placements $(SLICE_COPIES) | tee $(TOP)/reports/handoff_gds.txt
+	cp $(TOP)/6_final.gds $@
+
+$(TOP_HANDOFF)/iocu_top.v: $(TOP)/6_final.odb $(wildcard $(TOP_SIGNOFF)/layout/final.v)
+	$(call signoff_file,$(TOP_SIGNOFF)/layout/final.v,$(TOP)/6_final.odb)
+	@mkdir -p $(@D)
+	cp $(TOP_SIGNOFF)/layout/final.v $@
+
+define top_spef
+$(TOP_HANDOFF)/iocu_top_$(1).spef: $(TOP)/6_final.odb $(wildcard $(TOP_SIGNOFF)/parasitics/$(2).spef)
+	$$(call signoff_file,$(TOP_SIGNOFF)/parasitics/$(2).spef,$(TOP)/6_final.odb)
+	@mkdir -p $$(@D)
+	cp $(TOP_SIGNOFF)/parasitics/$(2).spef $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_spef,$(corner),$(SIGNOFF_CORNER_$(corner)))))
+
+$(TOP_HANDOFF)/iocu_top_%.sdc: constraints/iocu_top_%.sdc scripts/handoff_sdc.tcl $(TOP_LIBRARY) $(TOP)/6_final.odb \
+		$(wildcard $(TOP_SIGNOFF)/layout/final.odb) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/iocu_top_$(corner).spef \
+		$(SLICE_HANDOFF)/iocu_slice_$(corner).lib)
+	$(call signoff_file,$(TOP_SIGNOFF)/layout/final.odb,$(TOP)/6_final.odb)
+	$(call stage,iocu_top,handoff_sdc_$*,MODE=$* HANDOFF=$(HANDOFF) HANDOFF_LAYOUT=$(TOP_SIGNOFF)/layout/final.odb \
+		$(OPENROAD) scripts/handoff_sdc.tcl)
+
+$(HANDOFF)/README.md: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py $(HANDOFF) --gds-report $(TOP)/reports/handoff_gds.txt $(HANDOFF_SOURCES)
+
+# Each level in each mode at each corner, in plain OpenSTA from the folder alone
+HANDOFF_SESSIONS := $(foreach level,iocu_slice iocu_top,$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(level):$(mode):$(corner))))
+HANDOFF_CHECK := scripts/handoff_check.sh scripts/handoff_check.tcl
+
+.PHONY: handoff-top handoff handoff-test
+handoff-top: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES))
+
+handoff: $(HANDOFF_FILES) $(HANDOFF)/README.md $(HANDOFF_CHECK)
+	scripts/handoff_check.sh $(HANDOFF) $(BUILD)/handoff_logs $(HANDOFF_SESSIONS) | tee $(HANDOFF)/check.txt
+
+# The check on a copy with an SDC that still calls at_mean_arrival and without the top's
+# typical SPEF, and the GDS check on a top whose slices are empty references. Each must
+# fail with its own message and with no other.
+HANDOFF_BROKEN := $(BUILD)/handoff_broken
+handoff-test: $(HANDOFF_FILES) $(HANDOFF_CHECK) scripts/handoff_gds.py tests/cases/handoff_unresolved.sdc \
+		tests/cases/handoff_broken.expected tests/cases/handoff_empty_slice.py
+	@rm -rf $(HANDOFF_BROKEN)
+	@mkdir -p $(HANDOFF_BROKEN)
+	@cp -al $(SLICE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_BROKEN)/
+	@rm $(HANDOFF_BROKEN)/iocu_slice/iocu_slice_func.sdc $(HANDOFF_BROKEN)/iocu_top/iocu_top_typical.spef
+	@cat $(SLICE_HANDOFF)/iocu_slice_func.sdc tests/cases/handoff_unresolved.sdc > $(HANDOFF_BROKEN)/iocu_slice/iocu_slice_func.sdc
+	! scripts/handoff_check.sh $(HANDOFF_BROKEN) $(HANDOFF_BROKEN)/logs iocu_slice:func:slow iocu_top:func:typical \
+		| tee $(HANDOFF_BROKEN)/check.txt
+	$(PYTHON_EXE) tests/cases/handoff_empty_slice.py $(HANDOFF_BROKEN)/iocu_top_empty.gds iocu_top iocu_slice $(SLICE_COPIES)
+	! $(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_BROKEN)/iocu_top_empty.gds iocu_top $(SLICE_HANDOFF)/iocu_slice.gds iocu_slice \
+		--placements $(SLICE_COPIES) | tee -a $(HANDOFF_BROKEN)/check.txt
+	@while read -r pattern; do \
+		grep -Eq "$$pattern" $(HANDOFF_BROKEN)/check.txt || { echo "handoff-test: FAIL, no message matches $$pattern"; exit 1; }; \
+	done < tests/cases/handoff_broken.expected
+	@expected=$$(grep -c . tests/cases/handoff_broken.expected); \
+	found=$$(grep -Ec '^(HANDOFF-FAIL|handoff-gds: FAIL)' $(HANDOFF_BROKEN)/check.txt); \
+	if [ "$$found" -ne "$$expected" ]; then echo "handoff-test: FAIL, $$found failure messages against $$expected expected"; exit 1; fi; \
+	echo "handoff-test: the broken copy failed with the $$expected expected messages"
