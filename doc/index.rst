@@ -10,6 +10,8 @@ describes the Murphi models of the snoop filter protocol, the constraints
 document explains the SDC files of both levels, and the design review keeps
 the findings against the plan and what covers them. The bus plan gives each
 long bus its stations, layers, repeaters and flat slack.
+The integration notes give what the chip needs to place, power, clock and
+time the block, and what has been checked.
 
 Pages:
 
@@ -19,4 +21,5 @@ Pages:
 - `Constraints <constraints.rst>`_
 - `Flat timing, clocks, power and IR sources <flat_timing.rst>`_
 - `Bus plan <bus_plan.rst>`_
+- `Integration notes <integration.rst>`_
 - `Design review <design_review.rst>`_

@@ -1,0 +1,765 @@
+==================
+Integration notes
+==================
+
+``iocu_top`` is a hard block of 285.768 um by 557.280 um in ASAP7. Eight copies of
+the hardened slice ``iocu_slice`` stand in four rows, two either side of a
+north-south spine, and the top's own logic fills the spine, a south band and a
+north band. The ingress port, the ring, the clocks, the resets and the scan ports
+are on the south edge. The AXI write master and the eight core channels are on the
+north edge, facing the core cluster. Power enters on an M8 and M9 mesh that covers
+the whole block.
+
+Every figure names the run that made it, and the next release run replaces them.
+The newest routed runs are slice-route-8 (commit aa9aaa5) and top-route-5 (commit
+ebfc455, routed without its ECO stage), and release-2 (commit f4a17f5) is the last
+run that took both levels through sign-off. Every SRAM view in the kit is
+typical-only, so every timing, power and IR figure below is an estimate.
+
+Outline and pins
+================
+
+Top
+---
+
+.. list-table:: Top floorplan, top-route-5
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Size or position
+   * - Die
+     - 285.768 x 557.280 um (159,256 um2). Release-2 was 286.632 um wide.
+   * - Core
+     - 1.08 um inside the die on every side, so that no rail reaches the edge
+   * - South band
+     - y 0 to 34.560 um
+   * - Slice rows
+     - Row r from y = 34.560 + 120.960 r um, 113.940 um tall, with 7.020 um
+       channels between rows
+   * - North band
+     - y 511.380 to 557.280 um (45.900 um)
+   * - Spine
+     - x 114.858 to 170.910 um (56.052 um)
+
+The specification allows at most 160,000 um2 for the top. Every signal pin is on
+the south or north edge, on M5 or M7 at least two tracks apart, and the west and
+east edges have none. M5 pins are 0.024 x 0.084 um and M7 pins 0.032 x 0.069 um.
+
+.. list-table:: Top signal pins, x from the west edge, top-route-5
+   :header-rows: 1
+   :widths: 12 40 22 12 14
+
+   * - Edge
+     - Ports
+     - x (um)
+     - Layers
+     - Pins
+   * - South
+     - ``ring_*``
+     - 91.55 to 97.79
+     - M5
+     - 66
+   * - South
+     - ``ig_hdr``, ``ig_valid``, ``ig_ready``
+     - 136.28 to 140.80
+     - M5, M7
+     - 66
+   * - South
+     - ``clk_core``, ``rst_core_n``, ``clk_ring``, ``rst_ring_n``
+     - 142.72 to 143.00
+     - M5
+     - 4
+   * - South
+     - ``ig_data``, ``ig_strb``
+     - 144.92 to 164.03
+     - M5, M7
+     - 288
+   * - South
+     - ``scan_*``
+     - 187.93 to 197.24
+     - M5
+     - 98
+   * - North
+     - ``cpu_*`` of cores 0 to 3
+     - 78.68 to 97.87
+     - M5, M7
+     - 328
+   * - North
+     - ``axi_*``
+     - 130.33 to 156.75
+     - M5, M7
+     - 357
+   * - North
+     - ``cpu_*`` of cores 4 to 7
+     - 187.93 to 207.32
+     - M5, M7
+     - 328
+
+The floorplan gives each group a region of its edge (``flow/iocu_top/floorplan.tcl``),
+and the pin placer packs the group towards the middle of the die inside it. The x
+ranges are the placer's choice and can move from run to run, while the edges and
+the order of the groups are fixed.
+
+Slices and mirrored pairs
+-------------------------
+
+Slice s stands in row s/2 from the south. Even slices are west of the spine in R0
+and odd slices east of it in MY, so each row is a mirrored pair whose pin edges
+face each other across the spine. MY mirrors only x, so the pin order from south
+to north is the same in both copies.
+
+.. list-table:: Slice placement, top-route-5
+   :header-rows: 1
+   :widths: 16 14 18 20 32
+
+   * - Slices
+     - Row y (um)
+     - Orientation
+     - Origin x (um)
+     - Pin edge, die x (um)
+   * - 0, 2, 4, 6
+     - 34.56 + 120.96 r
+     - R0
+     - 1.080
+     - 114.858 (slice's east edge)
+   * - 1, 3, 5, 7
+     - 34.56 + 120.96 r
+     - MY
+     - 170.910
+     - 170.910 (slice's west edge after the mirror)
+
+The clock of slice s comes from its own clock gate, ``u_gate<s>``, which is fixed
+in the spine 1 um outside the slice's halo and level with its clock pin (x 116.856
+um for the west column and 167.886 um for the east one, y 91.53 + 120.96 r um).
+
+Slice
+-----
+
+The slice of slice-route-8 is 113.778 x 113.940 um (12,964 um2), under the
+specification's 13,020 um2. Release-2's slice was 114.210 um wide. All 784 signal
+pins are on the east edge on M4, 0.168 x 0.024 um, at least two M4 tracks apart
+and spread evenly over each half, with bus bits from the highest index in the
+south. The clock pin sits at the middle of the edge.
+
+.. list-table:: Slice pins from the south end, slice coordinates, slice-route-8
+   :header-rows: 1
+   :widths: 18 44 24 14
+
+   * - Group
+     - Ports
+     - y (um)
+     - Pins
+   * - Static and test
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, ``slice_id``,
+       ``rst_core_n``, ``cfg_broadcast``, ``err_*``, ``sweep_done``,
+       ``pc_credit``
+     - 1.008 to 5.544
+     - 30
+   * - Ingress
+     - ``ig_valid``, ``ig_last``, ``ig_attr``, ``ig_addr``, ``ig_strb``,
+       ``ig_data``
+     - 5.664 to 56.664
+     - 328
+   * - Middle
+     - ``busy``, ``clk_core``
+     - 56.880 to 57.000
+     - 2
+   * - Output
+     - ``ob_data``, ``ob_strb``, ``ob_info``, ``ob_slice``, ``ob_valid``,
+       ``ob_last``, ``snd_valid``, ``rdy_head``
+     - 57.168 to 99.960
+     - 326
+   * - Core links
+     - ``bd_valid``, ``ack_valid``, ``irt_accept``, ``ir_*``, ``ntd_*``,
+       ``nt_*``
+     - 100.080 to 112.872
+     - 98
+
+A slice pin of slice s is at die y = 34.56 + 120.96 (s/2) plus its slice y, so the
+clock pins of row r span y 91.536 to 91.560 um plus 120.96 r.
+
+Slice abstract
+==============
+
+The hand-off LEF of the slice is written from its final database with bloated
+obstructions (``write_abstract_lef -bloat_occupied_layers``). It is a ``CLASS
+BLOCK`` macro with no ``SYMMETRY`` statement. OpenROAD places the odd slices in MY
+all the same, but a tool that honours the statement needs ``SYMMETRY X Y`` added
+before it places a mirrored copy.
+
+.. list-table:: Slice abstract and layers, slice-route-8
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Contents
+   * - Signal pins
+     - 784 on M4 at the east edge, as above
+   * - Supply pins
+     - 21 VDD and 21 VSS straps on M5, 0.12 um wide and the full height of the
+       slice, a pair every 5.4 um. VSS centres at x = 1.770 + 5.4 i um and VDD
+       centres at x = 1.962 + 5.4 i um, i = 0 to 20.
+   * - Obstructions
+     - M1 to M5 over the whole slice from x = 0.27 um, and the Vt implant layers
+   * - Slice routing
+     - Signals on M2 to M5, the clock tree on M4 and M5, M1 and M2 rails, M5
+       straps. The SRAMs' M4 supply rails are joined to the M5 straps.
+   * - Over the slice
+     - The top routes signals on M6 and M7 only, and its M8 and M9 mesh passes
+       over with stacked vias down to the M5 straps. No slice carries a
+       feedthrough.
+
+The top adds routing blockages on M1 to M5 over every slice copy. They stop
+1.168 um short of the pin edge (the pin depth and 1 um), so the top's router can
+still reach the M4 pins from the spine.
+
+The top itself uses every metal layer of the kit, signals up to M7 and the mesh on
+M8 and M9, so the chip can route nothing across the block.
+
+Power
+=====
+
+The top's supply pins are the M9 straps of its mesh, 33 for VDD and 33 for VSS,
+each 1.6 um wide and the full height of the die. The M8 straps also end in pin
+shapes 0.04 um deep at the west and east edges. Sign-off feeds the top over its M9
+pins only.
+
+.. list-table:: Top grid, die coordinates, top-route-5
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Centres (um), k = 0, 1, ...
+   * - M9
+     - Vertical
+     - 1.6
+     - VSS at x = 3.24 + 8.64 k, VDD at x = 7.56 + 8.64 k
+   * - M8
+     - Horizontal
+     - 1.6
+     - VSS at y = 3.24 + 8.64 k, VDD at y = 7.56 + 8.64 k
+   * - M5
+     - Vertical
+     - 0.12
+     - The top's own straps, a pair every 5.4 um, which feed its rows
+   * - M1, M2
+     - Horizontal
+     - 0.018
+     - Rails of the top's rows
+
+The 8.64 um pitch of the mesh divides the 120.96 um row pitch, so the M8 straps
+cross every slice at the same heights. A stacked via from M5 to M8 stands at every
+crossing of an M8 strap with a slice strap of the same net, with at most 8 rows of
+cuts at 0.078 um, so that the M6 and M7 pads stay within the deck's 0.64 um. M8
+and M9 meet at every crossing of the same net with cuts at 0.114 um.
+
+.. list-table:: Supply vias on each slice, slice coordinates, top-route-5
+   :header-rows: 1
+   :widths: 14 32 32 22
+
+   * - Net
+     - x (um), i = 0 to 20
+     - y (um), j = 0 to 12
+     - Vias
+   * - VDD
+     - 1.962 + 5.4 i
+     - 7.560 + 8.64 j
+     - 273
+   * - VSS
+     - 1.770 + 5.4 i
+     - 3.240 + 8.64 j
+     - 273
+
+The top's floorplan writes these points into ``slice_supply_vias.txt`` in its build
+folder, and ``make slice-ir-sources`` fails unless all eight copies are fed at the
+same points and each lies on an M5 strap of its net. The committed
+``signoff/iocu_slice_ir_sources.toml`` is generated from that record and is what
+the slice's IR run takes as its sources.
+
+On the sustained workload at the typical corner the whole block draws 256.6 mW,
+counting each slice at 28.53 mW (release-2, sign-off power check). The slice of
+slice-route-8 draws 31.1 mW on the same run, 24.4 mW of it in the SRAMs.
+
+IR drop
+-------
+
+The specification allows 2.5% static drop on each rail, 17.5 mV of the 0.7 V
+supply. We give 2.0% to the top, from its pins to the vias on the slices' straps,
+and 0.5% to each slice, from those vias to its cells and macro pins. The design
+plan derives the split (section Power grid and IR drop).
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - Level
+     - Share
+     - Measured, VDD and VSS
+     - Sources and run
+   * - Top
+     - 2.0% (14.0 mV)
+     - 9.04 and 8.95 mV (1.29% and 1.28%), worst on slices 6 and 7
+     - Ideal supply over every M9 pin shape of the net (release-2)
+   * - Slice
+     - 0.5% (3.5 mV)
+     - 2.06 mV on each rail (0.29%)
+     - The 273 via points of each net above (slice-route-8, sign-off run)
+
+The slice's run takes each fakeram7_256x34 at 1.5 mW and each other SRAM at
+2.5 mW, 11 mW a slice, on top of their Liberty power. The two shares add up only
+where the chip holds every M9 strap at the supply along its length, as the top's
+run assumes. Fed from bumps instead, each M9 strap adds its own drop between the
+bumps to the 9.04 mV, and the chip's IR run must include it.
+
+Clocks
+======
+
+.. list-table:: Clock pins of the top
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Pin
+     - func
+     - shift
+     - Clocks
+   * - ``clk_core``
+     - 1.0 ns
+     - 10 ns
+     - Every slice behind its clock gate, and every top unit except the ring node
+   * - ``clk_ring``
+     - 5.0 ns
+     - 10 ns
+     - The ring node and its side of the two handshakes, asynchronous to
+       ``clk_core``
+
+Both clock pins are taken as driven by ``BUFx4_ASAP7_75t_R``. The trees are built
+to 60 ps of slew at the slow corner, and the SDC sets that limit on every clock
+path (``set_max_transition 60 -clock_path``). Uncertainty is 30 ps for setup and
+8 ps for hold.
+
+The table gives the project's own clock figures (``scripts/clock_figures.tcl``)
+on the final databases of release-2, timed flat with every slice copy linked to the
+slice's netlist and SPEF. Insertion delay is read at the register and SRAM clock
+pins from the top's clock pin, and the spread is the latest less the earliest.
+The shift mode gives the same figures at every corner.
+
+.. list-table:: Insertion delay and skew, flat, release-2 (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``, all 50,755 register and SRAM pins
+     - 524.0 to 738.4
+     - 408.0 to 583.2
+     - 344.4 to 497.4
+   * - ``clk_core``, spread of all
+     - 214.4
+     - 175.3
+     - 153.0
+   * - ``clk_core``, slice registers
+     - 524.0 to 738.4
+     - 408.0 to 570.4
+     - 344.4 to 477.6
+   * - ``clk_core``, the top's own registers
+     - 552.1 to 735.3
+     - 421.1 to 583.2
+     - 347.9 to 497.4
+   * - ``clk_ring``, 81 registers
+     - 126.5 to 164.0
+     - 95.7 to 121.9
+     - 78.9 to 99.2
+   * - Worst setup skew of a timed path
+     - 511.6
+     - 408.1
+     - 346.9
+   * - Worst hold skew of a timed path
+     - 342.8
+     - 266.8
+     - 220.7
+   * - Worst clock slew
+     - 76.4
+     - 72.5
+     - 71.5
+   * - Pins over 60 ps, of 88,750
+     - 12
+     - 7
+     - 7
+
+The skews include uncertainty and common path pessimism removal. The pins over
+the limit are all in the top's own tree and stand in ``signoff/pending``. In the
+newest routed top (top-route-5, the flow's final report before the ECO) the top's
+registers take their clock 652.4 to 846.0 ps after the pin at the slow corner. Its
+global route stage's mend moved their mean arrival by 81 ps, and three of its
+9,261 clock pins read up to 79.5 ps of slew.
+
+Inside a slice the tree starts at the slice's clock pin. The top aims its
+registers at the clock pin plus the slice's mean register arrival, because the
+slice's port budgets count from that mean.
+
+.. list-table:: Slice clock, slice-route-8 (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - Clock tree path of the timing view, min and max
+     - 253.1 to 339.9
+     - 192.0 to 258.1
+     - 157.4 to 212.1
+   * - Mean register arrival (SRAMs left out)
+     - 307.0
+     - 231.0
+     - 187.7
+   * - ``clk_core`` pin capacitance (fF)
+     - 2.73
+     - 2.91
+     - 3.19
+   * - Worst clock slew inside the slice, final stage
+     - 59.3
+     - 53.4
+     - 50.6
+
+Port budgets
+============
+
+A port budget is the part of the period used outside the block, counted from the
+mean clock arrival at the block's own registers. Every input of either level is
+driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Minimum delays are
+0 at the top. The top's budgets are the specification's.
+
+.. list-table:: Top ports
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - Ports
+     - Clock
+     - func (ps)
+     - shift (ps)
+   * - ``ig_*``
+     - ``clk_core``
+     - 400
+     - 4,000
+   * - ``axi_*``
+     - ``clk_core``
+     - 500
+     - 4,000
+   * - ``cpu_*``
+     - ``clk_core``
+     - 550
+     - 4,000
+   * - ``ring_*``
+     - ``clk_ring``
+     - 2,500
+     - 4,000
+   * - ``scan_en``, ``scan_mode``, ``scan_in[46:0]``, ``scan_out[46:0]``
+     - ``clk_core``
+     - 400
+     - 4,000
+   * - ``scan_in[47]``, ``scan_out[47]``
+     - ``clk_ring``
+     - 400
+     - 4,000
+   * - ``rst_core_n``, ``rst_ring_n``
+     - none
+     - 1,000 bound
+     - 1,000 bound
+
+Each reset pin feeds only the first stage of its own synchronizer, so it is held
+to a maximum delay of 1,000 ps that ignores clock latency, and it has no hold
+check. The crossings between ``clk_core`` and ``clk_ring`` have the same bound in
+both modes. In shift mode the tester may run the two clocks at any phase, since no
+chain crosses between them.
+
+The slice's budgets divide each cycle between the top and the slice. They matter
+to the chip only where it times the top through the slice's views, and the
+hand-off carries them in the slice's SDC. The reasons are in the design plan,
+section Port budgets.
+
+.. list-table:: Slice ports, func (ps)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Ports
+     - Input
+     - Output
+   * - ``ig_*``
+     - 600
+     -
+   * - ``snd_valid``
+     - 450
+     -
+   * - ``nt_*``, ``irt_accept``, ``ack_valid``, ``bd_valid``, ``cfg_broadcast``,
+       ``rst_core_n``, ``slice_id``, scan inputs
+     - 500
+     -
+   * - ``ob_*``, ``ir_*``
+     -
+     - 550
+   * - ``rdy_head``, ``pc_credit``, ``ntd_*``, ``sweep_done``, ``err_*``,
+       ``scan_out``
+     -
+     - 500
+   * - ``busy``
+     -
+     - 600
+
+Every slice input changes no earlier than 40 ps after the slice's mean register
+arrival, at every corner and in both modes, and the slice puts no hold cells
+behind its pins (Constraints, section Slice input hold budgets). In shift mode
+every slice port has 4,000 ps of the 10,000 ps period. On the routed levels of
+top-route-5 with slice-route-8 every slice input meets hold flat, +13.0 ps at the
+slow corner and +10.0 ps at the fast one.
+
+Resets
+======
+
+Each domain has its own reset, active low and asynchronous at the pin, which
+passes a two-flop synchronizer in its own domain. A reset must be held low for
+its minimum length with its clock running. Either reset may be applied alone at
+any time, and with both together the block starts as at power-up. The interface
+document derives the lengths and gives the full behaviour (section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum
+     - Sequence
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - Counting from the first edge that samples the pin low, the core-side ports
+       close at edge 4 and every unit and slice takes its reset value at edge 5.
+       Counting again from the first edge that samples it high, the slices sweep
+       their filters and the ports open at edge 263.
+   * - ``rst_ring_n``
+     - 8 ``clk_ring`` cycles
+     - ``ring_out_valid`` is 0 from edge 3 of the reset. After it, the node
+       ignores the words sampled at edges 1 and 2 and takes every word from edge
+       3. The core domain takes CONFIG = 0 within 100 ns.
+
+``rst_core_n`` is also the reset of the AXI interconnect, the core cluster and the
+PCIe bridge, in the way that one ARESETn resets both sides of an AXI link, so a
+core reset never leaves a peer in mid-transfer. The chip must wire it so. While
+the core-side ports are closed, ``ig_ready``, ``cpu_nt_ready``, ``cpu_ack_ready``,
+``axi_bready``, ``axi_awvalid``, ``axi_wvalid`` and ``cpu_inv_valid`` are 0.
+
+Scan
+====
+
+The block has 48 full-scan chains, each with its own ``scan_in`` and
+``scan_out`` pin, and no chain crosses a clock domain or a level, so there is no
+lockup latch. Slice s chain j is bit 5s + j. The top's pins pass straight to the
+slice's ports, and each slice chain's output is ANDed with ``scan_mode`` in the
+top, so it reads 0 outside test mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 22 40
+
+   * - Bits
+     - Clock
+     - Flops a chain
+     - Run
+   * - [39:0], five a slice
+     - ``clk_core``
+     - 1,093 to 1,094
+     - slice-route-8
+   * - [46:40], the top
+     - ``clk_core``
+     - 1,026 to 1,028
+     - top-route-5
+   * - [47], the ring node
+     - ``clk_ring``
+     - 81
+     - top-route-5
+
+In shift mode ``scan_en`` and ``scan_mode`` are both 1, both clocks run at 10 ns
+and every clock gate is open through its test enable. In functional mode both pins
+must be held at 0. The kit's scan flops (SDFH) have only an inverted output, so
+every flop on a chain inverts the bit that it passes on, and the test patterns
+must allow for one inversion a flop. The RTL ties ``scan_out`` to 0 and the flow
+stitches the chains after placement, so only the netlist shifts. ``make
+scan-shift-slice`` and ``make scan-shift-top`` passed on release-2's final
+netlists.
+
+Hand-off views
+==============
+
+``make handoff`` fills ``$(BUILD)/handoff`` (``build/handoff`` by default) from the
+final databases of both levels, with one folder for each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Contents
+   * - Top GDS
+     - ``iocu_top`` with the eight slices merged
+   * - Slice GDS
+     - ``iocu_slice`` alone
+   * - Slice LEF
+     - The abstract described above
+   * - Slice Liberty
+     - Slow, typical and fast, each written in a session with one corner loaded
+       and without a driving cell on ``clk_core``. With several corners loaded
+       every view gets the slow clock-to-output, and a driver on the clock pin
+       would add its delay to every arc.
+   * - Netlists
+     - The final netlist of each level, with its scan chains stitched
+   * - SPEF
+     - Each level at each corner, the files that the sign-off run timed each
+       corner with. The kit has one set of extraction rules, so the three files
+       of a level are the same extraction and carry no RC spread of their own.
+   * - SDC
+     - Each level in each mode (func and shift), the slice's with its port
+       budgets
+
+The committed constraint files take their port reference from ``at_mean_arrival``
+in the sign-off tool's ``sdc.tcl``, which a chip flow does not have. The hand-off
+copies are plain SDC, written by ``scripts/handoff_sdc.tcl``. It reads each
+committed file in OpenROAD on the sign-off database with the three SPEF files
+loaded and the settings that sign-off uses (clocks propagated, ``scan_en`` and
+``scan_mode`` held by the mode, a BUFx4 driving cell on every input), and writes
+the result with one command a port. Each ``at_mean_arrival`` budget becomes
+``-reference_pin`` on the clock pin of the register that lies nearest the mean
+register arrival at every corner at once. The file header and the folder's
+README give that pin's arrival against the mean at each corner (within 1.3 ps on
+release-2's layout). Times are in ps and capacitances in fF, and each file
+starts with ``set_units`` so that a tool warns if its libraries use other units.
+
+The folder's README lists every file with its source and checksum, and
+``check.txt`` holds the result of ``scripts/handoff_check.tcl``, which reads each
+level in each mode at each corner in plain OpenSTA from the folder and the kit's
+Liberty alone, and fails on any SDC error, unresolved command, missing object,
+unannotated net or missing file. The folder has no timing model of the top
+itself, because the top's SDC keeps a driving cell on its clock ports.
+
+What was checked
+================
+
+The sign-off command judges each level on its own, and the top through the
+slice's views. Our own checks add flat timing of both levels and the figures that
+the command does not measure (Flat timing, clocks, power and IR sources).
+
+The slice of slice-route-8 was signed off without ``--record`` and gave SIGNOFF
+FAIL with 26 checks passed: lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc,
+lvs, corners, parasitics, clocks, sdc, constrained, exceptions and goals. The top
+of top-route-5 has had no sign-off run. Its ECO stage did not run, and its final
+stage ran on the routed database. The last top sign-off is release-2's, SIGNOFF
+FAIL with 25 checks passed: lock, size, structure, equiv, coverage, bench, design,
+gatesim, rtl, mutants, crossings, lvs, placement, power, grid, parasitics, corners,
+macros, clocks, constrained, exceptions, sdc, ir, routing and goals.
+
+.. list-table:: Checks that did not pass
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Run
+     - Check
+     - Result
+   * - slice-route-8
+     - slack
+     - Open. Setup -12.4 ps on 7 of 11,521 endpoints at the slow corner
+       (``_37957_`` to ``ir_addr[20]_reg``), hold -9.4 ps at the fast corner and
+       -3.3 ps at the typical one on 1 endpoint (``beat_info[19]_reg`` to
+       ``u_post.queue_slot[2][269]_reg/SI``). Both came with the ECO's new route
+       (-1.8 and +3.7 ps before it).
+   * - slice-route-8
+     - electrical
+     - Failed. 2 pins over the 320 ps slew limit at the slow corner (343 ps at
+       ``u_inval.core[6].slot[13][2]_reg/SI``), and ``scan_in[2]`` and
+       ``scan_in[3]`` meet their chains' first flops without a buffer. The
+       stitch step now buffers every scan input, and no routed slice has that
+       yet.
+   * - slice-route-8
+     - record
+     - Failed, because the bench's hits, notices and power moved with the RTL,
+       and the run did not rewrite them.
+   * - release-2 top
+     - slack
+     - Open. Setup -79.9 ps on 68 of 17,670 endpoints (the merged reset station
+       into slice 7's gate enable), output setup -5.1 ps at ``scan_out[35]``,
+       hold -16.0 ps on 10 endpoints at the fast corner and -7.2 ps at the slow
+       one. The RTL changes made after release-2 remove the causes of its worst
+       setup paths.
+   * - release-2 top
+     - electrical
+     - Open. 281 pins over the 320 ps slew limit at the slow corner (449.4 ps at
+       ``u_slice6/ig_data[57]``), 17 at the typical and 2 at the fast corner.
+       top-route-5 has 105 before its ECO.
+   * - release-2 top
+     - levels
+     - Open, because the slice's own run of release-2 was OPEN.
+   * - release-2 top
+     - drc
+     - Failed only on a pending row under which nothing failed. The sampled
+       windows were clean, and the row has since been removed.
+
+The command found nothing to judge in frozen, antenna (the kit has no antenna
+rules), rebuilt and faults, nor in levels at the slice.
+
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - release-2
+     - slice-route-8 and top-route-5
+   * - Scan shift, slice and top
+     - Pass
+     - Not run
+   * - Four-state runs, slice and top
+     - Pass
+     - Not run
+   * - Design figures
+     - Pass, SLVT 4.1% slice, 6.4% top, 4.5% of the design
+     - Not run
+   * - Clock figures
+     - Fail, 12 pins over 60 ps at the slow corner
+     - Not run
+   * - Idle power ratio
+     - Fail, 16.2% against 15%
+     - Not run
+   * - Slice IR sources, scan input cone
+     - Pass
+     - Not run
+   * - Flat timing
+     - Fail, -164.5 ps setup at the slow corner (ingress bus), -16.0 ps hold at
+       the fast one
+     - Fail in func mode, -62.0 ps setup at the slow corner (output bus into the
+       AXI W register), -25.9 ps hold at the fast one. Shift mode not run.
+
+Every miss that is still open stands in ``signoff/pending`` with its figure, one
+row each. They are flat timing, the idle power ratio, the clock figures, the
+slack and electrical checks of both levels, and the top's levels check.
+
+Neither the command nor our own checks cover these:
+
+* Device-level LVS. The kit has no LVS deck, so the GDS's metal and vias are traced
+  to the cells' pins, and at the top each slice is traced to its pins and not
+  inside.
+* Antenna, since the kit has no rules.
+* DRC outside the sampled windows (36 of 144 on the slice of slice-route-8, 325
+  of 1,624 on the top of release-2). Markers in rules that the kit's stock blocks
+  break too are not judged.
+* The SRAMs' layout. They are black boxes with their LEF pins at DRC and LVS,
+  and their timing and power come from typical-only views.
+* Crosstalk. The sign-off command has no noise check, and our flat runs read the
+  SPEF without coupling.
+* Separate RC corners. One set of extraction rules serves the slow and the fast
+  corner.
+* Dynamic IR drop and current density. The IR runs are static.
+* Glitch power, since the activity comes from a simulation without cell delays.
+* Equivalence and the RTL comparison in scan mode. Both compare with
+  ``scan_en`` and ``scan_mode`` at 0.
