@@ -290,6 +290,19 @@ then proceeds without a second compare. Writes to its line that have not been
 looked up wait until it is applied, so a line that the device rewrites faster
 than the AXI write latency cannot starve the notice.
 
+This wait costs throughput only when both happen at once. In the bench's
+workload runs with lines written again while in flight and notices for them
+(``+rewrite_in_flight``, seeds 1 to 40 of ``workload`` and ``workload_random``
+on commit 1fb63a0), 19 of 80 runs came out above 2.0 cycles a line, the worst at
+2.0498. Every idle W cycle stood before such a line, 20 lines in all, and no
+line behind one lost a cycle. The parked fill notice completes 9 to 11 cycles
+after the earlier write's response, the line's lookup then finds the core
+present and sends its invalidate 4 or 5 cycles later, and the core answers 14
+to 58 cycles after that, once its fill has returned, as the core rules require.
+Of the 436 idle W cycles, 381 are that answer time and 55 the time from the
+earlier response to the invalidate. Both are what the interface asks for, so
+the lookup pipeline adds no stall of its own.
+
 Victims
 -------
 
@@ -1256,7 +1269,7 @@ Results
      - 29 of 30 caught
    * - Mutants in control logic
      - 19 of 20 caught
-     - 18 of 20 caught
+     - 19 of 20 caught
    * - Synthesized netlist
      - every run passes from all four starts
      - every run passes from all four starts
@@ -1285,18 +1298,19 @@ The top's survivors cannot be seen at any port:
 
 The slice's survivors cannot be seen at any port either:
 
-* ``ig_valid`` dropped from the ingress unit's work term, below.
 * ``op_valid`` stuck at 1 in the load of ``err_set`` and ``err_way``, and
   ``err_way[1]`` stuck at 0 in their hold. The two registers load with the
   operation whose lookup sets ``err_parity`` at the same edge, and the ring node
   reads them only in the cycle of that pulse, so what they hold at any other
   time is never seen.
 
-The first of them drops ``ig_valid`` from the ingress unit's work term.
+A third survivor dropped ``ig_valid`` from the ingress unit's work term.
 ``busy`` then falls in the cycle after beat 0 arrives, and the lookup of a
 line whose beat 1 comes late waits for beat 1. A miss cannot leave before
-beat 1 anyway, so only the invalidates of a hit come later, which no limit of
-the interface document bounds.
+beat 1 anyway, so only the invalidates of a hit come later. The interface
+document now bounds them (Invalidate latency, cycle 10 of beat 0), and the
+latency run's hits with beat 1 held back catch this mutant (slice mutants run
+on commit 67ba25b: 29 of 30 and 19 of 20 caught, the two survivors above).
 
 RTL freeze
 ----------

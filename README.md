@@ -110,10 +110,16 @@ handoff-top` has not run). These weaknesses are known:
   now gated on their push and the tree builder's dummy loads and delay chains are
   gone, about 4 to 5 mW by an estimate on release-2's activity, not yet measured on
   routed levels.
-- A notice parked behind a write to the same line delays the next write's lookup;
-  with such notices mixed in, some seeds measured up to 2.04 cycles a line.
-- Three mutants of the top and three of the slice survive, each because no port can
-  show it ([doc/plan.rst](doc/plan.rst), section Verification).
+- A line written again while its earlier write is in flight, with a fill notice for
+  it parked on that write, waits for the notice and then for the core's answer to its
+  invalidate. With such lines in the workload, 19 of 80 bench seeds measured above
+  2.0 cycles a line, the worst 2.05; the idle cycles are the cores' answer time and
+  the wait that the interface requires, not a stall of the lookup pipeline
+  ([doc/plan.rst](doc/plan.rst), section Address-match table and parking).
+- Three mutants of the top and two of the slice survive, each because no port can
+  show it ([doc/plan.rst](doc/plan.rst), section Verification). The slice's third,
+  `ig_valid` dropped from the ingress work term, is now caught by the bench's
+  invalidate latency check.
 
 ## Building
 
