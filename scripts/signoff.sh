@@ -82,8 +82,9 @@ step scan_shift_slice make scan-shift-slice
 step scan_shift_top make scan-shift-top
 step xcheck_slice make xcheck-slice
 step xcheck_top make xcheck-top
+step miss_path make miss-path
 step figures make -k signoff-checks CHECK_STAGE=6_final
-step checks_test make -k signoff-checks-test sims-test
+step checks_test make -k signoff-checks-test sims-test miss-path-test
 finish_step top_signoff
 
 echo

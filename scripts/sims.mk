@@ -91,3 +91,31 @@ sims-test: $(SIMS_CELLS)
 	check missing_netlist "^XCHECK-FAIL missing input" scripts/xcheck.tcl SIMS_LEVEL=iocu_slice SLICE_NETLIST=$(SIMS_TEST)/absent.v && \
 	check slice_busy "^XCHECK-FAIL busy is unknown" scripts/xcheck.tcl SIMS_LEVEL=iocu_slice SLICE_NETLIST=$(SIMS_TEST)/slice_busy.v && \
 	check top_ready "^XCHECK-FAIL ig_ready is unknown" scripts/xcheck.tcl SIMS_LEVEL=iocu_top TOP_NETLIST=$(SIMS_TEST)/top_ready.v
+
+# Miss latency of the assembled netlists
+# The top's final netlist runs with the slice's final netlist in all eight slices.
+.PHONY: miss-path miss-path-test
+
+miss-path: $(SIMS_CELLS)
+	$(call stage,iocu_top,miss_path,$(SIMS_RUN) tclsh scripts/miss_path.tcl)
+	@grep -E "^(miss latency|FIGURE|MISS-FAIL|miss path)" $(BUILD)/iocu_top/logs/miss_path.log
+
+# Bad inputs of the miss path
+# The edited top has the D pin of the register behind axi_wvalid left open.
+MISS_PATH_EDIT := tests/cases/miss_path_top_edit.txt
+
+miss-path-test: $(SIMS_CELLS) $(MISS_PATH_EDIT)
+	@mkdir -p $(SIMS_TEST)
+	$(SIMS_EDIT) $(TOP_NETLIST) $(SIMS_TEST)/top_wvalid.v $$(grep -v '^#' $(MISS_PATH_EDIT))
+	@check() { \
+		name=$$1; expected=$$2; shift 2; \
+		if env $(SIMS_RUN) SIMS_DIR=$(SIMS_TEST)/$$name "$$@" tclsh scripts/miss_path.tcl > $(SIMS_TEST)/$$name.log 2>&1; then \
+			echo "check test $$name: passed a bad input"; return 1; \
+		fi; \
+		if ! grep -Eq "$$expected" $(SIMS_TEST)/$$name.log; then \
+			echo "check test $$name: failed, but not with '$$expected'"; return 1; \
+		fi; \
+		echo "check test $$name: $$(grep -Em1 "$$expected" $(SIMS_TEST)/$$name.log)"; \
+	}; \
+	check miss_path_no_slice "^MISS-FAIL missing input" SLICE_NETLIST=$(SIMS_TEST)/absent.v && \
+	check miss_path_wvalid "^MISS-FAIL no W beat for the miss to slice 0" TOP_NETLIST=$(SIMS_TEST)/top_wvalid.v
