@@ -397,3 +397,12 @@ typical-only, so every timing figure here is an estimate.
      - not run
      - not run; IR drop 2.25% (15.8 mV) against the top's 2.0%
      - 286.6 x 557.3 die
+   * - `release-1.0 <release-1.0.rst>`_
+     - both
+     - ``make signoff`` from a clean clone of commit a07e7d8 at 14 threads: both levels to GDS, both sign-off runs, the own checks
+     - slice -10.0, top -34.6 (sign-off, slow); -68.0 flat
+     - slice -65.9 (flow); top -427.4 (flow)
+     - slice -15.9 (slow), -6.6 (fast); top -9.9 (fast); -15.9 flat
+     - 0
+     - no router marker at either level; no judged DRC marker in the sampled windows
+     - slice 12,964 um2, 31,397 cells; top 159,256 um2, 44,861 cells

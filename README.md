@@ -9,117 +9,95 @@ hardened slices (`iocu_slice`) on both sides of a north-south spine that holds t
 top-level logic (`iocu_top`). Each slice has a four-way snoop filter of 256 sets, a
 post buffer of 32 lines and an address-match table of 18 entries, in six SRAM macros.
 
-<img src="runs/iocu_slice_route.png" width="220" alt="iocu_slice after detailed routing: the four filter ways in two columns on the west, the post RAMs at the spine edge on the east">
+<img src="runs/iocu_top_release-1.0.png" width="300" alt="iocu_top of release 1.0: eight slices in four mirrored pairs along the spine, the ingress port at the south edge, the AXI and core ports at the north edge, the merge unit at mid-spine">
 
-The design is not signed off. The last `make signoff` from a clean checkout
-(release-2, commit f4a17f5) built both levels to GDS and ran the sign-off command at
-each: the slice gave SIGNOFF OPEN with 26 checks passed and the top SIGNOFF FAIL with
-25 passed. The RTL froze at commit b1e1571, and every change since is listed with its
-reason in the plan. Those made after release-2 take the causes of that run's misses
-out of the RTL and the flow: every clock gate enable in the slice starts at its own
-registers, the top's AXI readies and notice valids reach registers at their pins, the
-narrow FIFO stores are gated on their push, each slice SRAM is clocked ahead of the
-registers that launch its inputs, and every slice input carries a 40 ps minimum delay
-that the top keeps. Routed with them (slice-route-8), the slice has +71.9 ps at the
-post data RAM's inputs that release-2 missed, and it misses by 12.4 ps of setup and
-9.4 ps of hold only after its ECO's new route (-1.8 and +3.7 ps before it).
-The top routed with them on those views (top-route-5, no ECO yet) reads -82.8 ps of
-setup and -30.6 ps of hold before its ECO, where release-2 read -86.4 and -18.7 ps,
-and 105 pins over the slew limit against 735; flat, the ingress bus went from
--164.5 to -38.8 ps and every slice input meets hold at both corners. Every miss stands in `signoff/pending` with its figure.
+## Release 1.0
+
+Release 1.0 is not signed off. It is commit a07e7d8, built from a clean checkout by
+one `make signoff` (run release-1.0, [runs/release-1.0.rst](runs/release-1.0.rst)).
+
+| level | sign-off verdict (`--record`) | with `--release` | what fails |
+|---|---|---|---|
+| `iocu_slice` | SIGNOFF OPEN, 26 checks passed | SIGNOFF FAIL, 27 passed | slack: -10.0 ps setup on 11 endpoints and -15.9 ps hold at one scan input, both from the ECO's new route (-5.9 ps and +23.0 ps before it); electrical: 20 pins over the slew limit, worst 377 ps, on one repair buffer's net after that route |
+| `iocu_top` | SIGNOFF OPEN, 26 checks passed | not run (an hour; with three open items it fails) | slack: -34.6 ps setup on 37 endpoints (output bus into the AXI W skid register), -3.8 ps output setup at `axi_wstrb[1]`, -9.9 ps hold on 51 endpoints at core-channel inputs; electrical: 133 pins over the slew limit, worst 449 ps at clock gates' test enables; levels: the slice is not a pass |
+
+Both levels build to GDS from the committed files in one run (about 5 hours at 14
+threads) and the hand-off folder builds from it (`make handoff`). What keeps 1.0 from
+sign-off is closure at the boundary of each ECO and at the top's ports, listed under
+Open below with its cause.
 
 ## Targets and results
 
-Figures are from the runs named beside them, on the commit of this README's last
-change. Every SRAM view is typical-only, so every timing and power figure is an
+Every figure is from run release-1.0 on commit a07e7d8 unless the row names another
+run. Every SRAM view is typical-only, so every timing and power figure is an
 estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line | bench `test=workload`, sign-off runs of release-2 |
-| miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL; the bar of 10 holds on the slice's final netlist (gatesim) | bench `test=latency`, slice-route-7 |
+| sustained throughput | 1 line every 2 cycles | 2.0 cycles a line; with lines rewritten in flight and notices for them, up to 2.05 on 19 of 80 seeds, the cores' answer time | bench `test=workload` at both sign-off runs; plan, section Address-match table and parking |
+| miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL and 8 on the final netlists of both levels together, for every slice | bench `test=latency`; `make miss-path` on release-1.0's netlists |
 | filter rate, one slice | 1 operation every 2 cycles | 2.0 cycles an operation | bench `test=filter` |
-| slice cells | 22,000 planned (limit file 44,000) | 22,716 synthesized at AMT depth 18, 31,410 after routing and ECO | slice-route-8 (aa9aaa5) |
-| top cells | 16,000 planned, 30,000 after the first synthesis (limit file 60,000) | 30,243 synthesized, 44,684 after routing and ECO | release-2 |
-| outline | about twice as tall as wide at the top, slice at 54%; at most 13,020 um2 slice and 160,000 um2 top | slice 113.778 x 113.940 um (12,964 um2); top 285.768 x 557.280 um (159,256 um2) | slice-route-8 (aa9aaa5), top-route-5 (ebfc455) |
-| setup, slice, routed, slow corner | no negative slack | -12.4 ps on 7 of 11,521 endpoints after the ECO's new route (-1.8 ps before it); release-2 -8.4 ps on 3 | slice-route-8 (commit aa9aaa5, sign-off without `--record`), release-2 (f4a17f5) |
-| hold, slice, routed | no negative slack | -9.4 ps on 1 endpoint at the fast corner after the ECO's new route (+3.7 ps before it); release-2 +1.9 ps | slice-route-8 (aa9aaa5), release-2 (f4a17f5) |
-| setup, top, routed, slow corner | no negative slack | -79.9 ps, 68 of 17,670 endpoints (slice gate enables from a merged reset station and `bd_valid`); -5.1 ps at `scan_out[35]`; with the slices timed by their views | release-2 |
-| hold, top, routed | no negative slack | -7.2 ps on 1 endpoint at the slow corner, -16.0 ps on 10 at the fast corner | release-2 |
-| setup and hold, flat across both levels | no negative slack | routed levels before the top's ECO: -62.0 ps setup and -7.9 ps hold at the slow corner, -25.9 ps hold at the fast one; ingress bus -38.8 ps (release-2: -164.5 ps) | top-route-5 (commit ebfc455) with slice-route-8 (aa9aaa5) |
-| DRC and LVS, slice | clean | no judged marker in the sampled windows and LVS passes; no M4.S.2 in a window over the metadata RAM, where slice-route-7 had 600 | release-1, release-2 |
-| DRC and LVS, top | clean | no judged marker in 325 sampled windows of 1,624; LVS passes; no router marker | release-2 |
-| SLVT share | at most 28% of cells | 4.1% slice, 6.4% top, 4.5% of the whole design (routed) | release-2 |
-| idle standard-cell power | at most 15% of workload power | 16.2% on the routed levels (typical corner) | `make signoff-checks`, release-2 |
-| static IR drop | 0.5% slice, 2.0% top | both pass at sign-off, the slice with the top's via positions as sources | release-2 |
-| port delays | ingress 400, AXI 500, core 550 ps, ring 2.5 ns | in the SDC, passed by the sdc check | slice-route-3, `signoff run --early` |
+| slice cells | 22,000 planned (limit file 44,000) | 22,716 synthesized at AMT depth 18, 31,397 routed | release-1.0 |
+| top cells | 16,000 planned, 30,000 after the first synthesis (limit file 60,000) | 29,708 synthesized, 44,861 routed | release-1.0 |
+| outline | about twice as tall as wide; at most 13,020 um2 slice and 160,000 um2 top | slice 113.778 x 113.940 um (12,964 um2), top 285.768 x 557.280 um (159,256 um2, 1:1.95) | release-1.0 |
+| setup, slice | no negative slack | -10.0 ps on 11 of 11,521 endpoints after the ECO's new route, -5.9 ps before it | release-1.0 |
+| hold, slice | no negative slack | -15.9 ps (slow) and -6.6 ps (fast) at one scan input after the ECO's new route | release-1.0 |
+| setup, top, slices by their views | no negative slack | -34.6 ps on 37 of 17,722 endpoints (output bus into the AXI W skid register); -3.8 ps output setup at `axi_wstrb[1]`; release-2: -79.9 ps on 68 | release-1.0 |
+| hold, top | no negative slack | -9.9 ps on 51 endpoints at the fast corner (core-channel inputs), -1.8 ps on 1 at the typical corner; release-2: -16.0 ps on 10 | release-1.0 |
+| setup and hold, flat across both levels | no negative slack | -68.0 ps setup (ingress bus into slice 6) and -15.9 ps hold (a slice scan input) at the slow corner, -14.7 ps hold at the fast corner; every slice input meets hold | release-1.0, `make signoff-checks` |
+| clock slew | at most 60 ps at every clock pin (the constraints' limit) | slice 58.1 ps worst; top 73.1 ps at one repeater, the only pin over 60 ps (release-2: 12 pins) | release-1.0 |
+| DRC, LVS, routing | clean | slice: no judged marker in the sampled windows, LVS and routing pass; top: no judged marker in 325 sampled windows of 1,624, LVS and routing pass | release-1.0 |
+| SLVT share | at most 28% of cells | 3.5% slice, 4.9% top , 3.7% of the design | release-1.0 |
+| idle standard-cell power | at most 15% of workload power | 9.0%: 6.91 of 76.81 mW of standard-cell power, typical corner (release-2: 16.2%) | release-1.0, `make signoff-checks` |
+| static IR drop | 2.5%, shared as 0.5% slice and 2.0% top | slice 0.30% (2.07 mV) at the top's via positions; top passes fed along every M9 strap, as this commit's configuration feeds it; fed from the plan's bump grid it read 2.25% on release-2's layout, over its share | release-1.0, top-ir-1 |
+| port delays | ingress 400, AXI 500, core 550 ps, ring 2.5 ns | in the SDC, passed by the sign-off sdc check at both levels | release-1.0 |
 
-The run records are in [runs/](runs/index.rst). Open items stand in `signoff/pending`.
+The run records are in [runs/](runs/index.rst), and every open item stands in
+`signoff/pending` with its figure.
 
 ## What is closed and what is open
 
 Closed: the specification ([doc/interface.rst](doc/interface.rst),
 [doc/plan.rst](doc/plan.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the protocol and pipeline models
-([doc/protocol_models.rst](doc/protocol_models.rst)), the RTL of both levels (frozen),
-the self-checking testbench with its twelve runs (100% line and branch coverage,
-mutants over the bars at both levels), the constraints of both modes
-([doc/constraints.rst](doc/constraints.rst)), the slice to GDS with its views, the
-top to GDS with the slices merged, and
-the project's own sign-off scripts ([doc/flat_timing.rst](doc/flat_timing.rst),
-scan shift and four-state simulations).
+([doc/protocol_models.rst](doc/protocol_models.rst)), the RTL of both levels (frozen at
+commit b1e1571, with every later change listed in the plan), the self-checking
+testbench with its twelve runs (100% line and branch coverage, mutants over the bars
+at both levels), the constraints of both modes
+([doc/constraints.rst](doc/constraints.rst)), both levels to GDS with the slices
+merged, the hand-off folder, the integration notes
+([doc/integration.rst](doc/integration.rst)), the bus plan
+([doc/bus_plan.rst](doc/bus_plan.rst)) and the project's own sign-off scripts
+([doc/flat_timing.rst](doc/flat_timing.rst), scan shift, four-state and miss-path
+simulations).
 
-Open: a release run with every change made after release-2 (it needs about five
-hours at 14 threads and starts at the beginning of a session), flat timing that
-meets, the bus plan's figures after closure, and the hand-off folder (`make
-views-top` has written the top's LEF and Liberty views of top-route-2, but `make
-handoff-top` has not run). These weaknesses are known:
+Open, with their causes (each stands in `signoff/pending`):
 
 - Each level's ECO stage repairs on the extracted wires and then routes every signal
-  net again, which undoes part of what it repaired. The slice of slice-route-8 read
-  -1.8 ps of setup and +3.7 ps of hold after detailed routing and -12.4 and -9.4 ps
-  after the ECO, and release-2's top came out of its ECO with 281 pins over the slew
-  limit. Routes of only the changed nets were tried three times (top-eco-2,
-  top-eco-3, slice-eco-2) and none finished. Slew and load are now repaired on the
-  top's global route with margins taken from routed figures (top-gr-6), so that the
-  first detailed route meets them.
-- The routed top of top-route-5, before an ECO, misses setup on the output bus into
-  the AXI W skid register (-82.8 ps with the slice views, -62.0 ps flat), at the
-  slice gates' wake registers (-49.6 ps) and at the core port's notice registers
-  (-49.1 ps), and hold at `cpu_inv_ready` into `irt_accept` (-30.6 ps at the fast
-  corner), a short input path to registers clocked late against the budget's
-  reference.
-- The top's clock tree is mended on its global route, but in top-route-5 the mend's
-  repeaters moved the mean register arrival by 81 ps, the register groups spread to
-  +49.0 ps of it, and three clock pins still read up to 79.7 ps of slew on the route.
-- Every slice input carries a 40 ps minimum delay that the top keeps by the hold
-  arcs of the slice's views (doc/constraints.rst).
-  Flat on the routed levels of top-route-5 and slice-route-8 every slice input
-  meets hold (+13.0 ps slow, +10.0 ps fast), so the top keeps that contract before
-  its ECO; flat setup reads -62.0 ps and fast hold -25.9 ps, on the top's own inputs
-  and the output bus.
-- After the ECO's new route the slice has two pins over the slew limit (343 ps at a
-  hold cell driving a scan input), and two scan inputs met their chains' first flops
-  without a buffer; the stitch step now buffers every scan input, and no routed slice
-  has that yet. Almost all of the slice's 5,995 hold cells are on the scan chains.
-- The top's functional SDC cuts setup through the slices' scan inputs, which the
-  slice views check without the scan enable. `make scan-input-cone` proves on the
-  slice netlist that those inputs are never sampled while scan_en is 0.
-- Idle standard-cell power was 16.2% of the workload's on release-2's routed levels,
-  most of it in the top's own cells (10.17 of 10.59 mW). The narrow FIFO stores are
-  now gated on their push and the tree builder's dummy loads and delay chains are
-  gone, about 4 to 5 mW by an estimate on release-2's activity, not yet measured on
-  routed levels.
-- A line written again while its earlier write is in flight, with a fill notice for
-  it parked on that write, waits for the notice and then for the core's answer to its
-  invalidate. With such lines in the workload, 19 of 80 bench seeds measured above
-  2.0 cycles a line, the worst 2.05; the idle cycles are the cores' answer time and
-  the wait that the interface requires, not a stall of the lookup pipeline
-  ([doc/plan.rst](doc/plan.rst), section Address-match table and parking).
+  net again, which undoes part of what it repaired. In release-1.0 the slice went
+  from -5.9 ps setup and -0.6 ps hold (fast) after detailed routing to -10.0 and
+  -6.6 ps after the ECO, with a 65 ps skew between two neighbours on a scan chain
+  and one repair buffer's net over the slew limit. Routes of only the changed nets
+  were tried three times (top-eco-2, top-eco-3, slice-eco-2) and none finished.
+- The top's worst setup in release-1.0 is `cpu_inv_ready` into `irt_accept`
+  (-42.3 ps in the flow's final report): the capture registers are clocked 116 ps
+  before the mean register arrival that the input budget counts from, after the
+  ECO's new route. In top-route-5 the same registers were late and missed hold.
+  The output bus into the AXI W skid register follows (-34.6 ps).
+- The slice's timing views differ from flat timing by more than 10 ps on 41 of 48
+  bus paths ([doc/bus_plan.rst](doc/bus_plan.rst)): each input has one setup
+  constraint made at a small input slew, the outputs' delays carry the slice's
+  derate under the top's own, and a hold check through a view uses the latest
+  path's table. Flat timing is the reference at the boundary until the views are
+  written for the routed slews and the derates.
+- Fed from the 50 um bump grid of the plan instead of along every M9 strap, the
+  top's static drop reads 2.25% against its 2.0% share (top-ir-1, on release-2's
+  layout). The M8 and M9 mesh is 1.6 um wide at an 8.64 um pitch; a wider mesh
+  needs the top's full run.
+- The slice's input hold contract (40 ps minimum at every input) is kept by the
+  top through the views' hold arcs and checked flat.
 - Three mutants of the top and two of the slice survive, each because no port can
-  show it ([doc/plan.rst](doc/plan.rst), section Verification). The slice's third,
-  `ig_valid` dropped from the ingress work term, is now caught by the bench's
-  invalidate latency check.
+  show it ([doc/plan.rst](doc/plan.rst), section Verification).
 
 ## Building
 
@@ -133,9 +111,11 @@ this repository. The protocol models need the Debian package `rumur`, which
 |---|---|
 | `make ci` | the landing checks (the test command): lock, design, bench, mutants and coverage of both levels, the slice flow through placement, the early sign-off run of both levels, and the floorplan and scan check |
 | `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own checks on the final netlists (hours, outside CI) |
-| `make final-slice`, `make views-slice`, `make handoff-slice` | the slice's clock tree, routes, ECO, final database and GDS; its LEF, and its Liberty and mean register arrival for each corner; the hand-off set (GDS, LEF, Liberty, arrivals, netlist, SPEF, SDC with the budgets) in `build/handoff` |
-| `make final-top`, `make handoff-top` | the top's clock trees, routes, ECO, final database and GDS with the slices merged; its LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
-| `make scan-shift-slice`, `make xcheck-top`, `make scan-input-cone`, `make signoff-checks` | the own checks one at a time, with `sims-test` and `signoff-checks-test` for their bad inputs |
+| `make handoff` | the hand-off folder `build/handoff` after `make signoff`: both GDS files, the slice's LEF and Liberty for each corner, the sign-off netlists and SPEF, and plain SDC of each level and mode, read back in OpenSTA; `make handoff-test` shows its check failing |
+| `make final-slice`, `make views-slice`, `make final-top` | a level's clock tree, routes, ECO, final database and GDS; the slice's LEF, and its Liberty and mean register arrival for each corner |
+| `make scan-shift-slice`, `make xcheck-top`, `make miss-path`, `make scan-input-cone`, `make signoff-checks` | the own checks one at a time, with `sims-test`, `miss-path-test` and `signoff-checks-test` for their bad inputs |
+| `make bus-figures`, `make top-ir-sources` | the bus plan's figures from the routed levels and the flat runs; the top's IR feed points from its bump grid |
+| `make picture-slice`, `make picture-top` | a picture of a stage with the macros labelled and the cells shaded by unit |
 | `make place-slice`, `make place-top` | synthesis, floorplan and placement of a level into `build/` |
 | `make check-floorplan` | floorplan and scan targets on the placed slice, and two bad cases that must fail |
 | `make gate-enables-slice`, `make gate-enables-test` | the enable cone of every clock gate in the synthesized slice, and a bad case that must fail |
