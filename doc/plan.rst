@@ -1793,19 +1793,28 @@ rebuffered (top-place-2).
 Routed levels
 -------------
 
-The slice is routed, repaired by an ECO on its routed database and signed off
-(slice-route-7). Its global route stage measures the tree on the route, repeats
-the loads with too much slew and balances the gated and ungated groups about the
-mean register arrival, and the ECO stage does the same on the extracted wires, so
-the port registers stay within the clock check's 50 ps. Sign-off leaves it open
-on setup alone (-2.4 ps on one SRAM input), and the whole slice builds in about
-1 h 20 min at 8 threads.
+Release 1.0 (run release-1.0, commit a07e7d8) builds both levels from a clean
+checkout in one ``make signoff``. The slice takes about 85 minutes at 14
+threads, 66 of them in its detailed route and the ECO's new route, and the top
+about 3 h 20 min, 150 of them in those two routes. The slice reads -5.9 ps of
+setup after detailed routing and -10.0 ps after the ECO, whose new route of
+every net also leaves one scan input 15.9 ps short of hold and one repair
+buffer's net over the slew limit. Its clock slew is at most 58.1 ps at every
+corner. The top's sign-off reads -34.6 ps of setup on the output bus into the
+AXI W skid register and -9.9 ps of hold at core-channel inputs, and passes 26
+checks, DRC and IR drop among them. Flat, the ingress bus into slice 6 misses
+by 68.0 ps at the slow corner while the top reads it as met through the slice's
+views (bus plan), and every slice input meets hold. Idle standard-cell power is
+9.0% of the workload's.
 
-The top is routed on slice-route-6's views, taken to GDS without its ECO stage
-and signed off (top-route-3): 23 checks pass, and slack, slew, DRC markers
-inside the slice copies and the levels check fail. The grid of top-grid-1 passes
-IR drop and leaves no marker at its via stacks. Flat timing on the routed levels
-misses by 60.9 ps of setup, at a scan output, and 14.9 ps of hold.
+The measured clock structure of release-1.0, flat across both levels at the
+slow corner: ``clk_core`` reaches the registers between 637.3 and 846.5 ps
+(the top's own between 646.5 and 823.9 ps), and ``clk_ring`` between 110.9 and
+163.8 ps. Inside the slice the mean register arrival after its pin is 305.2 ps
+at the slow corner, 229.9 ps at the typical and 187.0 ps at the fast one, and
+the slice's port registers lie within -14.3 and +20.8 ps of it. One clock pin
+of the top, a repeater of the global route's mend, reads 73.1 ps of slew
+against the 60 ps limit.
 
 The top's tree aims its registers at each slice's clock pin plus the slice's
 mean register arrival, which the slice's views stage writes beside each timing
