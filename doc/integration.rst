@@ -11,10 +11,11 @@ north edge, facing the core cluster. Power enters on an M8 and M9 mesh that cove
 the whole block.
 
 Every figure names the run that made it, and the next release run replaces them.
-The newest routed runs are slice-route-8 (commit aa9aaa5) and top-route-5 (commit
-ebfc455, routed without its ECO stage), and release-2 (commit f4a17f5) is the last
-run that took both levels through sign-off. Every SRAM view in the kit is
-typical-only, so every timing, power and IR figure below is an estimate.
+They come from release-1.0 (commit a07e7d8), the release run that took both levels
+from a clean checkout to GDS and through sign-off. The only figure that it did not
+measure is the top's IR drop fed from bumps, which names top-ir-1 on the layout of
+release-2 (commit f4a17f5). Every SRAM view in the kit is typical-only, so every
+timing, power and IR figure below is an estimate.
 
 Outline and pins
 ================
@@ -22,7 +23,7 @@ Outline and pins
 Top
 ---
 
-.. list-table:: Top floorplan, top-route-5
+.. list-table:: Top floorplan, release-1.0
    :header-rows: 1
    :widths: 36 64
 
@@ -46,7 +47,7 @@ The specification allows at most 160,000 um2 for the top. Every signal pin is on
 the south or north edge, on M5 or M7 at least two tracks apart, and the west and
 east edges have none. M5 pins are 0.024 x 0.084 um and M7 pins 0.032 x 0.069 um.
 
-.. list-table:: Top signal pins, x from the west edge, top-route-5
+.. list-table:: Top signal pins, x from the west edge, release-1.0
    :header-rows: 1
    :widths: 12 40 22 12 14
 
@@ -109,7 +110,7 @@ and odd slices east of it in MY, so each row is a mirrored pair whose pin edges
 face each other across the spine. MY mirrors only x, so the pin order from south
 to north is the same in both copies.
 
-.. list-table:: Slice placement, top-route-5
+.. list-table:: Slice placement, release-1.0
    :header-rows: 1
    :widths: 16 14 18 20 32
 
@@ -136,13 +137,13 @@ um for the west column and 167.886 um for the east one, y 91.53 + 120.96 r um).
 Slice
 -----
 
-The slice of slice-route-8 is 113.778 x 113.940 um (12,964 um2), under the
+The slice of release-1.0 is 113.778 x 113.940 um (12,964 um2), under the
 specification's 13,020 um2. Release-2's slice was 114.210 um wide. All 784 signal
 pins are on the east edge on M4, 0.168 x 0.024 um, at least two M4 tracks apart
 and spread evenly over each half, with bus bits from the highest index in the
 south. The clock pin sits at the middle of the edge.
 
-.. list-table:: Slice pins from the south end, slice coordinates, slice-route-8
+.. list-table:: Slice pins from the south end, slice coordinates, release-1.0
    :header-rows: 1
    :widths: 18 44 24 14
 
@@ -188,7 +189,7 @@ BLOCK`` macro with no ``SYMMETRY`` statement. OpenROAD places the odd slices in 
 all the same, but a tool that honours the statement needs ``SYMMETRY X Y`` added
 before it places a mirrored copy.
 
-.. list-table:: Slice abstract and layers, slice-route-8
+.. list-table:: Slice abstract and layers, release-1.0
    :header-rows: 1
    :widths: 22 78
 
@@ -225,7 +226,7 @@ each 1.6 um wide and the full height of the die. The M8 straps also end in pin
 shapes 0.04 um deep at the west and east edges. Sign-off feeds the top over its M9
 pins only.
 
-.. list-table:: Top grid, die coordinates, top-route-5
+.. list-table:: Top grid, die coordinates, release-1.0
    :header-rows: 1
    :widths: 16 18 18 48
 
@@ -256,7 +257,7 @@ crossing of an M8 strap with a slice strap of the same net, with at most 8 rows 
 cuts at 0.078 um, so that the M6 and M7 pads stay within the deck's 0.64 um. M8
 and M9 meet at every crossing of the same net with cuts at 0.114 um.
 
-.. list-table:: Supply vias on each slice, slice coordinates, top-route-5
+.. list-table:: Supply vias on each slice, slice coordinates, release-1.0
    :header-rows: 1
    :widths: 14 32 32 22
 
@@ -279,9 +280,9 @@ same points and each lies on an M5 strap of its net. The committed
 ``signoff/iocu_slice_ir_sources.toml`` is generated from that record and is what
 the slice's IR run takes as its sources.
 
-On the sustained workload at the typical corner the whole block draws 256.6 mW,
-counting each slice at 28.53 mW (release-2, sign-off power check). The slice of
-slice-route-8 draws 31.1 mW on the same run, 24.4 mW of it in the SRAMs.
+On the sustained workload at the typical corner the whole block draws 272.8 mW,
+counting each slice at the 31.22 mW of the slice's own run (release-1.0, sign-off
+power check). Of the slice's 31.22 mW, 24.47 mW is drawn in the SRAMs.
 
 IR drop
 -------
@@ -301,18 +302,23 @@ plan derives the split (section Power grid and IR drop).
      - Sources and run
    * - Top
      - 2.0% (14.0 mV)
-     - 9.04 and 8.95 mV (1.29% and 1.28%), worst on slices 6 and 7
-     - Ideal supply over every M9 pin shape of the net (release-2)
+     - 9.89 and 9.79 mV (1.41% and 1.40%), worst on slices 6 and 7
+     - Ideal supply over every M9 pin shape of the net (release-1.0)
    * - Slice
      - 0.5% (3.5 mV)
-     - 2.06 mV on each rail (0.29%)
-     - The 273 via points of each net above (slice-route-8, sign-off run)
+     - 2.06 and 2.07 mV (0.295% and 0.296%)
+     - The 273 via points of each net above (release-1.0)
 
 The slice's run takes each fakeram7_256x34 at 1.5 mW and each other SRAM at
 2.5 mW, 11 mW a slice, on top of their Liberty power. The two shares add up only
 where the chip holds every M9 strap at the supply along its length, as the top's
-run assumes. Fed from bumps instead, each M9 strap adds its own drop between the
-bumps to the 9.04 mV, and the chip's IR run must include it.
+sign-off run of release-1.0 assumed. Fed from bumps instead, each M9 strap adds
+its own drop between the bumps, and the chip's IR run must include it. With bumps
+on the 50 um grid of the design plan, release-2's layout read 15.8 mV (2.25%) at
+the top, against its 2.0% share (top-ir-1). That feed has not been run on
+release-1.0's layout. The top's sign-off configuration now takes its sources
+from the bump grid (``signoff/iocu_top_ir_sources.toml``, written by ``make
+top-ir-sources``), so its next run judges the bump feed.
 
 Clocks
 ======
@@ -341,12 +347,12 @@ path (``set_max_transition 60 -clock_path``). Uncertainty is 30 ps for setup and
 8 ps for hold.
 
 The table gives the project's own clock figures (``scripts/clock_figures.tcl``)
-on the final databases of release-2, timed flat with every slice copy linked to the
-slice's netlist and SPEF. Insertion delay is read at the register and SRAM clock
+on the final databases of release-1.0, timed flat with every slice copy linked to
+the slice's netlist and SPEF. Insertion delay is read at the register and SRAM clock
 pins from the top's clock pin, and the spread is the latest less the earliest.
-The shift mode gives the same figures at every corner.
+The shift mode gives the same figures as the functional mode at every corner.
 
-.. list-table:: Insertion delay and skew, flat, release-2 (ps)
+.. list-table:: Insertion delay and skew, flat, release-1.0 (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -354,55 +360,54 @@ The shift mode gives the same figures at every corner.
      - slow
      - typical
      - fast
-   * - ``clk_core``, all 50,755 register and SRAM pins
-     - 524.0 to 738.4
-     - 408.0 to 583.2
-     - 344.4 to 497.4
+   * - ``clk_core``, all 50,992 register and SRAM pins
+     - 637.3 to 846.5
+     - 486.5 to 645.7
+     - 399.8 to 548.2
    * - ``clk_core``, spread of all
-     - 214.4
-     - 175.3
-     - 153.0
-   * - ``clk_core``, slice registers
-     - 524.0 to 738.4
-     - 408.0 to 570.4
-     - 344.4 to 477.6
-   * - ``clk_core``, the top's own registers
-     - 552.1 to 735.3
-     - 421.1 to 583.2
-     - 347.9 to 497.4
+     - 209.2
+     - 159.3
+     - 148.4
+   * - ``clk_core``, slice registers (43,800)
+     - 637.3 to 846.5
+     - 486.5 to 645.4
+     - 399.8 to 531.1
+   * - ``clk_core``, the top's own registers (7,192)
+     - 646.5 to 823.9
+     - 492.8 to 645.7
+     - 404.9 to 548.2
    * - ``clk_ring``, 81 registers
-     - 126.5 to 164.0
-     - 95.7 to 121.9
-     - 78.9 to 99.2
+     - 110.9 to 163.8
+     - 84.3 to 122.8
+     - 69.9 to 102.0
    * - Worst setup skew of a timed path
-     - 511.6
-     - 408.1
-     - 346.9
+     - 440.6
+     - 333.6
+     - 271.9
    * - Worst hold skew of a timed path
-     - 342.8
-     - 266.8
-     - 220.7
+     - -263.4
+     - -196.2
+     - -157.0
    * - Worst clock slew
-     - 76.4
-     - 72.5
-     - 71.5
-   * - Pins over 60 ps, of 88,750
-     - 12
-     - 7
-     - 7
+     - 73.1
+     - 71.0
+     - 71.2
+   * - Pins over 60 ps, of 91,593
+     - 1
+     - 1
+     - 1
 
-The skews include uncertainty and common path pessimism removal. The pins over
-the limit are all in the top's own tree and stand in ``signoff/pending``. In the
-newest routed top (top-route-5, the flow's final report before the ECO) the top's
-registers take their clock 652.4 to 846.0 ps after the pin at the slow corner. Its
-global route stage's mend moved their mean arrival by 81 ps, and three of its
-9,261 clock pins read up to 79.5 ps of slew.
+The skews include uncertainty and common path pessimism removal, and the hold skew
+keeps the sign that the report gives it. The one pin over the limit is the
+repeater ``clkbuf_repeat_2427208/A`` in the top's own tree, at every corner and in
+both modes, and it stands in ``signoff/pending``. The flow's final report of the
+top shows the same pin as the only one over 60 ps.
 
 Inside a slice the tree starts at the slice's clock pin. The top aims its
 registers at the clock pin plus the slice's mean register arrival, because the
 slice's port budgets count from that mean.
 
-.. list-table:: Slice clock, slice-route-8 (ps)
+.. list-table:: Slice clock, release-1.0 (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -410,22 +415,22 @@ slice's port budgets count from that mean.
      - slow
      - typical
      - fast
-   * - Clock tree path of the timing view, min and max
-     - 253.1 to 339.9
-     - 192.0 to 258.1
-     - 157.4 to 212.1
+   * - Clock tree path of the timing view, min and max, rising edge
+     - 243.7 to 341.1
+     - 185.8 to 259.2
+     - 151.6 to 213.0
    * - Mean register arrival (SRAMs left out)
-     - 307.0
-     - 231.0
-     - 187.7
+     - 305.2
+     - 229.9
+     - 187.0
    * - ``clk_core`` pin capacitance (fF)
-     - 2.73
-     - 2.91
+     - 2.74
+     - 2.92
      - 3.19
    * - Worst clock slew inside the slice, final stage
-     - 59.3
-     - 53.4
-     - 50.6
+     - 58.1
+     - 52.2
+     - 49.4
 
 Port budgets
 ============
@@ -514,9 +519,9 @@ section Port budgets.
 Every slice input changes no earlier than 40 ps after the slice's mean register
 arrival, at every corner and in both modes, and the slice puts no hold cells
 behind its pins (Constraints, section Slice input hold budgets). In shift mode
-every slice port has 4,000 ps of the 10,000 ps period. On the routed levels of
-top-route-5 with slice-route-8 every slice input meets hold flat, +13.0 ps at the
-slow corner and +10.0 ps at the fast one.
+every slice port has 4,000 ps of the 10,000 ps period. On the final levels of
+release-1.0 every slice input meets hold flat in the functional mode, +22.4 ps at
+the slow corner and +0.5 ps at the fast one.
 
 Resets
 ======
@@ -572,15 +577,15 @@ top, so it reads 0 outside test mode.
    * - [39:0], five a slice
      - ``clk_core``
      - 1,093 to 1,094
-     - slice-route-8
+     - release-1.0
    * - [46:40], the top
      - ``clk_core``
      - 1,026 to 1,028
-     - top-route-5
+     - release-1.0
    * - [47], the ring node
      - ``clk_ring``
      - 81
-     - top-route-5
+     - release-1.0
 
 In shift mode ``scan_en`` and ``scan_mode`` are both 1, both clocks run at 10 ns
 and every clock gate is open through its test enable. In functional mode both pins
@@ -588,8 +593,8 @@ must be held at 0. The kit's scan flops (SDFH) have only an inverted output, so
 every flop on a chain inverts the bit that it passes on, and the test patterns
 must allow for one inversion a flop. The RTL ties ``scan_out`` to 0 and the flow
 stitches the chains after placement, so only the netlist shifts. ``make
-scan-shift-slice`` and ``make scan-shift-top`` passed on release-2's final
-netlists.
+scan-shift-slice`` and ``make scan-shift-top`` passed on release-1.0's final
+netlists, with 5 and 48 chains.
 
 Hand-off views
 ==============
@@ -633,16 +638,53 @@ loaded and the settings that sign-off uses (clocks propagated, ``scan_en`` and
 the result with one command a port. Each ``at_mean_arrival`` budget becomes
 ``-reference_pin`` on the clock pin of the register that lies nearest the mean
 register arrival at every corner at once. The file header and the folder's
-README give that pin's arrival against the mean at each corner (within 1.3 ps on
-release-2's layout). Times are in ps and capacitances in fF, and each file
-starts with ``set_units`` so that a tool warns if its libraries use other units.
+README give that pin's arrival against the mean at each corner. Times are in ps
+and capacitances in fF, and each file starts with ``set_units`` so that a tool
+warns if its libraries use other units.
+
+On release-1.0's layout the func and shift files of a level chose the same pins:
+
+.. list-table:: Reference pins of the hand-off SDC, release-1.0 (ps)
+   :header-rows: 1
+   :widths: 12 12 32 16 16 12
+
+   * - Level
+     - Clock
+     - Reference pin
+     - Arrival, slow, typical, fast
+     - Mean, slow, typical, fast
+     - Largest offset
+   * - Slice
+     - ``clk_core``
+     - ``u_filter.op_addr[10]_reg/CLK``
+     - 316.7, 236.9, 191.3
+     - 315.9, 236.7, 191.8
+     - 0.8
+   * - Top
+     - ``clk_core``
+     - ``u_core/cpu_inv_data[102]_reg/CLK``
+     - 728.5, 559.3, 465.1
+     - 729.0, 559.5, 464.1
+     - 1.0
+   * - Top
+     - ``clk_ring``
+     - ``u_ring/info[3]_reg/CLK``
+     - 145.1, 107.8, 87.4
+     - 141.0, 105.6, 86.5
+     - 4.2
+
+The slice's mean here is read as sign-off reads it, with the BUFx4 driver on
+``clk_core``. It is not the figure in the arrival files of the slice's views (305.2
+ps at the slow corner), which are written without that driver.
 
 The folder's README lists every file with its source and checksum, and
 ``check.txt`` holds the result of ``scripts/handoff_check.tcl``, which reads each
 level in each mode at each corner in plain OpenSTA from the folder and the kit's
 Liberty alone, and fails on any SDC error, unresolved command, missing object,
-unannotated net or missing file. The folder has no timing model of the top
-itself, because the top's SDC keeps a driving cell on its clock ports.
+unannotated net or missing file. On release-1.0 all 12 sessions passed, six a
+level, with 5,469 scan flops in the slice and 7,273 in the top. The folder has no
+timing model of the top itself, because the top's SDC keeps a driving cell on its
+clock ports.
 
 What was checked
 ================
@@ -651,98 +693,95 @@ The sign-off command judges each level on its own, and the top through the
 slice's views. Our own checks add flat timing of both levels and the figures that
 the command does not measure (Flat timing, clocks, power and IR sources).
 
-The slice of slice-route-8 was signed off without ``--record`` and gave SIGNOFF
-FAIL with 26 checks passed: lock, design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc,
-lvs, corners, parasitics, clocks, sdc, constrained, exceptions and goals. The top
-of top-route-5 has had no sign-off run. Its ECO stage did not run, and its final
-stage ran on the routed database. The last top sign-off is release-2's, SIGNOFF
-FAIL with 25 checks passed: lock, size, structure, equiv, coverage, bench, design,
-gatesim, rtl, mutants, crossings, lvs, placement, power, grid, parasitics, corners,
-macros, clocks, constrained, exceptions, sdc, ir, routing and goals.
+Both levels of release-1.0 were signed off with ``--record``, and both gave SIGNOFF
+OPEN with 26 checks passed. The slice passed lock, placement, size, grid,
+structure, design, lvs, routing, crossings, equiv, rtl, macros, bench, coverage,
+power, parasitics, corners, ir, exceptions, constrained, clocks, sdc, gatesim, drc,
+mutants and goals. The top passed lock, size, design, structure, bench, equiv,
+coverage, crossings, gatesim, rtl, mutants, lvs, drc, grid, parasitics, corners,
+macros, power, placement, constrained, clocks, exceptions, sdc, ir, routing and
+goals. The slice's second run with ``--release`` gave SIGNOFF FAIL on the same two
+checks, since an open item fails there. The top has not been run with
+``--release``.
 
-.. list-table:: Checks that did not pass
+.. list-table:: Checks that did not pass, release-1.0
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 12 14 74
 
-   * - Run
+   * - Level
      - Check
      - Result
-   * - slice-route-8
+   * - Slice
      - slack
-     - Open. Setup -12.4 ps on 7 of 11,521 endpoints at the slow corner
-       (``_37957_`` to ``ir_addr[20]_reg``), hold -9.4 ps at the fast corner and
-       -3.3 ps at the typical one on 1 endpoint (``beat_info[19]_reg`` to
-       ``u_post.queue_slot[2][269]_reg/SI``). Both came with the ECO's new route
-       (-1.8 and +3.7 ps before it).
-   * - slice-route-8
+     - Open. Setup -10.0 ps on 11 of 11,521 endpoints at the slow corner
+       (``_37957_`` to ``ir_addr[20]_reg``). Hold -15.9 ps at the slow corner,
+       -10.1 ps at the typical and -6.6 ps at the fast one, on the scan input
+       ``beat_info[14]_reg`` to ``u_ingress.line_file[1][8]_reg/SI`` (1 endpoint,
+       2 at the fast corner). Both came with the ECO's new route of every net.
+   * - Slice
      - electrical
-     - Failed. 2 pins over the 320 ps slew limit at the slow corner (343 ps at
-       ``u_inval.core[6].slot[13][2]_reg/SI``), and ``scan_in[2]`` and
-       ``scan_in[3]`` meet their chains' first flops without a buffer. The
-       stitch step now buffers every scan input, and no routed slice has that
-       yet.
-   * - slice-route-8
-     - record
-     - Failed, because the bench's hits, notices and power moved with the RTL,
-       and the run did not rewrite them.
-   * - release-2 top
+     - Open. 20 pins over the 320 ps slew limit at the slow corner (377 ps at
+       ``_35078_/A1``) and 18 at the typical and fast corners. The worst are the
+       23 loads of one BUFx16f repair buffer, which the ECO's new route spread
+       over 28 um.
+   * - Top
      - slack
-     - Open. Setup -79.9 ps on 68 of 17,670 endpoints (the merged reset station
-       into slice 7's gate enable), output setup -5.1 ps at ``scan_out[35]``,
-       hold -16.0 ps on 10 endpoints at the fast corner and -7.2 ps at the slow
-       one. The RTL changes made after release-2 remove the causes of its worst
-       setup paths.
-   * - release-2 top
+     - Open. Setup -34.6 ps on 37 of 17,722 endpoints at the slow corner
+       (``u_slice1/ob_data[206]`` to ``u_axi/u_w_out.entry1[206]_reg``, the
+       output bus into the AXI W skid register) and output setup -3.8 ps at
+       ``axi_wstrb[1]`` on 3 of 687. Hold -9.9 ps on 51 of 17,742 endpoints at
+       the fast corner (``cpu_ack_valid[4]`` to
+       ``u_core/gen_invalidate[4].u_ack_order.pop_reg``) and -1.8 ps on 1 at the
+       typical one.
+   * - Top
      - electrical
-     - Open. 281 pins over the 320 ps slew limit at the slow corner (449.4 ps at
-       ``u_slice6/ig_data[57]``), 17 at the typical and 2 at the fast corner.
-       top-route-5 has 105 before its ECO.
-   * - release-2 top
+     - Open. 133 pins over the 320 ps slew limit at the slow corner, 14 at the
+       typical and 7 at the fast one. The worst (448.9 ps) are the test-enable
+       (SE) pins of the core port's FIFO clock gates. 17 ports, ``scan_out``
+       bits among them, meet logic with no buffer between.
+   * - Top
      - levels
-     - Open, because the slice's own run of release-2 was OPEN.
-   * - release-2 top
-     - drc
-     - Failed only on a pending row under which nothing failed. The sampled
-       windows were clean, and the row has since been removed.
+     - Open, because the slice's own run of release-1.0 was OPEN.
 
 The command found nothing to judge in frozen, antenna (the kit has no antenna
-rules), rebuilt and faults, nor in levels at the slice.
+rules), rebuilt and faults, nor in levels at the slice. The record check wrote
+each level's figures to ``runs/signoff.csv`` without comparing them.
 
-.. list-table:: Own checks
+.. list-table:: Own checks, release-1.0
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 34 66
 
    * - Check
-     - release-2
-     - slice-route-8 and top-route-5
+     - Result
    * - Scan shift, slice and top
-     - Pass
-     - Not run
+     - Pass, 5 and 48 chains
    * - Four-state runs, slice and top
-     - Pass
-     - Not run
+     - Fail at the slice, where ``ir_kind``, ``ir_addr``, ``err_set`` and
+       ``err_way`` are unknown after reset. These data outputs take no reset and
+       load only with an operation. The top passes on its 11 judged outputs.
    * - Design figures
-     - Pass, SLVT 4.1% slice, 6.4% top, 4.5% of the design
-     - Not run
+     - Pass, SLVT 3.5% slice, 4.9% top, 3.7% of the design
    * - Clock figures
-     - Fail, 12 pins over 60 ps at the slow corner
-     - Not run
+     - Fail, one pin over 60 ps (73.1 ps at the slow corner, at
+       ``clkbuf_repeat_2427208/A``)
    * - Idle power ratio
-     - Fail, 16.2% against 15%
-     - Not run
+     - Pass, 9.0% against 15% (release-2 read 16.2%)
    * - Slice IR sources, scan input cone
      - Pass
-     - Not run
+   * - Miss path on the assembled final netlists
+     - Pass, 8 cycles to every slice
    * - Flat timing
-     - Fail, -164.5 ps setup at the slow corner (ingress bus), -16.0 ps hold at
-       the fast one
-     - Fail in func mode, -62.0 ps setup at the slow corner (output bus into the
-       AXI W register), -25.9 ps hold at the fast one. Shift mode not run.
+     - Fail in func mode, -68.0 ps setup on 132 endpoints at the slow corner
+       (``u_ingress/bus_data[16]_reg`` to ``u_slice6/beat_data[16]_reg``, the
+       ingress bus), -15.9 ps hold inside a slice at the slow corner and
+       -14.7 ps hold on 100 endpoints at the fast one
+       (``u_slice1/ir_mask[2]_reg`` to ``u_core/clock_gate_48/ENA``). Shift mode
+       not run.
 
 Every miss that is still open stands in ``signoff/pending`` with its figure, one
-row each. They are flat timing, the idle power ratio, the clock figures, the
-slack and electrical checks of both levels, and the top's levels check.
+row each. They are flat timing, the clock figures, the slice's four-state run, the
+slack and electrical checks of both levels, the top's levels check, and the top's
+IR drop fed from the bump grid (top-ir-1).
 
 Neither the command nor our own checks cover these:
 
@@ -750,8 +789,8 @@ Neither the command nor our own checks cover these:
   to the cells' pins, and at the top each slice is traced to its pins and not
   inside.
 * Antenna, since the kit has no rules.
-* DRC outside the sampled windows (36 of 144 on the slice of slice-route-8, 325
-  of 1,624 on the top of release-2). Markers in rules that the kit's stock blocks
+* DRC outside the sampled windows (36 of 144 on the slice and 325 of 1,624 on
+  the top, release-1.0). Markers in rules that the kit's stock blocks
   break too are not judged.
 * The SRAMs' layout. They are black boxes with their LEF pins at DRC and LVS,
   and their timing and power come from typical-only views.
