@@ -11,12 +11,12 @@ the core links to the core port in the north band, the post credits and write
 responses to the ingress and AXI ports, and the scan chains to the top's scan
 ports.
 
-Every figure here is from the routed top of top-route-5, which has no ECO stage,
-with slice-route-8's slice in every copy. The layout figures are counted on the
-top's routed database, and the slack is that of the flat design, with each copy
-linked to the slice netlist and both levels' extracted parasitics. All of them come
-from ``make bus-figures`` (see Figures below), which writes them to
-``bus/6_final/figures.txt`` in the build folder.
+Every figure here is from release-1.0 (commit a07e7d8), whose routed top went
+through its ECO stage, with that run's slice in every copy. The layout figures
+are counted on the top's routed database, and the slack is that of the flat
+design, with each copy linked to the slice netlist and both levels' extracted
+parasitics. All of them come from ``make bus-figures`` (see Figures below), which
+writes them to ``bus/6_final/figures.txt`` in the build folder.
 
 Stations
 --------
@@ -27,7 +27,7 @@ On the routed top, every slice pin reaches the top cells in the last column
 through buffers and inverters only, and the worst flat path of every bus runs
 from a register of one unit to a register of the other in one cycle.
 
-.. list-table:: Stations, top-route-5
+.. list-table:: Stations, release-1.0
    :header-rows: 1
    :widths: 20 10 24 24 22
 
@@ -90,7 +90,7 @@ gives the routed length of each bus on each layer, counted on the top's wires
 from the slice pins back or forward, through repeaters, to the first top cell
 that is not a repeater.
 
-.. list-table:: Routed length by layer (mm), top-route-5
+.. list-table:: Routed length by layer (mm), release-1.0
    :header-rows: 1
    :widths: 22 9 9 9 9 9 9 12 12
 
@@ -105,34 +105,34 @@ that is not a repeater.
      - Over slices
    * - Ingress
      - 10.3
-     - 78.2
-     - 73.9
-     - 39.6
-     - 2.2
-     - 19.3
+     - 75.9
+     - 74.1
+     - 43.3
+     - 2.1
+     - 17.8
      - 223.5
-     - 5.4
+     - 5.6
    * - Output
-     - 38.2
-     - 89.0
-     - 36.6
-     - 48.4
-     - 2.7
-     - 19.3
-     - 234.2
+     - 38.9
+     - 98.6
+     - 36.8
+     - 40.9
+     - 2.5
+     - 17.2
+     - 234.9
      - 0.5
    * - Send
      - 0.1
-     - 1.0
+     - 0.9
      - 0.0
-     - 0.1
+     - 0.2
      - 0
      - 0
      - 1.2
      - 0
    * - Head-ready
      - 0.1
-     - 0.8
+     - 0.7
      - 0.2
      - 0.1
      - 0
@@ -140,85 +140,85 @@ that is not a repeater.
      - 1.1
      - 0
    * - Notices
-     - 2.5
-     - 19.8
-     - 4.5
-     - 23.4
-     - 2.0
-     - 13.5
-     - 65.7
-     - 2.2
+     - 2.7
+     - 21.5
+     - 4.8
+     - 22.4
+     - 2.3
+     - 12.9
+     - 66.5
+     - 1.0
    * - Notice done
      - 0.5
      - 4.3
      - 0.6
      - 1.8
      - 0.0
-     - 0.0
+     - 0
      - 7.3
-     - 0.0
+     - 0
    * - Invalidates
+     - 3.9
+     - 26.4
+     - 6.8
+     - 27.8
+     - 2.2
+     - 9.7
+     - 76.8
      - 3.5
-     - 26.1
-     - 6.1
-     - 25.9
-     - 2.3
-     - 11.8
-     - 75.8
-     - 4.4
    * - Accepts
      - 1.4
-     - 5.7
-     - 3.2
-     - 4.6
+     - 4.9
+     - 2.9
+     - 4.1
      - 2.0
-     - 3.2
-     - 20.0
+     - 4.5
+     - 19.8
      - 2.5
    * - Acknowledgments
      - 0.6
-     - 3.9
-     - 1.5
+     - 3.2
+     - 1.3
      - 4.8
-     - 1.1
-     - 4.3
+     - 1.3
+     - 5.1
      - 16.2
      - 2.1
    * - Post credits
      - 0.1
-     - 1.0
+     - 1.2
      - 0.2
-     - 0.5
-     - 0
-     - 0
+     - 0.3
+     - 0.0
+     - 0.0
      - 1.8
      - 0
    * - Write responses
      - 0.1
-     - 0.6
+     - 0.7
      - 0.1
-     - 0.6
+     - 0.7
      - 0.1
-     - 0.4
-     - 2.0
-     - 0
+     - 0.2
+     - 1.9
+     - 0.1
    * - Scan
-     - 1.8
-     - 6.9
+     - 1.5
+     - 5.8
      - 2.0
-     - 4.1
+     - 4.8
      - 0.3
-     - 1.1
-     - 16.1
+     - 1.2
+     - 15.7
      - 0.4
 
 The design plan (section Routing layers) puts the ingress and output buses on M5
-and M7 in the spine. On the routed top only 26% of the ingress bus and 29% of the
-output bus are on those two layers, and M3 and M4 hold 68% and 54% of them.
+and M7 in the spine. On the routed top only 27% of the ingress bus and 25% of the
+output bus are on those two layers, and M3 and M4 hold 67% and 58% of them.
 Nothing asks the router for M5 and M7, so the layer figures are what it chose
 between repeaters 65 to 100 um apart. The notices, invalidates, accepts and
 acknowledgments leave the north band over the slice columns on M6 and M7 for part
-of their length (2.1 to 4.4 mm a bus over the slices) and run in the spine on M3
+of their length (1.0 to 3.5 mm a bus over the slices) and run in the spine on M3
 and M5 for the rest, and the notice-done wires stay in the spine. Over the slices
 only M6 and M7 are used, apart from the last 0.03 um of the M4 access to each
 slice pin.
@@ -229,7 +229,7 @@ Repeaters
 A stage is one net between repeaters, and its length is the distance from its
 driver to its farthest load.
 
-.. list-table:: Repeaters, top-route-5
+.. list-table:: Repeaters, release-1.0
    :header-rows: 1
    :widths: 20 12 44 12 12
 
@@ -239,69 +239,70 @@ driver to its farthest load.
      - Stage, median (um)
      - Stage, longest (um)
    * - Ingress
-     - 1,882
-     - BUFx16f 1,545, INVx4 207, INVx6 94, INVx8 25, others 11
-     - 98.6
-     - 135.1
+     - 1,887
+     - BUFx16f 1,550, INVx4 211, INVx6 89, INVx8 26, others 11
+     - 98.4
+     - 130.1
    * - Output
-     - 914
-     - BUFx12f 529, BUFx16f 339, BUFx6f 46
-     - 78.5
-     - 151.2
+     - 1,128
+     - BUFx12f 513, BUFx16f 342, BUFx2 216, BUFx6f 57
+     - 73.9
+     - 151.3
    * - Send
      - 16
      - BUFx12f 8, INVx2 6, INVx1 2
-     - 66.5
-     - 95.8
+     - 64.9
+     - 94.3
    * - Head-ready
-     - 6
-     - BUFx16f 3, BUFx6f 2, BUFx12f 1
-     - 82.9
-     - 122.5
+     - 8
+     - BUFx6f 3, BUFx16f 3, BUFx12f 2
+     - 76.0
+     - 95.5
    * - Notices
-     - 742
-     - BUFx16f 289, INVx3 139, BUFx12f 115, INVx2 73, INVx1 72, BUFx6f 49, others 5
-     - 73.9
-     - 150.1
+     - 792
+     - BUFx16f 290, INVx3 136, BUFx12f 128, INVx2 76, INVx1 72, BUFx6f 60, others 30
+     - 72.2
+     - 151.0
    * - Notice done
      - 88
-     - BUFx16f 56, INVx1 24, BUFx12f 8
-     - 78.3
-     - 87.7
+     - BUFx16f 55, INVx1 24, BUFx12f 9
+     - 78.2
+     - 87.3
    * - Invalidates
-     - 568
-     - BUFx16f 373, BUFx12f 177, BUFx6f 18
-     - 84.9
-     - 150.0
+     - 597
+     - BUFx16f 378, BUFx12f 172, BUFx2 28, HB4xp67 11, BUFx6f 8
+     - 84.6
+     - 148.3
    * - Accepts
-     - 224
-     - BUFx16f 106, BUFx12f 42, INVx2 26, INVx3 15, INVx4 15, others 20
-     - 76.9
-     - 147.3
+     - 221
+     - BUFx16f 109, BUFx12f 36, INVx2 26, INVx3 16, INVx4 15, others 19
+     - 74.5
+     - 145.1
    * - Acknowledgments
-     - 183
-     - BUFx16f 80, BUFx12f 30, INVx3 22, INVx2 19, INVx1 12, INVx4 11, others 9
-     - 66.4
-     - 147.5
+     - 189
+     - BUFx16f 81, BUFx12f 34, INVx3 21, INVx2 18, INVx1 14, INVx4 11, others 10
+     - 65.4
+     - 142.7
    * - Post credits
      - 23
      - BUFx16f 11, INVx1 8, BUFx12f 4
-     - 84.1
-     - 146.9
+     - 84.3
+     - 146.4
    * - Write responses
      - 22
-     - BUFx16f 7, BUFx12f 7, INVx1 to INVx4 8
-     - 75.1
-     - 117.3
+     - BUFx16f 8, BUFx12f 6, INVx1 to INVx4 8
+     - 75.7
+     - 117.0
    * - Scan
-     - 177
-     - BUFx16f 105, BUFx2 26, BUFx12f 20, BUFx3 17, others 9
-     - 67.2
-     - 149.6
+     - 161
+     - BUFx16f 100, BUFx2 37, BUFx3 11, BUFx12f 9, others 4
+     - 79.1
+     - 147.0
 
 The repeaters stand about every 100 um on the ingress bus, as the design plan's
-section Miss path estimates, and every 65 to 85 um on the others. No stage is longer than 152 um.
-Five hold buffers (HB4xp67) stand on the accepts and on one scan input.
+section Miss path estimates, and every 65 to 85 um on the others. No stage is
+longer than 152 um. Fourteen hold buffers (HB4xp67) stand on the top's side of
+the invalidates, the accepts and one scan input.
 
 Feedthroughs
 ------------
@@ -320,7 +321,7 @@ The functional buses are timed in the functional mode and the scan bus in shift
 mode, since the functional SDC holds the scan pins. Each figure is the worst over
 the eight copies, in ps.
 
-.. list-table:: Flat worst slack (ps), top-route-5 with slice-route-8
+.. list-table:: Flat worst slack (ps), release-1.0
    :header-rows: 1
    :widths: 18 10 10 10 10 42
 
@@ -331,89 +332,91 @@ the eight copies, in ps.
      - Hold, fast
      - Worst setup path, slow corner
    * - Ingress
-     - -38.8
-     - +13.0
-     - +282.8
-     - +10.3
-     - ``u_ingress/bus_data[19]`` to slice 6's beat register
+     - -68.0
+     - +22.4
+     - +270.7
+     - +0.5
+     - ``u_ingress/bus_data[16]`` to slice 6's beat register
    * - Output
-     - -62.0
-     - +37.0
-     - +357.3
-     - -0.5
-     - slice 1's ``ob_data[218]`` to the AXI port's W skid register
+     - -18.8
+     - +22.4
+     - +379.5
+     - -4.8
+     - slice 1's ``ob_data[206]`` to the AXI port's W skid register
    * - Send
-     - +137.0
-     - +133.5
-     - +474.5
-     - +18.1
+     - +136.3
+     - +160.0
+     - +467.0
+     - +37.0
      - ``u_merge/snd_valid[7]`` to slice 7's post data RAM
    * - Head-ready
-     - +182.5
-     - +152.8
-     - +506.9
-     - +78.9
-     - slice 6's ``rdy_head`` to the merge unit's credit
+     - +160.2
+     - +170.6
+     - +491.2
+     - +85.4
+     - slice 7's ``rdy_head`` to the merge unit's credit
    * - Notices
-     - +167.5
-     - +23.5
-     - +446.4
-     - +10.3
-     - ``u_core/nt_addr[20]`` to slice 0's notice registers
+     - +170.2
+     - +47.9
+     - +451.8
+     - +23.7
+     - ``u_core/nt_addr[53]`` to slice 1's notice registers
    * - Notice done
-     - -9.2
-     - +171.0
-     - +380.4
-     - +81.5
-     - slice 0's ``ntd_core[2]`` to the core port's ready register
+     - +7.4
+     - +152.4
+     - +395.6
+     - +63.4
+     - slice 0's ``ntd_core[1]`` to the core port's ready register
    * - Invalidates
+     - +11.4
+     - -11.2
+     - +375.4
      - -14.7
-     - -7.9
-     - +368.4
-     - -16.7
-     - slice 0's ``ir_mask[6]`` to a core-port clock gate
+     - slice 1's ``ir_mask[2]`` to a core-port clock gate
    * - Accepts
-     - +152.2
-     - +87.1
-     - +414.2
-     - +31.7
-     - ``u_core/irt_accept[9]`` to slice 1's ``ir_mask`` register
+     - +153.8
+     - +92.5
+     - +449.3
+     - +37.2
+     - ``u_core/irt_accept[13]`` to slice 1's ``ir_mask`` register
    * - Acknowledgments
-     - +106.1
-     - +45.7
-     - +413.2
-     - +10.0
-     - ``u_core/ack_valid[10]`` to slice 1's busy register
+     - +91.0
+     - +73.7
+     - +401.9
+     - +29.2
+     - ``u_core/ack_valid[2]`` to slice 0's busy register
    * - Post credits
-     - +25.4
-     - +166.4
-     - +397.8
-     - +72.3
+     - +15.1
+     - +192.3
+     - +373.3
+     - +92.6
      - slice 7's ``pc_credit`` to the ingress port's credit counter
    * - Write responses
-     - +235.6
-     - +51.2
-     - +500.9
-     - +11.1
-     - ``u_axi/bd_valid[0]`` to slice 0's busy register
+     - +203.4
+     - +81.8
+     - +471.5
+     - +31.1
+     - ``u_axi/bd_valid[1]`` to slice 1's busy register
    * - Scan, shift mode
-     - +5,151.8
-     - +3.0
-     - +5,465.5
-     - +12.3
-     - ``scan_in[30]`` to a scan input in slice 6
+     - +5,215.7
+     - +0.1
+     - +5,473.8
+     - -4.0
+     - ``scan_in[36]`` to a scan input in slice 7
 
-Four buses miss. The ingress bus into slice 6 reaches the slice pin 625 ps after
-its port register switches, with 126.6 ps of slew, and the hold buffer (HB4xp67)
-that stands behind ``ig_data[19]`` inside the slice then takes 164.7 ps. The
-output bus from slice 1 loses most of its cycle in the AXI port's OR tree, where
-one OR4x2 drives 36.4 fF with 305 ps of slew. The notice-done and invalidate
-wires from slice 0 run the length of the spine to the core port and miss by 9.2
-and 14.7 ps. The hold misses are short paths from slice 6 and 7's ``ir_addr``
-and ``ob_data`` registers into registers of the core and AXI ports, which the
-top's tree clocks later than the slice registers that launch them (801.3 against
-695.6 ps for ``u_core/stage_addr[227]`` at the slow corner).
-These are what the top's ECO stage repairs, and it did not run in top-route-5.
+Three buses miss. The ingress bus into slice 6 reaches the slice pin 641 ps
+after its port register switches, with 154.4 ps of slew, and the hold buffer
+(HB4xp67) that stands behind ``ig_data[16]`` inside the slice then takes
+174.5 ps. The output bus from slice 1 spends 695 ps between the slice pin and the
+W skid register in the AXI port's OR tree, where one OR4x2 alone takes 120.9 ps.
+It also misses hold at the fast corner by 4.8 ps, from slice 7's ``ob_data[4]``
+into a W store register. The invalidate hold misses are short paths from slice
+7's ``ir_addr`` registers into the core port's ``stage_addr`` registers, which the
+top's tree clocks later than the slice registers that launch them (788.8 against
+679.1 ps for ``u_core/stage_addr[232]`` at the slow corner). The scan bus misses
+hold by 4.0 ps at the fast corner, from ``scan_in[9]`` into slice 1. The notice-done
+and invalidate setup paths meet by 7.4 and 11.4 ps. All of these misses remain
+after the top's ECO stage and its new route.
 
 Through the slice's views
 -------------------------
@@ -425,7 +428,7 @@ copy, one corner a session, with the same SDC and the top's SPEF. The table give
 flat against view slack in ps. Where the view's slack is the larger, the view is
 optimistic.
 
-.. list-table:: Flat against view slack (ps), top-route-5 with slice-route-8's views
+.. list-table:: Flat against view slack (ps), release-1.0 with its slice views
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -435,117 +438,122 @@ optimistic.
      - Setup, fast
      - Hold, fast
    * - Ingress
-     - -38.8 / +10.5
-     - +13.0 / +36.8
-     - +282.8 / +327.7
-     - +10.3 / +21.3
+     - -68.0 / -5.4
+     - +22.4 / +45.6
+     - +270.7 / +322.7
+     - +0.5 / +12.5
    * - Output
-     - -62.0 / -82.8
-     - +37.0 / +78.5
-     - +357.3 / +347.9
-     - -0.5 / +21.4
+     - -18.8 / -34.6
+     - +22.4 / +61.8
+     - +379.5 / +370.0
+     - -4.8 / +16.2
    * - Send
-     - +137.0 / +169.1
-     - +133.5 / +146.4
-     - +474.5 / +498.2
-     - +18.1 / +28.2
+     - +136.3 / +165.6
+     - +160.0 / +172.8
+     - +467.0 / +492.7
+     - +37.0 / +45.8
    * - Head-ready
-     - +182.5 / +186.3
-     - +152.8 / +187.0
-     - +506.9 / +517.6
-     - +78.9 / +96.9
+     - +160.2 / +163.7
+     - +170.6 / +205.1
+     - +491.2 / +502.5
+     - +85.4 / +103.6
    * - Notices
-     - +167.5 / +241.6
-     - +23.5 / +46.9
-     - +446.4 / +497.3
-     - +10.3 / +33.9
+     - +170.2 / +237.4
+     - +47.9 / +72.4
+     - +451.8 / +505.4
+     - +23.7 / +38.1
    * - Notice done
-     - -9.2 / -21.9
-     - +171.0 / +213.4
-     - +380.4 / +372.0
-     - +81.5 / +102.1
+     - +7.4 / -14.9
+     - +152.4 / +195.0
+     - +395.6 / +389.0
+     - +63.4 / +84.2
    * - Invalidates
-     - -14.7 / -30.8
-     - -7.9 / +32.1
-     - +368.4 / +359.8
-     - -16.7 / +3.6
+     - +11.4 / -6.7
+     - -11.2 / +29.2
+     - +375.4 / +366.5
+     - -14.7 / +6.0
    * - Accepts
-     - +152.2 / +192.5
-     - +87.1 / +99.5
-     - +414.2 / +443.8
-     - +31.7 / +40.4
+     - +153.8 / +189.5
+     - +92.5 / +106.4
+     - +449.3 / +475.4
+     - +37.2 / +45.4
    * - Acknowledgments
-     - +106.1 / +161.5
-     - +45.7 / +67.4
-     - +413.2 / +452.6
-     - +10.0 / +21.8
+     - +91.0 / +141.4
+     - +73.7 / +89.7
+     - +401.9 / +437.7
+     - +29.2 / +38.6
    * - Post credits
-     - +25.4 / +10.1
-     - +166.4 / +211.2
-     - +397.8 / +389.7
-     - +72.3 / +93.6
+     - +15.1 / -0.7
+     - +192.3 / +237.0
+     - +373.3 / +365.1
+     - +92.6 / +114.2
    * - Write responses
-     - +235.6 / +279.3
-     - +51.2 / +66.7
-     - +500.9 / +534.0
-     - +11.1 / +19.8
+     - +203.4 / +242.9
+     - +81.8 / +103.5
+     - +471.5 / +501.2
+     - +31.1 / +42.7
    * - Scan, shift mode
-     - +5,151.8 / +5,249.1
-     - +3.0 / +34.8
-     - +5,465.5 / +5,526.9
-     - +12.3 / +35.5
+     - +5,215.7 / +5,303.3
+     - +0.1 / +10.6
+     - +5,473.8 / +5,529.9
+     - -4.0 / +6.5
 
-Of the 48 pairs, 41 differ by more than 10 ps. The report of ``bus-figures``
-splits each difference
-into the clock at the slice's clock pin, the slice (with the net that crosses the
-pin) and the rest of the top. The clock part is at most 1.7 ps on every path and
-the crossing net's capacitance differs by at most 0.8 fF, so neither the top's
-clock tree nor the pin capacitance in the view is a cause. Neither run has
-coupling in its parasitics, so crosstalk is not one either. The differences lie
-in the slice, and four things in the view account for them.
+Of the 48 pairs, 40 differ by more than 10 ps. The report of ``bus-figures``
+splits each difference into the clock at the slice's clock pin, the slice (with
+the net that crosses the pin) and the rest of the top. The clock part is at most
+1.7 ps on every path and the crossing net's capacitance differs by at most
+1.3 fF, so neither the top's clock tree nor the pin capacitance in the view is a
+cause. Neither run has coupling in its parasitics, so crosstalk is not one either.
+The top part is over 10 ps on four paths only, which are explained below. Every
+other difference lies in the slice. The path reports (``paths_full.txt``) show
+the following.
 
-* Inputs, setup (32 to 74 ps optimistic at the slow corner). A view's setup
-  constraint is one number a pin, made with the slice's BUFx4 input driver, while
-  on the top the longest buses reach the pins with 70 to 186 ps of slew. The
-  first cell inside then is slower than the view assumes. The hold buffer behind
-  ``ig_data[19]`` in slice 6 takes 126.6 ps in the slice's own timing, at 21.6 ps
-  of input slew, and 164.7 ps flat, at 126.6 ps. The differences grow with the
-  slew (74.1 ps for ``nt_addr[20]`` at 178.6 ps, 32.1 ps for ``snd_valid`` at
-  70.7 ps).
-* Inputs, setup and hold (9 to 24 ps optimistic on hold). The view's constraints
-  are also smaller than the slice's own timing of the same path, which here is
-  slice-route-8's final database with its functional SDC, loaded as the views
-  stage loads it. For ``ig_data[19]`` the view's setup constraint is -110.2 ps
-  where the slice's timing gives -95.1 ps, and for ``ig_strb[5]`` its hold
-  constraint is 269.7 ps where the slice's timing gives 292.2 ps. A view written
-  again from that database holds the same figures, so the view is not stale. On
-  ``ig_data[19]`` these 15.1 ps and the 38.1 ps that the slew adds to the hold
-  buffer come to 53 ps, against the 47.9 ps seen on the top. On ``ig_strb[5]``,
-  whose slew is an ordinary 44 ps, the 22.5 ps are nearly all of the 23.8 ps
-  seen.
-* Outputs, setup (8 to 21 ps pessimistic). A view's clock-to-output arc already
-  carries the slice's 5% late derate, and the top's SDC derates the view cell
-  again. For ``ob_data[218]`` the view gives 461.1 ps at its 3.0 fF load, the top
-  times it at 484.0 ps, and flat the slice's tree, register and output buffer
-  take 462.6 ps. On ``rdy_head`` the view's output slew is smaller (118.2 against
-  125.5 ps), which gains 12.9 ps back on the top's side, so the view ends 3.8 ps
-  optimistic there.
-* Outputs, hold (18 to 45 ps optimistic). A view arc has one table, that of the
-  latest path, and the hold check uses it with the top's early derate. For
-  ``ob_data[44]`` that is 418.0 ps, where flat the earliest tree to the register
-  and its output take 378.1 ps.
+* Inputs, setup (14 paths, 26 to 88 ps optimistic). A view's setup constraint is
+  one number a pin, while on the top the longest buses reach the pins with up to
+  155 ps of slew, so the first cell inside is slower than the view assumes. The
+  hold buffers behind ``ig_data[16]``, ``nt_addr[22]`` and ``scan_in[1]`` take
+  174.5, 158.8 and 151.8 ps flat at the slow corner, at 143 to 155 ps of slew.
+  At the fast corner the same HB4xp67 takes 91.0 ps at 147.7 ps of slew
+  (``nt_addr[22]``) and 44.9 ps at 15.2 ps on a hold path (``nt_addr[6]``), or
+  about 50 ps with the late derate in place of the early one. That is roughly
+  41 of the 53.6 ps seen on the notices. On pins with a plain BUFx2 input buffer
+  the slew accounts for only part of the gap. ``bd_valid``'s buffer takes 38.5 ps
+  at 138.0 ps of slew and, derated the same way, about 24 ps at 32.8 ps, which
+  is 14 of the 29.7 ps seen at the fast corner. The rest, and the 29.3 ps on
+  ``snd_valid``, whose slew is an ordinary 51 ps, are not explained by these
+  reports.
+* Inputs, hold (11 paths, 10 to 25 ps optimistic). A higher slew would make the
+  flat path slower and the flat hold slack larger, so it is not the cause here.
+  The reports give the view's hold constraint but not the slice's own timing of
+  the same path, and these differences are not explained.
+* Outputs, setup (4 paths at the slow corner, 16 to 22 ps pessimistic). The top's
+  SDC applies its 5% late derate to the view's clock-to-output arc as to any
+  cell. For ``ob_data[206]`` the arc reads 477.7 ps, where flat the slice's tree,
+  register and output buffer take 462.4 ps with the slice's own derate. Whether
+  the view already carries the slice's derate, which would count it twice, can't
+  be seen in the path reports, so that cause is not confirmed.
+* Outputs, setup, ``rdy_head`` at the fast corner (11.3 ps optimistic). Here the
+  gap is on the top's side. The first repeater after the pin sees 99.0 ps of slew
+  through the view and 193.2 ps flat, where the pin is driven by the slice's
+  BUFx2, and it is 11.1 ps faster through the view. At the slow corner the same
+  effect (12.3 ps) cancels against 9.0 ps on the slice's side, and the pair
+  differs by 3.5 ps.
+* Outputs, hold (10 paths, 18 to 45 ps optimistic). The view's arc is longer than
+  the earliest flat path from the slice's clock pin to the pin. For
+  ``ob_data[4]`` it reads 395.6 ps against 357.9 ps flat. The reports don't show
+  why, so these differences are not explained.
 
-``scan_in[3]`` has no buffer in slice-route-8, so its wire inside the slice to
-the first flop counts too (128.3 ps of slew at the flop's scan input flat, 28.0 ps
-at the view's pin). Their ports' input delay counts from the mean register arrival,
-which the flat run takes over the slice registers as well, so the scan paths also
-start 21.5 ps apart.
+The scan ports' input delay counts from the mean register arrival, and the flat
+run takes that over the slice registers as well. The scan paths therefore start
+from a slice register's clock in the flat run and from a top register's in the
+view run, 24.5 ps apart on setup and 14.5 ps on hold at the slow corner, which is
+the top part of those two pairs.
 
-Through the views, the top's timing is pessimistic on setup at the slice outputs
+Through the views, the top's timing is pessimistic on setup at most slice outputs
 but optimistic on setup at the inputs and on hold at both, and there it hides
-real misses. The ingress bus (-38.8 ps flat at the slow corner) reads +10.5 ps
-through the views, the invalidate hold (-7.9 ps) reads +32.1 ps, and the output
-bus's hold at the fast corner (-0.5 ps) reads +21.4 ps. Flat timing is therefore
+real misses. The ingress bus (-68.0 ps flat at the slow corner) reads -5.4 ps
+through the views, the invalidate hold (-11.2 ps) reads +29.2 ps, and the output
+bus's hold at the fast corner (-4.8 ps) reads +16.2 ps. Flat timing is therefore
 what signs off the slice boundary.
 
 Figures
@@ -553,7 +561,7 @@ Figures
 
 .. code-block:: sh
 
-   make bus-figures BUS_STAGE=6_final BUS_RUN="top-route-5 with slice-route-8"
+   make bus-figures BUS_STAGE=6_final BUS_RUN=release-1.0
    make bus-figures-test
 
 ``bus-figures`` reads the stage's files as they are and builds none of them, so

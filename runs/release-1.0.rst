@@ -210,7 +210,11 @@ the slice's views the top reads it as met, which the bus plan explains by the
 views' single setup constraint at a small input slew. Every slice input meets
 hold flat at the slow corner (+22.4 ps) and at the fast one (+0.5 ps), so the
 top keeps the slices' 40 ps input contract. The output bus reads -18.8 ps flat
-against -34.6 ps through the views.
+against -34.6 ps through the views. In the shift mode setup meets at both
+corners (+507.4 and +559.8 ps) and hold reads the same -15.9 and -14.7 ps.
+``make bus-figures`` on this build (after the script) gives each bus's layers,
+repeaters and its slack flat and through the views; 40 of its paths differ by
+more than 10 ps between the two (doc/bus_plan.rst).
 
 Hand-off
 --------
