@@ -216,6 +216,24 @@ corners (+507.4 and +559.8 ps) and hold reads the same -15.9 and -14.7 ps.
 repeaters and its slack flat and through the views; 40 of its paths differ by
 more than 10 ps between the two (doc/bus_plan.rst).
 
+The tests of the own checks on their bad inputs (``make -k signoff-checks-test
+sims-test``) passed in 1,481 s, every one failing with its own message. The
+script ended at 18:01 UTC. Its closing count, with the slice's layout step of
+the first pass counted as passed:
+
+.. code-block:: text
+
+   failed: slice_signoff
+   failed: xcheck_slice
+   failed: figures
+   failed: top_signoff
+   signoff: 7 passed, 4 failed
+
+The two sign-off steps count as failed because their verdict is OPEN, not
+PASS. Without the eleven minutes of the stopped rebuild the run took about
+6 h 30 min: 85 minutes for the slice, 3 h 22 min for the top's layout, and
+the top's sign-off and the own checks about 100 minutes beside each other.
+
 Hand-off
 --------
 

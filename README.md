@@ -21,7 +21,7 @@ one `make signoff` (run release-1.0, [runs/release-1.0.rst](runs/release-1.0.rst
 | `iocu_slice` | SIGNOFF OPEN, 26 checks passed | SIGNOFF FAIL, 27 passed | slack: -10.0 ps setup on 11 endpoints and -15.9 ps hold at one scan input, both from the ECO's new route (-5.9 ps and +23.0 ps before it); electrical: 20 pins over the slew limit, worst 377 ps, on one repair buffer's net after that route |
 | `iocu_top` | SIGNOFF OPEN, 26 checks passed | not run (an hour; with three open items it fails) | slack: -34.6 ps setup on 37 endpoints (output bus into the AXI W skid register), -3.8 ps output setup at `axi_wstrb[1]`, -9.9 ps hold on 51 endpoints at core-channel inputs; electrical: 133 pins over the slew limit, worst 449 ps at clock gates' test enables; levels: the slice is not a pass |
 
-Both levels build to GDS from the committed files in one run (about 6 hours at 14
+Both levels build to GDS from the committed files in one run (about 6 h 30 min at 14
 threads) and the hand-off folder builds from it (`make handoff`). What keeps 1.0 from
 sign-off is closure at the boundary of each ECO and at the top's ports, listed under
 Open below with its cause.
