@@ -28,6 +28,10 @@ rest of the script ran from the top's placement on, with the same commands
 Slice
 -----
 
+.. image:: iocu_slice_release-1.0.png
+   :width: 300
+   :alt: the routed slice of release-1.0, macros labelled and cells shaded by unit
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
@@ -81,6 +85,10 @@ BUFx16f repair buffer whose 23 loads the new route spread over 28 um.
 
 Top
 ---
+
+.. image:: iocu_top_release-1.0.png
+   :width: 300
+   :alt: the routed top of release-1.0, the eight slices labelled with their orientation and the top's cells shaded by unit
 
 .. list-table::
    :header-rows: 1

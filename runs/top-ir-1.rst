@@ -15,6 +15,10 @@ a source point every 2 um along each such strap (504 VDD and 432 VSS points).
 database gives, and ``make top-ir-sources-test`` shows it failing on a missing
 database and on one without an M9 mesh.
 
+.. image:: iocu_top_release2.png
+   :width: 300
+   :alt: release-2's routed top, on which this IR run was made
+
 The run was ``signoff run signoff/iocu_top.toml --only power,ir`` on release-2's
 routed top (commit f4a17f5's configuration with the new sources added, sources
 made from release-2's own database), with one thread.
