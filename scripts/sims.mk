@@ -58,7 +58,8 @@ sims-netlists:
 
 # Bad inputs
 # Each must fail with its own message. The netlists are edited copies of the ones
-# named above, so the test follows them from placement to the final stage.
+# named above, so the test follows them from placement to the final stage. In
+# slice_parity the parity error is held at 1 while its set and way never load.
 SIMS_TEST := $(SIMS)/test
 SIMS_EDIT := tclsh tb/netlist/netlist_edit.tcl
 
@@ -69,6 +70,7 @@ sims-test: $(SIMS_CELLS)
 		"$$(chain $(SLICE_CHAINS) 0 3)" "$$(chain $(SLICE_CHAINS) 1 3)" SI && \
 	$(SIMS_EDIT) $(SLICE_NETLIST) $(SIMS_TEST)/slice_open.v open "$$(chain $(SLICE_CHAINS) 4 4)" SI && \
 	$(SIMS_EDIT) $(SLICE_NETLIST) $(SIMS_TEST)/slice_busy.v open busy_reg D && \
+	$(SIMS_EDIT) $(SLICE_NETLIST) $(SIMS_TEST)/slice_parity.v tie err_parity_reg D 1 && \
 	$(SIMS_EDIT) $(TOP_NETLIST) $(SIMS_TEST)/top_crossed.v swap \
 		"$$(chain $(TOP_CHAINS) 40 3)" "$$(chain $(TOP_CHAINS) 41 3)" SI && \
 	$(SIMS_EDIT) $(TOP_NETLIST) $(SIMS_TEST)/top_ready.v open u_ingress/ig_ready_reg D && \
@@ -90,6 +92,8 @@ sims-test: $(SIMS_CELLS)
 	check top_crossed "^SCAN-FAIL chain 40: pattern not seen" scripts/scan_shift.tcl SIMS_LEVEL=iocu_top TOP_NETLIST=$(SIMS_TEST)/top_crossed.v && \
 	check missing_netlist "^XCHECK-FAIL missing input" scripts/xcheck.tcl SIMS_LEVEL=iocu_slice SLICE_NETLIST=$(SIMS_TEST)/absent.v && \
 	check slice_busy "^XCHECK-FAIL busy is unknown" scripts/xcheck.tcl SIMS_LEVEL=iocu_slice SLICE_NETLIST=$(SIMS_TEST)/slice_busy.v && \
+	check slice_parity "^XCHECK-FAIL err_set is unknown at [1-9][0-9]* of [1-9][0-9]* points where err_parity is not 0" scripts/xcheck.tcl \
+		SIMS_LEVEL=iocu_slice SLICE_NETLIST=$(SIMS_TEST)/slice_parity.v && \
 	check top_ready "^XCHECK-FAIL ig_ready is unknown" scripts/xcheck.tcl SIMS_LEVEL=iocu_top TOP_NETLIST=$(SIMS_TEST)/top_ready.v
 
 # Miss latency of the assembled netlists

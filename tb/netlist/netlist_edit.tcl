@@ -1,4 +1,4 @@
-# Bad netlists for the simulation tests, with pins of named instances swapped or opened
+# Bad netlists for the simulation tests, with pins of named instances swapped, opened or tied
 
 lassign $argv input output operation
 set handle [open $input]
@@ -72,6 +72,16 @@ switch $operation {
         set index [pin_line $name $pin]
         puts "$name/$pin taken off [pin_net $index $pin]"
         set_net $index $pin ""
+    }
+    tie {
+        lassign [lrange $argv 3 end] name pin value
+        if {$value ni {0 1}} {
+            puts stderr "tie value $value is not 0 or 1"
+            exit 1
+        }
+        set index [pin_line $name $pin]
+        puts "$name/$pin taken off [pin_net $index $pin] and tied to $value"
+        set_net $index $pin "1'b$value"
     }
     default {
         puts stderr "unknown operation $operation"
