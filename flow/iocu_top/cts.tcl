@@ -37,7 +37,10 @@ set slack_lines [flow::corner_slack "tree"]
 flow::save 4_cts_tree
 
 # Timing repair
+# Electrical repair sees the scan enables free, as at placement.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 lappend slack_lines {*}[flow::corner_slack "setup repair"]
 

@@ -218,7 +218,12 @@ proc reroute_moved {} {
 }
 set clock_cells [clock_cells]
 set_dont_touch $clock_cells
+
+# Electrical repair sees the scan enables free, as at placement, since it passes over
+# a net that case analysis holds constant.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 reroute_moved
 repair_timing -setup -setup_margin $setup_margin
 reroute_moved
@@ -237,7 +242,9 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # repaired once more after it. The delay cells are weak, and slew and load are
 # repaired again after them with the same margins.
 repair_timing -setup -setup_margin 0
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 reroute_moved
 unset_dont_touch $clock_cells
 lappend slack_lines {*}[flow::corner_slack "hold and setup repair"]
