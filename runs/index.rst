@@ -406,3 +406,21 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - no router marker at either level; no judged DRC marker in the sampled windows
      - slice 12,964 um2, 31,397 cells; top 159,256 um2, 44,861 cells
+   * - `slice-eco-3 <slice-eco-3.rst>`_
+     - iocu_slice
+     - ECO stage on release-1.0's routed slice with the placement estimate before the route's SPEF; five trials (10, 6 and 8 threads), the fourth as committed
+     - +5.0 (flow, final, trial 4); -1.0 (trial 1)
+     - 0 (trial 4)
+     - +29.8 (slow), +5.5 (fast) (trial 4); -5.2 slow (trial 3)
+     - 0
+     - router clean in each routed trial; 60 pins over the slew limit (trial 4), 2 (trial 1)
+     - 12,964 die; 31,286 to 31,632 cells
+   * - `top-eco-4 <top-eco-4.rst>`_
+     - iocu_top
+     - ECO stage on release-1.0's routed top with the placement estimate and the scan enables free (14 threads)
+     - -40.5 (flow, final)
+     - -233.3 (flow)
+     - -11.3 (flow, fast)
+     - 0
+     - router clean; 41 pins over the slew limit, no SE pin
+     - 285.8 x 557.3 die; 44,866 cells, 70.7% utilization

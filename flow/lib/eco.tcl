@@ -16,6 +16,12 @@ set spef [file join $flow::out 5_route.spef]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
 write_spef $spef
+
+# The placement estimate is made first, so that the resizer estimates each net that
+# it changes from here on. Without it a changed net kept its extracted load: in
+# release-1.0 a scan input whose flop lost 18 fF of functional load to a repair
+# buffer read +67 ps of hold and came out at -15.9 ps.
+estimate_parasitics -placement
 foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
 }
@@ -67,13 +73,15 @@ puts "eco: $removed delay cells taken off setup paths"
 # Hold repair at the tree and at global route put the kit's weak delay cells
 # (HB4xp67) on nets that the router then made long, up to 39 fF and 940 ps of slew.
 # Electrical repair buffers or resizes those first, setup repair follows, and hold
-# is repaired with plain buffers only. Slew and load keep a margin, because the
-# reroute made some nets longer than the repair saw them.
+# is repaired with plain buffers only. Slew, load and setup keep margins, because the
+# reroute made some nets longer than the repair saw them. Electrical repair runs
+# again after hold repair for the nets of its buffers.
 set clock_cells [clock_cells]
 set_dont_touch $clock_cells
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin -setup_margin 10
+repair_design -slew_margin 15 -cap_margin 10
 unset_dont_touch $clock_cells
 detailed_placement
 lappend slack_lines {*}[flow::corner_slack "repaired, estimated"]

@@ -74,16 +74,28 @@ simulations).
 Open, with their causes (each stands in `signoff/pending`):
 
 - Each level's ECO stage repairs on the extracted wires and then routes every signal
-  net again, which undoes part of what it repaired. In release-1.0 the slice went
-  from -5.9 ps setup and -0.6 ps hold (fast) after detailed routing to -10.0 and
-  -6.6 ps after the ECO, with a 65 ps skew between two neighbours on a scan chain
-  and one repair buffer's net over the slew limit. Routes of only the changed nets
-  were tried three times (top-eco-2, top-eco-3, slice-eco-2) and none finished.
+  net again. In release-1.0 the slice went from -5.9 ps setup and -0.6 ps hold (fast)
+  after detailed routing to -10.0 and -6.6 ps after the ECO. Most of that loss was the
+  repair's own: a net that it changed kept the route's extracted load. With a
+  placement estimate made before the SPEF is read, the ECO stage on release-1.0's
+  routed slice meets setup and hold in the final stage (+5.0 ps, +29.8 and +5.5 ps,
+  run slice-eco-3), but the new route still leaves 60 SE pins of one wide `scan_en`
+  net over the slew limit and the post metadata RAM's clock pins at 61.0 ps. At the
+  top the same change mends the scan enables' slew (top-eco-4) but not setup and
+  hold, whose causes are in the RTL and the tree (below). None of this has been
+  through a release run yet.
 - The top's worst setup in release-1.0 is `cpu_inv_ready` into `irt_accept`
   (-42.3 ps in the flow's final report): the capture registers are clocked 116 ps
   before the mean register arrival that the input budget counts from, after the
   ECO's new route. In top-route-5 the same registers were late and missed hold.
-  The output bus into the AXI W skid register follows (-34.6 ps).
+  The output bus into the AXI W skid register follows (-34.6 ps). After the
+  corrected ECO (top-eco-4, -40.5 ps) the worst paths are the W skid's select
+  register, which fans out to 59 loads through three BUFx2 trees, a core-port
+  clock gate enable reached from `u_slice1/ir_mask[1]` through an OR tree
+  (-33.2 ps), and hold inside the core port where `irt_accept` registers are clocked
+  108 ps after their launch (-11.3 ps). The first two need RTL changes (a select
+  register for each half of the skid, a register before the core port's gate
+  enables), the third the port registers' place in the tree.
 - The slice's timing views differ from flat timing by more than 10 ps on 41 of 48
   bus paths ([doc/bus_plan.rst](doc/bus_plan.rst)): each input has one setup
   constraint made at a small input slew, the outputs' delays carry the slice's
