@@ -408,12 +408,12 @@ typical-only, so every timing figure here is an estimate.
      - slice 12,964 um2, 31,397 cells; top 159,256 um2, 44,861 cells
    * - `slice-eco-3 <slice-eco-3.rst>`_
      - iocu_slice
-     - ECO stage on release-1.0's routed slice with the placement estimate before the route's SPEF; five trials (10, 6 and 8 threads), the fourth as committed
-     - +5.0 (flow, final, trial 4); -1.0 (trial 1)
-     - 0 (trial 4)
-     - +29.8 (slow), +5.5 (fast) (trial 4); -5.2 slow (trial 3)
+     - ECO stage on release-1.0's routed slice with the placement estimate before the route's SPEF; six trials (6 to 14 threads), the sixth as committed
+     - +15.9 (flow, final, trial 6); -1.0 (trial 1)
+     - 0 (trial 6)
+     - +28.2 (slow), +3.0 (fast) (trial 6); -5.2 slow (trial 3)
      - 0
-     - router clean in each routed trial; 60 pins over the slew limit (trial 4), 2 (trial 1)
+     - router clean in each routed trial; 13 pins over the slew limit (trial 6), 2 (trial 1), 90 (trial 3)
      - 12,964 die; 31,286 to 31,632 cells
    * - `top-eco-4 <top-eco-4.rst>`_
      - iocu_top

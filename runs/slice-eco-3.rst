@@ -106,8 +106,9 @@ clock balance is the first trial's to the picosecond (mean register arrival
    final          fast     setup WNS   128.7 TNS       0.0   hold WNS     3.4 TNS       0.0 ps
    slow     clock pins 7845, worst slew 56.1 ps at u_post.u_post_meta/u_ram/wclk, 0 over 60 ps
 
-The RAM's clock pins are back under 60 ps, so the clock wire estimate caused
-that. The slow hold miss stays, now at ``ig_data[94]``, whose register
+The RAM's clock pins read 56.1 ps here, but 61.0 ps in trial 4 with the same
+clock estimate, so that figure moves with the route rather than with the
+estimate. The slow hold miss stays, now at ``ig_data[94]``, whose register
 ``beat_data[94]_reg`` the routed tree clocks 56.6 ps after the mean (355.1
 against 298.5 ps). The ECO's balance saw no port register later than 26.7 ps,
 so the group of the ingress registers routes about 30 ps later than its
@@ -118,14 +119,14 @@ output bus registers' SE pins at 418 ps after the new route, from a repair that
 saw them within the limit. Route to route, the slew of a few wide nets moves by
 more than the repair's 15% margin.
 
-Trial 4, what stays
--------------------
+Trial 4, margins
+----------------
 
-The fourth trial is what the ECO stage now does: the first trial's estimate,
-10 ps of setup margin in both setup repairs, and electrical repair again after
-hold repair. The input hold margin and the delay-cell removal behind the pins
-are left out, since the ingress registers' clock would need a better estimate
-first (trial 3), and so is the M4 and M5 clock wire estimate.
+The fourth trial is the first trial's estimate, 10 ps of setup margin in both
+setup repairs, and electrical repair again after hold repair. The input hold
+margin and the delay-cell removal behind the pins are left out, since the
+ingress registers' clock would need a better estimate first (trial 3), and so
+is the M4 and M5 clock wire estimate.
 
 .. code-block:: text
 
@@ -147,42 +148,72 @@ to split that tree. The repair then buffered the wide nets on setup paths too,
 and setup repair could not win it back (-44.0 ps, TNS -18,131 ps, estimated), so
 the trial was stopped before routing.
 
+Trial 6, scan_en's tree split by place
+-------------------------------------------
+
+The sixth trial is the fourth with ``scan_en``'s tree split before the repair:
+each net of the tree with more than 24 loads gets a BUFx4 for each group of
+loads within 10 um of each other, at the group's centre. The tree is constant in
+the functional mode, so this costs no functional setup. It is what the ECO
+stage now does.
+
+.. code-block:: text
+
+   eco: scan enable nets split by 204 buffers
+   repaired, estimated slow     setup WNS     5.6 TNS       0.0   hold WNS    47.3 TNS       0.0 ps
+   repaired, estimated fast     setup WNS   147.7 TNS       0.0   hold WNS    20.0 TNS       0.0 ps
+   eco: 0 violations left by the router
+   final          slow     setup WNS    15.9 TNS       0.0   hold WNS    28.2 TNS       0.0 ps
+   final          fast     setup WNS   164.7 TNS       0.0   hold WNS     3.0 TNS       0.0 ps
+   slow     clock pins 7845, worst slew 57.5 ps at u_post.u_post_meta/u_ram/wclk, 0 over 60 ps
+
+No SE pin is over the slew limit. 13 pins are, up to 333.7 ps, all loads of the
+repair buffer ``wire10536`` (a BUFx16f with 23 loads over 28 um) that
+release-1.0 left at 377 ps. The RAM's clock pins read 57.5 ps. The trial ran at
+8 threads and was held for five minutes while memory was short.
+
 .. list-table:: Final stage of the slice on release-1.0's routed database
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 25 15 15 15 15 15
 
    * - Figure
      - release-1.0
      - Trial 1
      - Trial 3
      - Trial 4
+     - Trial 6
    * - Setup, slow (ps)
      - -10.0
      - -1.0
      - -1.5
      - +5.0
+     - +15.9
    * - Hold, slow (ps)
      - -15.9
      - +23.4
      - -5.2
      - +29.8
+     - +28.2
    * - Hold, fast (ps)
      - -6.6
      - +13.1
      - +3.4
      - +5.5
+     - +3.0
    * - Pins over 320 ps, slow
      - 20
      - 2
      - 90
      - 60
+     - 13
    * - Worst clock pin slew, slow (ps)
      - 58.1
      - 55.6
      - 56.1
      - 61.0
+     - 57.5
 
-The four trials share their repair's view of the wires and differ by a few
+The trials share their repair's view of the wires and differ by a few
 settings, and the new route moves some figures by more than those settings do:
 the RAM's clock pins between 55.6 and 62.3 ps, and ``scan_en``'s tree from
 within the limit to 418 ps. The estimate mends what made the ECO's repair blind,

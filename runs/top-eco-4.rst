@@ -79,4 +79,19 @@ and the master and place of each cell are compared with the routed database,
 the route stage's guides are written out (``write_guides``), every signal wire
 is taken up, a fresh global route gives guides for the changed nets, and the
 merged guides are read back (``read_guides``) for the detailed route. 46,390 of
-48,759 nets kept their guides. It runs at 8 threads beside the slice's trials.
+48,759 nets kept their guides. It ran at 8 threads beside the slice's trials.
+
+.. code-block:: text
+
+   probe: 46398 nets keep their guides, 2369 take new ones
+   [INFO DRT-0199]   Number of violations = 21207.    (first pass; 20,127 with fresh guides)
+   [INFO DRT-0199]   Number of violations = 4903.
+   ...
+   [INFO DRT-0199]   Number of violations = 22.
+   [INFO DRT-0199]   Number of violations = 15.       (eleventh pass)
+
+The router worked the last two dozen markers for over an hour, as the first
+trial's route had, and the trial was stopped after its eleventh pass (2 h 20 min
+from the start of its route) to free memory for the slice's last trial. Whether
+the kept guides hold the top's slack is not known. The script stays outside the
+flow.

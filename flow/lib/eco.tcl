@@ -69,6 +69,66 @@ foreach name [dict keys $candidates] {
 }
 puts "eco: $removed delay cells taken off setup paths"
 
+# Scan enable tree
+# The new route took the far SE pins of scan_en's widest net, one BUFx10 driving 90
+# of them over 107 fF, from within the slew limit to 352 and 418 ps in two trials
+# (slice-eco-3). Each net of the tree with more than 24 loads is split by place:
+# loads within 10 um of the first of a group share a BUFx4 at their centre. The
+# tree is constant in the functional mode, so the buffers cost no setup there.
+set enable_nets [list [[[ord::get_db_block] findBTerm $scan_enable] getNet]]
+set split_count 0
+while {[llength $enable_nets]} {
+    set net [lindex $enable_nets 0]
+    set enable_nets [lrange $enable_nets 1 end]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend enable_nets [$output getNet]
+            }
+        }
+    }
+    if {[llength $loads] <= 24} continue
+    set groups {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] first_x first_y members
+            if {abs($x - $first_x) + abs($y - $first_y) <= [flow::dbu 10.0]} {
+                lset groups $index [list $first_x $first_y [concat $members [list $iterm]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $iterm]]
+        }
+    }
+    foreach group $groups {
+        set members [lindex $group 2]
+        if {[llength $members] < 2} continue
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        insert_buffer -buffer_cell [kit::cell BUFx4 [lindex $vt_list 0]] \
+            -load_pins [lmap iterm $members {clock_pin $iterm}] \
+            -location [list [flow::microns [expr {$sum_x / $count}]] [flow::microns [expr {$sum_y / $count}]]] \
+            -buffer_name scan_enable_split_$split_count -net_name scan_enable_split_net_$split_count
+        incr split_count
+    }
+}
+puts "eco: scan enable nets split by $split_count buffers"
+
 # Repair
 # Hold repair at the tree and at global route put the kit's weak delay cells
 # (HB4xp67) on nets that the router then made long, up to 39 fF and 940 ps of slew.

@@ -78,9 +78,9 @@ Open, with their causes (each stands in `signoff/pending`):
   after detailed routing to -10.0 and -6.6 ps after the ECO. Most of that loss was the
   repair's own: a net that it changed kept the route's extracted load. With a
   placement estimate made before the SPEF is read, the ECO stage on release-1.0's
-  routed slice meets setup and hold in the final stage (+5.0 ps, +29.8 and +5.5 ps,
-  run slice-eco-3), but the new route still leaves 60 SE pins of one wide `scan_en`
-  net over the slew limit and the post metadata RAM's clock pins at 61.0 ps. At the
+  routed slice meets setup and hold in the final stage (+15.9 ps, +28.2 and +3.0 ps,
+  run slice-eco-3, trial 6), but the new route still leaves 13 pins of one repair
+  buffer's net over the slew limit (up to 333.7 ps). At the
   top the same change mends the scan enables' slew (top-eco-4) but not setup and
   hold, whose causes are in the RTL and the tree (below). None of this has been
   through a release run yet.
