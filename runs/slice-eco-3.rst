@@ -221,5 +221,35 @@ but the route of every net stays a source of misses of a few ps and of a few
 wide nets. A route that keeps the route stage's guides for the nets that the repair left
 alone is the next step, and its first trial, on the top, is in top-eco-4.
 
-Not checked: sign-off itself was not run on these trials, and the views, flat
-timing and own checks were not made from them.
+Sign-off of trial 6
+-------------------
+
+``signoff run signoff/iocu_slice.toml --only timing,layout,decks,logic`` ran on
+trial 6's final database and a GDS written from it by the flow's GDS step, in a
+clone of commit b608fd5 with the trial's build folder, and with release-1.0's
+synthesized netlist, which the unchanged RTL gives.
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 76 s
+           fail slew/func/SS: 1 pins over; worst u_inval.core[0].head[1]_reg/SI 0.3225 ns (at most 0.32)
+           fail slew/func/FF: 12 pins over; worst _35147_/A 0.3337 ns (at most 0.32), _35158_/A1 0.3336 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed, 77 s
+           fail pending/*: nothing fails under the pending row iocu_slice:slack: remove the row
+   PASS  clocks       10 of 10 items passed, 313 s
+   PASS  drc          3 of 3 items passed, 326 s
+   PASS  ir           2 of 2 items passed, 517 s
+   figures: ... setup_slack_ns=0.01591 hold_slack_ns=0.003022 ...
+   SIGNOFF FAIL iocu_slice (not signed off): 19 passed; failed: slack; open: electrical; ...
+
+Every timing item passes: setup +15.9 ps and hold +3.0 ps in both modes at
+every corner, the clocks (slew, port skew) and the constraint checks. The slack
+check fails only on its pending row, which release-1.0's figures still need.
+Electrical is the one open item, on 13 pins that miss the 320 ps limit by 2.5
+to 13.7 ps. Placement, grid, macros, routing, DRC, LVS, power, IR, equivalence,
+structure and crossings pass. The function group (bench, coverage, mutants,
+gate-level simulation) and the project checks were not run; the RTL and
+testbench are those of release-1.0, where they passed.
+
+Not checked: the views, flat timing and the own checks were not made from these
+trials.

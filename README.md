@@ -78,9 +78,10 @@ Open, with their causes (each stands in `signoff/pending`):
   after detailed routing to -10.0 and -6.6 ps after the ECO. Most of that loss was the
   repair's own: a net that it changed kept the route's extracted load. With a
   placement estimate made before the SPEF is read, the ECO stage on release-1.0's
-  routed slice meets setup and hold in the final stage (+15.9 ps, +28.2 and +3.0 ps,
-  run slice-eco-3, trial 6), but the new route still leaves 13 pins of one repair
-  buffer's net over the slew limit (up to 333.7 ps). At the
+  routed slice passes sign-off's slack and clocks checks (+15.9 ps setup, +3.0 ps
+  hold, run slice-eco-3, trial 6, with DRC, LVS and IR passing too), and only the
+  electrical check stays open: the new route leaves 13 pins of one repair buffer's
+  net over the slew limit, by 2.5 to 13.7 ps. At the
   top the same change mends the scan enables' slew (top-eco-4) but not setup and
   hold, whose causes are in the RTL and the tree (below). None of this has been
   through a release run yet.
