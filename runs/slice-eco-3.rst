@@ -221,6 +221,26 @@ but the route of every net stays a source of misses of a few ps and of a few
 wide nets. A route that keeps the route stage's guides for the nets that the repair left
 alone is the next step, and its first trial, on the top, is in top-eco-4.
 
+Trial 7, a wider slew margin
+----------------------------
+
+The seventh trial is the sixth with a slew margin of 25% in place of 15% in both
+electrical repairs, for the last 13 pins.
+
+.. code-block:: text
+
+   repaired, estimated slow     setup WNS     9.9 TNS       0.0   hold WNS    47.3 TNS       0.0 ps
+   final          slow     setup WNS   -12.8 TNS     -81.9   hold WNS    24.8 TNS       0.0 ps
+   final          fast     setup WNS   156.8 TNS       0.0   hold WNS     2.1 TNS       0.0 ps
+   slow     clock pins 7845, worst slew 58.5 ps at u_post.u_post_meta/u_ram/wclk, 0 over 60 ps
+
+No pin is over the slew limit, but setup misses by 12.8 ps. The wider margin put
+a BUFx16f (``wire11198``) behind ``place3009``, the BUFx24 that drives 81 loads
+on the slice's worst path (``_37957_`` to ``ir_addr``), and the path lost about
+36 ps there, which setup repair won back in its estimate but not after the new
+route. The margin stays at 15%. A buffer for the far loads of ``wire10536``
+alone, as for ``scan_en``'s tree, is the narrower fix.
+
 Sign-off of trial 6
 -------------------
 
