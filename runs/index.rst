@@ -408,7 +408,7 @@ typical-only, so every timing figure here is an estimate.
      - slice 12,964 um2, 31,397 cells; top 159,256 um2, 44,861 cells
    * - `slice-eco-3 <slice-eco-3.rst>`_
      - iocu_slice
-     - ECO stage on release-1.0's routed slice with the placement estimate before the route's SPEF; seven trials (6 to 14 threads), the sixth as committed
+     - ECO stage on release-1.0's routed slice with the placement estimate before the route's SPEF; seven trials (6 to 14 threads), the sixth as committed in b608fd5
      - +15.9 (flow, final, trial 6); -1.0 (trial 1)
      - 0 (trial 6)
      - +28.2 (slow), +3.0 (fast) (trial 6); -5.2 slow (trial 3)
@@ -417,7 +417,7 @@ typical-only, so every timing figure here is an estimate.
      - 12,964 die; 31,286 to 31,632 cells
    * - `top-eco-4 <top-eco-4.rst>`_
      - iocu_top
-     - ECO stage on release-1.0's routed top with the placement estimate and the scan enables free (14 threads)
+     - ECO stage of commit 10b5438 on release-1.0's routed top, with the placement estimate and the scan enables free (14 threads)
      - -40.5 (flow, final)
      - -233.3 (flow)
      - -11.3 (flow, fast)

@@ -151,11 +151,15 @@ the trial was stopped before routing.
 Trial 6, scan_en's tree split by place
 -------------------------------------------
 
+.. image:: iocu_slice_eco3.png
+   :width: 300
+   :alt: the slice after trial 6's ECO, macros labelled and cells shaded by unit
+
 The sixth trial is the fourth with ``scan_en``'s tree split before the repair:
 each net of the tree with more than 24 loads gets a BUFx4 for each group of
 loads within 10 um of each other, at the group's centre. The tree is constant in
 the functional mode, so this costs no functional setup. It is what the ECO
-stage now does.
+stage as committed in b608fd5.
 
 .. code-block:: text
 

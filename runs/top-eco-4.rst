@@ -5,7 +5,7 @@ top-eco-4: the top's ECO on an estimate of changed nets, scan enables free
 The top's ECO stage got the two changes of slice-eco-3's first trial and two of
 its own, and ran on a copy of release-1.0's routed top (``5_route.odb`` of
 commit a07e7d8, with release-1.0's slice views), at 14 threads, followed by the
-final stage:
+final stage, with the ECO script of commit 10b5438:
 
 * ``estimate_parasitics -placement`` before the route stage's SPEF is read, so
   that a net that the repair changes is estimated rather than left with its
@@ -16,6 +16,10 @@ final stage:
 * the clock tree buffers set dont_touch for the repairs, as in the slice;
 * a repeater or a larger driver for each clock load over 50 ps, as in the
   slice. Release-1.0 left one trunk repeater's input at 73.1 ps.
+
+.. image:: iocu_top_eco4.png
+   :width: 300
+   :alt: the top after the ECO of this run, macros and slices labelled, cells shaded by unit
 
 .. code-block:: text
 

@@ -79,10 +79,10 @@ Open, with their causes (each stands in `signoff/pending`):
   repair's own: a net that it changed kept the route's extracted load. With a
   placement estimate made before the SPEF is read, the ECO stage on release-1.0's
   routed slice passes sign-off's slack and clocks checks (+15.9 ps setup, +3.0 ps
-  hold, run slice-eco-3, trial 6, with DRC, LVS and IR passing too), and only the
+  hold, run slice-eco-3, trial 6, commit b608fd5, with DRC, LVS and IR passing too), and only the
   electrical check stays open: the new route leaves 13 pins of one repair buffer's
   net over the slew limit, by 2.5 to 13.7 ps. At the
-  top the same change mends the scan enables' slew (top-eco-4) but not setup and
+  top the same change mends the scan enables' slew (top-eco-4, commit 10b5438) but not setup and
   hold, whose causes are in the RTL and the tree (below). None of this has been
   through a release run yet.
 - The top's worst setup in release-1.0 is `cpu_inv_ready` into `irt_accept`
@@ -90,7 +90,7 @@ Open, with their causes (each stands in `signoff/pending`):
   before the mean register arrival that the input budget counts from, after the
   ECO's new route. In top-route-5 the same registers were late and missed hold.
   The output bus into the AXI W skid register follows (-34.6 ps). After the
-  corrected ECO (top-eco-4, -40.5 ps) the worst paths are the W skid's select
+  corrected ECO (top-eco-4, commit 10b5438, -40.5 ps) the worst paths are the W skid's select
   register, which fans out to 59 loads through three BUFx2 trees, a core-port
   clock gate enable reached from `u_slice1/ir_mask[1]` through an OR tree
   (-33.2 ps), and hold inside the core port where `irt_accept` registers are clocked
