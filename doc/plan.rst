@@ -1436,6 +1436,34 @@ and is listed below with it. Coverage runs in CI from the freeze on.
        flops, is gone too (7,274 flops to 7,226). No placed top has been
        timed with this change. The response order's gate takes its push from
        ``aw_taken``, a register at the pin since the AXI port change above.
+   * - Core port: the staged address and kind of each slice's invalidate
+       request load while the staged mask is empty, not when ``ir_mask`` is
+       set. A slice loads a new request only after its mask has read empty for
+       a cycle and changes the address only at that load, so the staged copy
+       is the request's whenever the staged mask is set.
+     - In the ECO of top-eco-4 the enable of ``u_core/clock_gate_48`` missed
+       setup by 33.2 ps, from ``u_slice1/ir_mask[1]`` through four repeaters,
+       an OR4 and an OR2, and flat timing of release-1.0 missed hold there by
+       14.7 ps at the fast corner. In the synthesized top the eight stage
+       gates now have no port or slice output in their enable's cone, two
+       cells deep. The bench gives the same invalidate latency of 8 cycles. On
+       the global route of top-gr-7 the worst of the core port's 48 gate
+       enables has +137.2 ps, against -10.5 ps on release-1.0's, both timed
+       with a placement estimate.
+   * - AXI port: the W store's head is read through a one-hot select, and the
+       choice between the store's head and the bypass beat through an empty
+       flag, each kept in nine copies of 33 bits' reach. The W output stage's
+       select is kept in nine copies the same way. Assertions check every copy
+       against the pointer, the fill level and the first copy, and the one on
+       the empty flag was seen to fail once on a copy loaded from the current
+       fill level instead of the next.
+     - In the ECO of top-eco-4 the worst setup path (-40.5 ps) ran from one
+       register of the store's read pointer, through an inverter and three
+       BUFx2 fanout buffers of 15 to 24 loads each and the six-way mux, into
+       ``u_w_out.entry1[120]``. In the synthesized top the cells go from
+       29,708 to 28,273, and the flops from 7,273 to 7,330. On the global
+       route of top-gr-7 the W skid's entries have +26.9 ps and the W outputs
+       +59.5 ps, against +2.8 and +22.5 ps on release-1.0's, timed the same way.
 
 Floorplan
 =========

@@ -48,6 +48,8 @@ module iocu_axi_port #(
 );
 
   localparam W_WIDTH = 289;
+  localparam W_COPIES = 9;
+  localparam W_GROUP = (W_WIDTH + W_COPIES - 1) / W_COPIES;
   localparam AW_WIDTH = 41;
   localparam B_DEPTH = 8 * AMT_DEPTH;
 
@@ -124,6 +126,9 @@ module iocu_axi_port #(
   wire [W_WIDTH-1:0] w_store_head;
   wire [W_WIDTH-1:0] w_head;
   wire               w_spare;
+  wire [W_COPIES-1:0] w_store_empty_copy;
+  reg  [W_WIDTH-1:0] w_load_data;
+  integer            b;
 
   assign w_push = beat0_due | beat1_due;
   assign w_beat = {merged_last, merged_strb, merged_data};
@@ -131,9 +136,13 @@ module iocu_axi_port #(
   assign w_bypass = w_push & w_room & w_store_empty;
   assign w_load = w_room & (w_push | ~w_store_empty);
 
+  // The store's head and the bypass choice are read through a select and an empty
+  // flag copied for each group of 33 bits. A single pointer register drove all 289
+  // bits through three levels of fanout buffers and missed setup into the skid.
   iocu_fifo #(
-    .WIDTH (W_WIDTH),
-    .DEPTH (6)
+    .WIDTH         (W_WIDTH),
+    .DEPTH         (6),
+    .SELECT_COPIES (W_COPIES)
   ) u_w_store (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -142,17 +151,24 @@ module iocu_axi_port #(
     .pop       (w_room & ~w_store_empty),
     .head      (w_store_head),
     .empty     (w_store_empty),
+    .empty_copy (w_store_empty_copy),
     .count     ()
   );
 
+  always @(*) begin
+    for (b = 0; b < W_WIDTH; b = b + 1)
+      w_load_data[b] = w_store_empty_copy[b / W_GROUP] ? w_beat[b] : w_store_head[b];
+  end
+
   iocu_skid #(
-    .WIDTH (W_WIDTH)
+    .WIDTH         (W_WIDTH),
+    .SELECT_COPIES (W_COPIES)
   ) u_w_out (
     .clk        (clk),
     .rst_n      (rst_n),
     .ports_open (ports_open),
     .load       (w_load),
-    .load_data  (w_store_empty ? w_beat : w_store_head),
+    .load_data  (w_load_data),
     .out_valid  (axi_wvalid),
     .out_ready  (axi_wready),
     .out_data   (w_head),
@@ -197,6 +213,7 @@ module iocu_axi_port #(
     .pop       (aw_room & ~aw_store_empty),
     .head      (aw_store_head),
     .empty     (aw_store_empty),
+    .empty_copy (),
     .count     ()
   );
 
@@ -292,6 +309,7 @@ module iocu_axi_port #(
     .pop       (b_taken),
     .head      (b_slice),
     .empty     (),
+    .empty_copy (),
     .count     ()
   );
 

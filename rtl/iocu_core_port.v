@@ -179,10 +179,14 @@ module iocu_core_port (
       stage_mask <= ir_mask;
   end
 
+  // The address and kind load while the staged mask is empty, so their clock gate
+  // sees registers only and not the slice's late ir_mask. A slice changes them only
+  // at the load of a new request, and loads one only after its mask has read empty
+  // for a cycle, so the staged copy is the request's whenever the staged mask is set.
   generate
     for (s = 0; s < 8; s = s + 1) begin : gen_stage
       always @(posedge clk) begin
-        if (ir_mask[8*s +: 8] != 8'd0) begin
+        if (stage_mask[8*s +: 8] == 8'd0) begin
           stage_addr[31*s +: 31] <= ir_addr[31*s +: 31];
           stage_kind[2*s +: 2] <= ir_kind[2*s +: 2];
         end
@@ -311,6 +315,7 @@ module iocu_core_port (
         .pop       (ack_taken[c]),
         .head      (ack_slice),
         .empty     (),
+        .empty_copy (),
         .count     (ack_count)
       );
 

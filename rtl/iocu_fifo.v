@@ -2,10 +2,15 @@
 // is written on its own enable, which synthesis turns into a clock gate only for
 // entries of 8 bits or more. A narrower store gets one gate of its own, opened by
 // push, so that its flops see no clock while the FIFO is idle.
+// A wide FIFO on a critical path can read its head through copies of a one-hot
+// read select instead, one for each group of bits, each with its own copy of the
+// empty flag, so that no register drives the whole width.
 module iocu_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH = 4,
-  parameter COUNT_WIDTH = $clog2(DEPTH + 1)
+  parameter COUNT_WIDTH = $clog2(DEPTH + 1),
+  parameter SELECT_COPIES = 0,
+  parameter COPIES_WIDTH = (SELECT_COPIES > 0) ? SELECT_COPIES : 1
 ) (
   input                    clk,
   input                    rst_n,
@@ -14,6 +19,7 @@ module iocu_fifo #(
   input                    pop,
   output [WIDTH-1:0]       head,
   output                   empty,
+  output [COPIES_WIDTH-1:0] empty_copy,
   output [COUNT_WIDTH-1:0] count
 );
 
@@ -79,7 +85,6 @@ module iocu_fifo #(
       fill <= fill - 1'b1;
   end
 
-  assign head = store[read_pointer];
   assign empty = (fill == {COUNT_WIDTH{1'b0}});
   assign count = fill;
 
@@ -102,5 +107,60 @@ module iocu_fifo #(
       assert (!(pop && empty));
     end
   end
+
+  // head
+  generate
+    if (SELECT_COPIES == 0) begin : pointer_read
+      assign head = store[read_pointer];
+      assign empty_copy = empty;
+    end else begin : copied_read
+      localparam GROUP_WIDTH = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
+      wire [COUNT_WIDTH-1:0] fill_next;
+      genvar copy;
+      genvar column;
+
+      assign fill_next = (push && !pop) ? fill + 1'b1 : (pop && !push) ? fill - 1'b1 : fill;
+
+      // Synthesis would merge the copies back into one register without keep.
+      for (copy = 0; copy < SELECT_COPIES; copy = copy + 1) begin : gen_copy
+        (* keep *) reg [DEPTH-1:0] select;
+        (* keep *) reg             empty_flag;
+
+        always @(posedge clk) begin
+          if (!rst_n) begin
+            select <= {{(DEPTH - 1){1'b0}}, 1'b1};
+            empty_flag <= 1'b1;
+          end else begin
+            if (pop)
+              select <= {select[DEPTH-2:0], select[DEPTH-1]};
+            empty_flag <= (fill_next == {COUNT_WIDTH{1'b0}});
+          end
+        end
+
+        assign empty_copy[copy] = empty_flag;
+
+        for (column = copy * GROUP_WIDTH; column < WIDTH && column < (copy + 1) * GROUP_WIDTH; column = column + 1) begin : gen_column
+          reg     bit_value;
+          integer entry;
+
+          always @(*) begin
+            bit_value = 1'b0;
+            for (entry = 0; entry < DEPTH; entry = entry + 1)
+              bit_value = bit_value | (select[entry] & store[entry][column]);
+          end
+
+          assign head[column] = bit_value;
+        end
+
+        // Each copy must track the pointer and the fill level exactly.
+        always @(posedge clk) begin
+          if (rst_n && checks_live) begin
+            assert (select == ({{(DEPTH - 1){1'b0}}, 1'b1} << read_pointer));
+            assert (empty_flag == empty);
+          end
+        end
+      end
+    end
+  endgenerate
 
 endmodule

@@ -51,6 +51,7 @@ module iocu_merge (
     .pop       (head_load),
     .head      (order_next),
     .empty     (order_empty),
+    .empty_copy (),
     .count     ()
   );
 

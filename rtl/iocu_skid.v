@@ -5,7 +5,8 @@
 // caller's load and everything behind it depend on registered state alone, and the
 // late ready meets only the valid, skid and select flags.
 module iocu_skid #(
-  parameter WIDTH = 8
+  parameter WIDTH = 8,
+  parameter SELECT_COPIES = 1
 ) (
   input              clk,
   input              rst_n,
@@ -23,7 +24,7 @@ module iocu_skid #(
 
   reg  [WIDTH-1:0] entry0;
   reg  [WIDTH-1:0] entry1;
-  reg              read;
+  wire             read;
   wire             write;
 
   // entries
@@ -39,19 +40,38 @@ module iocu_skid #(
       entry1 <= load_data;
   end
 
-  assign out_data = read ? entry1 : entry0;
+  // The port's select is copied for each group of bits, as a wide port otherwise
+  // hangs every bit on one register. The first copy also picks the entry to load.
+  localparam GROUP_WIDTH = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
+  (* keep *) reg [SELECT_COPIES-1:0] read_copy;
+  reg [WIDTH-1:0] selected;
+  integer b;
+
+  assign read = read_copy[0];
+
+  always @(*) begin
+    for (b = 0; b < WIDTH; b = b + 1)
+      selected[b] = read_copy[b / GROUP_WIDTH] ? entry1[b] : entry0[b];
+  end
+
+  assign out_data = selected;
 
   // flags
   always @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       spare <= 1'b0;
-      read <= 1'b0;
     end else begin
       out_valid <= ports_open & (load | spare | (out_valid & ~out_ready));
       spare <= ~out_ready & (spare | (load & out_valid));
-      read <= read ^ (out_valid & out_ready);
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      read_copy <= {SELECT_COPIES{1'b0}};
+    else
+      read_copy <= read_copy ^ {SELECT_COPIES{out_valid & out_ready}};
   end
 
   // Assertions start after four edges of reset. From a random start the reset
@@ -74,6 +94,11 @@ module iocu_skid #(
         assert (out_valid && out_data == $past(out_data));
       assert (!(load && spare));
     end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_live)
+      assert (read_copy == {SELECT_COPIES{read}});
   end
 
 endmodule
