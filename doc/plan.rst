@@ -1851,6 +1851,19 @@ the top launches into the slices when the budgets assume it, where the view's
 own clock tree path is the slice's latest register (352.0 against 300.0 ps at the
 slow corner in slice-route-4).
 
+The top's registers hang on three trees, one for each band: the south band,
+the middle of the spine and the north band, which holds 553 of the 693 clock
+pins of ``clk_core`` (registers and clock gates). Each tree's root stands at the
+centre of its pins. The south root is fed from the port buffer, and the middle
+and north roots by a trunk of five BUFx16f up the spine, beside the slices'
+trunk, so a band is balanced at its root and its registers share their clock
+path down to it. Given all of the top's registers at once, the builder had put
+one root at mid-die, and a branch to the core port ran south before it turned
+north. Its leaves ended up to 169 ps late after the global route's repairs
+(top-gr-7) and 102 ps late in release-1.1, whose top missed hold by 123.5 ps at
+the fast corner; with the band trees they stay within 22 ps of the mean
+(top-gr-8).
+
 The top's global route stage measures and mends its tree as the slice's does
 (top-gr-6). Loads over 38 ps on the route get a repeater or a larger driver, the
 register groups are balanced about the mean register arrival, and the slice trunk

@@ -20,7 +20,49 @@ foreach slice $slice_instances {
     lappend gate_pins $iterm
 }
 
-# Trees of the top's registers, one for each clock
+# Regions
+# Given all of the top's registers at once, the builder set its root in the spine at
+# mid-die, while most of them are in the north band. In top-gr-7 the branch to the
+# core port ran 110 um south before it turned north, and after the slew repairs of
+# the global route its leaves were 75 to 169 ps late. The south band, the middle of
+# the spine and the north band each get a tree of their own, rooted at a buffer among
+# their registers and fed by a trunk up the spine further down.
+set core_net [[$block findBTerm clk_core] getNet]
+set die_top [[$block getDieArea] yMax]
+set south_top [flow::dbu [expr {$band_height + 25.0}]]
+set north_bottom [expr {$die_top - [flow::dbu [expr {$north_band_height + 25.0}]]}]
+set region_sinks {}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set region [expr {$y < $south_top ? "south" : ($y > $north_bottom ? "north" : "middle")}]
+    dict lappend region_sinks $region $iterm
+}
+set region_roots {}
+dict for {region iterms} $region_sinks {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set root [odb::dbInst_create $block $trunk_master clkbuf_region_$region]
+    $root setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $root setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_region_$region]
+    $net setSigType CLOCK
+    [$root findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$root findITerm A] connect $core_net
+    dict set region_roots $region $root
+    puts "clock: $region region, [llength $iterms] clock pins"
+}
+
+# Trees of the top's registers, one for each region and one for the ring clock
 # The builder's dummy loads and its chains of BUFx16f delay buffers toggled in every
 # cycle for 0.9 mW of the 10.2 mW that release-2's top spent idle. The tree is
 # balanced by measure further down with BUFx2 steps, so both are left out.
@@ -30,11 +72,31 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -dont_use_dummy_load \
     -repair_clock_nets
-set padding [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
+set padding [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *delaybuf_*]
 if {[llength $padding]} {
     remove_buffers {*}$padding
 }
 puts "clock: [llength $padding] delay buffers of the builder taken out"
+
+# The builder's own buffers between the clock port and the region roots give way to
+# the trunk below.
+set root_buffers {}
+set nets [list [[$block findBTerm clk_core] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match clkbuf_region_* [$inst getName]]} continue
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend root_buffers [$inst getName]
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+if {[llength $root_buffers]} {
+    remove_buffers {*}$root_buffers
+}
+puts "clock: [llength $root_buffers] buffers of the builder between the port and the region roots taken out"
 
 estimate_parasitics -placement
 
@@ -94,6 +156,38 @@ foreach {side first second} {south 0 1 north 2 3} {
         }
     }
 }
+
+# Region trunk
+# The south band's root hangs on the port buffer. The middle and north roots are fed
+# by a trunk of its own up the spine, beside the slices' one, with a buffer about
+# every 100 um.
+set trunk_x [expr {$spine_x - [flow::dbu 4.0]}]
+set north_root [dict get $region_roots north]
+lassign [$north_root getLocation] north_x north_y
+set trunk_steps [expr {int(ceil(($north_y - $port_y) / double([flow::dbu 100.0])))}]
+set trunk_ys {}
+set net $core_root
+for {set index 1} {$index < $trunk_steps} {incr index} {
+    set y [expr {$port_y + $index * ($north_y - $port_y) / $trunk_steps}]
+    set net [trunk_buffer clkbuf_regions_$index $net $trunk_x $y]
+    lappend trunk_ys $y $net
+}
+[$north_root findITerm A] disconnect
+[$north_root findITerm A] connect $net
+if {[dict exists $region_roots middle]} {
+    set middle_root [dict get $region_roots middle]
+    lassign [$middle_root getLocation] middle_root_x middle_root_y
+    set nearest ""
+    foreach {y trunk_net} $trunk_ys {
+        if {$nearest eq "" || abs($y - $middle_root_y) < $nearest_distance} {
+            set nearest $trunk_net
+            set nearest_distance [expr {abs($y - $middle_root_y)}]
+        }
+    }
+    [$middle_root findITerm A] disconnect
+    [$middle_root findITerm A] connect $nearest
+}
+puts "clock: region trunk of [expr {$trunk_steps - 1}] buffers"
 estimate_parasitics -placement
 
 # Latencies

@@ -45,6 +45,51 @@ proc flow::clock_network {port} {
     return $pins
 }
 
+# A cell placed on a slice is moved off it by the legalizer, in the top's global
+# route mend of top-gr-7 by 49.9 um. A buffer meant for a point on the line from its
+# driver (x0, y0) to its loads (x1, y1), at the share given, goes to the nearest
+# point of that line that lies on no slice, in database units. Loads on a slice keep
+# the plain point. An SRAM is narrow enough for the legalizer, and the slice's own
+# stages are left as they are.
+proc flow::off_blocks {x0 y0 x1 y1 share} {
+    variable block_boxes
+    if {![info exists block_boxes]} {
+        set block_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[info exists ::slice_design] && [[$inst getMaster] getName] eq $::slice_design} {
+                set box [$inst getBBox]
+                lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set plain [list [expr {$x0 + int(floor($share * ($x1 - $x0)))}] [expr {$y0 + int(floor($share * ($y1 - $y0)))}]]
+    foreach box $block_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$x1 >= $x_min && $x1 <= $x_max && $y1 >= $y_min && $y1 <= $y_max} {
+            return $plain
+        }
+    }
+    for {set step 0} {$step <= 20} {incr step} {
+        foreach candidate [list [expr {$share + 0.05 * $step}] [expr {$share - 0.05 * $step}]] {
+            if {$candidate < 0.0 || $candidate > 1.0} continue
+            set x [expr {round($x0 + $candidate * ($x1 - $x0))}]
+            set y [expr {round($y0 + $candidate * ($y1 - $y0))}]
+            set free 1
+            foreach box $block_boxes {
+                lassign $box x_min y_min x_max y_max
+                if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                return [list $x $y]
+            }
+        }
+    }
+    return $plain
+}
+
 # Worst slew of a pin at one corner, in ps
 proc flow::pin_slew {pin scene} {
     set worst 0.0

@@ -233,8 +233,7 @@ proc repair_clock_slew {far label} {
                 incr sum_y $y
             }
             set count [llength $members]
-            set buffer_x [expr {($driver_x + $sum_x / $count) / 2}]
-            set buffer_y [expr {($driver_y + $sum_y / $count) / 2}]
+            lassign [flow::off_blocks $driver_x $driver_y [expr {$sum_x / $count}] [expr {$sum_y / $count}] 0.5] buffer_x buffer_y
             if {![regexp {^BUF} [$master getName]]} {
                 set master [odb::dbDatabase_findMaster [ord::get_db] [kit::cell BUFx12f $clock_vt]]
             }
