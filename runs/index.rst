@@ -424,3 +424,39 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - router clean; 41 pins over the slew limit, no SE pin
      - 285.8 x 557.3 die; 44,866 cells, 70.7% utilization
+   * - `top-gr-7 <top-gr-7.rst>`_
+     - iocu_top
+     - synthesis to global route of the RTL with the W store's select copies and the staged invalidate enable, with release-1.0's slice views (4 threads)
+     - -19.2 (flow, global route)
+     - -236.9 (flow, global route)
+     - -75.2 (flow, global route, fast); -39.7 (slow)
+     - 0
+     - not routed, stopped at the gate before detailed routing
+     - 285.8 x 557.3 die; 42,515 cells
+   * - `top-gr-8 <top-gr-8.rst>`_
+     - iocu_top
+     - tree stage and global route of top-gr-7's placed database with a clock tree for each band fed by a spine trunk (5 threads)
+     - -17.9 (flow, global route)
+     - -203.5 (flow, global route)
+     - -11.8 (flow, global route, fast); +13.6 (slow)
+     - 0
+     - passed the gate; routed in the same session
+     - 285.8 x 557.3 die; 41,975 cells
+   * - `release-1.1 <release-1.1.rst>`_
+     - both
+     - ``make signoff`` from a clean clone of commit a30481c at 14 threads: the slice to GDS and its sign-off; the top stopped at its global route gate
+     - slice +15.9 (sign-off, slow); top -14.9 (flow, global route)
+     - slice 0; top -323.3 (flow, global route)
+     - slice +28.2 (slow), +3.0 (fast); top -123.5 (flow, global route, fast)
+     - 0
+     - slice: router clean, DRC and LVS pass, 13 pins over the slew limit; top not routed
+     - slice 12,964 um2
+   * - `slice-eco-4 <slice-eco-4.rst>`_
+     - iocu_slice
+     - ECO stage on release-1.1's routed slice: buffers for loads behind a macro, and electrical repair on the ECO's global route; five trials (4 to 6 threads), none committed
+     - +11.0 (flow, final, trial E); -18.3 (trial C)
+     - 0 (trial E)
+     - +15.2 (slow), -6.9 (fast) (trial E); +4.0 fast (trial D)
+     - 0
+     - router clean in each trial; no data pin over the slew limit at the slow corner in trials B to E
+     - 12,964 die

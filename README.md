@@ -26,6 +26,14 @@ threads) and the hand-off folder builds from it (`make handoff`). What keeps 1.0
 sign-off is closure at the boundary of each ECO and at the top's ports, listed under
 Open below with its cause.
 
+A second release run, of commit a30481c (run release-1.1,
+[runs/release-1.1.rst](runs/release-1.1.rst)), took the slice to GDS in 55 minutes
+and through its sign-off: every timing check passed (+15.9 ps setup, +3.0 ps hold),
+electrical stayed open on 13 slew pins, and the slack check failed only on a pending
+row that the run made stale. The top's global route stage then missed its gate
+(hold -123.5 ps at the fast corner), and the run was stopped there, so release-1.1
+has no top layout and is not a release.
+
 ## Targets and results
 
 Every figure is from run release-1.0 on commit a07e7d8 unless the row names another
@@ -40,12 +48,12 @@ estimate.
 | slice cells | 22,000 planned (limit file 44,000) | 22,716 synthesized at AMT depth 18, 31,397 routed | release-1.0 |
 | top cells | 16,000 planned, 30,000 after the first synthesis (limit file 60,000) | 29,708 synthesized, 44,861 routed | release-1.0 |
 | outline | about twice as tall as wide; at most 13,020 um2 slice and 160,000 um2 top | slice 113.778 x 113.940 um (12,964 um2), top 285.768 x 557.280 um (159,256 um2, 1:1.95) | release-1.0 |
-| setup, slice | no negative slack | -10.0 ps on 11 of 11,521 endpoints after the ECO's new route, -5.9 ps before it | release-1.0 |
-| hold, slice | no negative slack | -15.9 ps (slow) and -6.6 ps (fast) at one scan input after the ECO's new route | release-1.0 |
+| setup, slice | no negative slack | +15.9 ps (release-1.0: -10.0 ps on 11 of 11,521 endpoints after the ECO's new route) | release-1.1 |
+| hold, slice | no negative slack | +28.2 ps (slow) and +3.0 ps (fast) (release-1.0: -15.9 and -6.6 ps at one scan input) | release-1.1 |
 | setup, top, slices by their views | no negative slack | -34.6 ps on 37 of 17,722 endpoints (output bus into the AXI W skid register); -3.8 ps output setup at `axi_wstrb[1]`; release-2: -79.9 ps on 68 | release-1.0 |
 | hold, top | no negative slack | -9.9 ps on 51 endpoints at the fast corner (core-channel inputs), -1.8 ps on 1 at the typical corner; release-2: -16.0 ps on 10 | release-1.0 |
 | setup and hold, flat across both levels | no negative slack | -68.0 ps setup (ingress bus into slice 6) and -15.9 ps hold (a slice scan input) at the slow corner, -14.7 ps hold at the fast corner; every slice input meets hold | release-1.0, `make signoff-checks` |
-| clock slew | at most 60 ps at every clock pin (the constraints' limit) | slice 58.1 ps worst; top 73.1 ps at one repeater, the only pin over 60 ps (release-2: 12 pins) | release-1.0 |
+| clock slew | at most 60 ps at every clock pin (the constraints' limit) | slice 57.5 ps worst (release-1.1); top 73.1 ps at one repeater, the only pin over 60 ps (release-2: 12 pins) | release-1.0, release-1.1 |
 | DRC, LVS, routing | clean | slice: no judged marker in the sampled windows, LVS and routing pass; top: no judged marker in 325 sampled windows of 1,624, LVS and routing pass | release-1.0 |
 | SLVT share | at most 28% of cells | 3.5% slice, 4.9% top , 3.7% of the design | release-1.0 |
 | idle standard-cell power | at most 15% of workload power | 9.0%: 6.91 of 76.81 mW of standard-cell power, typical corner (release-2: 16.2%) | release-1.0, `make signoff-checks` |
@@ -73,30 +81,26 @@ simulations).
 
 Open, with their causes (each stands in `signoff/pending`):
 
-- Each level's ECO stage repairs on the extracted wires and then routes every signal
-  net again. In release-1.0 the slice went from -5.9 ps setup and -0.6 ps hold (fast)
-  after detailed routing to -10.0 and -6.6 ps after the ECO. Most of that loss was the
-  repair's own: a net that it changed kept the route's extracted load. With a
-  placement estimate made before the SPEF is read, the ECO stage on release-1.0's
-  routed slice passes sign-off's slack and clocks checks (+15.9 ps setup, +3.0 ps
-  hold, run slice-eco-3, trial 6, commit b608fd5, with DRC, LVS and IR passing too), and only the
-  electrical check stays open: the new route leaves 13 pins of one repair buffer's
-  net over the slew limit, by 2.5 to 13.7 ps. At the
-  top the same change mends the scan enables' slew (top-eco-4, commit 10b5438) but not setup and
-  hold, whose causes are in the RTL and the tree (below). None of this has been
-  through a release run yet.
-- The top's worst setup in release-1.0 is `cpu_inv_ready` into `irt_accept`
-  (-42.3 ps in the flow's final report): the capture registers are clocked 116 ps
-  before the mean register arrival that the input budget counts from, after the
-  ECO's new route. In top-route-5 the same registers were late and missed hold.
-  The output bus into the AXI W skid register follows (-34.6 ps). After the
-  corrected ECO (top-eco-4, commit 10b5438, -40.5 ps) the worst paths are the W skid's select
-  register, which fans out to 59 loads through three BUFx2 trees, a core-port
-  clock gate enable reached from `u_slice1/ir_mask[1]` through an OR tree
-  (-33.2 ps), and hold inside the core port where `irt_accept` registers are clocked
-  108 ps after their launch (-11.3 ps). The first two need RTL changes (a select
-  register for each half of the skid, a register before the core port's gate
-  enables), the third the port registers' place in the tree.
+- The slice passes every timing check of its sign-off (release-1.1) and stays open
+  on 13 slew pins, the loads of one repair buffer whose wire goes round filter way
+  3 while the ECO's repair draws it straight across. Electrical repair on the ECO's
+  fresh global route mends that class (no data pin over the limit at the slow
+  corner in four trials of slice-eco-4), but every trial routes every net again,
+  and each new route moves hold and setup by more than the repair gains (+3.0 to
+  -6.9 ps of fast hold). It waits for an ECO that keeps the clock wires that it
+  does not change, and the ECO as committed gives release-1.1's slice again.
+- The top's release-1.1 run stopped at its global route gate (hold -123.5 ps):
+  the tree builder rooted all of the top's registers at mid-die, the branch to the
+  core port ran south before it turned north, and the slew repairs of the global
+  route left its leaves 75 to 169 ps late. The top now has a clock tree for each
+  band, fed by a trunk up the spine, and its global route stage passes the gate
+  with its groups within 22 ps of the mean (-17.9 ps setup, -11.8 ps hold, run
+  top-gr-8). The setup left there is ten notice inputs, each carrying two delay
+  cells that hold repair adds for the 0 ps minimum input delay against a deep
+  tree's 5% OCV, so an input hold budget at the top's ports is the next fix. The
+  W skid's select (-40.5 ps in top-eco-4) and the core port's gate enables
+  (-33.2 ps) are fixed in the RTL (commit 761459f, run top-gr-7). None of this
+  has been through a release run.
 - The slice's timing views differ from flat timing by more than 10 ps on 41 of 48
   bus paths ([doc/bus_plan.rst](doc/bus_plan.rst)): each input has one setup
   constraint made at a small input slew, the outputs' delays carry the slice's
