@@ -95,5 +95,23 @@ the gate with room. Setup is short on one class only: ten notice inputs into
 (233 ps at the slow corner), which hold repair put there for the 0 ps minimum
 input delay against a capture register clocked after the late reference
 arrival at the fast corner. That is the input hold budget, the same cause as
-in the slice, and it is open. The database went on to detailed routing and
-the ECO stage in the same session (recorded below when it ends).
+in the slice, and it is open.
+
+Detailed route
+--------------
+
+The database went on to the detailed route at 10 threads (6,368 s, no marker
+left) and into the ECO stage. The ECO's first timing, on the route's extracted
+wires, against release-1.0's at the same point:
+
+.. code-block:: text
+
+   top-gr-8     routed         slow     setup WNS   -57.9 TNS   -1728.9   hold WNS    -8.3 TNS      -8.3 ps
+   top-gr-8     routed         fast     setup WNS   195.1 TNS       0.0   hold WNS   -11.2 TNS     -39.0 ps
+   release-1.0  routed         slow     setup WNS   -72.5 TNS   -4214.5   hold WNS   -22.5 TNS     -87.0 ps
+   release-1.0  routed         fast     setup WNS   192.7 TNS       0.0   hold WNS   -21.6 TNS    -156.4 ps
+   top-gr-8     repaired, estimated slow     setup WNS    10.1 TNS       0.0   hold WNS    11.1 TNS       0.0 ps
+   top-gr-8     repaired, estimated fast     setup WNS   206.2 TNS       0.0   hold WNS    10.0 TNS       0.0 ps
+
+The ECO's new route and the final stage had not ended when this record was
+written, so the top's final figures on the band trees are not known yet.
