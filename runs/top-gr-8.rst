@@ -100,6 +100,10 @@ in the slice, and it is open.
 Detailed route
 --------------
 
+.. image:: iocu_top_gr8.png
+   :width: 300
+   :alt: the top after this run's detailed route, slices labelled, cells shaded by unit
+
 The database went on to the detailed route at 10 threads (6,368 s, no marker
 left) and into the ECO stage. The ECO's first timing, on the route's extracted
 wires, against release-1.0's at the same point:
