@@ -440,7 +440,7 @@ typical-only, so every timing figure here is an estimate.
      - -203.5 (flow, global route)
      - -11.8 (flow, global route, fast); +13.6 (slow)
      - 0
-     - passed the gate; detailed route clean, -57.9 setup and -11.2 hold (fast) on its extracted wires at the ECO's start (release-1.0: -72.5 and -21.6)
+     - passed the gate; detailed route and ECO route clean; -57.9 setup and -11.2 hold (fast) routed, -24.4 setup and +6.0 hold (fast) final (release-1.0: -42.3 and -9.1), 65 pins over the slew limit, clock 45.9 ps
      - 285.8 x 557.3 die; 41,975 cells
    * - `release-1.1 <release-1.1.rst>`_
      - both

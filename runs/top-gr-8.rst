@@ -117,5 +117,41 @@ wires, against release-1.0's at the same point:
    top-gr-8     repaired, estimated slow     setup WNS    10.1 TNS       0.0   hold WNS    11.1 TNS       0.0 ps
    top-gr-8     repaired, estimated fast     setup WNS   206.2 TNS       0.0   hold WNS    10.0 TNS       0.0 ps
 
-The ECO's new route and the final stage had not ended when this record was
-written, so the top's final figures on the band trees are not known yet.
+The ECO's new route took 7,717 s for the whole stage and left no marker. The
+final stage:
+
+.. code-block:: text
+
+   final          slow     setup WNS   -24.4 TNS    -762.5   hold WNS    16.4 TNS       0.0 ps
+   final          fast     setup WNS   196.0 TNS       0.0   hold WNS     6.0 TNS       0.0 ps
+   slow     clock pins 8841, worst slew 45.9 ps at clkbuf_leaf_30_u_axi/_07895_/A, 0 over 60 ps
+
+.. list-table:: Final stage of the top
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - release-1.0
+     - top-eco-4
+     - top-gr-8
+   * - Setup, slow
+     - -42.3 ps (TNS -427)
+     - -40.5 ps (TNS -233)
+     - -24.4 ps (TNS -763)
+   * - Hold, slow / fast
+     - met / -9.1 ps
+     - +3.7 / -11.3 ps
+     - +16.4 / +6.0 ps
+   * - Worst clock pin, slow
+     - 73.1 ps
+     - 61.8 ps
+     - 45.9 ps
+
+Hold now passes at both corners and every clock pin is well under the 60 ps
+limit. Setup is worse in total: the worst path runs from
+``u_core/stage_mask[37]_reg`` through the invalidate arbiter into
+``u_core/cpu_inv_data[207]_reg``, launched at 697.4 ps and captured at 590.4 ps,
+so that output register's gated group came out 107 ps early after the ECO's
+new route. The flow's final report lists 65 pins over the slew limit at the
+slow corner, the worst 486.0 ps at ``u_core/stage_addr[170]_reg/D``. The
+sign-off command was not run on this layout.

@@ -95,8 +95,10 @@ Open, with their causes (each stands in `signoff/pending`):
   route left its leaves 75 to 169 ps late. The top now has a clock tree for each
   band, fed by a trunk up the spine, and its global route stage passes the gate
   with its groups within 22 ps of the mean (-17.9 ps setup, -11.8 ps hold, run
-  top-gr-8); its detailed route reads -57.9 ps setup and -11.2 ps hold on the
-  extracted wires, where release-1.0 read -72.5 and -21.6 ps. The setup left there is ten notice inputs, each carrying two delay
+  top-gr-8); after its ECO the final stage reads -24.4 ps setup, +6.0 ps hold at
+  the fast corner and 45.9 ps at the worst clock pin, where release-1.0 read
+  -42.3 ps, -9.1 ps and 73.1 ps, with 65 pins over the slew limit (not through
+  sign-off). At the global route the setup left is ten notice inputs, each carrying two delay
   cells that hold repair adds for the 0 ps minimum input delay against a deep
   tree's 5% OCV, so an input hold budget at the top's ports is the next fix. The
   W skid's select (-40.5 ps in top-eco-4) and the core port's gate enables
