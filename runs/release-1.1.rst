@@ -18,6 +18,10 @@ longer than the run alone would take. The top's placement took 864 s here and
 Slice
 -----
 
+.. image:: iocu_slice_release-1.1.png
+   :width: 300
+   :alt: the routed slice of release-1.1, macros labelled and cells shaded by unit
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40

@@ -28,6 +28,10 @@ top-gr-7, top-gr-8 and the top's detailed route.
 Trials
 ------
 
+.. image:: iocu_slice_eco4.png
+   :width: 300
+   :alt: the slice after trial E's ECO, macros labelled and cells shaded by unit
+
 A. Loads behind a macro. After the repairs, each net whose driver and four or
    more loads face each other across a macro, within its height, got a BUFx6f
    among those loads (41 nets). The wide net was mended, but two other pins

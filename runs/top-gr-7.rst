@@ -39,6 +39,10 @@ instead of the next.
 Global route
 ------------
 
+.. image:: iocu_top_gr7.png
+   :width: 300
+   :alt: the top at this run's global route stage, slices labelled, cells shaded by unit
+
 The changed paths are timed here on the global route stage's database, with a
 placement estimate and release-1.0's own database read the same way:
 

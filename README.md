@@ -85,7 +85,7 @@ Open, with their causes (each stands in `signoff/pending`):
   on 13 slew pins, the loads of one repair buffer whose wire goes round filter way
   3 while the ECO's repair draws it straight across. Electrical repair on the ECO's
   fresh global route mends that class (no data pin over the limit at the slow
-  corner in four trials of slice-eco-4), but every trial routes every net again,
+  corner in four trials of slice-eco-4, on release-1.1's routed slice of a30481c), but every trial routes every net again,
   and each new route moves hold and setup by more than the repair gains (+3.0 to
   -6.9 ps of fast hold). It waits for an ECO that keeps the clock wires that it
   does not change, and the ECO as committed gives release-1.1's slice again.
@@ -95,7 +95,7 @@ Open, with their causes (each stands in `signoff/pending`):
   route left its leaves 75 to 169 ps late. The top now has a clock tree for each
   band, fed by a trunk up the spine, and its global route stage passes the gate
   with its groups within 22 ps of the mean (-17.9 ps setup, -11.8 ps hold, run
-  top-gr-8); after its ECO the final stage reads -24.4 ps setup, +6.0 ps hold at
+  top-gr-8 on commit 3d6750f's scripts); after its ECO the final stage reads -24.4 ps setup, +6.0 ps hold at
   the fast corner and 45.9 ps at the worst clock pin, where release-1.0 read
   -42.3 ps, -9.1 ps and 73.1 ps, with 65 pins over the slew limit (not through
   sign-off). At the global route the setup left is ten notice inputs, each carrying two delay
