@@ -460,3 +460,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - router clean in each trial; no data pin over the slew limit at the slow corner in trials B to E
      - 12,964 die
+   * - `release-1.2 <release-1.2.rst>`_
+     - both
+     - ``make signoff`` from a clean clone of commit 21a232b at 14 threads: the slice to GDS and its sign-off (open on electrical only); the top through its global route gate and detailed route, stopped at its ECO stage
+     - slice +15.9 (sign-off, slow); top -18.0 (flow, global route), -39.5 (ECO stage, extracted detailed route)
+     - slice 0; top -360.1 (flow, global route), -2,195.9 (extracted detailed route)
+     - slice +28.2 (slow), +3.0 (fast); top -8.1 (flow, global route, fast), -4.1 (extracted detailed route, fast)
+     - 0
+     - slice: router clean, DRC and LVS pass, 13 pins over the slew limit; top: router clean after detailed route, no antenna violation
+     - slice 12,964 um2; top 159,256 um2 die

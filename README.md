@@ -34,6 +34,15 @@ row that the run made stale. The top's global route stage then missed its gate
 (hold -123.5 ps at the fast corner), and the run was stopped there, so release-1.1
 has no top layout and is not a release.
 
+A third run, of commit 21a232b (run release-1.2,
+[runs/release-1.2.rst](runs/release-1.2.rst)), gave the same slice to the byte, and
+its sign-off passed every check but electrical (27 passed, slack 36 of 36). The
+top, now on a clock tree for each band, passed its global route gate (-18.0 ps
+setup, -8.1 ps hold at the fast corner) and routed clean, reading -39.5 ps setup
+and -4.1 ps fast hold on its extracted wires. The run was stopped at the top's
+ECO stage, whose new route of every net is being replaced by a route of the nets
+that the repair changes, so release-1.2 has no top layout either.
+
 ## Targets and results
 
 Every figure is from run release-1.0 on commit a07e7d8 unless the row names another
@@ -81,7 +90,7 @@ simulations).
 
 Open, with their causes (each stands in `signoff/pending`):
 
-- The slice passes every timing check of its sign-off (release-1.1) and stays open
+- The slice passes every timing check of its sign-off (release-1.1, release-1.2) and stays open
   on 13 slew pins, the loads of one repair buffer whose wire goes round filter way
   3 while the ECO's repair draws it straight across. Electrical repair on the ECO's
   fresh global route mends that class (no data pin over the limit at the slow
