@@ -122,6 +122,31 @@ Against top-gr-8 at the same point (-57.9 ps setup, -11.2 ps fast hold on the
 routed wires, with release-1.0's slice views), the release's routed top is 18 ps
 better in setup and 7 ps in hold.
 
+The routed top's worst paths (a session of its own on the route's SPEF, one
+thread):
+
+.. code-block:: text
+
+   u_core/notice_held[4]_reg -> u_core/nt_addr[151]_reg      -39.5 ps (slow, setup)
+   cpu_nt_data[250] -> u_core/notice_line[1][72]_reg         -27.8 ps (slow, setup)
+   cpu_nt_valid[6] -> u_core/notice_seen[6]_reg               -4.1 ps (fast, hold)
+
+The first is the core port's notice routing: 938 ps of logic through two
+BUFx2 fanout buffers of 24 loads each (116 and 185 ps of slew), which the ECO's
+repair estimates at +10.0 ps. The other two show the cause of the delay cells
+on the notice inputs. Their budget counts from a reference register's clock pin,
+and OpenSTA gives an input path no credit for the clock path that the
+reference pin and the capturing register share ("clock reconvergence
+pessimism 0.0" on both, against 55.6 ps on the register path above). The 5%
+derate then counts on the whole insertion at both ends: the reference arrives
+at 392.3 ps (early) and the capture at 450.0 ps (late) at the fast corner, so
+a 0 ps minimum input delay needs 58 ps of delay behind the pin, and for setup
+the reference arrives at 730.4 ps (late) and the capture at 625.6 ps (early) at
+the slow corner, 105 ps off the 550 ps budget. The specification's limits set
+the minimum input delay at 0 ps, so the lever is the insertion of the port
+registers' branch, which is balanced to the slices' registers (the slices'
+clock pins arrive 303 ps before the top's mean).
+
 Not run
 -------
 
