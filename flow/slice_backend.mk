@@ -40,7 +40,10 @@ $(SLICE)/5_route.odb: $(SLICE)/5_global_route.odb $(BACKEND) flow/lib/route.tcl
 	$(call stage,iocu_slice,5_route,$(OPENROAD) flow/lib/route.tcl)
 
 # Repair on the extracted parasitics of the routed slice, and reroute of what it moved
-$(SLICE)/5_eco.odb: $(SLICE)/5_route.odb $(BACKEND) flow/lib/eco.tcl flow/iocu_slice/clock_repair.tcl flow/lib/clock_repair.tcl
+$(SLICE)/5_route.spef: $(SLICE)/5_route.odb flow/lib/extract.tcl
+	$(call stage,iocu_slice,5_route_rc,EXTRACT_STAGE=5_route $(OPENROAD) flow/lib/extract.tcl)
+
+$(SLICE)/5_eco.odb: $(SLICE)/5_route.odb $(SLICE)/5_route.spef $(BACKEND) flow/lib/eco.tcl flow/iocu_slice/clock_repair.tcl flow/lib/clock_repair.tcl
 	$(call stage,iocu_slice,5_eco,HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl)
 
 $(SLICE)/6_final.odb: $(SLICE)/5_eco.odb $(BACKEND) flow/lib/final.tcl

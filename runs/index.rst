@@ -469,3 +469,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - slice: router clean, DRC and LVS pass, 13 pins over the slew limit; top: router clean after detailed route, no antenna violation
      - slice 12,964 um2; top 159,256 um2 die
+   * - `slice-eco-5 <slice-eco-5.rst>`_
+     - both
+     - probes on release-1.1's routed slice; an ECO route of the changed nets only (ECO_ROUTE=changed), on release-1.2's routed slice and top
+     - top +10.0 (repaired, estimated)
+     - not run
+     - top +10.0 (repaired, estimated, fast)
+     - 0
+     - see the record
+     - unchanged

@@ -1,4 +1,5 @@
-# iocu_top ECO on the routed database: repair on extracted parasitics, then a new route
+# iocu_top ECO on the routed database: repair on extracted parasitics, then a new
+# route of every net, or with ECO_ROUTE=changed of the nets that the repair changed
 
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source [file join $kit::root flow lib backend.tcl]
@@ -12,11 +13,15 @@ set ::clock_tree_built 1
 flow::read_constraints $sdc_func
 set hold_margin $::env(HOLD_MARGIN)
 
-# Parasitics of the routed wires
+# Layout before the repair
+set block [ord::get_db_block]
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route eq "changed"} {
+    set snapshot [flow::layout_snapshot]
+}
+
+# Parasitics of the routed wires, extracted in a session of their own
 set spef [file join $flow::out 5_route.spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
-write_spef $spef
 
 # The placement estimate is made first, so that the resizer estimates each net that
 # it changes from here on. Without it a changed net kept its extracted load: in
@@ -55,21 +60,26 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_touch $clock_cells
-if {[catch {detailed_placement -max_displacement [list $legalize_reach $legalize_reach]} message]} {
-    flow::fail "detailed_placement: $message"
+if {$eco_route eq "changed"} {
+    set legalize [list flow::legalize_changed $snapshot]
+} else {
+    set legalize detailed_placement
+}
+if {[catch {{*}$legalize -max_displacement [list $legalize_reach $legalize_reach]} kept]} {
+    flow::fail "detailed_placement: $kept"
 }
 lappend slack_lines {*}[flow::corner_slack "repaired, estimated"]
 
 # Wires
-# Every signal wire is taken up and the block is routed again from a fresh global
-# route, as in the slice. The clock nets keep their non-default rule.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+# By default every signal wire is taken up and the block is routed again from a
+# fresh global route, as in the slice. With ECO_ROUTE=changed only the nets that the
+# repair changed are routed again, and every other net keeps the wires that it was
+# repaired on. A full new route took 7,717 s in top-gr-8 and left a gated output
+# group 107 ps early. That mode is still under trial (slice-eco-5).
+if {$eco_route eq "changed"} {
+    set changed [flow::release_changed_nets $snapshot]
+} else {
+    flow::release_all_nets
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment M2-M3 0.25
@@ -78,19 +88,24 @@ pin_access
 global_route
 
 # Detailed route
-set violations_file [file join $flow::reports 5_eco_drc.rpt]
 # The router is stopped after 30 passes rather than left on a stubborn tile, and the
 # stage fails on what is left.
-detailed_route -output_drc $violations_file -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
-set violations 0
-if {[file exists $violations_file]} {
-    set handle [open $violations_file]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
+set violations_file [file join $flow::reports 5_eco_drc.rpt]
+if {$eco_route eq "changed"} {
+    set violations [flow::route_changed $changed $violations_file 30 $signal_layers]
+} else {
+    detailed_route -output_drc $violations_file -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
+    set violations [lindex [flow::marker_nets $violations_file] 0]
 }
 puts "eco: $violations violations left by the router"
 if {$violations} {
     flow::fail "$violations routing violations, see reports/5_eco_drc.rpt"
+}
+if {$eco_route eq "changed"} {
+    set unrouted [flow::unrouted_nets]
+    if {[llength $unrouted]} {
+        flow::fail "[llength $unrouted] nets have no wire, for example [lrange $unrouted 0 4]"
+    }
 }
 set antennas [check_antennas -report_file [file join $flow::reports 5_eco_antennas.txt]]
 if {$antennas} {

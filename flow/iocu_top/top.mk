@@ -51,8 +51,11 @@ $(TOP)/5_global_route.odb: $(TOP)/4_cts.odb $(TOP_BACKEND) flow/iocu_top/global_
 $(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(TOP_BACKEND) flow/iocu_top/route.tcl
 	$(call stage,iocu_top,5_route,$(TOP_OPENROAD) flow/iocu_top/route.tcl)
 
-# Repair on the extracted parasitics of the routed top, and a new route
-$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP_BACKEND) flow/iocu_top/eco.tcl
+# Repair on the extracted parasitics of the routed top, and a route of what it changed
+$(TOP)/5_route.spef: $(TOP)/5_route.odb flow/lib/extract.tcl
+	$(call stage,iocu_top,5_route_rc,EXTRACT_STAGE=5_route $(TOP_OPENROAD) flow/lib/extract.tcl)
+
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_BACKEND) flow/iocu_top/eco.tcl
 	$(call stage,iocu_top,5_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_OPENROAD) flow/iocu_top/eco.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/5_eco.odb $(TOP_BACKEND) flow/iocu_top/final.tcl
@@ -76,7 +79,7 @@ timing-top: $(TOP)/$(TOP_STAGE).odb flow/iocu_top/timing.tcl
 	@cat $(TOP)/reports/$(TOP_STAGE)_func_slack.txt $(TOP)/reports/$(TOP_STAGE)_shift_slack.txt
 
 # Growth of slew and load from a fresh global route to the extracted detailed route,
-# on a top whose ECO stage has written 5_route.spef
+# on a routed top with its 5_route.spef
 .PHONY: route-estimate-top
 route-estimate-top:
 	$(call stage,iocu_top,route_estimate,$(TOP_OPENROAD) scripts/route_estimate.tcl)

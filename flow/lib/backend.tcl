@@ -142,3 +142,304 @@ proc flow::clock_report {stage port slew_limit} {
     close $handle
     puts [join $lines \n]
 }
+
+# Incremental ECO route
+# An ECO keeps the wires of every net that it leaves alone. The snapshot holds each
+# instance's master, origin and orientation and each net's pins, taken before the
+# repair.
+proc flow::layout_snapshot {} {
+    set block [ord::get_db_block]
+    set placements {}
+    foreach inst [$block getInsts] {
+        dict set placements [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    }
+    set connections {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set connections [$net getName] [net_pins $net]
+    }
+    return [list $placements $connections]
+}
+
+proc flow::net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc flow::instance_unchanged {inst placements} {
+    set name [$inst getName]
+    if {![dict exists $placements $name]} {
+        return 0
+    }
+    return [expr {[dict get $placements $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]}]
+}
+
+# Every standard cell that the repair kept as it was is locked while the new and
+# resized cells are legalized, so that no kept wire loses its pin.
+proc flow::legalize_changed {snapshot args} {
+    set placements [lindex $snapshot 0]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[instance_unchanged $inst $placements]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set status [catch {detailed_placement {*}$args} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$status} {
+        error $message
+    }
+    return [llength $locked]
+}
+
+# Every signal wire taken up, for a new route of the whole block
+proc flow::release_all_nets {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# A net whose pins changed, or that reaches a cell that moved or changed master, loses
+# its wires. Returns those nets, which are the ones to be routed again.
+proc flow::release_changed_nets {snapshot} {
+    lassign $snapshot placements connections
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {![instance_unchanged [$iterm getInst] $placements]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend changed $net
+        }
+    }
+    return $changed
+}
+
+# Detailed route of the changed nets
+# Only nets with guides are routed, so the guides of every other net are put aside
+# and the router takes its wires as they are. Markers that a first pass leaves on
+# wires it could not move (the router's patches of the routed database are not kept
+# in it) are mended by a further pass over the nets that they name, each with its
+# wires taken up and its guides back. Settings of detailed_route carry over to the
+# next call in a session, so each call names its passes. Returns the markers left.
+proc flow::route_changed {changed violations_file iterations signal_layers} {
+    set block [ord::get_db_block]
+    set unguided [unguided_nets $changed]
+    foreach name $unguided {
+        guide_by_box [$block findNet $name] $signal_layers
+    }
+    puts "eco: [llength $changed] nets to route again, [llength $unguided] of them guided over their pins' box"
+    set guides {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        }
+        dict set guides [$net getName] $boxes
+    }
+    set routed [lmap net $changed {$net getName}]
+    set retries 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set selected {}
+        foreach name $routed {
+            dict set selected $name 1
+        }
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set name [$net getName]
+            $net clearGuides
+            if {![dict exists $selected $name]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            foreach item [dict get $guides $name] {
+                lassign $item layer via_layer x0 y0 x1 y1 congested
+                set box [odb::Rect]
+                $box init $x0 $y0 $x1 $y1
+                odb::dbGuide_create $net $layer $via_layer $box $congested
+            }
+        }
+        utl::teeStringBegin
+        set status [catch {detailed_route -output_drc $violations_file -drc_report_iter_step 10 -verbose 1 \
+            -droute_end_iter $iterations} message]
+        set log [utl::teeStringEnd]
+        if {$status} {
+            # A pin without an access point stops the router (DRT-1231), on nets that
+            # the pass did not change as well. The nets of that pin's cell are routed
+            # again with the others in a new try of the pass.
+            if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || $retries >= 20} {
+                error $message
+            }
+            incr retries
+            set inst [[$block findITerm $pin_name] getInst]
+            set added 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [dict exists $selected [$net getName]]} continue
+                lappend routed [$net getName]
+                incr added
+            }
+            if {$added == 0} {
+                error "$message at $pin_name, whose nets this pass routes already"
+            }
+            puts "eco: route pass $pass stopped at $pin_name without access, $added nets of its cell are routed again"
+            incr pass -1
+            continue
+        }
+        lassign [marker_nets $violations_file] count names
+        set routed [lmap name $names {expr {[dict exists $guides $name] ? $name : [continue]}}]
+        set retries 0
+        puts "eco: route pass $pass over [dict size $selected] nets, $count markers left on [llength $routed] nets"
+        if {$count == 0 || [llength $routed] == 0} break
+    }
+    return $count
+}
+
+# Markers of a detailed route report and the signal nets that they name
+proc flow::marker_nets {file} {
+    set count 0
+    set names {}
+    if {![file exists $file]} {
+        return [list 0 {}]
+    }
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*violation type} $line]} {
+            incr count
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources]] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            if {$name in {VDD VSS}} continue
+            dict set names $name 1
+        }
+    }
+    close $handle
+    return [list $count [dict keys $names]]
+}
+
+# A new net can come out of the global route without guides (2 of 1,410 in a trial of
+# the slice's ECO with an incremental global route, both new scan enable branches).
+# Each gets a guide in the pins' gcells on M1 and one over the pins' bounding box on
+# every signal layer, which the detailed router can always connect.
+proc flow::guide_by_box {net signal_layers} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set m1 [$tech findLayer M1]
+    set m2 [$tech findLayer M2]
+    set x_min 1e12
+    set y_min 1e12
+    set x_max -1e12
+    set y_max -1e12
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lassign [gcell_box $xs $ys $x $y] x0 y0 x1 y1
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set guide [odb::dbGuide_create $net $m1 $m2 $box 0]
+        $guide setIsConnectedToTerm 1
+        set x_min [expr {min($x_min, $x0)}]
+        set y_min [expr {min($y_min, $y0)}]
+        set x_max [expr {max($x_max, $x1)}]
+        set y_max [expr {max($y_max, $y1)}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lassign [gcell_box $xs $ys [$box xCenter] [$box yCenter]] x0 y0 x1 y1
+        set x_min [expr {min($x_min, $x0)}]
+        set y_min [expr {min($y_min, $y0)}]
+        set x_max [expr {max($x_max, $x1)}]
+        set y_max [expr {max($y_max, $y1)}]
+    }
+    set names [lmap layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+            || [$layer getRoutingLevel] > [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]} continue
+        $layer getName
+    }]
+    foreach name $names {
+        set layer [$tech findLayer $name]
+        set upper [expr {$name eq [lindex $names end] ? $layer : [$tech findLayer [lindex $names [expr {[lsearch $names $name] + 1}]]]}]
+        set box [odb::Rect]
+        $box init [expr {int($x_min)}] [expr {int($y_min)}] [expr {int($x_max)}] [expr {int($y_max)}]
+        odb::dbGuide_create $net $layer $upper $box 0
+    }
+}
+
+# The gcell that holds a point
+proc flow::gcell_box {xs ys x y} {
+    lassign [grid_span $xs $x] x0 x1
+    lassign [grid_span $ys $y] y0 y1
+    return [list $x0 $y0 $x1 $y1]
+}
+
+proc flow::grid_span {lines value} {
+    set low [lindex $lines 0]
+    set high [lindex $lines end]
+    foreach line $lines {
+        if {$line <= $value} {
+            set low $line
+        } else {
+            set high $line
+            break
+        }
+    }
+    return [list $low $high]
+}
+
+# Changed nets with two or more pins that the global route gave no guide
+proc flow::unguided_nets {changed} {
+    set names {}
+    foreach net $changed {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getGuides]] == 0} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Signal nets with two or more pins and no wire
+proc flow::unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}

@@ -1,5 +1,5 @@
-# ECO stage on the routed database: repair on extracted parasitics, then a new
-# route
+# ECO stage on the routed database: repair on extracted parasitics, then a new route
+# of every net, or with ECO_ROUTE=changed of the nets that the repair changed
 
 source [file join [file dirname [info script]] openroad.tcl]
 source [file join [file dirname [info script]] backend.tcl]
@@ -11,11 +11,14 @@ flow::read_constraints $sdc_func
 set hold_margin $::env(HOLD_MARGIN)
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires
+# Layout before the repair
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route eq "changed"} {
+    set snapshot [flow::layout_snapshot]
+}
+
+# Parasitics of the routed wires, extracted in a session of their own
 set spef [file join $flow::out 5_route.spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
-write_spef $spef
 
 # The placement estimate is made first, so that the resizer estimates each net that
 # it changes from here on. Without it a changed net kept its extracted load: in
@@ -143,21 +146,24 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin 10
 repair_design -slew_margin 15 -cap_margin 10
 unset_dont_touch $clock_cells
-detailed_placement
+if {$eco_route eq "changed"} {
+    puts "eco: [flow::legalize_changed $snapshot] cells kept in place"
+} else {
+    detailed_placement
+}
 lappend slack_lines {*}[flow::corner_slack "repaired, estimated"]
 
 # Wires
-# Rerouting only the nets that the repair changed left the router with the old wires
-# of their neighbours and 850,000 markers, so every signal wire is taken up and the
-# block is routed again from a fresh global route. The clock nets above the gates
-# keep the tree's wide, spaced rule.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+# By default every signal wire is taken up and the block is routed again from a
+# fresh global route. The clock nets above the gates keep the tree's wide, spaced
+# rule. With ECO_ROUTE=changed only the nets that the repair changed are routed
+# again, so every other net keeps the wires that it was repaired on: a full new
+# route of the slice moved hold by up to 27 ps on nets that the repair had not
+# touched (slice-eco-4). That mode is still under trial (slice-eco-5).
+if {$eco_route eq "changed"} {
+    set changed [flow::release_changed_nets $snapshot]
+} else {
+    flow::release_all_nets
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -168,16 +174,21 @@ global_route -resistance_aware
 
 # Detailed route
 set violations_file [file join $flow::reports 5_eco_drc.rpt]
-detailed_route -output_drc $violations_file -drc_report_iter_step 10 -verbose 1
-set violations 0
-if {[file exists $violations_file]} {
-    set handle [open $violations_file]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
+if {$eco_route eq "changed"} {
+    set violations [flow::route_changed $changed $violations_file 64 $signal_layers]
+} else {
+    detailed_route -output_drc $violations_file -drc_report_iter_step 10 -verbose 1
+    set violations [lindex [flow::marker_nets $violations_file] 0]
 }
 puts "eco: $violations violations left by the router"
 if {$violations} {
     flow::fail "$violations routing violations, see reports/5_eco_drc.rpt"
+}
+if {$eco_route eq "changed"} {
+    set unrouted [flow::unrouted_nets]
+    if {[llength $unrouted]} {
+        flow::fail "[llength $unrouted] nets have no wire, for example [lrange $unrouted 0 4]"
+    }
 }
 
 set handle [open [file join $flow::reports 5_eco_slack.txt] w]
