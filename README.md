@@ -96,8 +96,9 @@ Open, with their causes (each stands in `signoff/pending`):
   fresh global route mends that class (no data pin over the limit at the slow
   corner in four trials of slice-eco-4, on release-1.1's routed slice of a30481c), but every trial routes every net again,
   and each new route moves hold and setup by more than the repair gains (+3.0 to
-  -6.9 ps of fast hold). It waits for an ECO that keeps the clock wires that it
-  does not change, and the ECO as committed gives release-1.1's slice again.
+  -6.9 ps of fast hold). An ECO route of only the nets that the repair changes,
+  which keeps every other wire, is selectable with `ECO_ROUTE=changed` and under
+  trial (slice-eco-5); the default ECO gives release-1.1's slice again.
 - The top's release-1.1 run stopped at its global route gate (hold -123.5 ps):
   the tree builder rooted all of the top's registers at mid-die, the branch to the
   core port ran south before it turned north, and the slew repairs of the global
@@ -108,11 +109,15 @@ Open, with their causes (each stands in `signoff/pending`):
   the fast corner and 45.9 ps at the worst clock pin, where release-1.0 read
   -42.3 ps, -9.1 ps and 73.1 ps, with 65 pins over the slew limit (not through
   sign-off). At the global route the setup left is ten notice inputs, each carrying two delay
-  cells that hold repair adds for the 0 ps minimum input delay against a deep
-  tree's 5% OCV, so an input hold budget at the top's ports is the next fix. The
-  W skid's select (-40.5 ps in top-eco-4) and the core port's gate enables
-  (-33.2 ps) are fixed in the RTL (commit 761459f, run top-gr-7). None of this
-  has been through a release run.
+  cells that hold repair adds for the 0 ps minimum input delay. The cause, read
+  on release-1.2's routed top: an input path gets no credit for the clock path
+  that its budget's reference pin shares with the capturing register, so the 5%
+  derate counts on the whole insertion at both ends (58 ps of hold at the fast
+  corner, 105 ps of setup at the slow one). The specification fixes the minimum
+  input delay at 0 ps, so the port registers' insertion is the lever. The W
+  skid's select (-40.5 ps in top-eco-4) and the core port's gate enables
+  (-33.2 ps) are fixed in the RTL (commit 761459f, run top-gr-7). Release-1.2
+  took all of this through the top's detailed route and stopped before its ECO.
 - The slice's timing views differ from flat timing by more than 10 ps on 41 of 48
   bus paths ([doc/bus_plan.rst](doc/bus_plan.rst)): each input has one setup
   constraint made at a small input slew, the outputs' delays carry the slice's
