@@ -471,10 +471,10 @@ typical-only, so every timing figure here is an estimate.
      - slice 12,964 um2; top 159,256 um2 die
    * - `slice-eco-5 <slice-eco-5.rst>`_
      - both
-     - probes on release-1.1's routed slice; an ECO route of the changed nets only (ECO_ROUTE=changed), on release-1.2's routed slice and top
-     - top +10.0 (repaired, estimated)
-     - not run
-     - top +10.0 (repaired, estimated, fast)
+     - probes on release-1.1's routed slice; the ECO's extraction in a session of its own (final DEF byte for byte release-1.2's); an ECO route of the changed nets only (ECO_ROUTE=changed) on release-1.2's routed slice and top, stopped
+     - slice +15.9 (default mode, final); top +10.0 (changed-net mode, repaired, estimated)
+     - slice 0 (default mode)
+     - slice +28.2 (slow), +3.0 (fast) (default mode); top +10.0 (estimated, fast)
      - 0
-     - see the record
+     - default mode clean; changed-net mode 1,012 markers after 41 iterations of its second pass on the slice, stopped
      - unchanged

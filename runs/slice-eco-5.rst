@@ -108,7 +108,34 @@ routed databases, beside that run and beside each other, at 6 to 14 threads.
        after the full global route. The first pass stopped twice with
        DRT-1231 (``u_inval.core[7].slot[12][2]_reg/SI``, then
        ``u_ingress.line_file[2][18]_reg/SI``) and took the nets of each flop
-       into a new try. Running at the time of this record.
+       into a new try. Its markers then stood at 941 to 951 from the sixth
+       iteration to the twelfth, on wires that the router could not move, and
+       the trial was stopped. The first pass now ends after eight iterations.
+   * - 7, slice, ``ECO_ROUTE=changed``
+     - The same two DRT-1231 stops, then the first pass ended with 951 markers
+       on 323 nets. The second pass, over those 323 nets with their guides back,
+       stood at 1,012 markers from its first iteration to its forty-first, and
+       the trial was stopped at 15:17 without a database.
+
+Trial 7's markers at the second pass's fortieth iteration:
+
+.. code-block:: text
+
+   285 Short                    717 between two nets     498 on M2
+   246 Metal Spacing            253 on one net           293 on M3
+   235 Recheck                   42 a net and a cell     152 on M4
+   182 Lef58EolKeepOut                                    36 on M1
+    33 Lef58SpacingEndOfLine
+    27 Lef58CutSpacingTable
+
+So the mode does not converge on the slice: a net routed again inside its guides
+meets wires of kept nets that the router will not move, mostly on M2 and M3,
+and freeing the nets that a pass names only moves the conflicts to other kept
+nets. It stays selectable and off by default, and the ECO of both levels keeps
+the full new route. The next try is the one that the tool notes give for a
+routed block: take up every wire but keep each unchanged net's guides from the
+detailed route stage, so that the new route follows the old one closely (slack
+within 7 ps there), and give only the changed nets new guides.
 
 The first iteration of the detailed route costs about as much with two nets to
 route as with all 31,000: in the first two probes it was 30% through after

@@ -75,7 +75,8 @@ lappend slack_lines {*}[flow::corner_slack "repaired, estimated"]
 # fresh global route, as in the slice. With ECO_ROUTE=changed only the nets that the
 # repair changed are routed again, and every other net keeps the wires that it was
 # repaired on. A full new route took 7,717 s in top-gr-8 and left a gated output
-# group 107 ps early. That mode is still under trial (slice-eco-5).
+# group 107 ps early. That mode did not converge in its trials on the slice
+# (slice-eco-5), so it is off by default.
 if {$eco_route eq "changed"} {
     set changed [flow::release_changed_nets $snapshot]
 } else {

@@ -247,7 +247,10 @@ proc flow::release_changed_nets {snapshot} {
 # wires it could not move (the router's patches of the routed database are not kept
 # in it) are mended by a further pass over the nets that they name, each with its
 # wires taken up and its guides back. Settings of detailed_route carry over to the
-# next call in a session, so each call names its passes. Returns the markers left.
+# next call in a session, so each call names its passes. The first pass stops after
+# eight iterations, as the slice's detailed route does: markers on kept wires
+# cannot go before their nets are freed, and in a trial on the slice 941 to 951 of
+# them stood from the sixth iteration to the twelfth. Returns the markers left.
 proc flow::route_changed {changed violations_file iterations signal_layers} {
     set block [ord::get_db_block]
     set unguided [unguided_nets $changed]
@@ -291,7 +294,7 @@ proc flow::route_changed {changed violations_file iterations signal_layers} {
         }
         utl::teeStringBegin
         set status [catch {detailed_route -output_drc $violations_file -drc_report_iter_step 10 -verbose 1 \
-            -droute_end_iter $iterations} message]
+            -droute_end_iter [expr {$pass == 1 ? min(8, $iterations) : $iterations}]} message]
         set log [utl::teeStringEnd]
         if {$status} {
             # A pin without an access point stops the router (DRT-1231), on nets that

@@ -159,7 +159,8 @@ lappend slack_lines {*}[flow::corner_slack "repaired, estimated"]
 # rule. With ECO_ROUTE=changed only the nets that the repair changed are routed
 # again, so every other net keeps the wires that it was repaired on: a full new
 # route of the slice moved hold by up to 27 ps on nets that the repair had not
-# touched (slice-eco-4). That mode is still under trial (slice-eco-5).
+# touched (slice-eco-4). That mode did not converge in its trials on the slice
+# (slice-eco-5), so it is off by default.
 if {$eco_route eq "changed"} {
     set changed [flow::release_changed_nets $snapshot]
 } else {

@@ -97,8 +97,10 @@ Open, with their causes (each stands in `signoff/pending`):
   corner in four trials of slice-eco-4, on release-1.1's routed slice of a30481c), but every trial routes every net again,
   and each new route moves hold and setup by more than the repair gains (+3.0 to
   -6.9 ps of fast hold). An ECO route of only the nets that the repair changes,
-  which keeps every other wire, is selectable with `ECO_ROUTE=changed` and under
-  trial (slice-eco-5); the default ECO gives release-1.1's slice again.
+  which keeps every other wire (`ECO_ROUTE=changed`), did not converge on the
+  slice: 1,012 markers between rerouted and kept wires stood through 41
+  iterations (slice-eco-5). It stays off, and the default ECO gives
+  release-1.1's slice again.
 - The top's release-1.1 run stopped at its global route gate (hold -123.5 ps):
   the tree builder rooted all of the top's registers at mid-die, the branch to the
   core port ran south before it turned north, and the slew repairs of the global
