@@ -18,6 +18,9 @@ from 08:40, so its stage times are longer than the run alone would take.
 Slice
 -----
 
+The slice's layout is release-1.1's (picture in ``iocu_slice_release-1.1.png``,
+`release-1.1 <release-1.1.rst>`_).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
@@ -65,6 +68,10 @@ input), which stand in the pending list.
 
 Top
 ---
+
+.. image:: iocu_top_release-1.2.png
+   :width: 300
+   :alt: the top after this run's detailed route, slices labelled, cells shaded by unit
 
 .. list-table::
    :header-rows: 1

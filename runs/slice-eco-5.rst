@@ -60,6 +60,10 @@ Changes
 Trials
 ------
 
+No trial of the changed-net mode reached a database, so there is no new layout
+picture. Trial 5's final layout is release-1.2's slice, which is release-1.1's
+(``iocu_slice_release-1.1.png``).
+
 The trials ran the ECO stage from the working tree on copies of release-1.2's
 routed databases, beside that run and beside each other, at 6 to 14 threads.
 
