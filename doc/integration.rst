@@ -548,8 +548,9 @@ document derives the lengths and gives the full behaviour (section Resets).
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
      - ``ring_out_valid`` is 0 from edge 3 of the reset. After it, the node
-       ignores the words sampled at edges 1 and 2 and takes every word from edge
-       3. The core domain takes CONFIG = 0 within 100 ns.
+       drops the words sampled at edges 1 and 2 without passing them on, and
+       takes every word from edge 3. The core domain takes CONFIG = 0 within
+       100 ns.
 
 ``rst_core_n`` is also the reset of the AXI interconnect, the core cluster and the
 PCIe bridge, in the way that one ARESETn resets both sides of an AXI link, so a

@@ -408,8 +408,10 @@ use.
 AXI4 allows write data ahead of its address, and the IOCU uses that. The first
 W beat of a line normally comes one cycle before its AW, and when
 ``axi_awready`` is held low the W channel can run up to four lines ahead of the
-AW channel. Neither channel ever waits for a transfer on the other, so a slave
-that holds ``axi_wready`` low until it has the address works as well.
+AW channel. Each channel can run up to four lines ahead of the other and then
+waits, because a line holds one of four credits from its send until both its AW
+and its last W beat are accepted. A slave that holds ``axi_wready`` low until it
+has the address works as well.
 
 ``axi_bready`` is high whenever the ports are open. Each response belongs to the
 oldest line whose AW has been accepted and that has no response yet. A slave
@@ -525,8 +527,8 @@ between frames. The node passes every word on with exactly one cycle of
 
 A frame with node address 8'h1C and the done flag at 0 is executed. A write
 stores the data word into the register and forwards the data word unchanged. A
-read replaces the data word with the register's value at the cycle in which
-the data word passes. In both cases the header is forwarded with the done flag
+read replaces the data word with the value that the register holds at the
+``clk_ring`` edge that samples the data word. In both cases the header is forwarded with the done flag
 set. Frames with the done flag set, or for another address, pass unchanged. A
 write to an unknown index or to a read-only register is ignored, and a read of
 an unknown index returns 0, with the done flag set in both cases. The node
@@ -589,8 +591,8 @@ bad header, the completion of a bad notice, the ``axi_b`` transfer of an error
 response, or, for a parity error, the first W beat of the inbound write whose
 lookup found it or the completion of the notice that found it.
 
-A write to CONFIG takes effect in the core domain within 100 ns after its data
-word leaves the node. A line whose beat 0 is accepted later than that uses the
+A write to CONFIG takes effect in the core domain within 100 ns after the
+``clk_ring`` edge that samples its data word. A line whose beat 0 is accepted later than that uses the
 new value, and a line accepted earlier may use either value.
 
 Requests that meet
@@ -644,6 +646,9 @@ either order.
        edge as an acknowledgment is not answered by it.
    * - Invalidates from several slices to one core
      - The order is free. At most 16 are unanswered.
+   * - A fill notice and a slice whose 18 address-match entries are all held
+       by writes waiting for their responses or by victims waiting for answers
+     - The notice waits until an entry is freed. Evict notices do not wait.
    * - A send and an ingress beat on a slice's post buffer
      - No effect at the ports. Data and byte enables on AXI are always those
        accepted at ``ig_``.
@@ -729,8 +734,9 @@ the ports open. A notice presented while they are closed waits and is taken
 once they open.
 
 The ring node counts edges of ``clk_ring`` in the same way. ``ring_out_valid``
-is 0 from edge 3 of the ring reset. After the ring reset the node ignores the
-words sampled at edges 1 and 2 and takes every word from edge 3 on. An edge
+is 0 from edge 3 of the ring reset. After the ring reset the node drops the
+words sampled at edges 1 and 2 without passing them on, and takes every word
+from edge 3 on. An edge
 close to a change of a reset pin may sample it either way, so the testbench
 should move the pin away from the clock edges.
 
@@ -758,15 +764,25 @@ given beside the limit, and the testbench checks the limit.
    * - Sustained throughput
      - One line every two cycles, measured as the cycles from the first W
        transfer to the last, divided by the number of lines, over at least
-       1,000 lines. This holds with lines offered back to back and spread
-       evenly over the slices in any order (sequential or random slice
-       numbers), no filter hits, ``axi_awready`` and ``axi_wready`` high, and
-       each response within 32 cycles of its line's last W beat.
+       1,000 lines. This holds with lines offered back to back, no filter
+       hits, ``axi_awready`` and ``axi_wready`` high, each response within 32
+       cycles of its line's last W beat, and the slices used in turn or each
+       group of eight lines spread over all eight slices in any order. When
+       each line's slice is drawn independently at random, two lines of one
+       slice can meet on its single-port post buffer, and the figure is at
+       most 2.02 cycles a line over the first 1,000 lines from empty buffers
+       and at most 2.004 over 16,000 lines or more. The W stream then falls
+       behind ingress by about 3 cycles in 1,000 lines, so in a long stream
+       at full rate the post buffers fill slowly. ``ig_ready`` stays high
+       until a slice's 32 post slots are full, and from then on it falls at
+       times, so that ingress keeps to the output rate.
    * - Filter rate
      - Each slice completes one filter operation, a line's lookup or a notice,
        every two cycles when it is kept busy. Notices from all eight cores to
        lines of one slice complete at that rate, as long as the cores answer
-       victim invalidates within a few cycles.
+       victim invalidates within a few cycles. A notice that waits for a
+       victim or a write of its own line (Requests that meet) is not counted,
+       and the filter loses the cycle in which it starts to wait.
    * - One slice alone
      - A stream of lines all to one slice cannot exceed one line every four
        cycles, because each line's two beats are written and read through a

@@ -569,29 +569,41 @@ CONFIG, ERROR and ERROR_INFO. Three things cross between the domains:
    * - Crossing
      - Method
    * - CONFIG to ``clk_core``
-     - Toggle handshake with bundled data that runs all the time. The ring
-       side sends its current CONFIG again each time the previous transfer is
-       acknowledged, so after a reset of either side the core copy soon
-       equals CONFIG.
+     - Four-phase handshake with bundled data that runs all the time. The
+       ring side sends its current CONFIG again each time the previous
+       transfer has been acknowledged and the acknowledge has fallen again, so
+       after a reset of either side the core copy soon equals CONFIG.
    * - Error events to ``clk_ring``
      - The slices' parity reports first pass a register beside the node. A
-       core-side register collects events. A second running toggle handshake
-       takes a snapshot, with the first parity error's slice, set and way,
+       core-side register collects events. A second running four-phase
+       handshake takes a snapshot, with the first parity error's slice, set and way,
        and the register then keeps only the events of that cycle. When
        several slices report in one cycle, the lowest slice is kept. The ring
        side ORs the snapshot into ERROR.
    * - Port-open flag to ``clk_ring``
      - Two-flop synchronizer, read as STATUS.SWEEP_DONE
 
-Each receiver captures whenever its synchronized request differs from its own
-acknowledge and then sets the acknowledge equal to it. This rule recovers from a
-reset of either side alone. The bundled data paths have a 1.0 ns maximum delay,
-which is well inside the two receiver cycles between a request and its capture.
-One round of the handshake takes about 30 ns: 5 ns for the ring-side request
-register, up to 3 ns through the core synchronizer, 1 ns to capture, up to 15
-ns back through the ring synchronizer and 5 ns to launch the next round. The
-100 ns and 200 ns bounds of the interface document cover two rounds with a wide
-margin.
+The sender loads the held word and raises its request when the request and the
+synchronized acknowledge are both low, and lowers the request once the
+acknowledge is high. Each receiver captures when its synchronized request is high
+and its own acknowledge still low, and then sets the acknowledge equal to the
+request. The held word changes only at the edge that raises the request. A
+sender reset only lowers the request and leaves the held word alone, so a word
+in flight at the reset is captured whole or not at all, and never twice. The
+minimum reset lengths keep the request low for longer than the receiver's
+synchronizer, 16 ns of core reset against at most three ``clk_ring`` edges
+(15 ns), so the word is not replaced while the receiver can still take it. The
+bundled data paths have a 1.0 ns maximum delay, which is well inside the two
+receiver cycles between a request and its capture.
+
+One round of the CONFIG handshake takes about 53 ns: 5 ns for the ring-side
+request register, up to 3 ns through the core synchronizer and 1 ns to
+capture, up to 15 ns back through the ring synchronizer, and the same again
+for the falling request. A CONFIG write just after a round has started waits
+for that round, and its value reaches ``cfg_broadcast`` about 60 ns after the
+write. An error event waits at most one round of its handshake, about 49 ns,
+and then about 20 ns to reach ERROR. Both stay well inside the 100 ns and
+200 ns bounds of the interface document.
 
 The ring reset passes its own two-flop synchronizer, so the node takes words
 from the third ``clk_ring`` edge that samples ``rst_ring_n`` high. ERROR_INFO

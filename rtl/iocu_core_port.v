@@ -167,26 +167,35 @@ module iocu_core_port (
     end
   endgenerate
 
-  // invalidate requests registered from the slices
-  reg [63:0]  stage_mask;
-  reg [247:0] stage_addr;
-  reg [15:0]  stage_kind;
+  // invalidate stage, one request per slice
+  // The stage takes a slice's request whole whenever it is empty and answers with
+  // irt_accept, and each core's part leaves it when that core's output register
+  // loads it. The slice can then offer its next request while this one waits.
+  reg  [63:0]  stage_mask;
+  reg  [247:0] stage_addr;
+  reg  [15:0]  stage_kind;
+  wire [7:0]   stage_empty;
+  wire [63:0]  stage_sent;
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      stage_mask <= 64'd0;
-    else
-      stage_mask <= ir_mask;
-  end
-
-  // The address and kind load while the staged mask is empty, so their clock gate
-  // sees registers only and not the slice's late ir_mask. A slice changes them only
-  // at the load of a new request, and loads one only after its mask has read empty
-  // for a cycle, so the staged copy is the request's whenever the staged mask is set.
   generate
     for (s = 0; s < 8; s = s + 1) begin : gen_stage
+      assign stage_empty[s] = (stage_mask[8*s +: 8] == 8'd0);
+
       always @(posedge clk) begin
-        if (stage_mask[8*s +: 8] == 8'd0) begin
+        if (!rst_n) begin
+          stage_mask[8*s +: 8] <= 8'd0;
+          irt_accept[8*s +: 8] <= 8'd0;
+        end else begin
+          stage_mask[8*s +: 8] <= stage_empty[s] ? ir_mask[8*s +: 8] : stage_mask[8*s +: 8] & ~stage_sent[8*s +: 8];
+          irt_accept[8*s +: 8] <= {8{stage_empty[s]}} & ir_mask[8*s +: 8];
+        end
+      end
+
+      // The address and kind load while the stage is empty, so their clock gate sees
+      // registers only and not the slice's late ir_mask. A slice changes them only at
+      // the load of a new request, after the stage has taken the last one.
+      always @(posedge clk) begin
+        if (stage_empty[s]) begin
           stage_addr[31*s +: 31] <= ir_addr[31*s +: 31];
           stage_kind[2*s +: 2] <= ir_kind[2*s +: 2];
         end
@@ -197,12 +206,10 @@ module iocu_core_port (
   // invalidate arbiters and acknowledgment routing, one set per core
   reg  [35:0] inv_data [0:7];
   reg  [63:0] held_mask;
-  reg  [63:0] accept_recent;
+  reg  [63:0] inv_sent;
   reg  [7:0]  ack_taken;
   reg         ack_ready;
 
-  // A staged request bit stays set for two cycles after its acceptance pulse. The
-  // slice just accepted is passed over in those cycles.
   generate
     for (c = 0; c < 8; c = c + 1) begin : gen_invalidate
       wire [7:0]  candidate;
@@ -222,8 +229,9 @@ module iocu_core_port (
       integer     k;
 
       for (s = 0; s < 8; s = s + 1) begin : gen_candidate
-        assign candidate[s] = stage_mask[8*s + c] & ~irt_accept[8*s + c] & ~accept_recent[8*s + c];
-        assign accepted_by_slice[s] = irt_accept[8*s + c];
+        assign candidate[s] = stage_mask[8*s + c];
+        assign stage_sent[8*s + c] = load & grant[s];
+        assign accepted_by_slice[s] = inv_sent[8*s + c];
       end
 
       iocu_arbiter u_arbiter (
@@ -244,8 +252,8 @@ module iocu_core_port (
         end
       end
 
-      // The acceptance pulse, one edge after the transfer, is also the push into
-      // the order FIFO, since cpu_inv_ready arrives 550 ps into the cycle.
+      // The transfer is registered before it pushes the order FIFO, since
+      // cpu_inv_ready arrives 550 ps into the cycle.
       assign accepted = (accepted_by_slice != 8'd0);
       assign accepted_slice[0] = accepted_by_slice[1] | accepted_by_slice[3] | accepted_by_slice[5] | accepted_by_slice[7];
       assign accepted_slice[1] = accepted_by_slice[2] | accepted_by_slice[3] | accepted_by_slice[6] | accepted_by_slice[7];
@@ -280,15 +288,12 @@ module iocu_core_port (
 
       assign cpu_inv_data[36*c +: 36] = inv_data[c];
 
-      for (s = 0; s < 8; s = s + 1) begin : gen_accept
+      for (s = 0; s < 8; s = s + 1) begin : gen_sent
         always @(posedge clk) begin
-          if (!rst_n) begin
-            irt_accept[8*s + c] <= 1'b0;
-            accept_recent[8*s + c] <= 1'b0;
-          end else begin
-            irt_accept[8*s + c] <= transfer & held_mask[8*c + s];
-            accept_recent[8*s + c] <= irt_accept[8*s + c];
-          end
+          if (!rst_n)
+            inv_sent[8*s + c] <= 1'b0;
+          else
+            inv_sent[8*s + c] <= transfer & held_mask[8*c + s];
         end
       end
 

@@ -1,11 +1,12 @@
-// Continuous toggle handshake carrying a word between two clock domains
+// Four-phase handshake carrying a word between two clock domains
 //
-// The sender loads a new word and toggles its request whenever its synchronized
-// copy of the acknowledge equals the request, so a word is always in flight. The
-// receiver takes the held word whenever the synchronized request differs from its
-// acknowledge and then copies the request into the acknowledge. Either side can
-// be reset alone: the two sides then differ or agree, and in both cases the next
-// word gets through within one round trip.
+// The sender loads a new word and raises its request whenever the request and its
+// synchronized copy of the acknowledge are both low, and lowers the request once the
+// acknowledge is high, so a word is always in flight. The receiver takes the held word
+// when its synchronized request is high and its acknowledge still low, and then copies
+// the request into the acknowledge. Either side can be reset alone. A sender reset only
+// lowers the request, which is a step of the protocol, and leaves the held word as it
+// is, so a word in flight is taken whole or not at all and never twice.
 module iocu_handshake #(
   parameter WIDTH = 1
 ) (
@@ -33,21 +34,23 @@ module iocu_handshake #(
     .q   (acknowledge_synced)
   );
 
-  assign send_take = send_rst_n & (acknowledge_synced == request);
+  assign send_take = send_rst_n & ~request & ~acknowledge_synced;
 
   always @(posedge send_clk) begin
     if (!send_rst_n)
       request <= 1'b0;
     else if (send_take)
-      request <= ~request;
+      request <= 1'b1;
+    else if (acknowledge_synced)
+      request <= 1'b0;
   end
 
-  // The held word changes only at the edge that toggles the request. It is then
-  // stable for the two receiver edges of the request synchronizer.
+  // The held word changes only at the edge that raises the request, and takes no
+  // reset. It is then stable until the receiver has taken it or, after a sender
+  // reset, until the lowered request has reached the receiver. The minimum reset
+  // length covers the receiver's synchronizer.
   always @(posedge send_clk) begin
-    if (!send_rst_n)
-      held <= {WIDTH{1'b0}};
-    else if (send_take)
+    if (send_take)
       held <= send_data;
   end
 
@@ -58,7 +61,7 @@ module iocu_handshake #(
     .q   (request_synced)
   );
 
-  assign receive_take = receive_rst_n & (request_synced != acknowledge);
+  assign receive_take = receive_rst_n & request_synced & ~acknowledge;
   assign receive_data = held;
 
   always @(posedge receive_clk) begin

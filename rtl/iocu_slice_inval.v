@@ -1,10 +1,12 @@
 // Invalidate requests and acknowledgment tracking
 //
 // Requests wait in creation order as AMT indices. The head is loaded into ir_mask with the
-// entry's pending cores, and each core takes its part on its own (irt_accept). One edge
-// after the load we push the index into the acknowledgment FIFO of every core in the mask,
-// so each acknowledgment clears its core's bit in the oldest entry that core still owes.
-// No core can accept before that edge, so the mask is still whole when it is pushed.
+// entry's pending cores. The core port takes the whole request into its stage and answers
+// with irt_accept, and the next request is loaded at the edge that clears the mask, so a
+// slice can offer one request every two cycles. One edge after the load we push the index into the acknowledgment FIFO
+// of every core in the mask, so each acknowledgment clears its core's bit in the oldest entry
+// that core still owes. No core can accept before that edge, so the mask is still whole when
+// it is pushed.
 module iocu_slice_inval #(
   parameter AMT_DEPTH   = 16,
   parameter INDEX_WIDTH = 4,
@@ -22,7 +24,7 @@ module iocu_slice_inval #(
   input  wire [7:0]              irt_accept,
   input  wire [7:0]              ack_valid,
   output reg  [7:0]              ir_mask,
-  output reg  [30:0]             ir_addr,
+  output wire [30:0]             ir_addr,
   output reg  [1:0]              ir_kind,
   output wire [AMT_DEPTH*8-1:0]  ack_clear,
   output wire                    work
@@ -47,10 +49,13 @@ module iocu_slice_inval #(
   reg [INDEX_WIDTH-1:0] request_tail;
   reg [COUNT_WIDTH-1:0] request_count;
 
-  // The next request is loaded one edge after the mask empties, which keeps irt_accept
-  // out of the load path.
+  // The next request is loaded at the edge that clears the mask. The head and the count
+  // move one edge later, at the push, so irt_accept reaches only ir_mask, ir_index, ir_kind
+  // and push_due, and no clock gate.
+  reg                    push_due;
+  reg  [INDEX_WIDTH-1:0] ir_index;
   wire [7:0]             mask_left = ir_mask & ~irt_accept;
-  wire                   load = (ir_mask == 8'd0) & (request_count != 0);
+  wire                   load = (mask_left == 8'd0) & (request_count != 0) & ~push_due;
   wire [INDEX_WIDTH+1:0] head_entry = request_slot[request_head];
   wire [INDEX_WIDTH-1:0] load_index = head_entry[INDEX_WIDTH-1:0];
   wire [7:0]             load_mask = amt_pending_flat[8*load_index +: 8];
@@ -68,11 +73,11 @@ module iocu_slice_inval #(
     end else begin
       if (request_valid)
         request_tail <= next_index(request_tail);
-      if (load)
+      if (push_due)
         request_head <= next_index(request_head);
-      if (request_valid & ~load)
+      if (request_valid & ~push_due)
         request_count <= request_count + 1'b1;
-      else if (~request_valid & load)
+      else if (~request_valid & push_due)
         request_count <= request_count - 1'b1;
     end
   end
@@ -89,9 +94,6 @@ module iocu_slice_inval #(
   end
 
   // Acknowledgment FIFO push, one edge after the load
-  reg                   push_due;
-  reg [INDEX_WIDTH-1:0] push_index;
-
   always @(posedge clk_core) begin
     if (!rst_core_n)
       push_due <= 1'b0;
@@ -99,19 +101,18 @@ module iocu_slice_inval #(
       push_due <= load;
   end
 
-  always @(posedge clk_core) begin
-    if (load)
-      push_index <= load_index;
-  end
-
-  // Address and kind count only with ir_mask, and take no reset, which keeps the
-  // reset pin off their clock gate
+  // The index and kind take no reset and count only with ir_mask. Together they stay
+  // under the smallest bank that synthesis gates.
   always @(posedge clk_core) begin
     if (load) begin
-      ir_addr <= amt_addr_flat[31*load_index +: 31];
+      ir_index <= load_index;
       ir_kind <= head_entry[INDEX_WIDTH+1:INDEX_WIDTH];
     end
   end
+
+  // The entry's address is fixed while its request is offered, because its cores answer
+  // only after their transfers.
+  assign ir_addr = amt_addr_flat[31*ir_index +: 31];
 
   // Assertions start after four edges of reset. From a random start the reset
   // stations hold random values for the first four edges, so rst_core_n can read
@@ -141,7 +142,7 @@ module iocu_slice_inval #(
 
       always @(posedge clk_core) begin
         if (push)
-          slot[tail] <= push_index;
+          slot[tail] <= ir_index;
       end
 
       always @(posedge clk_core) begin
