@@ -315,19 +315,27 @@ Invalidates and acknowledgments
 
 An operation that invalidates registers its request at its write-back edge
 A+2, and the request joins a queue of AMT indices in creation order at A+3.
-The head of the queue is loaded into ``ir_mask``, ``ir_addr`` and ``ir_kind``
-one edge after ``ir_mask`` reads 0, so at A+4 at the earliest. The request
-register keeps the lookup out of the queue pointers and costs a hit one cycle.
-Loading only from an empty ``ir_mask`` keeps ``irt_accept`` out of the load
-path. One edge after the load, the AMT index is pushed into the
-acknowledgment FIFO of every core in the mask. No core can accept the request
-before that edge, because the core port registers it first, so the mask is
-still whole when it is pushed.
+The head of the queue is loaded into ``ir_mask``, ``ir_index`` and ``ir_kind``
+at an edge where ``ir_mask`` is empty or is cleared by ``irt_accept``, so at
+A+4 at the earliest, and ``ir_addr`` is the AMT address of ``ir_index``. The
+request register keeps the lookup out of the queue pointers and costs a hit
+one cycle. One edge after the load, the AMT index is pushed into the
+acknowledgment FIFO of every core in the mask, and the queue's head and count
+move at that edge too. So ``irt_accept`` reaches only the mask, the index, the
+kind and the push, none of them behind a clock gate. No core can accept the
+request before that edge, because the core port registers it first, so the
+mask is still whole when it is pushed.
 
-Each core's arbiter in the core port accepts its part of the request on its
-own and returns ``irt_accept[c]``, which clears bit c of ``ir_mask`` at the
-next edge. The slice never needs all eight arbiters to agree in one cycle, so
-two slices that ask the same pair of cores cannot deadlock each other.
+The core port has a stage for each slice that holds one request. It takes the
+slice's request whole at an edge where it is empty and returns ``irt_accept``
+for all the request's cores, which clears ``ir_mask`` at the next edge, and the
+slice can load its next request at that edge. A request loaded at edge t is
+staged at t+1, its parts leave the stage at t+2 at the earliest, and the next
+request is loaded at t+2 and staged at t+3, so a slice issues one request
+every two cycles, the rate of its filter. Each core's arbiter takes its part
+from the stage on its own, so the slice never needs all eight arbiters to
+agree in one cycle, and two slices that ask the same pair of cores cannot
+deadlock each other.
 
 ``ack_valid`` and ``bd_valid`` are registered in the slice and act one edge
 after they arrive, so that each reaches the AMT and the wait masks from a
@@ -447,8 +455,11 @@ a pin and a six-cell path on two enables fails.
    * - ``order_second``, ``send_line``
      - Rebuilt from ``order_send`` and counted with an adder, which leaves the
        five bits of ``order_send`` under ``snd_valid``, too few for a gate
-   * - ``ir_addr``, ``ir_kind``
-     - No reset, since they count only while ``ir_mask`` is not 0
+   * - ``ir_index``, ``ir_kind``
+     - Loaded by ``irt_accept``, so they take no reset, since they count only
+       while ``ir_mask`` is not 0, and together they are 7 flops, under the
+       smallest bank that synthesis gates. ``ir_addr`` is read from the AMT
+       through ``ir_index``.
 
 A parking notice ORs its mask into its own, which is empty while the notice is
 the candidate, and ``order_second`` is always the index after ``order_send``.
@@ -525,19 +536,17 @@ at the earliest. The reserved field is kept whole and judged when the notice
 is routed. ``cpu_nt_ready[c]`` is registered one edge after the slice's
 ``ntd_valid`` for core c.
 
-Invalidate requests from the slices first pass a register in the north band.
+Invalidate requests from the slices first pass the stage in the north band.
 Each core has an arbiter that chooses round robin among the slices whose
-registered ``ir_mask`` has its bit and loads the output register that drives
-``cpu_inv_*``, so ``cpu_inv_valid`` comes two edges after the slice's request
-at the earliest. The register is loaded only while it is empty, so
+staged mask has its bit and loads the output register that drives
+``cpu_inv_*``, which clears that bit of the stage, so ``cpu_inv_valid`` comes
+two edges after the slice's request at the earliest. The register is loaded only while it is empty, so
 ``cpu_inv_ready`` reaches only the valid and the acceptance pulses, and a core
 gets at most one invalidate every two cycles. The arbiter loads only while the core's acknowledgment routing
 FIFO of 16 slice numbers has room, counting the invalidate in the output
-register and an accepted one not yet pushed. A transfer pulses
-``irt_accept[c]`` to the slice in the next cycle, and that pulse pushes the
-slice number into the FIFO at the following edge. The registered mask still
-shows the accepted bit for two cycles, so the arbiter passes over that slice
-in the two cycles after the acceptance. Each ``cpu_ack`` transfer is registered in the core port. At the
+register and a transferred one not yet pushed. A transfer is registered, and
+that pulse pushes the slice number into the FIFO at the following edge. Each
+``cpu_ack`` transfer is registered in the core port. At the
 next edge it pops the FIFO and registers ``ack_valid[c]`` for that slice, so
 the pulse comes two cycles after the cycle of the transfer. Pushes and pops
 both wait one edge because ``cpu_inv_ready`` and ``cpu_ack_valid`` arrive
@@ -845,13 +854,15 @@ Slice ports
    * - ``ir_mask``
      - out
      - 8
-     - Cores that have not yet accepted the current invalidate. Not 0 means a
-       request.
+     - Cores of the current invalidate request, until the core port has
+       taken it. Not 0 means a request.
    * - ``ir_addr``
      - out
      - 31
      - Address bits [39:9] of the invalidate, meaningful only while
-       ``ir_mask`` is not 0
+       ``ir_mask`` is not 0. Read from the AMT through a registered index, so
+       it is the one slice output that does not come straight from a
+       register.
    * - ``ir_kind``
      - out
      - 2
@@ -859,7 +870,8 @@ Slice ports
    * - ``irt_accept``
      - in
      - 8
-     - Pulse for each core, its arbiter has passed the request on
+     - Pulse for each core of the request, the core port's stage has taken
+       it
    * - ``ack_valid``
      - in
      - 8
@@ -887,8 +899,8 @@ Slice ports
      - Its way, meaningful only with ``err_parity``
 
 Every slice input except ``cfg_broadcast``, ``slice_id`` and the scan inputs
-comes straight from a register in the top, and every slice output straight
-from a register in the slice.
+comes straight from a register in the top, and every slice output except
+``ir_addr`` straight from a register in the slice.
 
 The boundary timing follows the miss path. The top's port register drives
 ``ig_`` at edge 1 and the slice captures it at edge 2. For ``snd_valid``
@@ -896,9 +908,10 @@ registered at edge n, the slice reads the post RAMs at n+1 and n+2, drives
 ``ob_`` with beat 0 in cycle n+2 and beat 1 in cycle n+3, and the AXI port
 registers them at n+3 and n+4. ``rdy_head`` registered at edge k is for a send
 at k+1, and after a send in cycle n the ``rdy_head`` of edge n+1 already
-describes the next line. An ``irt_accept[c]`` pulse in cycle k clears
-``ir_mask[c]`` at edge k+1, so the core port must not grant the same request
-in cycle k. ``ack_valid`` and ``bd_valid`` are pulses of one cycle.
+describes the next line. An ``irt_accept`` pulse in cycle k clears
+``ir_mask`` at edge k+1, and the slice may load its next request at that edge,
+so the core port must not take the same request again in cycle k. Its stage
+is full in that cycle, so it does not. ``ack_valid`` and ``bd_valid`` are pulses of one cycle.
 
 Port budgets
 ------------
@@ -1177,7 +1190,10 @@ judged in its place in the top.
        each invalidate out in cycle 10 at the latest.
    * - ``filter``
      - One slice kept busy by notices of all cores and by writes that hit, at
-       most 2.0 cycles a filter operation
+       most 2.0 cycles a filter operation. Then 96 fills from each core to
+       four sets of another slice, each fill after the first 16 taking a
+       victim that its core answers at the next edge, at most 2.0 cycles a
+       notice while all eight cores send
    * - ``stall_aw``, ``stall_w``, ``stall_b``
      - Random and long stalls on each AXI channel, slaves that order AW and W,
        and every AMT full of writes awaiting their responses (DR-3)
@@ -1450,9 +1466,9 @@ and is listed below with it. Coverage runs in CI from the freeze on.
        ``aw_taken``, a register at the pin since the AXI port change above.
    * - Core port: the staged address and kind of each slice's invalidate
        request load while the staged mask is empty, not when ``ir_mask`` is
-       set. A slice loads a new request only after its mask has read empty for
-       a cycle and changes the address only at that load, so the staged copy
-       is the request's whenever the staged mask is set.
+       set. The stage takes a request only while it is empty, at the same
+       edge as the address and kind, so the staged copy is the request's
+       whenever the staged mask is set.
      - In the ECO of top-eco-4 the enable of ``u_core/clock_gate_48`` missed
        setup by 33.2 ps, from ``u_slice1/ir_mask[1]`` through four repeaters,
        an OR4 and an OR2, and flat timing of release-1.0 missed hold there by

@@ -179,8 +179,9 @@ module iocu_core_model
         if (reads[index].issue_at == cycle)
           reads[index].data = memory_read(reads[index].line);
       end
+      // A read of latency 0 returns at its issue edge, one cycle after the notice
       for (int index = reads.size() - 1; index >= 0; index--) begin
-        if (reads[index].return_at <= cycle && reads[index].issue_at < cycle) begin
+        if (reads[index].return_at <= cycle && reads[index].issue_at <= cycle) begin
           logic [511:0] data;
           logic [33:0] line;
           line = reads[index].line;

@@ -1028,6 +1028,100 @@ module iocu_tb;
     filter_slice = -1;
   endtask
 
+  // Fills from all eight cores to four sets of one slice, 96 distinct lines
+  // each and no evicts. Once the sets hold their 16 lines, every fill takes a
+  // victim that one core holds, and that core answers at the next edge.
+  //
+  // The window runs from the first notice completion to the completion that
+  // ends the first core's stream, so every core still has notices to send
+  // inside it. Both ends are notice marks, so the distance from a filter slot
+  // to its cpu_nt handshake cancels and the 2.0 limit takes no allowance.
+  task automatic test_victims();
+    int slice;
+    int per_core;
+    int completed [8];
+    longint victims_before;
+    longint victims;
+    longint first;
+    longint last;
+    int notices;
+    int notices_in;
+    int waited;
+    slice = 2;
+    per_core = 96;
+    filter_slice = slice;
+    read_delay_max = 0;
+    read_latency_min = 0;
+    read_latency_max = 0;
+    answer_delay_max = 0;
+    victims_before = causes_seen[1];
+    filter_marks.delete();
+    filter_mark_notice.delete();
+    for (int core = 0; core < 8; core++) begin
+      completed[core] = 0;
+      for (int index = 0; index < per_core; index++)
+        command(core, line_at(slice, (index + core) % 4, 'h900 + 128 * core + index), 1'b0, 1'b0);
+    end
+
+    // end of the window
+    last = -1;
+    waited = 0;
+    while (last < 0) begin
+      @(posedge clk_core);
+      for (int core = 0; core < 8; core++)
+        if (cpu_nt_valid[core] && cpu_nt_ready[core]) begin
+          completed[core]++;
+          if (completed[core] == per_core)
+            last = cycle;
+        end
+      waited++;
+      if (waited > 20000) begin
+        fail("the victim run made no progress");
+        finish_run();
+      end
+    end
+    drain(4000);
+
+    // A fill completes without waiting for its victim's invalidate, so the
+    // last invalidates can still be queued in the slice when the cores go
+    // quiet, where drain does not see them.
+    for (waited = 0; waited < 1000 && causes_seen[1] - victims_before < 8 * per_core - 16; waited++)
+      @(posedge clk_core);
+    drain(1000);
+
+    first = -1;
+    notices = 0;
+    notices_in = 0;
+    foreach (filter_marks[index])
+      if (filter_mark_notice[index]) begin
+        notices++;
+        if (first < 0)
+          first = filter_marks[index];
+        else if (filter_marks[index] <= last)
+          notices_in++;
+      end
+    victims = causes_seen[1] - victims_before;
+    if (notices != 8 * per_core)
+      fail($sformatf("%0d notices completed on slice %0d, expected %0d", notices, slice, 8 * per_core));
+    if (victims != 8 * per_core - 16)
+      fail($sformatf("%0d victim invalidates, expected one for each fill after the first 16, %0d", victims, 8 * per_core - 16));
+    if (first < 0 || last <= first || notices_in < 400) begin
+      fail($sformatf("victim window too short: %0d notices", notices_in));
+    end else begin
+      $display("victim window %0d cycles: %0d notices, %0d victim invalidates in the run", last - first, notices_in, victims);
+      $display("FIGURE victim_cycles_per_notice %0.4f", real'(last - first) / real'(notices_in));
+      $display("FIGURE victim_invalidates %0d", victims);
+      if (last - first > 2 * notices_in)
+        fail($sformatf("%0.4f cycles per notice with victims, the limit is 2.0", real'(last - first) / real'(notices_in)));
+    end
+
+    filter_slice = -1;
+    read_latency_min = 10;
+    read_latency_max = 40;
+    read_delay_max = 4;
+    answer_delay_max = 4;
+  endtask
+
   // Lines with hits, notices and partial strobes under AXI stalls
   task automatic traffic(int lines, int pool_size, int strobe_mode);
     logic [33:0] pool[$];
@@ -2260,7 +2354,10 @@ module iocu_tb;
       "workload": test_workload(1'b0);
       "workload_random": test_workload(1'b1);
       "latency": test_latency();
-      "filter": test_filter();
+      "filter": begin
+        test_filter();
+        test_victims();
+      end
       "stall_aw": test_stalls(0);
       "stall_w": test_stalls(1);
       "stall_b": test_stalls(2);
