@@ -1215,10 +1215,16 @@ judged in its place in the top.
        lengths, with an access in the first cycle after the ports open (DR-6,
        DR-8)
    * - ``reset_crossings``
-     - A reset of each domain at every cycle of the two crossing handshakes
+     - A reset of each domain at every cycle of the two crossing handshakes,
+       stepped from before an error event's snapshot is loaded to after the
+       next load, 72 core cycles for the core reset and 16 ring cycles for the
+       ring reset. Each step starts at a fixed distance from the last
+       release, so it finds both handshakes at the same point. Assertions in
+       the handshake check that the held word does not change while a word is
+       in flight and that no word is taken twice.
 
 Every run starts with both resets at their minimum lengths, and the twelve
-runs take about 2.3 s of processor time on the RTL.
+runs take about 7.2 s of processor time on the RTL.
 
 The parked notices of ``sets`` accept either outcome that the interface
 document gives a fill and a write to one line (section Requests that meet),

@@ -2260,21 +2260,78 @@ module iocu_tb;
   endtask
 
   // A reset of each domain at every cycle of the crossings between them.
-  // CONFIG and the error events run over continuous handshakes of about
-  // four ring cycles, so the reset start steps through 40 core cycles.
+  // CONFIG and the error events cross over handshakes that never pause and keep
+  // to the ring clock. Each step therefore starts a fixed number of ring cycles
+  // after the previous release, which follows a ring edge, and finds both
+  // handshakes at the same point of their transfers. The step's error event is
+  // sent a few cycles in, and the reset comes one cycle later at each step, from
+  // before the event's load to after the load that follows it, for transfers of
+  // up to 30 ns at any phase. The ring reset acts only at ring edges, so its
+  // steps are whole ring cycles.
+
+  // slots in ring cycles, leads and steps in cycles of the reset's own clock
+  localparam int CORE_CROSSING_SLOT = 150;
+  localparam int CORE_CROSSING_LEAD = 4;
+  localparam int CORE_CROSSING_STEPS = 72;
+  localparam int RING_CROSSING_SLOT = 100;
+  localparam int RING_CROSSING_LEAD = 3;
+  localparam int RING_CROSSING_STEPS = 16;
+
+  real crossing_release_ns;
+
+  task automatic crossing_slot(int ring_cycles);
+    real slot_end_ns;
+    slot_end_ns = crossing_release_ns + ring_cycles * RING_PERIOD_NS;
+    if (now_ns() > slot_end_ns)
+      fail($sformatf("a reset crossing step overran its %0d ring cycles", ring_cycles));
+    else
+      #(slot_end_ns - now_ns());
+    @(posedge clk_ring);
+  endtask
+
+  // The release follows a ring edge, so the core reset lasts 16 to 20 cycles.
+  task automatic crossing_core_reset(real offset_ns);
+    @(posedge clk_core);
+    #(offset_ns);
+    rst_core_n = 1'b0;
+    trace("core reset asserted");
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    @(posedge clk_ring);
+    #(0.2);
+    rst_core_n = 1'b1;
+    trace("core reset released");
+    crossing_release_ns = now_ns();
+  endtask
+
+  task automatic crossing_ring_reset();
+    ring_reset(RING_RESET_CYCLES, 0.2);
+    crossing_release_ns = now_ns();
+  endtask
+
   task automatic test_reset_crossings();
     logic [31:0] value;
     ring_write(8'd1, 32'h1);
-    for (int offset = 0; offset < 40; offset++) begin
+
+    // core reset, with a first one to set the pace
+    crossing_core_reset(0.0);
+    wait_open();
+    for (int offset = 0; offset < CORE_CROSSING_STEPS; offset++) begin
       ingress_line_t entry;
 
-      // an error event a few cycles before the core reset may be lost
+      // an error event close to the core reset may be lost
       entry = make_line(line_at(offset % 8, 240, offset), 0);
       entry.header[3:0] = 4'h8;
-      queue_line(entry);
-      @(posedge clk_ring);
-      wait_cycles(offset);
-      core_reset(CORE_RESET_CYCLES, 0.05 * (offset % 10));
+      crossing_slot(CORE_CROSSING_SLOT);
+      fork
+        begin
+          wait_cycles(CORE_CROSSING_LEAD);
+          queue_line(entry);
+        end
+        begin
+          wait_cycles(offset);
+          crossing_core_reset(0.05 * (offset % 10));
+        end
+      join
       wait_open();
 
       // CONFIG survives and the error path still works
@@ -2291,14 +2348,24 @@ module iocu_tb;
       ring_write(8'd2, 32'hFFFF_FFFF);
     end
 
-    for (int offset = 0; offset < 40; offset++) begin
+    // ring reset, with a first one to set the pace
+    crossing_ring_reset();
+    ring_write(8'd1, 32'h1);
+    for (int offset = 0; offset < RING_CROSSING_STEPS; offset++) begin
       ingress_line_t entry;
       entry = make_line(line_at(offset % 8, 243, offset), 0);
       entry.header[1] = 1'b1;
-      queue_line(entry);
-      @(posedge clk_ring);
-      #(1.0 * offset);
-      ring_reset(RING_RESET_CYCLES, 0.2);
+      crossing_slot(RING_CROSSING_SLOT);
+      fork
+        begin
+          wait_ring_cycles(RING_CROSSING_LEAD);
+          queue_line(entry);
+        end
+        begin
+          wait_ring_cycles(offset);
+          crossing_ring_reset();
+        end
+      join
       for (int index = 0; index < 3; index++)
         send(line_at(index, 244, offset));
       ring_read(8'd2, value);
