@@ -180,8 +180,14 @@ of its record. Where none exists yet, it says so.
        output falls to about 2.25 cycles per line.
      - serious
      - Reads for sends have priority and beats wait in the beat queue, as for
-       DR-1.
-     - Bench run ``workload_random``, figure ``cycles_per_line``
+       DR-1. This holds 2.0 cycles a line for each group of eight lines on all
+       eight slices in any order. With each line's slice drawn independently
+       two lines of one slice can still meet, and the interface document
+       bounds that order at 2.02 cycles a line over 1,000 lines and 2.004 over
+       16,000 or more.
+     - Bench run ``workload_random`` (a new order of the eight slices for
+       each group of eight lines), figure ``cycles_per_line``. The
+       independent order is not run by the bench.
    * - R2-6
      - A victim's core holds ``cpu_inv_ready`` low, the otherwise idle slice
        sleeps and misses ``irt_accept``, so the invalidate goes out twice and

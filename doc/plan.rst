@@ -149,9 +149,14 @@ Reads for sends have priority on the post data RAM. A beat in the ingress
 register is written at the next edge if no send reads there and no older beat
 waits. Otherwise it joins a beat queue of four beats, and the head of the queue
 is written at the first edge without a read. This lets sends run every two
-cycles in any slice order. With a fixed hold of the sends instead, a line that
-arrives for the slice being sent costs two cycles one time in eight in random
-slice order, and the output falls to about 2.25 cycles per line.
+cycles with the slices in turn or each group of eight lines on all eight
+slices. With a fixed hold of the sends instead, a line that arrives for the
+slice being sent costs two cycles one time in eight in random slice order, and
+the output falls to about 2.25 cycles per line. When each line's slice is drawn
+independently, two lines of one slice one or two lines apart still meet on the
+RAM: the later line's beats wait behind the earlier line's reads, and its
+head-ready waits for both beats to be written. The output then loses about 3
+cycles in 1,000 lines, within the interface document's bounds for that order.
 
 A send registered at edge n reads the RAMs at n+1 (beat 0) and n+2 (beat 1).
 ``rdy_head`` is registered at edge k for a send registered at k+1, and it is 1
