@@ -320,14 +320,16 @@ Invalidates and acknowledgments
 
 An operation that invalidates registers its request at its write-back edge
 A+2, and the request joins a queue of AMT indices in creation order at A+3.
-The head of the queue is loaded into ``ir_mask``, ``ir_index`` and ``ir_kind``
-at an edge where ``ir_mask`` is empty or is cleared by ``irt_accept``, so at
-A+4 at the earliest, and ``ir_addr`` is the AMT address of ``ir_index``. The
-request register keeps the lookup out of the queue pointers and costs a hit
-one cycle. One edge after the load, the AMT index is pushed into the
-acknowledgment FIFO of every core in the mask, and the queue's head and count
-move at that edge too. So ``irt_accept`` reaches only the mask, the index, the
-kind and the push, none of them behind a clock gate. No core can accept the
+The head of the queue is loaded into ``ir_mask`` and ``ir_kind`` at an edge
+where ``ir_mask`` is empty or is cleared by ``irt_accept``, so at A+4 at the
+earliest. ``ir_addr`` comes from two registers that take turns: the one not
+on the port follows the AMT address of the queue's head in every cycle, and
+the load only flips the select between them. The request register keeps the
+lookup out of the queue pointers and costs a hit one cycle. One edge after the
+load, the AMT index is pushed into the acknowledgment FIFO of every core in
+the mask, and the queue's head and count move at that edge too. So
+``irt_accept`` reaches only the mask, the kind, the select and the push, none
+of them behind a clock gate. No core can accept the
 request before that edge, because the core port registers it first, so the
 mask is still whole when it is pushed.
 
@@ -460,11 +462,11 @@ a pin and a six-cell path on two enables fails.
    * - ``order_second``, ``send_line``
      - Rebuilt from ``order_send`` and counted with an adder, which leaves the
        five bits of ``order_send`` under ``snd_valid``, too few for a gate
-   * - ``ir_index``, ``ir_kind``
-     - Loaded by ``irt_accept``, so they take no reset, since they count only
-       while ``ir_mask`` is not 0, and together they are 7 flops, under the
-       smallest bank that synthesis gates. ``ir_addr`` is read from the AMT
-       through ``ir_index``.
+   * - ``ir_kind``, ``ir_addr`` select
+     - ``ir_kind`` (2 flops, under the smallest bank that synthesis gates)
+       takes no reset, since it counts only while ``ir_mask`` is not 0. The
+       select is written as an exclusive OR with the load, not as an enable.
+       The two address registers load on the select, a register.
 
 A parking notice ORs its mask into its own, which is empty while the notice is
 the candidate, and ``order_second`` is always the index after ``order_send``.
@@ -865,9 +867,8 @@ Slice ports
      - out
      - 31
      - Address bits [39:9] of the invalidate, meaningful only while
-       ``ir_mask`` is not 0. Read from the AMT through a registered index, so
-       it is the one slice output that does not come straight from a
-       register.
+       ``ir_mask`` is not 0. It passes one 2-to-1 select after its
+       registers.
    * - ``ir_kind``
      - out
      - 2
@@ -905,7 +906,7 @@ Slice ports
 
 Every slice input except ``cfg_broadcast``, ``slice_id`` and the scan inputs
 comes straight from a register in the top, and every slice output except
-``ir_addr`` straight from a register in the slice.
+``ir_addr`` (one select) straight from a register in the slice.
 
 The boundary timing follows the miss path. The top's port register drives
 ``ig_`` at edge 1 and the slice captures it at edge 2. For ``snd_valid``

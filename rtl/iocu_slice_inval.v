@@ -3,10 +3,10 @@
 // Requests wait in creation order as AMT indices. The head is loaded into ir_mask with the
 // entry's pending cores. The core port takes the whole request into its stage and answers
 // with irt_accept, and the next request is loaded at the edge that clears the mask, so a
-// slice can offer one request every two cycles. One edge after the load we push the index into the acknowledgment FIFO
-// of every core in the mask, so each acknowledgment clears its core's bit in the oldest entry
-// that core still owes. No core can accept before that edge, so the mask is still whole when
-// it is pushed.
+// slice can offer one request every two cycles. One edge after the load we push the index
+// into the acknowledgment FIFO of every core in the mask, so each acknowledgment clears its
+// core's bit in the oldest entry that core still owes. No core can accept before that edge,
+// so the mask is still whole when it is pushed.
 module iocu_slice_inval #(
   parameter AMT_DEPTH   = 16,
   parameter INDEX_WIDTH = 4,
@@ -50,15 +50,15 @@ module iocu_slice_inval #(
   reg [COUNT_WIDTH-1:0] request_count;
 
   // The next request is loaded at the edge that clears the mask. The head and the count
-  // move one edge later, at the push, so irt_accept reaches only ir_mask, ir_index, ir_kind
-  // and push_due, and no clock gate.
+  // move one edge later, at the push, so irt_accept reaches only ir_mask, ir_kind, the
+  // address select and push_due, and no clock gate.
   reg                    push_due;
-  reg  [INDEX_WIDTH-1:0] ir_index;
   wire [7:0]             mask_left = ir_mask & ~irt_accept;
   wire                   load = (mask_left == 8'd0) & (request_count != 0) & ~push_due;
   wire [INDEX_WIDTH+1:0] head_entry = request_slot[request_head];
   wire [INDEX_WIDTH-1:0] load_index = head_entry[INDEX_WIDTH-1:0];
   wire [7:0]             load_mask = amt_pending_flat[8*load_index +: 8];
+  wire [30:0]            head_addr = amt_addr_flat[31*load_index +: 31];
 
   always @(posedge clk_core) begin
     if (request_valid)
@@ -101,18 +101,39 @@ module iocu_slice_inval #(
       push_due <= load;
   end
 
-  // The index and kind take no reset and count only with ir_mask. Together they stay
-  // under the smallest bank that synthesis gates.
+  // The kind takes no reset and counts only with ir_mask
   always @(posedge clk_core) begin
-    if (load) begin
-      ir_index <= load_index;
+    if (load)
       ir_kind <= head_entry[INDEX_WIDTH+1:INDEX_WIDTH];
-    end
   end
 
-  // The entry's address is fixed while its request is offered, because its cores answer
-  // only after their transfers.
-  assign ir_addr = amt_addr_flat[31*ir_index +: 31];
+  // Address, from two registers that take turns
+  // The register that is not on ir_addr follows the head's AMT address in every cycle,
+  // so it holds the next request's address by the edge that loads it, and the load only
+  // flips the select. The select is written without an enable, which keeps irt_accept
+  // off the banks' clock gates.
+  reg        address_select;
+  reg [30:0] address_first;
+  reg [30:0] address_second;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      address_select <= 1'b0;
+    else
+      address_select <= address_select ^ load;
+  end
+
+  always @(posedge clk_core) begin
+    if (address_select)
+      address_first <= head_addr;
+  end
+
+  always @(posedge clk_core) begin
+    if (!address_select)
+      address_second <= head_addr;
+  end
+
+  assign ir_addr = address_select ? address_second : address_first;
 
   // Assertions start after four edges of reset. From a random start the reset
   // stations hold random values for the first four edges, so rst_core_n can read
@@ -142,7 +163,7 @@ module iocu_slice_inval #(
 
       always @(posedge clk_core) begin
         if (push)
-          slot[tail] <= ir_index;
+          slot[tail] <= load_index;
       end
 
       always @(posedge clk_core) begin
