@@ -6,6 +6,10 @@ The plan was reviewed before any design work, and a second reading of it
 followed. Each finding was shown by working a concrete case through the plan by
 reading and arithmetic, and no flow was run for it. SP-1 was found while the
 specification was written, and FS-1 is a change after the first synthesis.
+The R3 rows come from a review of two changes after RTL freeze, the stage that
+lets a slice issue an invalidate request every two cycles and the four-phase
+crossing handshake, by a reviewer who had no part in them and worked cases
+cycle by cycle, partly in small simulations of the changed units.
 Every fix below is part of the design plan and the interface document. The
 last column names what covers each finding: a bench run by its test name (the
 testbench's ``+test=`` value), a protocol model, or a flow run by the name
@@ -51,8 +55,10 @@ of its record. Where none exists yet, it says so.
      - Two slices request cores 0 and 1. Each core's arbiter grants a
        different slice, neither request completes, and every later line waits.
      - serious
-     - ``irt_accept`` has a bit for each core, each arbiter takes its part
-       alone, and a slice loads its next request only when ``ir_mask`` is 0.
+     - ``irt_accept`` has a bit for each core, and a slice loads its next
+       request only when ``ir_mask`` is 0 or cleared by ``irt_accept``. The
+       core port's stage takes a request whole, and each core's arbiter takes
+       its part from the stage alone.
      - Bench run ``races``, lines held by the same cores in every slice, hit
        together. The protocol models have one slice and leave this out.
    * - DR-5
@@ -193,7 +199,9 @@ of its record. Where none exists yet, it says so.
        sleeps and misses ``irt_accept``, so the invalidate goes out twice and
        the extra answer releases a later write early.
      - serious
-     - ``busy`` stays high while ``ir_mask`` is not 0.
+     - ``busy`` stays high while ``ir_mask`` is not 0. Since the core port's
+       stage takes the request, a slice can sleep while its request waits
+       there, because the stage is in the top and needs no slice clock.
      - Bench run ``races``, checking exactly one invalidate and one
        acknowledgment
    * - SP-1
@@ -223,3 +231,39 @@ of its record. Where none exists yet, it says so.
        of both final netlists (``make scan-shift-slice`` and ``make
        scan-shift-top``), which passes at both levels in release-2 and at the
        slice in release-1.
+   * - R3-1
+     - With the stage, ``ir_addr`` was read from the AMT through a registered
+       index, an 18-to-1 select of 31 bits between the register and the
+       port. A lone request staged one edge after its load leaves 420 ps for
+       that select within the 550 ps output budget. A unit-alone placement
+       of the reviewer read -21.8 ps.
+     - serious
+     - Two address registers that take turns. The one not on the port
+       follows the head's AMT address in every cycle, and the load flips
+       the select, so the port passes one 2-to-1 select after its register.
+     - The slice's placement in release-1.3 (ir_addr +14.2 ps, the worst
+       path, on the select) and run slice-ir-1 of the two registers
+       (+25.2 ps at placement, no ir_addr path among the worst)
+   * - R3-2
+     - The plan, this table and the pipeline model still described the old
+       issue path: an acceptance after the transfer and a load one edge
+       after ``ir_mask`` reads 0. A port checker written from the plan fails
+       on a request whose core holds ``cpu_inv_ready`` low.
+     - minor
+     - The plan's invalidate sections, the slice port rows, DR-4 and R2-6
+       are rewritten. The pipeline model loads at the edge at which the mask
+       is cleared and pushes the acknowledgment FIFO one edge later.
+     - ``make model``, both models pass, and the pipeline model's three
+       known bugs still fail
+   * - R3-3
+     - An error event is snapshotted and the ring reset falls before the
+       request has crossed. The reset is held for 1 us, and the node takes the
+       snapshot at the first ring edge after it, so ERROR shows an event
+       raised about 1 us before the reset ended. The two-phase handshake did
+       the same.
+     - minor
+     - None yet. Either the interface document allows events raised within
+       200 ns before the reset begins, or the ring side drops the first word
+       that it takes after its reset, which is always a word that may be
+       lost.
+     - Open, not covered by a bench run

@@ -704,7 +704,9 @@ stations, and then one edge at which every unit and slice takes its reset
 value. The reset itself keeps the slice clocks running for that edge. That is
 6 cycles, in which every port closes and every register of the domain is
 reset. We double it and round up to 16, so that more stations can be added
-without changing this document. The ring reset needs up to 3 edges in its
+without changing this document. The error-event handshake to the ring domain
+needs 15 of the 16 cycles, for its lowered request to pass three ``clk_ring``
+edges, so the minimum cannot be made shorter. The ring reset needs up to 3 edges in its
 synchronizer and one for the node's registers, 4 cycles, doubled to 8.
 
 Closed ports

@@ -607,8 +607,13 @@ request. The held word changes only at the edge that raises the request. A
 sender reset only lowers the request and leaves the held word alone, so a word
 in flight at the reset is captured whole or not at all, and never twice. The
 minimum reset lengths keep the request low for longer than the receiver's
-synchronizer, 16 ns of core reset against at most three ``clk_ring`` edges
-(15 ns), so the word is not replaced while the receiver can still take it. The
+synchronizer and the way back, so the word is not replaced while the receiver
+can still take it. The error-event sender is the tight case: its lowered
+request needs up to three ``clk_ring`` edges (15 ns) to reach the receiver,
+against 16 ``clk_core`` cycles of reset. A reset of 14 edges or fewer can let
+the first word after it be answered by a late acknowledge of the word before,
+so that word is lost, and it is always empty, since the event register is
+reset with the sender. The
 bundled data paths have a 1.0 ns maximum delay, which is well inside the two
 receiver cycles between a request and its capture.
 

@@ -132,8 +132,9 @@ the write-back. ``ntd_valid`` is registered at A+3, and the core sees
 ``cpu_nt_ready`` in cycle A+4, one register later in the core port.
 ``ack_valid``, ``irt_accept`` and ``bd_valid`` are registered
 pulses that act at the next edge, so a free can meet a compare in the same
-cycle. A new request is loaded into ``ir_mask`` at the edge after it reads 0,
-with no bypass from the queue.
+cycle. A new request is loaded into ``ir_mask`` at the edge at which the
+last acceptance clears it, and the acknowledgment FIFOs are pushed one edge
+later, before any core can accept it.
 
 Which notice is the candidate, and whether the write or the notice takes the
 slot when both may go, is left free at every edge. That covers round robin and
@@ -232,7 +233,10 @@ Results
 =======
 
 These runs used Rumur 2025.02.02 and GCC 12.4 with four threads, and every
-cover was reached in each passing run.
+cover was reached in each passing run. The pipeline rows are from the model
+whose invalidate requests load at the edge that clears ``ir_mask`` (this
+commit's ``make model``), the protocol rows from the model as it has stood
+since the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +253,9 @@ cover was reached in each passing run.
      - 70 s
      - pass
    * - ``pipeline.m`` as committed
-     - 4,640,027
-     - 37,745,606
-     - 97 s
+     - 4,769,941
+     - 38,766,152
+     - 112 s
      - pass
    * - ``protocol.CORES=3 protocol.WRITES=2``
      - 3,261,803
@@ -259,15 +263,15 @@ cover was reached in each passing run.
      - 60 s
      - pass
    * - ``pipeline.CORES=3 pipeline.AMT_DEPTH=2 pipeline.WRITES=2``
-     - 3,785,221
-     - 32,076,018
-     - 93 s
+     - 3,826,697
+     - 32,407,103
+     - 103 s
      - pass
 
 Each known bug below was switched on and failed as expected, in each of two
 runs. With four threads the number of states explored before the first error
 changes from run to run, so both counts are given. Every failure came within
-10 s.
+12 s.
 
 .. list-table::
    :header-rows: 1
@@ -295,16 +299,16 @@ changes from run to run, so both counts are given. Every failure came within
    * - ``pipeline.BUG=1``
      - The parking rule without the R2-1 fix
      - stale fill used
-     - 636,911 and 468,727
+     - 602,189 and 413,830
    * - ``pipeline.BUG=2``
      - A wait mask written at parking keeps an entry freed at that edge
      - deadlock
-     - 389,404 and 382,300
+     - 220,769 and 251,115
    * - ``pipeline.BUG=3``
      - The core port may complete a notice after an invalidate from a later
        lookup
      - ownership invariant
-     - 17,109 and 6,304
+     - 13,230 and 14,402
 
 Findings and decisions
 ======================

@@ -83,6 +83,7 @@ type
     invalidate_queue: IndexQueue;
     ir_mask: CoreMask;
     ir_index: AmtIndex;
+    push_due: boolean;
     ack_fifo: array [Core] of IndexQueue;
     op: OpRegister;
     applied_core: Core;
@@ -545,8 +546,18 @@ begin
     end;
   end;
 
-  -- next invalidate request once every core has taken the current one
-  if mask_empty(old.ir_mask) & old.invalidate_queue.count > 0 then
+  -- acknowledgment FIFO push, one edge after the load, with the whole mask
+  if old.push_due then
+    for c: Core do
+      if old.ir_mask[c] then
+        queue_push(s.ack_fifo[c], old.ir_index);
+      end;
+    end;
+    s.push_due := false;
+  end;
+
+  -- next invalidate request at the edge at which every core has taken the current one
+  if mask_empty(s.ir_mask) & !old.push_due & old.invalidate_queue.count > 0 then
     head := s.invalidate_queue.slots[0];
     queue_pop(s.invalidate_queue);
     if s.amt[head].kind = AMT_FREE | mask_empty(s.amt[head].pending) then
@@ -554,12 +565,8 @@ begin
     end;
     s.ir_mask := s.amt[head].pending;
     s.ir_index := head;
-    for c: Core do
-      if s.ir_mask[c] then
-        queue_push(s.ack_fifo[c], head);
-      end;
-    end;
-  elsif mask_empty(s.ir_mask) then
+    s.push_due := true;
+  elsif mask_empty(s.ir_mask) & !s.push_due then
     undefine s.ir_index;
   end;
 end;
@@ -575,6 +582,7 @@ begin
     | (exists c: Core do ack_in[c] | irt_in[c] end)
     | !isundefined(s.applied_core)
     | !isundefined(s.ntd_core)
+    | s.push_due
     | (mask_empty(s.ir_mask) & s.invalidate_queue.count > 0);
 end;
 
@@ -681,8 +689,9 @@ end;
 -- core port and cores
 
 ruleset c: Core do
+  -- The core port takes a request one edge after its load at the earliest.
   rule "invalidate accepted by core"
-    s.ir_mask[c] & !irt_in[c]
+    s.ir_mask[c] & !irt_in[c] & !s.push_due
   ==>
   begin
     if cores[c].inbox_count = AMT_DEPTH then
@@ -848,6 +857,7 @@ rule "quiet"
   & s.op.stage = STAGE_IDLE
   & s.invalidate_queue.count = 0
   & mask_empty(s.ir_mask)
+  & !s.push_due
   & (forall c: Core do
        !notice_outstanding(c)
        & !s.notices[c].active
@@ -880,6 +890,7 @@ begin
   s.invalidate_queue.count := 0;
   undefine s.invalidate_queue.slots;
   undefine s.ir_index;
+  s.push_due := false;
   clear_op(s.op);
   undefine s.applied_core;
   undefine s.ntd_core;
