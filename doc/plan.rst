@@ -1509,6 +1509,32 @@ and is listed below with it. Coverage runs in CI from the freeze on.
        29,708 to 28,273, and the flops from 7,273 to 7,330. On the global
        route of top-gr-7 the W skid's entries have +26.9 ps and the W outputs
        +59.5 ps, against +2.8 and +22.5 ps on release-1.0's, timed the same way.
+   * - Slice and core port: the core port's stage takes a slice's invalidate
+       request whole whenever it is empty and answers with ``irt_accept``, and
+       each core's part leaves the stage when its output register loads it.
+       The slice loads its next request at the edge that clears ``ir_mask``,
+       and moves its queue head and count at the acknowledgment push one edge
+       later.
+     - The bench's victim stream in the ``filter`` run (every fill after the
+       first 16 takes a victim, each answered at the next edge) gave 4.83
+       cycles a notice against the interface's 2.0: a request held the mask
+       for five cycles, the victims kept their AMT entries, all 18 filled,
+       and every fill notice waited for a free entry. Now 2.0000, and every
+       other run gives its old figures.
+   * - Slice: ``ir_addr`` comes from two registers that take turns, the one
+       not on the port following the head's AMT address, and the load flips
+       the select.
+     - The slice placement of release-1.3 had ``ir_addr`` read through a
+       registered index and an 18-to-1 select as its worst path (+14.2 ps),
+       and review finding R3-1. At placement now +25.2 ps, with no
+       ``ir_addr`` path among the worst (slice-ir-1).
+   * - Ring node: the CONFIG and error-event handshakes are four-phase. A
+       sender reset only lowers the request, and the held word has no reset.
+     - A sender reset cleared the held word while the receiver could be
+       taking it, and returned the request to 0, which the receiver took as a
+       new word. The reset crossing run's new assertions fail on the old
+       handshake (a word taken twice at 338 ns, a held word changed in flight
+       at 7,328 ns) and pass now.
 
 Floorplan
 =========
