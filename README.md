@@ -43,11 +43,27 @@ and -4.1 ps fast hold on its extracted wires. The run was stopped at the top's
 ECO stage, whose new route of every net is being replaced by a route of the nets
 that the repair changes, so release-1.2 has no top layout either.
 
+The RTL has changed since release 1.0 in two places, each with its test in the
+bench. A slice now issues its invalidate requests at its filter rate through a
+stage in the core port (commit 252f325; the address port's registers in a86af01).
+Before, a request held the slice's mask for five cycles, and when fills took
+victims the slice completed a notice every 4.83 cycles instead of 2.0. The CONFIG
+and error-event crossings are four-phase handshakes whose sender reset leaves the
+held word alone and never lets a word be taken twice. No layout of these changes
+is signed off yet. Run release-1.3
+([runs/release-1.3.rst](runs/release-1.3.rst)) took the slice of commit 252f325
+to GDS and through its sign-off, which failed only on setup by 1.3 ps at two
+endpoints and on the pending row of the slew pins that this layout no longer
+has, and the top through its global route gate (-14.4 ps setup, -11.0 ps hold at
+the fast corner). Its worst slice path was the invalidate address, which
+commit a86af01 takes out (run slice-ir-1).
+
 ## Targets and results
 
 Every figure is from run release-1.0 on commit a07e7d8 unless the row names another
-run. Every SRAM view is typical-only, so every timing and power figure is an
-estimate.
+run. Layout figures are of the RTL before commit 252f325, except those of
+release-1.3 and slice-ir-1. Every SRAM view is typical-only, so every timing and
+power figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -134,6 +150,14 @@ Open, with their causes (each stands in `signoff/pending`):
   top through the views' hold arcs and checked flat.
 - Three mutants of the top and two of the slice survive, each because no port can
   show it ([doc/plan.rst](doc/plan.rst), section Verification).
+- An error event whose snapshot is in flight when a ring reset begins is taken
+  at the first ring edge after the reset, however long the reset lasts, so
+  ERROR can show an event raised more than 200 ns before the reset ended
+  (review finding R3-3, found by reasoning and a simulation of the handshake,
+  not by a bench run). The two-phase handshake did the same. It is not mended.
+- A reset of the core domain shorter than its 16-cycle minimum can lose the
+  first error snapshot after it. That snapshot is always empty, and the
+  error-event handshake needs 15 of the 16 cycles.
 
 ## Building
 
