@@ -769,7 +769,8 @@ given beside the limit, and the testbench checks the limit.
        1,000 lines. This holds with lines offered back to back, no filter
        hits, ``axi_awready`` and ``axi_wready`` high, each response within 32
        cycles of its line's last W beat, and the slices used in turn or each
-       group of eight lines spread over all eight slices in any order. When
+       group of eight lines spread over all eight slices in any order. In the
+       second case up to two cycles can be lost at the start of the stream. When
        each line's slice is drawn independently at random, two lines of one
        slice can meet on its single-port post buffer, and the figure is at
        most 2.02 cycles a line over the first 1,000 lines from empty buffers
