@@ -487,3 +487,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - slice: router clean, DRC and LVS pass, no pin over the slew limit; top not yet routed
      - slice 12,890 um2; top 159,133 um2 die
+   * - `slice-ir-1 <slice-ir-1.rst>`_
+     - iocu_slice
+     - ``make final-slice views-slice THREADS=4`` of commit a86af01 (the invalidate address from two registers), beside release-1.3; reached the ECO's new route
+     - +25.2 (placement), +12.9 (global route), +2.6 (extracted detailed route), +10.6 (ECO repair, estimated)
+     - 0
+     - +6.2 (fast, extracted detailed route), +20.0 (ECO repair, estimated)
+     - 0
+     - 12 markers left for the ECO after the detailed route
+     - 12,952 um2 die (113.940 x 113.670 um)
