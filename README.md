@@ -56,7 +56,9 @@ to GDS and through its sign-off, which failed only on setup by 1.3 ps at two
 endpoints and on the pending row of the slew pins that this layout no longer
 has, and the top through its global route gate (-14.4 ps setup, -11.0 ps hold at
 the fast corner). Its worst slice path was the invalidate address, which
-commit a86af01 takes out (run slice-ir-1).
+commit a86af01 takes out: run slice-ir-1 ([runs/slice-ir-1.rst](runs/slice-ir-1.rst))
+reads +2.6 ps setup on the extracted detailed route of that slice, where
+release-1.3 read -32.3 ps.
 
 ## Targets and results
 
