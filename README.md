@@ -108,17 +108,16 @@ simulations).
 
 Open, with their causes (each stands in `signoff/pending`):
 
-- The slice passes every timing check of its sign-off (release-1.1, release-1.2) and stays open
-  on 13 slew pins, the loads of one repair buffer whose wire goes round filter way
-  3 while the ECO's repair draws it straight across. Electrical repair on the ECO's
-  fresh global route mends that class (no data pin over the limit at the slow
-  corner in four trials of slice-eco-4, on release-1.1's routed slice of a30481c), but every trial routes every net again,
-  and each new route moves hold and setup by more than the repair gains (+3.0 to
-  -6.9 ps of fast hold). An ECO route of only the nets that the repair changes,
-  which keeps every other wire (`ECO_ROUTE=changed`), did not converge on the
-  slice: 1,012 markers between rerouted and kept wires stood through 41
-  iterations (slice-eco-5). It stays off, and the default ECO gives
-  release-1.1's slice again.
+- In release-1.1 and release-1.2 the slice passed every timing check of its
+  sign-off and stayed open on 13 slew pins, the loads of one repair buffer whose
+  wire went round filter way 3. Release-1.3's slice (commit 252f325) has no pin
+  over the limit, so that pending row is removed, and its sign-off failed on
+  setup by 1.3 ps at two wait-mask endpoints. The slice of the final RTL
+  (a86af01, run slice-ir-1) has not been through sign-off. An ECO route of only
+  the nets that the repair changes, which keeps every other wire
+  (`ECO_ROUTE=changed`), did not converge on the slice: 1,012 markers between
+  rerouted and kept wires stood through 41 iterations (slice-eco-5). It stays
+  off, and the ECO routes every net again.
 - The top's release-1.1 run stopped at its global route gate (hold -123.5 ps):
   the tree builder rooted all of the top's registers at mid-die, the branch to the
   core port ran south before it turned north, and the slew repairs of the global
