@@ -4,7 +4,7 @@
 // header word and a data word, and when the header carries this node's address
 // with a clear done flag, a write stores the data word into the indexed register
 // and a read replaces it with the register. Such a header leaves with done set.
-// CONFIG and the core-side error events cross through continuous toggle
+// CONFIG and the core-side error events cross through continuous four-phase
 // handshakes, and the sweep status through a synchronizer.
 module iocu_ring_node (
   input             clk_ring,
