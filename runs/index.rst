@@ -480,12 +480,12 @@ typical-only, so every timing figure here is an estimate.
      - unchanged
    * - `release-1.3 <release-1.3.rst>`_
      - both
-     - ``make signoff`` from a clean clone of commit 252f325 (fast-forwarded to acc4d9a before the top's synthesis) at 14 threads: the slice to GDS and its sign-off (fails on slack by 1.3 ps and on a stale pending row); the top through its global route gate
+     - ``make signoff`` from a clean clone of commit 252f325 (fast-forwarded to acc4d9a before the top's synthesis) at 14 threads: the slice to GDS and its sign-off (fails on slack by 1.3 ps and on a stale pending row); the top through its global route gate into its detailed route (3,808 markers after iteration 2, not ended)
      - slice -10.6 (flow, final), -1.3 (sign-off); top -14.4 (flow, global route)
      - slice -50.2 (flow, final), -2.2 (sign-off); top -240.7 (flow, global route)
      - slice +21.4 (slow), +20.3 (fast); top -11.0 (flow, global route, fast)
      - 0
-     - slice: router clean, DRC and LVS pass, no pin over the slew limit; top not yet routed
+     - slice: router clean, DRC and LVS pass, no pin over the slew limit; top: detailed route not ended
      - slice 12,890 um2; top 159,133 um2 die
    * - `slice-ir-1 <slice-ir-1.rst>`_
      - iocu_slice

@@ -1,6 +1,6 @@
-==========================================================================================
-release-1.3: ``make signoff`` of the mended invalidate path and handshake, through the top's global route
-==========================================================================================
+========================================================================================================
+release-1.3: ``make signoff`` of the mended invalidate path and handshake, into the top's detailed route
+========================================================================================================
 
 ``make signoff THREADS=14`` ran on a fresh clone of commit 252f325 with an empty
 build folder, from 21:55 UTC. It was the first layout of the two RTL changes of
@@ -108,6 +108,10 @@ Top
      - -14.4 ps setup (slow), +11.4 ps (slow) and -11.0 ps (fast) hold; groups
        -14.2 to +35.4 ps about the mean, 6 pins over the slew limit. Passes the
        gate.
+   * - Detailed route, from 01:03
+     - more than 8,000
+     - 20,375 markers after iteration 0, 4,986 after 1, 3,808 after 2 (about
+       03:15), 29 GB; not ended when the record was written
 
 .. code-block:: text
 
@@ -129,3 +133,8 @@ through the core port's new invalidate stage:
 
 Against release-1.2 at the same gate (-18.0 ps setup, -8.1 ps fast hold) the top
 is 3.6 ps better in setup and 2.9 ps worse in hold.
+
+Not done in this run: the top's detailed route had not ended when the record was
+written, so there is no routed or final top, no top sign-off, no own checks on
+final netlists and no hand-off. The slice of this run is not the final RTL's
+(see slice-ir-1).

@@ -64,5 +64,6 @@ cells. The placed outline is 113.940 um by 113.670 um, against 113.670 um by
 synthesized area.
 
 Not done in this run: the ECO's new route had not ended when the record was
-written, so there is no final stage, view or sign-off of this slice, and the
-figures above are the flow's, not sign-off's.
+written (1,603 markers after its iteration 1, about 03:05), so there is no final
+stage, view or sign-off of this slice, and the figures above are the flow's, not
+sign-off's.

@@ -44,21 +44,21 @@ ECO stage, whose new route of every net is being replaced by a route of the nets
 that the repair changes, so release-1.2 has no top layout either.
 
 The RTL has changed since release 1.0 in two places, each with its test in the
-bench. A slice now issues its invalidate requests at its filter rate through a
-stage in the core port (commit 252f325; the address port's registers in a86af01).
-Before, a request held the slice's mask for five cycles, and when fills took
-victims the slice completed a notice every 4.83 cycles instead of 2.0. The CONFIG
-and error-event crossings are four-phase handshakes whose sender reset leaves the
-held word alone and never lets a word be taken twice. No layout of these changes
-is signed off yet. Run release-1.3
-([runs/release-1.3.rst](runs/release-1.3.rst)) took the slice of commit 252f325
-to GDS and through its sign-off, which failed only on setup by 1.3 ps at two
-endpoints and on the pending row of the slew pins that this layout no longer
-has, and the top through its global route gate (-14.4 ps setup, -11.0 ps hold at
-the fast corner). Its worst slice path was the invalidate address, which
-commit a86af01 takes out: run slice-ir-1 ([runs/slice-ir-1.rst](runs/slice-ir-1.rst))
-reads +2.6 ps setup on the extracted detailed route of that slice, where
-release-1.3 read -32.3 ps.
+bench. A slice now issues its invalidate requests at its filter rate through a stage
+in the core port (commit 252f325; the address port's registers in a86af01). Before,
+a request held the slice's mask for five cycles, and when fills took victims the
+slice completed a notice every 4.83 cycles instead of 2.0. The CONFIG and
+error-event crossings are four-phase handshakes whose sender reset leaves the held
+word alone and never lets a word be taken twice. No layout of these changes is
+signed off yet. Run release-1.3 ([runs/release-1.3.rst](runs/release-1.3.rst)) took
+the slice of commit 252f325 to GDS and through its sign-off, which failed only on
+setup by 1.3 ps at two endpoints and on the pending row of the slew pins that this
+layout no longer has, and the top through its global route gate (-14.4 ps setup,
+-11.0 ps hold at the fast corner) into its detailed route, which had not ended when
+this was written. Its worst slice path was the invalidate address, which commit
+a86af01 takes out: run slice-ir-1 ([runs/slice-ir-1.rst](runs/slice-ir-1.rst)) reads
++2.6 ps setup on the extracted detailed route of that slice, where release-1.3 read
+-32.3 ps.
 
 ## Targets and results
 
