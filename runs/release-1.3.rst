@@ -87,6 +87,10 @@ equivalence and coverage.
 Top
 ---
 
+.. image:: iocu_top_release-1.3.png
+   :width: 300
+   :alt: the top after this run's global route stage, slices labelled, cells shaded by unit
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40

@@ -15,6 +15,10 @@ checkout of its own, with an empty build folder for the slice, started at 23:30
 beside release-1.3 (14 threads) and CI. Its stage times are those of a machine
 shared three ways.
 
+.. image:: iocu_slice_slice-ir-1.png
+   :width: 300
+   :alt: the slice of a86af01 after its detailed route, macros labelled, cells shaded by unit
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
