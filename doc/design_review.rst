@@ -262,8 +262,11 @@ of its record. Where none exists yet, it says so.
        raised about 1 us before the reset ended. The two-phase handshake did
        the same.
      - minor
-     - None yet. Either the interface document allows events raised within
-       200 ns before the reset begins, or the ring side drops the first word
-       that it takes after its reset, which is always a word that may be
-       lost.
-     - Open, not covered by a bench run
+     - The interface document's ring reset row lets an event raised during the
+       reset, or within 200 ns before it begins, appear afterwards or be
+       lost, however long the reset. That is the window that the bench's
+       reference model already gave ERROR. A snapshot in flight is kept rather than
+       dropped, so the parity error that it carries stays logged.
+     - The bench's reference model judges ERROR outside that window, and
+       ERROR_INFO outside one that reaches 200 ns past the reset's end. No
+       bench run raises an event in flight at a long ring reset

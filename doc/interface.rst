@@ -693,8 +693,8 @@ reset.
      - Returns CONFIG, ERROR and ERROR_INFO to 0 and drops any frame in
        progress. Core traffic goes on. The core domain takes CONFIG = 0 within
        100 ns after the reset ends. Error events raised during the reset, or
-       within 200 ns before it ends, may appear in ERROR afterwards or may be
-       lost.
+       within 200 ns before it begins, may appear in ERROR afterwards or may
+       be lost, however long the reset lasts.
 
 With both resets together the block starts as at power-up, from any state.
 

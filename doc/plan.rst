@@ -628,7 +628,11 @@ and then about 20 ns to reach ERROR. Both stay well inside the 100 ns and
 
 The ring reset passes its own two-flop synchronizer, so the node takes words
 from the third ``clk_ring`` edge that samples ``rst_ring_n`` high. ERROR_INFO
-reads 0 while its valid bit is 0.
+reads 0 while its valid bit is 0. An error snapshot whose request is still
+high when the ring reset begins is taken once the reset ends, however long the
+reset is, so ERROR can then show an event raised up to one handshake round
+before the reset began. The interface document allows events from 200 ns before
+the reset begins.
 
 Miss path
 =========
