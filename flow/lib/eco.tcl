@@ -187,11 +187,12 @@ if {$eco_route eq "changed"} {
     # RAM's edge stood from the 20th pass to the 64th.
     if {$violations && [llength $marked]} {
         puts "eco: $violations markers after the full route, on [llength $marked] nets, which are routed again"
-        set violations [flow::route_changed [lmap name $marked {$block findNet $name}] $violations_file 64 $signal_layers]
+        set violations [flow::route_changed [lmap name $marked {$block findNet $name}] $violations_file 64 $signal_layers 1]
     }
 }
 puts "eco: $violations violations left by the router"
 if {$violations} {
+    write_db [file join $flow::out 5_eco_failed.odb]
     flow::fail "$violations routing violations, see reports/5_eco_drc.rpt"
 }
 if {$eco_route eq "changed"} {
