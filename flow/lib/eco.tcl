@@ -192,7 +192,6 @@ if {$eco_route eq "changed"} {
 }
 puts "eco: $violations violations left by the router"
 if {$violations} {
-    write_db [file join $flow::out 5_eco_failed.odb]
     flow::fail "$violations routing violations, see reports/5_eco_drc.rpt"
 }
 if {$eco_route eq "changed"} {
