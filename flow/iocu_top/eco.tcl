@@ -96,13 +96,7 @@ if {$eco_route eq "changed"} {
     set violations [flow::route_changed $changed $violations_file 30 $signal_layers]
 } else {
     detailed_route -output_drc $violations_file -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
-    lassign [flow::marker_nets $violations_file] violations marked
-
-    # Markers left are given to a route of their nets alone, as in the slice
-    if {$violations && [llength $marked]} {
-        puts "eco: $violations markers after the full route, on [llength $marked] nets, which are routed again"
-        set violations [flow::route_changed [lmap name $marked {$block findNet $name}] $violations_file 30 $signal_layers 1]
-    }
+    set violations [lindex [flow::marker_nets $violations_file] 0]
 }
 puts "eco: $violations violations left by the router"
 if {$violations} {

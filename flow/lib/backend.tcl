@@ -250,14 +250,8 @@ proc flow::release_changed_nets {snapshot} {
 # next call in a session, so each call names its passes. The first pass stops after
 # eight iterations, as the slice's detailed route does: markers on kept wires
 # cannot go before their nets are freed, and in a trial on the slice 941 to 951 of
-# them stood from the sixth iteration to the twelfth. With widen above 0, the guides
-# of the routed nets grow by that many gcells on every side in the first pass and by
-# one more in each later pass, and each guide is repeated two layers down, in the
-# same direction. A clock net that the global route took down the M5 track beside
-# the post data RAM's pin edge can then leave that track, whose via to M4 is always
-# within the RAM's wide-metal spacing (release-1.4, where the grown guides alone kept
-# the same three markers). Returns the markers left.
-proc flow::route_changed {changed violations_file iterations signal_layers {widen 0}} {
+# them stood from the sixth iteration to the twelfth. Returns the markers left.
+proc flow::route_changed {changed violations_file iterations signal_layers} {
     set block [ord::get_db_block]
     set unguided [unguided_nets $changed]
     foreach name $unguided {
@@ -276,15 +270,6 @@ proc flow::route_changed {changed violations_file iterations signal_layers {wide
         dict set guides [$net getName] $boxes
     }
     set routed [lmap net $changed {$net getName}]
-    set xs [[$block getGCellGrid] getGridX]
-    set gcell [expr {[lindex $xs 1] - [lindex $xs 0]}]
-    set die [$block getDieArea]
-    set die_x0 [$die xMin]
-    set die_y0 [$die yMin]
-    set die_x1 [$die xMax]
-    set die_y1 [$die yMax]
-    set tech [ord::get_db_tech]
-    set lowest [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
     set retries 0
     for {set pass 1} {$pass <= 3} {incr pass} {
         set selected {}
@@ -300,17 +285,11 @@ proc flow::route_changed {changed violations_file iterations signal_layers {wide
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
-            set grow [expr {$widen > 0 ? ($widen + $pass - 1) * $gcell : 0}]
             foreach item [dict get $guides $name] {
                 lassign $item layer via_layer x0 y0 x1 y1 congested
                 set box [odb::Rect]
-                $box init [expr {max($x0 - $grow, $die_x0)}] [expr {max($y0 - $grow, $die_y0)}] \
-                    [expr {min($x1 + $grow, $die_x1)}] [expr {min($y1 + $grow, $die_y1)}]
+                $box init $x0 $y0 $x1 $y1
                 odb::dbGuide_create $net $layer $via_layer $box $congested
-                if {$widen > 0 && [$layer getRoutingLevel] >= $lowest + 2} {
-                    odb::dbGuide_create $net [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 2}]] \
-                        [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]] $box $congested
-                }
             }
         }
         utl::teeStringBegin

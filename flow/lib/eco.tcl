@@ -178,17 +178,8 @@ set violations_file [file join $flow::reports 5_eco_drc.rpt]
 if {$eco_route eq "changed"} {
     set violations [flow::route_changed $changed $violations_file 64 $signal_layers]
 } else {
-    detailed_route -output_drc $violations_file -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
-    lassign [flow::marker_nets $violations_file] violations marked
-
-    # The full route stops after 30 passes, and the markers that it leaves are given
-    # to a route of their nets alone, on the wires of every other net. In
-    # release-1.4 three markers between two clock nets' M4 wires and the post data
-    # RAM's edge stood from the 20th pass to the 64th.
-    if {$violations && [llength $marked]} {
-        puts "eco: $violations markers after the full route, on [llength $marked] nets, which are routed again"
-        set violations [flow::route_changed [lmap name $marked {$block findNet $name}] $violations_file 64 $signal_layers 1]
-    }
+    detailed_route -output_drc $violations_file -drc_report_iter_step 10 -verbose 1
+    set violations [lindex [flow::marker_nets $violations_file] 0]
 }
 puts "eco: $violations violations left by the router"
 if {$violations} {
