@@ -496,3 +496,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - 12 markers left for the ECO after the detailed route
      - 12,952 um2 die (113.940 x 113.670 um)
+   * - `release-1.4 <release-1.4.rst>`_
+     - iocu_slice
+     - ``make signoff`` from a clean clone of commit 094f938 at 14 threads, alone; the slice's ECO stage failed on 3 markers at the post data RAM's pin edge, and three changes to the ECO route (c88cf47, c545769, acb360c) did not clear them; no top stage ran
+     - +25.2 (placement), +3.3 (global route), -1.3 (extracted detailed route), +14.1 (ECO repair, estimated)
+     - 0 (placement, global route), -1.3 (extracted detailed route)
+     - +6.6 (fast, global route), +9.2 (fast, extracted detailed route), +20.2 (ECO repair, estimated)
+     - 0
+     - 2 markers left for the ECO after the detailed route; the ECO's new route kept 3 from pass 20 to 64 and the stage failed
+     - 12,952 um2 die (113.940 x 113.670 um)

@@ -58,7 +58,14 @@ layout no longer has, and the top through its global route gate (-14.4 ps setup,
 this was written. Its worst slice path was the invalidate address, which commit
 a86af01 takes out: run slice-ir-1 ([runs/slice-ir-1.rst](runs/slice-ir-1.rst)) reads
 +2.6 ps setup on the extracted detailed route of that slice, where release-1.3 read
--32.3 ps.
+-32.3 ps. Run release-1.4 ([runs/release-1.4.rst](runs/release-1.4.rst)), a
+`make signoff` of commit 094f938 alone on the machine, laid that slice out to its
+detailed route (-1.3 ps setup and +9.2 ps fast hold on the extracted wires) and
+stopped in its ECO stage: the new route of every net kept three markers where two
+clock nets drop from M5 to M4 beside the post data RAM's pin edge, within the
+RAM's wide-metal spacing, and three changes to the ECO route did not clear them.
+The slice of the final RTL therefore has no final layout or sign-off, and the top
+of release-1.4 was not run.
 
 ## Targets and results
 
@@ -113,7 +120,9 @@ Open, with their causes (each stands in `signoff/pending`):
   wire went round filter way 3. Release-1.3's slice (commit 252f325) has no pin
   over the limit, so that pending row is removed, and its sign-off failed on
   setup by 1.3 ps at two wait-mask endpoints. The slice of the final RTL
-  (a86af01, run slice-ir-1) has not been through sign-off. An ECO route of only
+  (a86af01) has not been through sign-off: in release-1.4 its ECO route failed
+  on three markers beside the post data RAM's pin edge, whose cause lies in the
+  global route of two M4-and-M5 clock nets down that edge's gcell column. An ECO route of only
   the nets that the repair changes, which keeps every other wire
   (`ECO_ROUTE=changed`), did not converge on the slice: 1,012 markers between
   rerouted and kept wires stood through 41 iterations (slice-eco-5). It stays
