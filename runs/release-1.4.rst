@@ -19,6 +19,10 @@ their databases were set forward in stage order. No top stage ran.
 Slice
 -----
 
+.. image:: iocu_slice_release-1.4.png
+   :width: 300
+   :alt: the slice after its detailed route, macros labelled, cells shaded by unit; the post data RAM's pins face east, with the post unit's cells beside them
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
