@@ -113,7 +113,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # Crossings between clk_core and clk_ring
-# The clocks are asynchronous. Every path between them ends at a two-flop synchronizer, or at a capture register that takes a word held since its synchronized toggle was sent, so it is bounded to one core period and has no hold check.
+# The clocks are asynchronous. Every path between them ends at a two-flop synchronizer, or at a capture register that takes a handshake's held word. That word changes only at the edge that raises the request, which waits until the acknowledge of the last word has fallen (after a sender reset, until the lowered request has passed the receiver's synchronizer, which the minimum reset length covers), and the receiver takes it only while its synchronized request is high and its acknowledge low. Each path is therefore bounded to one core period and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -259,12 +259,15 @@ above it.
    * - ``set_max_delay 1000 -ignore_clock_latency`` and
        ``set_false_path -hold`` between ``clk_core`` and ``clk_ring``, each way
      - The clocks are asynchronous. Every path between them ends at an
-       ``iocu_sync`` first stage (the request and acknowledge toggles of the
-       CONFIG and error-event handshakes, and the sweep status), or at a
-       register that takes a handshake's held word only when the synchronized
-       request differs from its acknowledge. The word is held from one toggle
-       to the next, so one core period of delay is enough and hold is not
-       checked.
+       ``iocu_sync`` first stage (the request and acknowledge of the
+       four-phase CONFIG and error-event handshakes, and the sweep status), or
+       at a register that takes a handshake's held word. The held word
+       changes only at the edge that raises the request, which waits until
+       the acknowledge of the last word has fallen (after a sender reset,
+       until the lowered request has passed the receiver's synchronizer,
+       which the minimum reset length covers), and the receiver takes it only
+       while its synchronized request is high and its acknowledge low. One
+       core period of delay is therefore enough and hold is not checked.
    * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
      - Selects the mode, as above.
 

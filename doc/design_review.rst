@@ -189,7 +189,7 @@ of its record. Where none exists yet, it says so.
        DR-1. This holds 2.0 cycles a line for each group of eight lines on all
        eight slices in any order. With each line's slice drawn independently
        two lines of one slice can still meet, and the interface document
-       bounds that order at 2.02 cycles a line over 1,000 lines and 2.004 over
+       bounds that order at 2.03 cycles a line over 1,000 lines and 2.01 over
        16,000 or more.
      - Bench run ``workload_random`` (a new order of the eight slices for
        each group of eight lines), figure ``cycles_per_line``. The

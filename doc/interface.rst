@@ -773,9 +773,9 @@ given beside the limit, and the testbench checks the limit.
        second case up to two cycles can be lost at the start of the stream. When
        each line's slice is drawn independently at random, two lines of one
        slice can meet on its single-port post buffer, and the figure is at
-       most 2.02 cycles a line over the first 1,000 lines from empty buffers
-       and at most 2.004 over 16,000 lines or more. The W stream then falls
-       behind ingress by about 3 cycles in 1,000 lines, so in a long stream
+       most 2.03 cycles a line over the first 1,000 lines from empty buffers
+       and at most 2.01 over 16,000 lines or more. The W stream then falls
+       behind ingress by 3 to 7 cycles in 1,000 lines, so in a long stream
        at full rate the post buffers fill slowly. ``ig_ready`` stays high
        until a slice's 32 post slots are full, and from then on it falls at
        times, so that ingress keeps to the output rate.

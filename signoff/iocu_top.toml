@@ -57,12 +57,12 @@ reason = "each reset pin is asynchronous and is sampled only by its own two-flop
 [[crossing]]
 scheme = "synchroniser"
 from = ["*_handshake*request_reg", "*_handshake*acknowledge_reg"]
-reason = "request and acknowledge toggles of the CONFIG and error-event handshakes, each into an iocu_sync"
+reason = "request and acknowledge of the four-phase CONFIG and error-event handshakes, each into an iocu_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*u_ring*config_word*", "*u_ring*events_word*"]
-reason = "the held words of the two handshakes (CONFIG and the error-event snapshot, named after the ring node's wires) stay fixed from one request toggle to the next, and the receiver takes them only when its synchronized request differs from its acknowledge"
+reason = "the held words of the two four-phase handshakes (CONFIG and the error-event snapshot, named after the ring node's wires) change only at the edge that raises the request, which waits until the acknowledge of the last word has fallen (after a sender reset, until the lowered request has passed the receiver's synchronizer, which the minimum reset length covers), and the receiver takes them only while its synchronized request is high and its acknowledge low"
 
 [[crossing]]
 scheme = "synchroniser"

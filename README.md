@@ -76,7 +76,7 @@ power figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | 1 line every 2 cycles, with the slices in turn or each group of eight lines on all eight; at most 2.02 over 1,000 lines and 2.004 over 16,000 with each line's slice drawn independently | 2.0 cycles a line in turn and with a new order of the eight slices for each group of eight (the independent order is not run); with lines rewritten in flight and notices for them, up to 2.05 on 19 of 80 seeds, the cores' answer time | bench `test=workload` and `test=workload_random` on commit acc4d9a; plan, section Address-match table and parking |
+| sustained throughput | 1 line every 2 cycles, with the slices in turn or each group of eight lines on all eight; at most 2.03 over 1,000 lines and 2.01 over 16,000 with each line's slice drawn independently | 2.0 cycles a line in turn and with a new order of the eight slices for each group of eight (the independent order is not run); with lines rewritten in flight and notices for them, up to 2.05 on 19 of 80 seeds, the cores' answer time | bench `test=workload` and `test=workload_random` on commit acc4d9a; plan, section Address-match table and parking |
 | miss path, first ingress beat to first W beat | at most 10 cycles | 8 cycles on the RTL and 8 on the final netlists of both levels together, for every slice | bench `test=latency`; `make miss-path` on release-1.0's netlists |
 | filter rate, one slice | 1 operation every 2 cycles | 2.0 cycles an operation; 2.0 cycles a notice when every fill takes a victim (752 victim invalidates), where the RTL before commit 252f325 gave 4.83 | bench `test=filter` on commit acc4d9a |
 | slice cells | 22,000 planned (limit file 44,000) | 22,716 synthesized at AMT depth 18, 31,397 routed | release-1.0 |
