@@ -446,3 +446,38 @@ proc flow::unrouted_nets {} {
     }
     return $names
 }
+
+# No vertical route on the top signal layer beside a macro's east and west edges
+# A via from that layer down to the horizontal layer below lands within the macro's
+# wide-metal spacing (72 nm on M4) on the first two tracks outside its edge. The
+# detailed router could not move two such vias off when the global route had sent
+# clock nets down the gcell column at the post data RAM's pin edge, where the pins'
+# own nets held the tracks further out (release-1.4). The gcells that hold those two
+# tracks get no capacity on that layer, so pins are reached on the horizontal layer
+# and vertical runs keep one column away. The global router adjusts only the gcells
+# that lie wholly inside a region, and its grid does not exist before the route, so
+# each region reaches 0.6 um, more than one gcell (0.57 um), beyond the two tracks
+# and beyond the macro's ends.
+proc flow::macro_edge_adjustments {layer_name} {
+    set strip 0.1
+    set margin 0.6
+    set die [[ord::get_db_block] getDieArea]
+    set die_x [microns [$die xMax]]
+    set die_y [microns [$die yMax]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set y0 [expr {[microns [$box yMin]] - $margin}]
+        set y1 [expr {[microns [$box yMax]] + $margin}]
+        set west [microns [$box xMin]]
+        set east [microns [$box xMax]]
+        foreach {x0 x1} [list [expr {$west - $strip - $margin}] [expr {$west + $margin}] \
+            [expr {$east - $margin}] [expr {$east + $strip + $margin}]] {
+            set region [list [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] \
+                [expr {min($x1, $die_x)}] [expr {min($y1, $die_y)}]]
+            set_global_routing_region_adjustment $region -layer $layer_name -adjustment 1.0
+        }
+        puts [format "route: no %s capacity beside the edges of %s at x %.3f and %.3f" \
+            $layer_name [$inst getName] $west $east]
+    }
+}

@@ -170,6 +170,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+flow::macro_edge_adjustments [lindex $signal_layers end]
 pin_access
 global_route -resistance_aware
 

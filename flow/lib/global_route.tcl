@@ -56,6 +56,7 @@ if {![info exists layer_adjustments]} {
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+flow::macro_edge_adjustments [lindex $signal_layers end]
 
 # Global route
 # Overflow stops the stage here, before detailed routing is started on a congested

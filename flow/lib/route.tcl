@@ -18,6 +18,7 @@ if {![info exists layer_adjustments]} {
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+flow::macro_edge_adjustments [lindex $signal_layers end]
 pin_access
 if {[catch {global_route -resistance_aware} message]} {
     flow::fail "global route: $message"
