@@ -1742,6 +1742,15 @@ run from the north band over the slice columns on M7, with repeaters in the
 channels, and turn into the spine on M6 at their pins, so they stay out of the
 spine. M8 and M9 carry power only.
 
+Inside the slice the global route gives M5 no capacity in the gcell columns
+beside each SRAM's east and west edges. A via from M5 down to M4 on either of
+the two M5 tracks just outside an SRAM lands within the SRAM's 72 nm wide-metal
+spacing on M4, so the SRAM pins are reached on M4 and vertical runs keep one
+gcell column away from the edge. In release-1.4 the global route sent two clock
+nets down the column at the post data RAM's pin edge, where the pins' own nets
+held the tracks further out, and the ECO's detailed route kept those vias as
+three markers.
+
 Power grid and IR drop
 ----------------------
 
