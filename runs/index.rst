@@ -505,3 +505,21 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - 2 markers left for the ECO after the detailed route; the ECO's new route kept 3 from pass 20 to 64 and the stage failed
      - 12,952 um2 die (113.940 x 113.670 um)
+   * - `release-1.5 <release-1.5.rst>`_
+     - iocu_slice
+     - ``make signoff`` from a clean clone of commit 3bcc075 at 14 threads, with M5 kept out of the gcell columns beside the SRAM edges; final slice, GDS and views; sign-off FAIL on electrical only (3 pins of one net over the slew limit, worst 433.2 ps)
+     - +25.2 (placement), +9.1 (global route), -1.3 (extracted detailed route), +2.4 (final)
+     - 0 (placement, global route), -1.3 (extracted detailed route), 0 (final)
+     - +6.1 (fast, global route), +5.3 (fast, extracted detailed route), +11.7 (fast, final)
+     - 0
+     - 0 markers after the detailed route and after the ECO's new route; sign-off routing, DRC and LVS pass
+     - 12,952 um2 die (113.940 x 113.670 um)
+   * - `release-1.5 <release-1.5.rst>`_
+     - iocu_top
+     - the same run on the slice's final views, stopped in the detailed route
+     - -1.2 (placement), -2.5 (tree), -24.4 (global route, after repair)
+     - -397.7 (global route, after repair)
+     - -17.9 (fast, tree), -13.3 (fast, global route, after repair)
+     - 0
+     - not routed
+     - 159,433 um2 die (286.092 x 557.280 um)

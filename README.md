@@ -64,14 +64,21 @@ detailed route (-1.3 ps setup and +9.2 ps fast hold on the extracted wires) and
 stopped in its ECO stage: the new route of every net kept three markers where two
 clock nets drop from M5 to M4 beside the post data RAM's pin edge, within the
 RAM's wide-metal spacing, and three changes to the ECO route did not clear them.
-The slice of the final RTL therefore has no final layout or sign-off, and the top
-of release-1.4 was not run.
+Run release-1.5 ([runs/release-1.5.rst](runs/release-1.5.rst)), a `make signoff`
+of commit 3bcc075, keeps M5 out of the gcell columns beside every SRAM edge in the
+slice's global routes. Its slice of the final RTL routed clean, its ECO route went
+to 0 markers in 8 passes, and the final slice reads +2.4 ps setup and +11.7 ps
+fast hold. Its sign-off failed on electrical alone: one net, a beat register's
+output to a load 71 um away, reads 433 ps of slew after the ECO's new route, where
+the detailed route read 174 ps. The top passed its global route stage on those
+views (-24.4 ps setup, -13.3 ps fast hold after its repairs) and the run was
+stopped in its detailed route, so the final RTL has no top layout.
 
 ## Targets and results
 
 Every figure is from run release-1.0 on commit a07e7d8 unless the row names another
 run. Layout figures are of the RTL before commit 252f325, except those of
-release-1.3 and slice-ir-1. Every SRAM view is typical-only, so every timing and
+release-1.3, slice-ir-1 and release-1.5 (the final RTL). Every SRAM view is typical-only, so every timing and
 power figure is an estimate.
 
 | target | specification | measured | run |
@@ -82,12 +89,12 @@ power figure is an estimate.
 | slice cells | 22,000 planned (limit file 44,000) | 22,716 synthesized at AMT depth 18, 31,397 routed | release-1.0 |
 | top cells | 16,000 planned, 30,000 after the first synthesis (limit file 60,000) | 29,708 synthesized, 44,861 routed | release-1.0 |
 | outline | about twice as tall as wide; at most 13,020 um2 slice and 160,000 um2 top | slice 113.778 x 113.940 um (12,964 um2), top 285.768 x 557.280 um (159,256 um2, 1:1.95) | release-1.0 |
-| setup, slice | no negative slack | +15.9 ps (release-1.0: -10.0 ps on 11 of 11,521 endpoints after the ECO's new route) | release-1.1 |
-| hold, slice | no negative slack | +28.2 ps (slow) and +3.0 ps (fast) (release-1.0: -15.9 and -6.6 ps at one scan input) | release-1.1 |
+| setup, slice | no negative slack | +2.4 ps on the final RTL (release-1.1: +15.9 ps; release-1.0: -10.0 ps on 11 of 11,521 endpoints after the ECO's new route) | release-1.5 |
+| hold, slice | no negative slack | +17.0 ps (slow) and +11.7 ps (fast) on the final RTL (release-1.1: +28.2 and +3.0 ps; release-1.0: -15.9 and -6.6 ps at one scan input) | release-1.5 |
 | setup, top, slices by their views | no negative slack | -34.6 ps on 37 of 17,722 endpoints (output bus into the AXI W skid register); -3.8 ps output setup at `axi_wstrb[1]`; release-2: -79.9 ps on 68 | release-1.0 |
 | hold, top | no negative slack | -9.9 ps on 51 endpoints at the fast corner (core-channel inputs), -1.8 ps on 1 at the typical corner; release-2: -16.0 ps on 10 | release-1.0 |
 | setup and hold, flat across both levels | no negative slack | -68.0 ps setup (ingress bus into slice 6) and -15.9 ps hold (a slice scan input) at the slow corner, -14.7 ps hold at the fast corner; every slice input meets hold | release-1.0, `make signoff-checks` |
-| clock slew | at most 60 ps at every clock pin (the constraints' limit) | slice 57.5 ps worst (release-1.1); top 73.1 ps at one repeater, the only pin over 60 ps (release-2: 12 pins) | release-1.0, release-1.1 |
+| clock slew | at most 60 ps at every clock pin (the constraints' limit) | slice 61.4 and 61.3 ps at the post metadata RAM's two clock pins, slow corner, the only pins over 60 ps (release-1.5; release-1.1: 57.5 ps); top 73.1 ps at one repeater, the only pin over 60 ps (release-2: 12 pins) | release-1.0, release-1.1, release-1.5 |
 | DRC, LVS, routing | clean | slice: no judged marker in the sampled windows, LVS and routing pass; top: no judged marker in 325 sampled windows of 1,624, LVS and routing pass | release-1.0 |
 | SLVT share | at most 28% of cells | 3.5% slice, 4.9% top , 3.7% of the design | release-1.0 |
 | idle standard-cell power | at most 15% of workload power | 9.0%: 6.91 of 76.81 mW of standard-cell power, typical corner (release-2: 16.2%) | release-1.0, `make signoff-checks` |
@@ -119,10 +126,15 @@ Open, with their causes (each stands in `signoff/pending`):
   sign-off and stayed open on 13 slew pins, the loads of one repair buffer whose
   wire went round filter way 3. Release-1.3's slice (commit 252f325) has no pin
   over the limit, so that pending row is removed, and its sign-off failed on
-  setup by 1.3 ps at two wait-mask endpoints. The slice of the final RTL
-  (a86af01) has not been through sign-off: in release-1.4 its ECO route failed
-  on three markers beside the post data RAM's pin edge, whose cause lies in the
-  global route of two M4-and-M5 clock nets down that edge's gcell column. An ECO route of only
+  setup by 1.3 ps at two wait-mask endpoints. In release-1.4 the slice of the
+  final RTL (a86af01) failed its ECO route on three markers beside the post data
+  RAM's pin edge, where the global route had sent two M4-and-M5 clock nets down
+  that edge's gcell column. With M5 kept out of those columns, release-1.5's
+  slice routed clean and its sign-off failed on electrical alone, at three pins
+  of one net (worst 433 ps against 320 ps): the ECO's hold buffer and its new
+  route of every net laid that 71 um net on lower layers after the repair had
+  estimated it from placement. Its post metadata RAM's clock pins read 61.4 ps,
+  over the 60 ps limit of the own clock slew figure. An ECO route of only
   the nets that the repair changes, which keeps every other wire
   (`ECO_ROUTE=changed`), did not converge on the slice: 1,012 markers between
   rerouted and kept wires stood through 41 iterations (slice-eco-5). It stays
