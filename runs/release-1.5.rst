@@ -81,10 +81,24 @@ the ECO's new route of every net laid it on lower layers, where its wire reads
 it has 384 ps to spare. The ECO's repair had estimated the net from placement
 after adding the hold buffer, so it saw no violation.
 
+A stage that repairs slew and load on the extracted wires of the ECO's route
+was tried on a copy of this run's ECO database, at 10 threads, and is not in
+the flow. Its repair sized up ``beat_info[2]_reg``, which changed five nets,
+and it routed those alone on the wires of every other net, as ``ECO_ROUTE=changed``
+does. The first 8 passes left 60 markers on 20 nets whose wires it had kept,
+and the next pass, over those 20 nets, read 245, 65 and 62 markers in its first
+three iterations at up to 9 minutes and 27 GB each, so it was stopped. That is
+the same trouble as slice-eco-5: the kept wires of a database read back from
+disk are not clean to the router.
+
 The own clock slew figure of the final stage reads 61.4 ps at the post metadata
 RAM's ``wclk`` and 61.3 ps at its ``rclk`` at the slow corner against the 60 ps
-limit, and at most 53.0 ps at the fast corner. The ECO's clock repair reported
-that net over its 50 ps aim and added nothing to it.
+limit, and at most 53.0 ps at the fast corner. Both pins hang on one net,
+``clknet_sram_0``: a BUFx24, the kit's largest buffer, 13 um west of the pins on
+the far side of the RAM, drives 50 fF of pin load (25 fF each in the RAM's
+Liberty view) and 3.4 fF of wire. The ECO's clock repair reported that net over
+its 50 ps aim and, with no larger driver, added nothing. A buffer for each pin,
+placed beside the pin edge, is the next change.
 
 Top
 ---
