@@ -85,9 +85,10 @@ A stage that repairs slew and load on the extracted wires of the ECO's route
 was tried on a copy of this run's ECO database, at 10 threads, and is not in
 the flow. Its repair sized up ``beat_info[2]_reg``, which changed five nets,
 and it routed those alone on the wires of every other net, as ``ECO_ROUTE=changed``
-does. The first 8 passes left 60 markers on 20 nets whose wires it had kept,
-and the next pass, over those 20 nets, read 245, 65 and 62 markers in its first
-three iterations at up to 9 minutes and 27 GB each, so it was stopped. That is
+does. The first 8 iterations left 60 markers on 20 nets whose wires it had
+kept, and a second pass that routed those 20 nets again went through 245, 65,
+62, 60 and 60 markers and ended with 60 on the same 20 nets, at up to 9 minutes
+and 27 GB an iteration. It was stopped at the start of its third pass. That is
 the same trouble as slice-eco-5: the kept wires of a database read back from
 disk are not clean to the router.
 
