@@ -92,6 +92,15 @@ and 27 GB an iteration. It was stopped at the start of its third pass. That is
 the same trouble as slice-eco-5: the kept wires of a database read back from
 disk are not clean to the router.
 
+A repair on the parasitics of the ECO's global route would not have caught the
+net either. A fresh global route of the ECO's netlist, with the same settings,
+reads 13.2 fF of wire and 189 ps on it (12.4 fF and 176 ps from placement),
+against 28.0 fF on the detailed route, whose detours doubled the wire. That
+route flags four other pins instead, up to 376 ps, which the detailed route
+left within the limit. The next change is a limit on wire length in the ECO's
+electrical repair, so that a net as long as this one gets a repeater before
+the route.
+
 The own clock slew figure of the final stage reads 61.4 ps at the post metadata
 RAM's ``wclk`` and 61.3 ps at its ``rclk`` at the slow corner against the 60 ps
 limit, and at most 53.0 ps at the fast corner. Both pins hang on one net,
