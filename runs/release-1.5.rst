@@ -97,9 +97,16 @@ net either. A fresh global route of the ECO's netlist, with the same settings,
 reads 13.2 fF of wire and 189 ps on it (12.4 fF and 176 ps from placement),
 against 28.0 fF on the detailed route, whose detours doubled the wire. That
 route flags four other pins instead, up to 376 ps, which the detailed route
-left within the limit. The next change is a limit on wire length in the ECO's
-electrical repair, so that a net as long as this one gets a repeater before
-the route.
+left within the limit.
+
+A limit of 60 um on wire length in the ECO's electrical repair
+(``repair_design -max_wire_length 60``, both calls), tried on a copy of this
+run's routed slice at 14 threads, put 250 repeaters on 237 nets and read
+-36.7 ps setup (TNS -5,714 ps, estimated) after the repair, where the ECO as
+committed reads +13.1 ps. The resizer itself warns that a limit under 151 um
+adds wire delay. The trial was stopped before its route and the ECO is
+unchanged. A repeater only on long nets with setup slack to spare, such as
+this one with 384 ps, is left for the next run.
 
 The own clock slew figure of the final stage reads 61.4 ps at the post metadata
 RAM's ``wclk`` and 61.3 ps at its ``rclk`` at the slow corner against the 60 ps
