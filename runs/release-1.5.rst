@@ -105,8 +105,16 @@ run's routed slice at 14 threads, put 250 repeaters on 237 nets and read
 -36.7 ps setup (TNS -5,714 ps, estimated) after the repair, where the ECO as
 committed reads +13.1 ps. The resizer itself warns that a limit under 151 um
 adds wire delay. The trial was stopped before its route and the ECO is
-unchanged. A repeater only on long nets with setup slack to spare, such as
-this one with 384 ps, is left for the next run.
+unchanged. A second trial, on the same copy, gave a BUFx4 at the middle of
+its pins only to each net over 60 um across its pins with at most four loads
+and 100 ps of setup slack at its driver: 120 nets. The repair then read
++13.1 ps setup and +20.0 ps fast hold (estimated), as committed, the new route
+of every net went to 0 markers in 7 passes, and the final stage (``make``'s
+final script on that database) found no pin over its slew or load limit. It
+read -4.3 ps setup (TNS -10.4 ps, a ``scan_en`` input path into
+``u_ingress.line_file[21][25]_reg``) and +8.8 ps fast hold, and 65.7 ps at the
+post metadata RAM's clock pins, so the change trades the slew miss for a setup
+miss and is not taken either. Its script is not in the flow.
 
 The own clock slew figure of the final stage reads 61.4 ps at the post metadata
 RAM's ``wclk`` and 61.3 ps at its ``rclk`` at the slow corner against the 60 ps
