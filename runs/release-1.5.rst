@@ -130,6 +130,10 @@ Top
 
 The top ran on the slice's final views.
 
+.. image:: iocu_top_release-1.5.png
+   :width: 300
+   :alt: the top after its global route stage, slices labelled, cells shaded by unit; the AXI and core ports at the north edge, the ingress port at the south edge, the merge unit at mid-spine
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
