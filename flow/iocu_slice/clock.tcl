@@ -209,8 +209,11 @@ if {![llength $leaves]} {
 # the SRAM's own buffer left it as late as the flops. That net is the root of the
 # register tree, whose driver stands in the middle of the slice, so the buffer goes
 # halfway between the driver and the SRAM's pins, which split the wire: beside the
-# pins it read 120 ps of slew at its input on the global route. It is a BUFx16f, and
-# a BUFx24 for the metadata RAM's read and write clock pins.
+# pins it read 120 ps of slew at its input on the global route. It is a BUFx16f.
+# A second buffer just outside the pin edge drives the pins. Where the halfway point
+# fell on the far side of the SRAM, one BUFx24 drove the post metadata RAM's two
+# clock pins over a wire round the macro and read 61.4 ps at the slow corner
+# (release-1.5), and the slew repair had put a repeater at the pins of four others.
 set by_macro {}
 foreach iterm $sram_clock_pins {
     dict lappend by_macro [[$iterm getInst] getName] $iterm
@@ -245,8 +248,7 @@ dict for {macro_name iterms} $by_macro {
         set source [[[$parent getInst] findITerm A] getNet]
     }
     lassign [[$source getFirstOutput] getAvgXY] found source_x source_y
-    set size [expr {[llength $iterms] > 1 ? "BUFx24" : "BUFx16f"}]
-    set master [odb::dbDatabase_findMaster [ord::get_db] [kit::cell $size $clock_vt]]
+    set master [odb::dbDatabase_findMaster [ord::get_db] [kit::cell BUFx16f $clock_vt]]
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
     $buffer setLocation [expr {($source_x + $buffer_x) / 2}] [expr {($source_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
@@ -254,8 +256,18 @@ dict for {macro_name iterms} $by_macro {
     set sram_net [odb::dbNet_create $block clknet_sram_$index]
     $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
+
+    set size [expr {[llength $iterms] > 1 ? "BUFx16f" : "BUFx12f"}]
+    set master [odb::dbDatabase_findMaster [ord::get_db] [kit::cell $size $clock_vt]]
+    set edge_buffer [odb::dbInst_create $block $master clkbuf_edge_$index]
+    $edge_buffer setLocation $buffer_x $pin_y
+    $edge_buffer setPlacementStatus PLACED
+    [$edge_buffer findITerm A] connect $sram_net
+    set edge_net [odb::dbNet_create $block clknet_edge_$index]
+    $edge_net setSigType CLOCK
+    [$edge_buffer findITerm Y] connect $edge_net
     foreach iterm $iterms {
-        $iterm connect $sram_net
+        $iterm connect $edge_net
     }
     puts [format "clock: %s hung above leaf %s, %.1f um away, on %s" $macro_name \
         [$nearest getName] [flow::microns $best_distance] [$source getName]]

@@ -132,17 +132,58 @@ while {[llength $enable_nets]} {
 }
 puts "eco: scan enable nets split by $split_count buffers"
 
+# Repeaters on long nets with slack to spare
+# The new route can lay a long net on lower layers with detours. A flop's 71 um net
+# read 176 ps of slew from placement and 189 ps on a global route, and the route
+# made it 28 fF and 433 ps (release-1.5). A 60 um wire limit for every net cost
+# 36.7 ps of setup, so only a net over 60 um across its pins with at most four
+# loads and 100 ps of setup slack gets a BUFx4 at the middle of its pins.
+set long_count 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength $loads] > 4} continue
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    if {($x_max - $x_min) + ($y_max - $y_min) <= [flow::dbu 60.0]} continue
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[get_property $driver_pin slack_max] < 100.0} continue
+    insert_buffer -buffer_cell [kit::cell BUFx4 [lindex $vt_list 0]] \
+        -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location [list [flow::microns [expr {($x_min + $x_max) / 2}]] [flow::microns [expr {($y_min + $y_max) / 2}]]] \
+        -buffer_name long_net_repeater_$long_count -net_name long_net_repeater_net_$long_count
+    incr long_count
+}
+puts "eco: $long_count long nets with slack to spare get a repeater"
+
 # Repair
 # Hold repair at the tree and at global route put the kit's weak delay cells
 # (HB4xp67) on nets that the router then made long, up to 39 fF and 940 ps of slew.
 # Electrical repair buffers or resizes those first, setup repair follows, and hold
 # is repaired with plain buffers only. Slew, load and setup keep margins, because the
 # reroute made some nets longer than the repair saw them. Electrical repair runs
-# again after hold repair for the nets of its buffers.
+# again after hold repair for the nets of its buffers. The new route took 10.7 ps
+# (release-1.5) and 17.4 ps (a trial with the repeaters above) off the worst setup
+# slack that the repair left, so setup repair aims 25 ps above it.
 set clock_cells [clock_cells]
 set_dont_touch $clock_cells
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin $hold_margin -setup_margin 10
 repair_design -slew_margin 15 -cap_margin 10
 unset_dont_touch $clock_cells
