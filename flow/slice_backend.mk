@@ -46,8 +46,15 @@ $(SLICE)/5_route.spef: $(SLICE)/5_route.odb flow/lib/extract.tcl
 $(SLICE)/5_eco.odb: $(SLICE)/5_route.odb $(SLICE)/5_route.spef $(BACKEND) flow/lib/eco.tcl flow/iocu_slice/clock_repair.tcl flow/lib/clock_repair.tcl
 	$(call stage,iocu_slice,5_eco,HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl)
 
-$(SLICE)/6_final.odb: $(SLICE)/5_eco.odb $(BACKEND) flow/lib/final.tcl
-	$(call stage,iocu_slice,6_final,FINAL_SOURCE=5_eco $(OPENROAD) flow/lib/final.tcl)
+# Threshold swaps on the extracted wires of the ECO's route, which move no cell or wire
+$(SLICE)/5_eco.spef: $(SLICE)/5_eco.odb flow/lib/extract.tcl
+	$(call stage,iocu_slice,5_eco_rc,EXTRACT_STAGE=5_eco $(OPENROAD) flow/lib/extract.tcl)
+
+$(SLICE)/5_eco_vt.odb: $(SLICE)/5_eco.odb $(SLICE)/5_eco.spef $(BACKEND) flow/lib/eco_vt.tcl flow/iocu_slice/clock_repair.tcl flow/lib/clock_repair.tcl
+	$(call stage,iocu_slice,5_eco_vt,$(OPENROAD) flow/lib/eco_vt.tcl)
+
+$(SLICE)/6_final.odb: $(SLICE)/5_eco_vt.odb $(BACKEND) flow/lib/final.tcl
+	$(call stage,iocu_slice,6_final,FINAL_SOURCE=5_eco_vt $(OPENROAD) flow/lib/final.tcl)
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/lib/gds.py
 	$(call stage,iocu_slice,6_gds,klayout -zz -r flow/lib/gds.py \
