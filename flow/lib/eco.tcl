@@ -136,19 +136,17 @@ puts "eco: scan enable nets split by $split_count buffers"
 # The new route can lay a long net on lower layers with detours. A flop's 71 um net
 # read 176 ps of slew from placement and 189 ps on a global route, and the route
 # made it 28 fF and 433 ps (release-1.5). A 60 um wire limit for every net cost
-# 36.7 ps of setup, so only a net over 60 um across its pins with at most four
-# loads and 100 ps of setup slack gets a BUFx4 at the middle of its pins.
+# 36.7 ps of setup, so only nets with at most four loads and 100 ps of setup slack
+# are taken. Each load over 50 um from its driver gets a BUFx4 of its own, halfway
+# along. One repeater in the middle of all the pins left the near scan load at the
+# far end of its net, 60 um across at 377 ps (release-1.6).
 set long_count 0
+set far_distance [flow::dbu 50.0]
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
     set driver ""
     set loads {}
-    set xs {}
-    set ys {}
     foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
         if {[$iterm isOutputSignal]} {
             set driver $iterm
         } else {
@@ -156,20 +154,27 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
     if {$driver eq "" || [llength $loads] == 0 || [llength $loads] > 4} continue
-    set x_min [tcl::mathfunc::min {*}$xs]
-    set x_max [tcl::mathfunc::max {*}$xs]
-    set y_min [tcl::mathfunc::min {*}$ys]
-    set y_max [tcl::mathfunc::max {*}$ys]
-    if {($x_max - $x_min) + ($y_max - $y_min) <= [flow::dbu 60.0]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {![llength $far]} continue
     set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     if {[get_property $driver_pin slack_max] < 100.0} continue
-    insert_buffer -buffer_cell [kit::cell BUFx4 [lindex $vt_list 0]] \
-        -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-        -location [list [flow::microns [expr {($x_min + $x_max) / 2}]] [flow::microns [expr {($y_min + $y_max) / 2}]]] \
-        -buffer_name long_net_repeater_$long_count -net_name long_net_repeater_net_$long_count
-    incr long_count
+    foreach load $far {
+        lassign $load iterm x y
+        insert_buffer -buffer_cell [kit::cell BUFx4 [lindex $vt_list 0]] \
+            -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+            -location [list [flow::microns [expr {($driver_x + $x) / 2}]] [flow::microns [expr {($driver_y + $y) / 2}]]] \
+            -buffer_name long_net_repeater_$long_count -net_name long_net_repeater_net_$long_count
+        incr long_count
+    }
 }
-puts "eco: $long_count long nets with slack to spare get a repeater"
+puts "eco: $long_count loads far from their drivers get a repeater"
 
 # Repair
 # Hold repair at the tree and at global route put the kit's weak delay cells
