@@ -232,6 +232,45 @@ puts "eco: $violations violations left by the router"
 if {$violations} {
     flow::fail "$violations routing violations, see reports/5_eco_drc.rpt"
 }
+
+# Slew on the new route
+# Each new route of every net lays some nets longer than the repair saw them, and
+# each release met other ones: 433 ps at a flop's 71 um net (release-1.5) and 492 ps
+# behind a hold cell 37 um from its driver (release-1.6). So the new route is
+# extracted in a session of its own, the slew and load of signal nets are repaired
+# here, and only the nets that this changes are routed again, in this session. Read
+# back from disk, kept wires were not clean to the router (slice-eco-5). The clock
+# nets are left as routed: a repeater that the clock repair put beside the post data
+# RAM's pins kept two shorts with the RAM's read data nets through 40 iterations.
+if {$eco_route eq "full" && !$violations} {
+    flow::save 5_eco_routed
+    set ::env(EXTRACT_STAGE) 5_eco_routed
+    exec openroad -no_init -no_splash -exit -threads $flow::threads \
+        [file join $kit::root flow lib extract.tcl] >@ stdout 2>@ stderr
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner [file join $flow::out 5_eco_routed.spef]
+    }
+    lappend slack_lines {*}[flow::corner_slack "new route"]
+    set snapshot [flow::layout_snapshot]
+    set_dont_touch $clock_cells
+    repair_design -slew_margin 10 -cap_margin 10
+    unset_dont_touch $clock_cells
+    puts "eco: [flow::legalize_changed $snapshot] cells kept in place after the repair on the new route"
+    set changed [flow::release_changed_nets $snapshot]
+    if {[llength $changed]} {
+        global_route -resistance_aware
+        set violations [flow::route_changed $changed $violations_file 64 $signal_layers]
+        puts "eco: $violations violations left by the route of the changed nets"
+        if {$violations} {
+            flow::fail "$violations routing violations after the repair on the new route"
+        }
+        set unrouted [flow::unrouted_nets]
+        if {[llength $unrouted]} {
+            flow::fail "[llength $unrouted] nets have no wire after the repair on the new route, for example [lrange $unrouted 0 4]"
+        }
+    }
+    lappend slack_lines {*}[flow::corner_slack "new route repaired, estimated"]
+}
 if {$eco_route eq "changed"} {
     set unrouted [flow::unrouted_nets]
     if {[llength $unrouted]} {
