@@ -523,3 +523,21 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - not routed
      - 159,433 um2 die (286.092 x 557.280 um)
+   * - `release-1.6 <release-1.6.rst>`_
+     - iocu_slice
+     - ``make signoff`` from a clean clone of commit 6c655e3 at 14 threads, with a buffer at each SRAM's pin edge and repeaters on long nets in the ECO (1.6a, 1.6b, stopped after the final stage on new slew misses)
+     - +25.2 (placement), -2.0 (global route), +5.4 (extracted detailed route), -3.4 (1.6a final), +6.1 (1.6b, functional, after swaps)
+     - 0 (placement), -13.9 (global route), 0 (extracted detailed route), -3.4 (1.6a final)
+     - +6.9 (fast, global route), +8.6 (fast, extracted detailed route), +14.3 (1.6a final), +2.5 (1.6b final)
+     - 0
+     - 0 markers after the detailed route and after each ECO route; 2 pins over the slew limit in 1.6a's sign-off, 5 in 1.6b's final stage
+     - 12,952 um2 die (113.940 x 113.670 um)
+   * - `release-1.6 <release-1.6.rst>`_
+     - iocu_slice
+     - the same clone fast-forwarded to 55ff084 (1.6c): the ECO's new route repaired on its own extraction and the changed nets routed again; final slice, GDS and views; sign-off passes every check and fails on the stale pending row of the slew miss
+     - +0.7 (sign-off, slow), +6.2 (functional, after two swaps)
+     - 0
+     - +1.5 (fast, sign-off and final)
+     - 0
+     - 0 markers after the ECO route and after the route of the 9 changed nets; DRC, LVS and routing pass
+     - 12,952 um2 die (113.940 x 113.670 um)

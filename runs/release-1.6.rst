@@ -1,0 +1,182 @@
+=====================================================================================
+release-1.6: ``make signoff`` of the slice with pin-edge SRAM clocks and a mended ECO
+=====================================================================================
+
+``make signoff THREADS=14`` ran on a fresh clone of commit 6c655e3 with an empty
+build folder, from 21:37 UTC. It carries two changes made for release-1.5's misses
+in the slice: each SRAM's clock pins are driven by a buffer of their own just
+outside the pin edge, and the ECO puts a BUFx4 on long nets that have slack to
+spare. Its slice came out with new misses, so the run was stopped twice and the
+clone fast-forwarded, once to 521c9df and once to 55ff084, each time with
+``make signoff`` run again in the same build folder. ``make`` took every stage
+before the ECO from the first run, since their inputs had not changed, and
+rebuilt the ECO and everything after it. The three parts are called 1.6a, 1.6b
+and 1.6c below.
+
+Slice stages up to the detailed route (1.6a)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis, floorplan, placement
+     - 24, 13, 184
+     - 23,109 cells placed, 54.6%, 3.0% SLVT, +25.2 ps setup
+   * - Tree and its repairs
+     - 510
+     - legalized -0.7 ps setup (slow), +22.0 ps hold (fast), as in release-1.5;
+       the six SRAMs 7 to 17 ps behind their aim after the tree's balance
+   * - Global route: measure, mend, repair, gate
+     - 284, 87, 423, 242
+     - the SRAMs within 2.2 ps of their aim; -2.0 ps setup and +6.9 ps fast hold
+       at the gate (release-1.5: +9.1 and +6.1 ps), no overflow
+   * - Detailed route
+     - 1,800
+     - 0 markers; +5.4 ps setup (slow) and +8.6 ps hold (fast) on the extracted
+       wires (release-1.5: -1.3 and +5.3 ps)
+
+The pin-edge buffers did what they were for. The final stage of 1.6a reads at
+most 41.4 ps of clock slew at the slow corner, at ``clkbuf_0_clk_core/A``, and
+the post metadata RAM's clock pins, 61.4 ps in release-1.5, are no longer among
+the worst.
+
+1.6a: one repeater in the middle of each long net
+-------------------------------------------------
+
+The ECO put a BUFx4 at the middle of the pins of 120 nets, repaired to +4.4 ps
+setup and +20.1 ps fast hold (estimated, worst at a scan enable pin) and routed
+to 0 markers. The final stage read -3.4 ps setup at the slow corner, from
+``u_filter.ncand_addr[2]_reg`` to ``u_filter.op_install_parity_reg``, and
++14.3 ps fast hold. The slice's sign-off, started beside the top's placement,
+was stopped at 23:42 once its timing reports were written. They read the same
+-3.4 ps of setup (SS) and two pins over the 320 ps slew limit at every corner:
+
+.. code-block:: text
+
+   _21017_/A     0.320000    0.376916   -0.056916 (VIOLATED)
+   _20983_/A     0.320000    0.372666   -0.052666 (VIOLATED)
+
+Both inverters hang on a repeater of the ECO. The repeater stood halfway along
+a flop's 71 um net and took both of its loads, so the scan load beside the flop
+hung at the far end of a new net 60 um across, with 38.9 fF of wire. Release-1.5's
+net (``beat_info[2]_reg``) is one of the two.
+
+Two changes followed. A stage after the ECO (``5_eco_vt``) reads the ECO route's
+own extraction and swaps the slowest cell of the worst functional path to its
+SLVT twin, which has the same size and pins, until the slow corner has 5 ps, so
+no cell or wire moves (72046f7). The resizer's own threshold swap stopped the
+session with signal 11 in the global router's callback, so the stage swaps the
+masters in the database itself. On 1.6a's ECO database one AND2x2 took the slow
+corner to +7.2 ps, with hold unchanged. The ECO now gives each load over 50 um
+from its driver a repeater of its own, halfway along, and leaves the near loads
+on the driver (521c9df).
+
+1.6b: a repeater for each far load
+----------------------------------
+
+.. code-block:: text
+
+   eco: 161 loads far from their drivers get a repeater
+   repaired, estimated slow     setup WNS     4.4 TNS       0.0   hold WNS    40.3 TNS       0.0 ps
+   repaired, estimated fast     setup WNS   157.1 TNS       0.0   hold WNS    20.1 TNS       0.0 ps
+   ECO route      slow     setup WNS    -8.1 TNS      -8.1   hold WNS    37.5 TNS       0.0 ps
+   swapped        slow     setup WNS     6.1 TNS       0.0   hold WNS    37.5 TNS       0.0 ps
+   final          slow     setup WNS    -4.9 TNS     -39.6   hold WNS    37.5 TNS       0.0 ps
+   final          fast     setup WNS   131.2 TNS       0.0   hold WNS     2.5 TNS       0.0 ps
+
+The ECO took 2,200 s and its route ended at 0 markers. Two swaps took the
+functional slow corner from -8.1 to +6.1 ps; the final stage's -4.9 ps is a
+scan enable path, which the flow times with the scan pins free and sign-off
+does not time at 1 GHz. The new route met other nets than 1.6a's:
+
+.. code-block:: text
+
+   hold9508/A                            320.00  492.44 -172.44 (VIOLATED)
+   _25951_/A2                            320.00  418.49  -98.49 (VIOLATED)
+   u_post.queue_slot[2][98]_reg/QN       320.00  418.45  -98.45 (VIOLATED)
+   ir_mask[7]_reg/SI                     320.00  325.60   -5.60 (VIOLATED)
+   hold8077/Y                            320.00  321.38   -1.38 (VIOLATED)
+   slow     clock pins 7678, worst slew 112.0 ps at clkdelay_33710857/A, 3 over 60 ps
+
+The first three are one net: a flop's output 37 um from a hold cell that an
+earlier stage had put there, 30.5 fF of wire. The clock pins are the ECO
+balance's two delay buffers and a repeater on one leaf net of the register tree,
+whose driver stands 60 um west of them across the post data RAM, 18.2 fF of
+wire; on the detailed route the ECO's clock repair found no load on it over
+50 ps. So a repeater rule cannot foresee what the new route of every net makes
+long: each route of the whole slice lays a different few nets long.
+
+The ECO therefore extracts its own new route in a session of its own, repairs
+signal slew and load on those parasitics, and routes only the nets that this
+changes, in the same session, whose wires the router still reads as clean
+(55ff084). A trial of that stage on 1.6b's routed slice at 12 threads found 5
+violations and resized 3 cells. With the ECO's clock repair in that step as
+well, it put a repeater beside the post data RAM's pins, and the route of the
+12 changed nets kept two shorts between that repeater's net and the RAM's read
+data nets for 40 iterations of its second pass. The trial was stopped, and the
+step now leaves the clock nets as routed.
+
+1.6c: the ECO's new route repaired in its own session
+-----------------------------------------------------
+
+.. image:: iocu_slice_release-1.6.png
+   :width: 300
+   :alt: the final slice of 1.6c, macros labelled, cells shaded by unit; the post data RAM's pins face east, with the post unit's cells beside them
+
+The ECO's repair and full new route are those of 1.6b to the marker (9,845
+after the first iteration, 0 after the seventh). The step after it then read
+the new route's extraction, found the same five slew violations, resized three
+cells, and routed the nine nets that this changed, with every other wire kept:
+0 markers after the first pass. The stage took 3,788 s at 14 threads, beside CI
+at the end.
+
+.. code-block:: text
+
+   new route      slow     setup WNS   -11.2 TNS    -212.8   hold WNS    37.5 TNS       0.0 ps
+   [INFO RSZ-0034] Found 5 slew violations.
+   [INFO RSZ-0039] Resized 3 instances.
+   eco: 9 nets to route again, 0 of them guided over their pins' box
+   eco: route pass 1 over 9 nets, 0 markers left on 0 nets
+   ECO route      slow     setup WNS    -8.2 TNS      -8.2   hold WNS    37.7 TNS       0.0 ps
+   swapped        slow     setup WNS     6.2 TNS       0.0   hold WNS    37.7 TNS       0.0 ps
+   swapped        fast     setup WNS   131.2 TNS       0.0   hold WNS     1.5 TNS       0.0 ps
+   final          slow     setup WNS    -6.8 TNS     -69.8   hold WNS    37.7 TNS       0.0 ps
+   final          fast     setup WNS   131.2 TNS       0.0   hold WNS     1.5 TNS       0.0 ps
+   slow     clock pins 7678, worst slew 113.9 ps at clkdelay_33710857/A, 3 over 60 ps
+
+The ``new route`` and ``final`` lines time the scan pins free, as the flow does,
+so their worst paths are ``scan_en`` inputs at 1 GHz (``scan_en`` to
+``u_post.queue_tail[1]_reg`` in the final stage). In the functional mode the
+slow corner reads +6.2 ps after two threshold swaps, and the fast corner +1.5 ps
+of hold. The final stage finds no pin over its slew or load limit. The final
+slice has 31,630 cells, 62.1% utilization and 3.5% SLVT.
+
+The own clock slew figure is open: the three clock pins of 1.6b read up to
+113.9 ps on the same leaf net, which the step leaves as routed. The ECO's clock
+balance hangs two delay buffers on that net beside the leaf buffers that it
+pads, at the east edge of the slice, 60 um from the net's driver on the far
+side of the post data RAM, and the new route takes the net round the RAM.
+
+The slice's sign-off (``signoff run signoff/iocu_slice.toml -j 4 --record``,
+beside the top's first stages, 1,503 s):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 396 s
+   FAIL  electrical   13 of 14 items passed, 396 s
+           fail pending/*: nothing fails under the pending row iocu_slice:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 397 s
+   PASS  routing      6 of 6 items passed, 722 s
+   PASS  ir           2 of 2 items passed, 1323 s
+   PASS  gatesim      24 of 24 items passed, 1386 s
+   PASS  drc          3 of 3 items passed, 1424 s
+   PASS  mutants      2 of 2 items passed, 1503 s
+   SIGNOFF FAIL iocu_slice (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+No pin is over its slew, load or fanout limit, so the pending row of release-1.5's
+slew miss is removed. The sign-off's own timing reads +0.7 ps setup at the slow
+corner and +1.5 ps hold at the fast one in the functional mode, at their worst.

@@ -73,12 +73,22 @@ output to a load 71 um away, reads 433 ps of slew after the ECO's new route, whe
 the detailed route read 174 ps. The top passed its global route stage on those
 views (-24.4 ps setup, -13.3 ps fast hold after its repairs) and the run was
 stopped in its detailed route, so the final RTL has no top layout.
+Run release-1.6 ([runs/release-1.6.rst](runs/release-1.6.rst)), a `make signoff`
+of commit 6c655e3 fast-forwarded twice to 55ff084 in its own build folder, gives
+each SRAM's clock pins a buffer at the pin edge, and its ECO now repairs slew and
+load on the extraction of its own new route and routes only the nets that this
+changes, before threshold swaps on the worst paths. Its slice passes every
+check of its sign-off (slack 36 of 36, +0.7 ps setup and +1.5 ps fast hold at
+their worst, electrical, DRC, LVS, IR and gate-level runs), and failed only on
+the pending row of the slew miss that this layout no longer has. One clock leaf
+net reads 113.9 ps after the ECO's new route, over the own 60 ps clock slew
+figure. The top was not laid out in this run.
 
 ## Targets and results
 
 Every figure is from run release-1.0 on commit a07e7d8 unless the row names another
 run. Layout figures are of the RTL before commit 252f325, except those of
-release-1.3, slice-ir-1 and release-1.5 (the final RTL). Every SRAM view is typical-only, so every timing and
+release-1.3, slice-ir-1, release-1.5 and release-1.6 (the final RTL). Every SRAM view is typical-only, so every timing and
 power figure is an estimate.
 
 | target | specification | measured | run |
@@ -89,12 +99,12 @@ power figure is an estimate.
 | slice cells | 22,000 planned (limit file 44,000) | 22,716 synthesized at AMT depth 18, 31,397 routed | release-1.0 |
 | top cells | 16,000 planned, 30,000 after the first synthesis (limit file 60,000) | 29,708 synthesized, 44,861 routed | release-1.0 |
 | outline | about twice as tall as wide; at most 13,020 um2 slice and 160,000 um2 top | slice 113.778 x 113.940 um (12,964 um2), top 285.768 x 557.280 um (159,256 um2, 1:1.95) | release-1.0 |
-| setup, slice | no negative slack | +2.4 ps on the final RTL (release-1.1: +15.9 ps; release-1.0: -10.0 ps on 11 of 11,521 endpoints after the ECO's new route) | release-1.5 |
-| hold, slice | no negative slack | +17.0 ps (slow) and +11.7 ps (fast) on the final RTL (release-1.1: +28.2 and +3.0 ps; release-1.0: -15.9 and -6.6 ps at one scan input) | release-1.5 |
+| setup, slice | no negative slack | +0.7 ps on the final RTL at the slow corner, the sign-off's own figure (release-1.5: +2.4 ps; release-1.0: -10.0 ps on 11 of 11,521 endpoints after the ECO's new route) | release-1.6 |
+| hold, slice | no negative slack | +37.7 ps (slow) and +1.5 ps (fast) on the final RTL (release-1.5: +17.0 and +11.7 ps; release-1.0: -15.9 and -6.6 ps at one scan input) | release-1.6 |
 | setup, top, slices by their views | no negative slack | -34.6 ps on 37 of 17,722 endpoints (output bus into the AXI W skid register); -3.8 ps output setup at `axi_wstrb[1]`; release-2: -79.9 ps on 68 | release-1.0 |
 | hold, top | no negative slack | -9.9 ps on 51 endpoints at the fast corner (core-channel inputs), -1.8 ps on 1 at the typical corner; release-2: -16.0 ps on 10 | release-1.0 |
 | setup and hold, flat across both levels | no negative slack | -68.0 ps setup (ingress bus into slice 6) and -15.9 ps hold (a slice scan input) at the slow corner, -14.7 ps hold at the fast corner; every slice input meets hold | release-1.0, `make signoff-checks` |
-| clock slew | at most 60 ps at every clock pin (the constraints' limit) | slice 61.4 and 61.3 ps at the post metadata RAM's two clock pins, slow corner, the only pins over 60 ps (release-1.5; release-1.1: 57.5 ps); top 73.1 ps at one repeater, the only pin over 60 ps (release-2: 12 pins) | release-1.0, release-1.1, release-1.5 |
+| clock slew | at most 60 ps at every clock pin (the constraints' limit) | slice 113.9 ps at the slow corner on three pins of one leaf net after the ECO's new route (release-1.6; 41.4 ps at worst after release-1.6a's route, 61.4 ps at the post metadata RAM in release-1.5); top 73.1 ps at one repeater, the only pin over 60 ps (release-2: 12 pins) | release-1.0, release-1.5, release-1.6 |
 | DRC, LVS, routing | clean | slice: no judged marker in the sampled windows, LVS and routing pass; top: no judged marker in 325 sampled windows of 1,624, LVS and routing pass | release-1.0 |
 | SLVT share | at most 28% of cells | 3.5% slice, 4.9% top , 3.7% of the design | release-1.0 |
 | idle standard-cell power | at most 15% of workload power | 9.0%: 6.91 of 76.81 mW of standard-cell power, typical corner (release-2: 16.2%) | release-1.0, `make signoff-checks` |
@@ -133,12 +143,14 @@ Open, with their causes (each stands in `signoff/pending`):
   slice routed clean and its sign-off failed on electrical alone, at three pins
   of one net (worst 433 ps against 320 ps): the ECO's hold buffer and its new
   route of every net laid that 71 um net on lower layers after the repair had
-  estimated it from placement. Its post metadata RAM's clock pins read 61.4 ps,
-  over the 60 ps limit of the own clock slew figure. An ECO route of only
-  the nets that the repair changes, which keeps every other wire
-  (`ECO_ROUTE=changed`), did not converge on the slice: 1,012 markers between
-  rerouted and kept wires stood through 41 iterations (slice-eco-5). It stays
-  off, and the ECO routes every net again.
+  estimated it from placement. Each new route of every net lays other nets
+  long, so in release-1.6 the ECO extracts its own new route, repairs slew and
+  load on it and routes only the changed nets in the same session (0 markers),
+  and the slice passes every sign-off check. Routed from a database read back
+  from disk, those changed nets did not converge (1,012 markers through 41
+  iterations in slice-eco-5). The clock nets are left as that new route lays
+  them, and one leaf net of the register tree, taken round the post data RAM,
+  reads 113.9 ps at three pins against the own 60 ps clock slew figure.
 - The top's release-1.1 run stopped at its global route gate (hold -123.5 ps):
   the tree builder rooted all of the top's registers at mid-die, the branch to the
   core port ran south before it turned north, and the slew repairs of the global
