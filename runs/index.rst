@@ -534,7 +534,7 @@ typical-only, so every timing figure here is an estimate.
      - 12,952 um2 die (113.940 x 113.670 um)
    * - `release-1.6 <release-1.6.rst>`_
      - iocu_slice
-     - the same clone fast-forwarded to 55ff084 (1.6c): the ECO's new route repaired on its own extraction and the changed nets routed again; final slice, GDS and views; sign-off passes every check and fails on the stale pending row of the slew miss
+     - the same clone fast-forwarded to 55ff084 (1.6c): the ECO's new route repaired on its own extraction and the changed nets routed again; final slice, GDS and views; sign-off failed only on the stale pending row of the slew miss, and SIGNOFF PASS (28 checks) once that row was removed
      - +0.7 (sign-off, slow), +6.2 (functional, after two swaps)
      - 0
      - +1.5 (fast, sign-off and final)

@@ -180,3 +180,20 @@ beside the top's first stages, 1,503 s):
 No pin is over its slew, load or fanout limit, so the pending row of release-1.5's
 slew miss is removed. The sign-off's own timing reads +0.7 ps setup at the slow
 corner and +1.5 ps hold at the fast one in the functional mode, at their worst.
+
+The same command was then run again in the clone's build folder on the same
+layout, with the clone fast-forwarded to 6a22d7d, whose only changes are this
+record and the pending list without that row (1,725 s, beside the top's tree
+stage):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 1628 s
+   PASS  mutants      2 of 2 items passed, 1725 s
+   SIGNOFF PASS iocu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice of the final RTL is signed off. Not done in this run: the top's
+layout, which was in its tree stage when this record was written and cannot
+end within the time left, its sign-off, the own checks on the final netlists
+and the hand-off. The own clock slew figure of the slice is open (113.9 ps).

@@ -12,18 +12,18 @@ iocu_slice,bench_workload_end_ns,3087.5
 iocu_slice,bench_workload_hits,144
 iocu_slice,bench_workload_notices,256
 iocu_slice,bench_workload_start_ns,960.5
-iocu_slice,cell_area_um2,4660.98
+iocu_slice,cell_area_um2,4681.67
 iocu_slice,core_area_um2,12828.9
 iocu_slice,die_area_um2,12951.6
 iocu_slice,excepted_endpoints,0
 iocu_slice,exceptions,2
-iocu_slice,hold_slack_ns,0.01166
+iocu_slice,hold_slack_ns,0.00155
 iocu_slice,period_ns,1
-iocu_slice,power_mw,31.0393
-iocu_slice,setup_slack_ns,0.002395
+iocu_slice,power_mw,31.098
+iocu_slice,setup_slack_ns,0.000702
 iocu_slice,synth_cells,22468
 iocu_slice,timed_endpoints,23930
-iocu_slice,wire_length_um,192573
+iocu_slice,wire_length_um,194433
 iocu_top,bench_cycles_per_line,2
 iocu_top,bench_filter_cycles_per_op,2
 iocu_top,bench_idle_end_ns,5396.5

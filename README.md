@@ -77,12 +77,14 @@ Run release-1.6 ([runs/release-1.6.rst](runs/release-1.6.rst)), a `make signoff`
 of commit 6c655e3 fast-forwarded twice to 55ff084 in its own build folder, gives
 each SRAM's clock pins a buffer at the pin edge, and its ECO now repairs slew and
 load on the extraction of its own new route and routes only the nets that this
-changes, before threshold swaps on the worst paths. Its slice passes every
-check of its sign-off (slack 36 of 36, +0.7 ps setup and +1.5 ps fast hold at
-their worst, electrical, DRC, LVS, IR and gate-level runs), and failed only on
-the pending row of the slew miss that this layout no longer has. One clock leaf
-net reads 113.9 ps after the ECO's new route, over the own 60 ps clock slew
-figure. The top was not laid out in this run.
+changes, before threshold swaps on the worst paths. Its slice is the first of
+the final RTL to be signed off: SIGNOFF PASS, 28 checks passed (slack 36 of 36,
++0.7 ps setup and +1.5 ps fast hold at their worst, electrical, DRC, LVS, IR and
+gate-level runs). The run's own sign-off step had failed only on the pending row
+of the slew miss that this layout no longer has, and the same command run again
+on the same build after that row was removed gave the pass. One clock leaf net
+reads 113.9 ps after the ECO's new route, over the own 60 ps clock slew figure.
+The top was not laid out in this run, so the design is not signed off.
 
 ## Targets and results
 
@@ -146,7 +148,7 @@ Open, with their causes (each stands in `signoff/pending`):
   estimated it from placement. Each new route of every net lays other nets
   long, so in release-1.6 the ECO extracts its own new route, repairs slew and
   load on it and routes only the changed nets in the same session (0 markers),
-  and the slice passes every sign-off check. Routed from a database read back
+  and the slice signs off (SIGNOFF PASS). Routed from a database read back
   from disk, those changed nets did not converge (1,012 markers through 41
   iterations in slice-eco-5). The clock nets are left as that new route lays
   them, and one leaf net of the register tree, taken round the post data RAM,
