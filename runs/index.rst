@@ -541,3 +541,12 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - 0 markers after the ECO route and after the route of the 9 changed nets; DRC, LVS and routing pass
      - 12,952 um2 die (113.940 x 113.670 um)
+   * - `release-1.6 <release-1.6.rst>`_
+     - iocu_top
+     - the same run (55ff084, then 606e07d for records only) on 1.6c's final slice views, into the detailed route at 04:09
+     - -1.7 (placement), -1.8 (tree), -5.9 (global route, after repair)
+     - -38.6 (global route, after repair)
+     - -26.4 (fast, tree), -9.4 (fast, global route, after repair)
+     - 0
+     - not routed
+     - 159,433 um2 die (286.092 x 557.280 um)

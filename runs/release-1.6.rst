@@ -197,3 +197,41 @@ The slice of the final RTL is signed off. Not done in this run: the top's
 layout, which was in its tree stage when this record was written and cannot
 end within the time left, its sign-off, the own checks on the final netlists
 and the hand-off. The own clock slew figure of the slice is open (113.9 ps).
+
+Top
+---
+
+The top ran from 02:57 on 1.6c's final slice views, beside the slice's
+sign-off. Its detailed route started at 04:09 and cannot end within the time
+left, so the top has no routed layout in this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Floorplan, placement
+     - 25, 1,041
+     - 34,058 cells placed, 69.7%, 5.4% SLVT, -1.7 ps setup
+   * - Tree
+     - 915
+     - legalized -1.8 ps setup (slow), -26.4 ps hold (fast)
+   * - Global route: measure, mend, repair
+     - 407, 110, 1,773
+     - after the mend -51.9 ps setup and -23.0 ps fast hold, groups -23.5 to
+       +28.5 ps about the mean; after the repairs -5.9 ps setup (TNS -38.6 ps),
+       -9.4 ps fast hold (TNS -32.1 ps), 5 pins over the slew limit, no
+       overflow; 41,377 cells, 70.3%. Passes the gate.
+
+Against release-1.5 at the same gate (-24.4 ps setup, -13.3 ps fast hold) the
+top is 18.5 ps better in setup and 3.9 ps in hold. The worst paths are inputs
+of the core port, open before this run:
+
+.. code-block:: text
+
+   cpu_nt_data[58] -> u_core/notice_line[0][46]_reg          -5.9 ps (slow, setup)
+   cpu_nt_data[282] -> u_core/notice_reserved[1][16]_reg     -4.7 ps (slow, setup)
+   cpu_inv_ready[5] -> u_core/cpu_inv_valid[5]_reg           -9.4 ps (fast, hold)
+   cpu_nt_data[16] -> u_core/notice_line[0][10]_reg          -4.9 ps (fast, hold)

@@ -84,7 +84,9 @@ gate-level runs). The run's own sign-off step had failed only on the pending row
 of the slew miss that this layout no longer has, and the same command run again
 on the same build after that row was removed gave the pass. One clock leaf net
 reads 113.9 ps after the ECO's new route, over the own 60 ps clock slew figure.
-The top was not laid out in this run, so the design is not signed off.
+The top passed its global route stage on those views (-5.9 ps setup and -9.4 ps
+fast hold after its repairs, against -24.4 and -13.3 ps in release-1.5) and was
+in its detailed route when this was written, so the design is not signed off.
 
 ## Targets and results
 
