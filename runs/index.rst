@@ -543,7 +543,7 @@ typical-only, so every timing figure here is an estimate.
      - 12,952 um2 die (113.940 x 113.670 um)
    * - `release-1.6 <release-1.6.rst>`_
      - iocu_top
-     - the same run (55ff084, then 606e07d for records only) on 1.6c's final slice views, into the detailed route at 04:09
+     - the same run (55ff084, then 606e07d for records only) on 1.6c's final slice views, stopped in the detailed route at 04:57 after its first iteration (20,032 markers)
      - -1.7 (placement), -1.8 (tree), -5.9 (global route, after repair)
      - -38.6 (global route, after repair)
      - -26.4 (fast, tree), -9.4 (fast, global route, after repair)

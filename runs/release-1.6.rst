@@ -202,7 +202,8 @@ Top
 ---
 
 The top ran from 02:57 on 1.6c's final slice views, beside the slice's
-sign-off. Its detailed route started at 04:09 and cannot end within the time
+sign-off. Its detailed route started at 04:09 and was stopped at 04:57, after
+its first iteration (20,032 markers), since it could not end within the time
 left, so the top has no routed layout in this run.
 
 .. list-table::

@@ -86,7 +86,7 @@ on the same build after that row was removed gave the pass. One clock leaf net
 reads 113.9 ps after the ECO's new route, over the own 60 ps clock slew figure.
 The top passed its global route stage on those views (-5.9 ps setup and -9.4 ps
 fast hold after its repairs, against -24.4 and -13.3 ps in release-1.5) and was
-in its detailed route when this was written, so the design is not signed off.
+stopped in its detailed route, so the design is not signed off.
 
 ## Targets and results
 
