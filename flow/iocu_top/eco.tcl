@@ -1,5 +1,6 @@
-# iocu_top ECO on the routed database: repair on extracted parasitics, then a new
-# route of every net, or with ECO_ROUTE=changed of the nets that the repair changed
+# iocu_top ECO on the routed database: repair on extracted parasitics, a new route of
+# every net and a repair on its own extraction, or with ECO_ROUTE=changed a route of
+# the nets that the repair changed
 
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source [file join $kit::root flow lib backend.tcl]
@@ -101,6 +102,51 @@ if {$eco_route eq "changed"} {
 puts "eco: $violations violations left by the router"
 if {$violations} {
     flow::fail "$violations routing violations, see reports/5_eco_drc.rpt"
+}
+
+# Repair on the new route
+# The full new route moved the worst setup slack by about 50 ps from what the
+# repair above saw and left 41 pins over the slew limit (top-eco-4). So the new
+# route is extracted in a session of its own, slew, load, setup and hold are
+# repaired on it, and only the nets that this changes are routed again, in this
+# session, as in the slice. The clock nets are left as routed.
+if {$eco_route eq "full"} {
+    flow::save 5_eco_routed
+    set ::env(EXTRACT_STAGE) 5_eco_routed
+    exec openroad -no_init -no_splash -exit -threads $flow::threads \
+        [file join $kit::root flow lib extract.tcl] >@ stdout 2>@ stderr
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner [file join $flow::out 5_eco_routed.spef]
+    }
+    lappend slack_lines {*}[flow::corner_slack "new route"]
+    set snapshot [flow::layout_snapshot]
+    set_dont_touch $clock_cells
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    repair_timing -setup -setup_margin 5
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 5
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    unset_dont_touch $clock_cells
+    if {[catch {flow::legalize_changed $snapshot -max_displacement [list $legalize_reach $legalize_reach]} kept]} {
+        flow::fail "detailed_placement after the repair on the new route: $kept"
+    }
+    puts "eco: $kept cells kept in place after the repair on the new route"
+    set changed [flow::release_changed_nets $snapshot]
+    if {[llength $changed]} {
+        global_route
+        set violations [flow::route_changed $changed $violations_file 30 $signal_layers]
+        puts "eco: $violations violations left by the route of the changed nets"
+        if {$violations} {
+            flow::fail "$violations routing violations after the repair on the new route"
+        }
+        set unrouted [flow::unrouted_nets]
+        if {[llength $unrouted]} {
+            flow::fail "[llength $unrouted] nets have no wire after the repair on the new route, for example [lrange $unrouted 0 4]"
+        }
+    }
+    lappend slack_lines {*}[flow::corner_slack "new route repaired, estimated"]
 }
 if {$eco_route eq "changed"} {
     set unrouted [flow::unrouted_nets]
