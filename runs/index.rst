@@ -543,10 +543,10 @@ typical-only, so every timing figure here is an estimate.
      - 12,952 um2 die (113.940 x 113.670 um)
    * - `release-1.6 <release-1.6.rst>`_
      - iocu_top
-     - the same run (55ff084, then 606e07d for records only) on 1.6c's final slice views, stopped in the detailed route at 04:57 after its first iteration (20,032 markers)
-     - -1.7 (placement), -1.8 (tree), -5.9 (global route, after repair)
-     - -38.6 (global route, after repair)
-     - -26.4 (fast, tree), -9.4 (fast, global route, after repair)
+     - the same run (55ff084, then 606e07d for records only) on 1.6c's final slice views, stopped in the detailed route at 04:57 after its first iteration (20,032 markers); resumed in a later session from the saved global route: detailed route clean, ECO (864ed23) stopped in its new route at 14:41
+     - -1.7 (placement), -1.8 (tree), -5.9 (global route, after repair), -44.6 (extracted detailed route), +10.0 (ECO, repaired, estimated)
+     - -38.6 (global route, after repair), -1,802.1 (extracted detailed route)
+     - -26.4 (fast, tree), -9.4 (fast, global route, after repair), -9.0 (fast, extracted detailed route), +6.3 (fast, ECO, estimated)
      - 0
-     - not routed
+     - 0 markers after the detailed route (12,324 s), no antenna violation; ECO new route not ended
      - 159,433 um2 die (286.092 x 557.280 um)

@@ -236,3 +236,61 @@ of the core port, open before this run:
    cpu_nt_data[282] -> u_core/notice_reserved[1][16]_reg     -4.7 ps (slow, setup)
    cpu_inv_ready[5] -> u_core/cpu_inv_valid[5]_reg           -9.4 ps (fast, hold)
    cpu_nt_data[16] -> u_core/notice_line[0][10]_reg          -4.9 ps (fast, hold)
+
+Top, resumed
+------------
+
+The build folder of this run was kept, and a new clone was laid over it in a
+later session. The clone was of commit d1b507e, whose stage inputs are those of
+55ff084 (the commits after it change only records, the README and the pending
+list). A new clone gives every file a new date, so the dates of the clone's
+tracked files were set back before the build's, and ``make -n`` then had nothing
+to do for the slice's final stage and views or for the top's global route. The
+top's detailed route ran from the saved global route stage with ``make
+route-top TOP_THREADS=14``, alone on the machine apart from two small studies at
+one and four threads.
+
+.. code-block:: text
+
+   iteration   0     1     2    3    4   5   6  7  8  9 10 11 12 (stubborn tiles)
+   markers  20032  4752  3431  372  130  26  17  6  3  3  1  1  0
+   route: 0 violations left by the router for the ECO stage
+   [INFO ANT-0002] Found 0 net violations.
+
+The route took 12,324 s, against 4,600 to 7,700 s for the top's earlier
+detailed routes, and its extraction 46 s. Wire length is 1,127,044 um, with no
+wire on M8 or M9. The routed top has 49,140 instances (8 slices, 7,755 taps),
+70% of the core.
+
+The clone was then fast-forwarded to commit 864ed23, which changes only the
+top's ECO script (a repair on the extraction of its own new route, as the
+slice's ECO has), and ``make final-top TOP_THREADS=14`` started the ECO at 12:51.
+On the extracted detailed route it read:
+
+.. code-block:: text
+
+   routed         slow     setup WNS   -44.6 TNS   -1802.1   hold WNS     5.5 TNS       0.0 ps
+   routed         fast     setup WNS   191.9 TNS       0.0   hold WNS    -9.0 TNS     -21.8 ps
+   eco: clock slew too high on 3 nets, 4 buffers added beside far loads, 0 drivers sized up
+   repaired, estimated slow     setup WNS    10.0 TNS       0.0   hold WNS    24.0 TNS       0.0 ps
+   repaired, estimated fast     setup WNS   191.9 TNS       0.0   hold WNS     6.3 TNS       0.0 ps
+
+The repair inserted 316 buffers for 317 slew misses, resized 65 cells for
+setup (47 of them threshold swaps), and inserted 285 hold buffers. The
+legalization moved no cell more than 25.7 um. The new route of every net then
+left 20,564 markers after its first iteration and 7,436 at 80% of its second, at
+14:41. At the pace of the detailed route it could not have ended within the
+session, so it was stopped there, and the top still has no final layout.
+
+The slice's clock leaf net over the limit (113.9 ps) was read again on the
+slice's saved stages, each with its own extraction, at the slow corner:
+
+.. code-block:: text
+
+   stage                          wire cap   total cap   clkdelay_33710857/A   clkbuf_repeat_810725/A
+   detailed route (5_route)        11.7 fF     15.8 fF     41.2 ps               37.6 ps
+   ECO new route (5_eco_routed)    18.2 fF     22.3 fF    112.0 ps              109.0 ps
+
+The pins and their cells are the same in both, so the ECO's new global and
+detailed route alone took the net a longer way. A change that keeps the
+routed stage's guides for clock nets in the ECO's new route is being tried.

@@ -85,8 +85,11 @@ of the slew miss that this layout no longer has, and the same command run again
 on the same build after that row was removed gave the pass. One clock leaf net
 reads 113.9 ps after the ECO's new route, over the own 60 ps clock slew figure.
 The top passed its global route stage on those views (-5.9 ps setup and -9.4 ps
-fast hold after its repairs, against -24.4 and -13.3 ps in release-1.5) and was
-stopped in its detailed route, so the design is not signed off.
+fast hold after its repairs, against -24.4 and -13.3 ps in release-1.5). Resumed
+in a later session from that saved stage, its detailed route ended with 0 markers
+(-44.6 ps setup and -9.0 ps fast hold on its extraction), and its ECO was stopped
+in its new route of every net, so the top has no final layout and the design is
+not signed off.
 
 ## Targets and results
 
