@@ -424,6 +424,15 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - router clean; 41 pins over the slew limit, no SE pin
      - 285.8 x 557.3 die; 44,866 cells, 70.7% utilization
+   * - `top-eco-5 <top-eco-5.rst>`_
+     - iocu_top
+     - ECO stage of commit 864ed23 with ECO_ROUTE=changed on release-1.6's routed top (10 threads), stopped in the first iteration of its route
+     - +10.0 (repaired, estimated)
+     - 0 (repaired, estimated)
+     - +6.3 (fast, repaired, estimated)
+     - 0
+     - 5,286 markers at 40% of the first iteration over 1,391 changed nets, not ended
+     - 286.1 x 557.3 die
    * - `top-gr-7 <top-gr-7.rst>`_
      - iocu_top
      - synthesis to global route of the RTL with the W store's select copies and the staged invalidate enable, with release-1.0's slice views (4 threads)
