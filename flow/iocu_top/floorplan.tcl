@@ -280,8 +280,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -fo
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
+
+# M9 straps a quarter of their pitch either side of each bump column
+set bump_columns [expr {int(floor($die_width / $bump_pitch))}]
+set bump_x [flow::dbu [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]]
+set m9_step [flow::dbu $m9_pitch]
+set m9_offset [flow::microns [expr {($bump_x - $m9_step / 4 - [flow::dbu $core_margin]) % $m9_step}]]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$m9_pitch / 2 - $mesh_width}] -pitch $m9_pitch \
+    -offset $m9_offset -extend_to_boundary
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \

@@ -78,7 +78,14 @@ set strap_pitch 5.4
 # top's VSS and VDD pair therefore starts at x 5.394 um, which keeps it 2.3 um clear
 # of the pins of either orientation.
 set strap_offset 4.374
-set mesh_width 1.6
+# Run top-ir-1 read 15.8 mV (2.25%) at the slices against the top's 2.0%, so M8 and
+# M9 are at the kit's 2.0 um maximum width. M9 runs at an eighth of the 50 um bump
+# pitch, where every 16 um bump pad covers three straps of its net. On the placed top
+# psm estimates 12.8 mV VDD and 12.3 mV VSS, of which 8.8 mV lies below M8 in the
+# stacks and the slices' pins, out of the mesh's reach.
+set mesh_width 2.0
+set bump_pitch 50.0
+set m9_pitch [expr {$bump_pitch / 8}]
 set stack_cut_pitch 0.078
 # A stacked via from M5 to an M8 strap leaves M6 and M7 pads as tall as its cut array,
 # and the deck allows M6 no taller than 0.64 um. Eight cuts at 0.078 um make 0.6 um.
