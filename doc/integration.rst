@@ -221,12 +221,12 @@ M8 and M9, so the chip can route nothing across the block.
 Power
 =====
 
-The top's supply pins are the M9 straps of its mesh, 33 for VDD and 33 for VSS,
-each 1.6 um wide and the full height of the die. The M8 straps also end in pin
+The top's supply pins are the M9 straps of its mesh, 45 for VDD and 45 for VSS,
+each 2.0 um wide and the full height of the die. The M8 straps also end in pin
 shapes 0.04 um deep at the west and east edges. Sign-off feeds the top over its M9
 pins only.
 
-.. list-table:: Top grid, die coordinates, release-1.0
+.. list-table:: Top grid, die coordinates, floorplan of commit fd4807e
    :header-rows: 1
    :widths: 16 18 18 48
 
@@ -236,11 +236,11 @@ pins only.
      - Centres (um), k = 0, 1, ...
    * - M9
      - Vertical
-     - 1.6
-     - VSS at x = 3.24 + 8.64 k, VDD at x = 7.56 + 8.64 k
+     - 2.0
+     - VSS at x = 3.984 + 6.25 k, VDD at x = 7.109 + 6.25 k
    * - M8
      - Horizontal
-     - 1.6
+     - 2.0
      - VSS at y = 3.24 + 8.64 k, VDD at y = 7.56 + 8.64 k
    * - M5
      - Vertical
@@ -251,8 +251,9 @@ pins only.
      - 0.018
      - Rails of the top's rows
 
-The 8.64 um pitch of the mesh divides the 120.96 um row pitch, so the M8 straps
-cross every slice at the same heights. A stacked via from M5 to M8 stands at every
+The 8.64 um pitch of the M8 straps divides the 120.96 um row pitch, so they cross
+every slice at the same heights. The M9 straps run at 6.25 um, an eighth of the
+50 um bump pitch, so that every 16 um bump pad covers three straps of its net. A stacked via from M5 to M8 stands at every
 crossing of an M8 strap with a slice strap of the same net, with at most 8 rows of
 cuts at 0.078 um, so that the M6 and M7 pads stay within the deck's 0.64 um. M8
 and M9 meet at every crossing of the same net with cuts at 0.114 um.

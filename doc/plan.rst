@@ -1758,12 +1758,13 @@ The slice grid has M1 and M2 rails along the rows and VDD and VSS straps on
 M5, which also cross the SRAMs' M4 supply pins. The M5 straps are the slice's
 supply pins. The top grid is a mesh of M8 (horizontal) and M9 (vertical) with
 stacked vias down to the slices' M5 straps and to the top's own M5 straps,
-which feed its rails in the spine and the bands. The M8 and M9 mesh has a
-pitch of 8.64 um, which divides the row pitch of 120.96 um, so the top's vias
-land at the same place in every slice (546 stacked-via points a slice in
+which feed its rails in the spine and the bands. The M8 straps have a pitch
+of 8.64 um, which divides the row pitch of 120.96 um, so the top's vias land at
+the same place in every slice (546 stacked-via points a slice in
 top-place-1). Power enters at bumps on a 50 um grid over the die, VDD and VSS
-alternating. Each bump lands on a 16 um pad that joins the M9 straps of its
-net under it, so the top's IR run takes its sources every 2 um along those
+alternating. The M9 straps run at 6.25 um, an eighth of the bump pitch, so
+each bump lands on a 16 um pad that joins three M9 straps of its net under it,
+and the top's IR run takes its sources every 2 um along those
 straps within the pad (``scripts/top_ir_sources.tcl`` writes them into the
 top's sign-off configuration).
 

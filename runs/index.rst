@@ -397,6 +397,15 @@ typical-only, so every timing figure here is an estimate.
      - not run
      - not run; IR drop 2.25% (15.8 mV) against the top's 2.0%
      - 286.6 x 557.3 die
+   * - `top-ir-2 <top-ir-2.rst>`_
+     - iocu_top
+     - psm on release-1.6's placed top, grid of top-ir-1 against wider M8 and M9 straps (1 thread); the top's floorplan stage once with the chosen grid
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run; IR drop estimated 1.83% VDD and 1.76% VSS (15.60 mV, 2.23%, on top-ir-1's grid by the same method)
+     - 286.1 x 557.3 die
    * - `release-1.0 <release-1.0.rst>`_
      - both
      - ``make signoff`` from a clean clone of commit a07e7d8 at 14 threads: both levels to GDS, both sign-off runs, the own checks

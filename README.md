@@ -115,7 +115,7 @@ power figure is an estimate.
 | DRC, LVS, routing | clean | slice: no judged marker in the sampled windows, LVS and routing pass; top: no judged marker in 325 sampled windows of 1,624, LVS and routing pass | release-1.0 |
 | SLVT share | at most 28% of cells | 3.5% slice, 4.9% top , 3.7% of the design | release-1.0 |
 | idle standard-cell power | at most 15% of workload power | 9.0%: 6.91 of 76.81 mW of standard-cell power, typical corner (release-2: 16.2%) | release-1.0, `make signoff-checks` |
-| static IR drop | 2.5%, shared as 0.5% slice and 2.0% top | slice 0.30% (2.07 mV) at the top's via positions; top passes fed along every M9 strap, as this commit's configuration feeds it; fed from the plan's bump grid it read 2.25% on release-2's layout, over its share | release-1.0, top-ir-1 |
+| static IR drop | 2.5%, shared as 0.5% slice and 2.0% top | slice 0.30% (2.07 mV) at the top's via positions; top passes fed along every M9 strap, as this commit's configuration feeds it; fed from the plan's bump grid it read 2.25% on release-2's layout, over its share; the wider mesh of commit fd4807e is estimated at 1.83% by psm on a placed top, not yet through sign-off | release-1.0, top-ir-1, top-ir-2 |
 | port delays | ingress 400, AXI 500, core 550 ps, ring 2.5 ns | in the SDC, passed by the sign-off sdc check at both levels | release-1.0 |
 
 The run records are in [runs/](runs/index.rst), and every open item stands in
