@@ -496,6 +496,15 @@ typical-only, so every timing figure here is an estimate.
      - 0
      - default mode clean; changed-net mode 1,012 markers after 41 iterations of its second pass on the slice, stopped
      - unchanged
+   * - `slice-eco-6 <slice-eco-6.rst>`_
+     - iocu_slice
+     - ECO stage with the clock nets on the routed stage's guides in the new route, on release-1.6's routed slice (4 threads), recorded before its repair on the new route ended
+     - -3.0 (new route, extracted)
+     - -12.8 (new route, extracted)
+     - +13.0 (fast, new route, extracted)
+     - 0
+     - 0 markers after the new route; worst clock slew 41.5 ps, none over 60 ps
+     - 12,952 um2 die (113.940 x 113.670 um)
    * - `release-1.3 <release-1.3.rst>`_
      - both
      - ``make signoff`` from a clean clone of commit 252f325 (fast-forwarded to acc4d9a before the top's synthesis) at 14 threads: the slice to GDS and its sign-off (fails on slack by 1.3 ps and on a stale pending row); the top through its global route gate into its detailed route (3,808 markers after iteration 2, not ended)

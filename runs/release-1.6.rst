@@ -293,4 +293,4 @@ slice's saved stages, each with its own extraction, at the slow corner:
 
 The pins and their cells are the same in both, so the ECO's new global and
 detailed route alone took the net a longer way. A change that keeps the
-routed stage's guides for clock nets in the ECO's new route is being tried.
+routed stage's guides for clock nets in the ECO's new route is slice-eco-6.

@@ -267,3 +267,97 @@ proc clock_cells {} {
 proc clock_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+
+# Worst clock pin slew at the slow corner and the count over a limit
+proc worst_clock_slew {label limit {port clk_core}} {
+    set slow_corner [sta::find_scene slow]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach iterm [flow::clock_network $port] {
+        set pin [clock_pin $iterm]
+        set slew [flow::pin_slew $pin $slow_corner]
+        if {$slew > $limit} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    set line [format "%s: worst clock slew %.1f ps at %s, %d pins over %.0f ps" $label $worst $worst_pin $over $limit]
+    puts $line
+    return $line
+}
+
+# Global route guides of every clock net below a port, by net name, with layer names
+proc clock_net_guides {port} {
+    set guides {}
+    foreach iterm [flow::clock_network $port] {
+        set net [$iterm getNet]
+        if {[dict exists $guides [$net getName]]} continue
+        dict set guides [$net getName] [lmap guide [$net getGuides] {
+            set box [$guide getBox]
+            list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]
+        }]
+    }
+    return $guides
+}
+
+# Routing level of the lowest layer that a pin has shapes on
+proc pin_level {iterm} {
+    set level 99
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                set level [expr {min($level, [$layer getRoutingLevel])}]
+            }
+        }
+    }
+    return $level
+}
+
+# Guides of a routed stage put back on the clock nets that they still connect. A net
+# takes its old guides only if every pin overlaps a guide on the pin's own layer, so
+# a net whose cell moved to another gcell or that gained a pin elsewhere keeps the
+# new route's guides. Returns the number of nets that took their old guides.
+proc keep_clock_guides {guides} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set kept 0
+    dict for {name boxes} $guides {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![llength $boxes]} continue
+        set connected 1
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            set level [pin_level $iterm]
+            set covered 0
+            foreach item $boxes {
+                lassign $item layer via_layer x0 y0 x1 y1
+                if {[[$tech findLayer $layer] getRoutingLevel] == $level
+                    && [$pin xMin] < $x1 && [$pin xMax] > $x0 && [$pin yMin] < $y1 && [$pin yMax] > $y0} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                set connected 0
+                break
+            }
+        }
+        if {!$connected} continue
+        $net clearGuides
+        foreach item $boxes {
+            lassign $item layer via_layer x0 y0 x1 y1 congested term
+            set box [odb::Rect]
+            $box init $x0 $y0 $x1 $y1
+            set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
+            $guide setIsConnectedToTerm $term
+        }
+        incr kept
+    }
+    return $kept
+}

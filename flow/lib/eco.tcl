@@ -38,6 +38,9 @@ set slack_lines [flow::corner_slack "routed"]
 # leave the branch behind it late.
 source [file join $kit::root flow $design clock_repair.tcl]
 set clock_vt [lindex $vt_list 0]
+if {$eco_route eq "full"} {
+    set clock_guides [clock_net_guides clk_core]
+}
 set sram_launch [sram_launch_registers]
 repair_clock_slew [far_clock_loads 50.0] eco
 balance_clock_groups [slice_clock_groups] mean 20.0 3 {} eco
@@ -207,6 +210,13 @@ lappend slack_lines {*}[flow::corner_slack "repaired, estimated"]
 # route of the slice moved hold by up to 27 ps on nets that the repair had not
 # touched (slice-eco-4). That mode did not converge in its trials on the slice
 # (slice-eco-5), so it is off by default.
+#
+# In the full new route, each clock net whose pins its old guides still reach
+# takes back the guides of the routed stage, on whose wires the tree was measured
+# and balanced above. The global route of the whole ECO netlist took
+# clknet_5_15__leaf_clk_core_regs a longer way, from 15.8 to 22.3 fF, and its
+# loads from 41 to 112 ps of slew (release-1.6). On its old guides they read
+# 41.5 ps after the new route (slice-eco-6).
 if {$eco_route eq "changed"} {
     set changed [flow::release_changed_nets $snapshot]
 } else {
@@ -219,6 +229,9 @@ foreach {layer adjustment} $layer_adjustments {
 flow::macro_edge_adjustments [lindex $signal_layers end]
 pin_access
 global_route -resistance_aware
+if {$eco_route eq "full"} {
+    puts "eco: [keep_clock_guides $clock_guides] of [dict size $clock_guides] clock nets keep the guides of the routed stage"
+}
 
 # Detailed route
 set violations_file [file join $flow::reports 5_eco_drc.rpt]
@@ -251,6 +264,7 @@ if {$eco_route eq "full" && !$violations} {
         read_spef -corner $corner [file join $flow::out 5_eco_routed.spef]
     }
     lappend slack_lines {*}[flow::corner_slack "new route"]
+    lappend slack_lines [worst_clock_slew "new route" 60.0]
     set snapshot [flow::layout_snapshot]
     set_dont_touch $clock_cells
     repair_design -slew_margin 10 -cap_margin 10
