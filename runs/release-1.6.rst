@@ -257,6 +257,10 @@ one and four threads.
    route: 0 violations left by the router for the ECO stage
    [INFO ANT-0002] Found 0 net violations.
 
+.. image:: iocu_top_release-1.6_route.png
+   :width: 300
+   :alt: the routed top of release-1.6 before its ECO, slices labelled and cells shaded by unit
+
 The route took 12,324 s, against 4,600 to 7,700 s for the top's earlier
 detailed routes, and its extraction 46 s. Wire length is 1,127,044 um, with no
 wire on M8 or M9. The routed top has 49,140 instances (8 slices, 7,755 taps),

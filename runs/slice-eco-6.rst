@@ -46,7 +46,7 @@ from 14:41.
      - 0 (7 iterations)
      - 0
 
-The new route of every net ended clean, as before. The repair on its
+The new route of every net ended clean, as before. The trial made no layout picture, since it did not reach its final stage; the slice it started from is pictured in release-1.6. The repair on its
 extraction and the route of the 9 nets that it changed were still running when
 this record was written, and the threshold swaps and the final stage had not
 run, so the trial has no final or sign-off figure. The change is an ECO input

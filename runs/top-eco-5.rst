@@ -26,4 +26,4 @@ first iteration, where the release's new route of every net had 20,564 after
 the whole iteration. A watch on free memory stopped the trial at 15:26, when a
 second trial and the CI run beside it left less than 3 GB, so it gives no end
 figure. Where its markers lay was not read, since the trial left no marker
-report. The mode stays off by default.
+report. The mode stays off by default. The trial made no layout picture; the routed top that it started from is pictured in release-1.6.

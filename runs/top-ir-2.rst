@@ -64,7 +64,7 @@ the same positions, and psm found every VDD and VSS shape connected. The IR
 sources were made again by their generator from that floorplan (756 VDD and
 729 VSS points).
 
-Not run: the sign-off's power and IR checks, placement and every later stage
+No layout picture was made of the study, whose grid differs from the placed top of release-1.6 only in M8 and M9. Not run: the sign-off's power and IR checks, placement and every later stage
 on the new grid, and the KLayout DRC deck itself (its M8 and M9 rules were
 read, not run). The figures above are estimates of the placed top. At 1.83%
 the top is under its 2.0% share with 0.17% to spare, short of the 1.8% aimed
